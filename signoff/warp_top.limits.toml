@@ -1,0 +1,82 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[timing]
+max_delay_ns = 7.0
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 7.2727
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.port]]
+name = ["fs_fill_*"]
+modes = ["func"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["fs_req_*"]
+modes = ["func"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["pix_ready"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["pix_valid", "pix_data*"]
+modes = ["func"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["h*"]
+modes = ["func"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = ["rt_*"]
+modes = ["func"]
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[[goal]]
+figure = "bench_pixels_per_cycle"
+min = 0.6
