@@ -394,7 +394,8 @@ Where requests meet
    * - any access to the ``clk`` domain while the core is in reset
      - answered ERROR; ``hclk`` registers answer normally
    * - fill beat and a command reading the same bank in the same cycle
-     - the fill write is done first; the engine holds the command, so it never reads a stale word
+     - the engine holds the command, so the two never meet. Should a lane still see both, the
+       write is done, the read is lost and the row shifts in the word last read from that bank
    * - two misses to one tile
      - the first allocates a slot and sends one request; the second hits the pending slot and sends none
    * - fill beat whose slot has no outstanding request, or that is not the oldest outstanding request

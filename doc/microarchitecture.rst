@@ -44,8 +44,8 @@ Modules
      - pixel-valid pipeline, output station, 24-entry FIFO, credits, discard at field start,
        overrun detection, east port register
    * - ``warp_lane``
-     - lane partition: ``lane_bank`` (bank wrapper use), ``lane_window``, ``lane_hfilter``,
-       ``lane_vfilter``
+     - lane partition: the four banks ``u_bank0`` to ``u_bank3``, ``lane_window``,
+       ``lane_hfilter``, ``lane_vfilter``
    * - wrappers
      - ``sram_256x48``, ``sram_2p_256x32``, ``sram_256x64``, ``clock_gate``, ``sync_bit``,
        ``reset_sync``

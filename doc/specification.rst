@@ -123,7 +123,9 @@ accumulated error. All F, U registers are 48-bit two's complement.
 
 Per pixel:
 
-- Source position X = F0 of C_x >> 20 and Y = F0 of C_y >> 20, 24 bits with 6 fraction bits.
+- Source position X = (F0 of C_x + 2^19) >> 20 and Y = (F0 of C_y + 2^19) >> 20, 24 bits with 6
+  fraction bits. The position is rounded because div36 comes out slightly low (36 K = 2^32 − 4),
+  so a grid point on an exact texel would otherwise land 1/64 texel short.
   xi = X >> 6 and the phase φx = X & 63; yi and φy alike.
 - Jacobian: xu = U0 of C_x, yu = U0 of C_y (per pixel), xv = F0 of D_x, yv = F0 of D_y (per frame
   row), all in 2^−26 texel. In interlaced mode xv and yv are doubled, to give the change per
@@ -191,8 +193,11 @@ each pixel decides:
 - Otherwise, or when yi has changed, or at the start of a line: read W_A and then W_A + 1
   (two shifts, a jump).
 
-A command reads at most one word from each bank and at most one word for each
-row. When the reads for a pixel do not fit one command, the tag unit first
+A command reads at most one word from each bank, at most one word for each
+row, and at most two banks. A command that reads all four banks could only
+leave in a cycle with no beat at the west port, which a stream of fills
+seldom leaves, so jumps are split into reads of two banks. When the reads for
+a pixel do not fit one command, the tag unit first
 writes fetch-only commands (``nopix`` set) with the earlier reads, then the
 pixel command with the rest. A row's reads keep their order.
 
@@ -303,8 +308,10 @@ order. The warp combines a page curl and a ripple, at unity overall scale:
 - Page curl about a vertical fold axis at frame column 1440: source x = u for
   u < 1440, and 1440 + R asin((u − 1440) / R) with R = 554 beyond, so the
   horizontal compression grows from 1 to 2 at the right edge.
-- Ripple with wave fronts along the lines: source row = r / 2 + 4 sin(2 π r / 240) for frame
-  row r, in rows of the source field.
+- Ripple with wave fronts along the lines: source row = r / 2 + 4 sin(2 π r / 500) for frame
+  row r, in rows of the source field. The period is not a multiple of the patch height, so the
+  grid rows sample the ripple.
+- Grid columns beyond the top of the fold (u > 1440 + R π / 2) take the top of the fold.
 - Grid point (c, r) is this mapping at frame position ((c − 1) PW, (r − 1) PH), rounded to 1/64 texel.
 
 The reference model's rate on this workload, and its table of rate against

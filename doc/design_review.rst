@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix now in
+the plan and the test or run that covers it. Rows R1 to R13 come from the
+first review of the architecture, rows S1 to S5 from a second review of
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - With tile origins aligned in every row, all four window rows crossed a word and a tile
+       boundary on the same pixel. Every fourth command read all four banks, four misses
+       came back as 64 beats in a row, and the head waited for each burst (about 0.51
+       pixels a cycle).
+     - Tiles of source row y start at 64 k + 17 (y mod 4), so the rows cross word boundaries
+       on different pixels (one bank read a pixel at unity scale) and enter new tiles about 17
+       pixels apart, as separate 16-beat bursts.
+     - reference model rate on the workload before the tag unit; bench run ``workload``
+       (``FIGURE pixels_per_cycle``)
+   * - R2
+     - serious
+     - One-row tiles cost 1 + 16 abs(s) beats a pixel at a source slope of s rows a pixel. A
+       45 degree fold or a ripple with slope 0.1 needs 2.6 beats a pixel or more, far below
+       0.6 pixels a cycle.
+     - The sustained workload is defined concretely (page curl about a vertical axis, ripple
+       with wave fronts along the lines, unity scale). The model tabulates the rate against
+       slope and compression. Steep warps are tested for correctness and their rate is a
+       documented limit.
+     - model table in the reference model notes; bench run ``steep``
+   * - R3
+     - serious
+     - The fill and read collision check was one edge late. A beat on the pins before edge p
+       and a command leaving at p both reached the bank at p + 3, and the issue decision was
+       made before the beat was in any register, so a row took a stale word.
+     - No station on the command path: head at p, lane command register at p + 1, bank read
+       at p + 2. The colliding beat is then in the west port register when the issue decision
+       for p is made, and its bank is compared with the head's read banks.
+     - pipeline protocol model; bench run ``random_warp`` with fills at random alignments
+   * - R4
+     - serious
+     - A slot in use could be chosen as a victim, because a window row holds its current slot
+       without a lookup and a command's count fell to zero between reads.
+     - References at every lookup that hits or allocates, held by each command until its bank
+       read and by each window row while the slot is current. Victims are unreferenced, not
+       pending, least recently used.
+     - pipeline protocol model; bench runs ``random_warp`` and ``zoom``
+   * - R5
+     - serious
+     - Scan shift reset the lanes. Their reset came from a top-level register that became a
+       scan flop, so shifting a 0 through it cleared the lanes' chains.
+     - In test mode the lane reset pins follow ``rst_n`` directly.
+     - scan shift simulation through every chain
+   * - R6
+     - serious
+     - A core reset with tiles outstanding misaligned every later fill, because the field
+       store kept sending the old beats.
+     - Requests and beats carry the slot. ``fs_req_flush`` is high through the core reset and
+       16 cycles after it. The engine takes no beat then and drops any beat whose slot is not
+       the oldest outstanding request.
+     - message protocol model; bench run ``resets``
+   * - R7
+     - serious
+     - An AHB reset in the middle of a bridge handshake made the core write zeros, because a
+       toggle handshake took the reset as a new request.
+     - Four-phase level handshake. Each half is reset by its own reset and by the other's,
+       synchronized. The AHB half raises a request only while the synchronized acknowledge
+       is low.
+     - bench run ``resets`` (AHB reset in each phase of a grid write)
+   * - R8
+     - moderate
+     - The first AHB transfer after ``hresetn`` was lost behind the slave's reset
+       synchronizer while ``hreadyout`` was high.
+     - ``hresetn`` is released synchronously by the fabric and has no synchronizer. The
+       interface gives the first cycle at which each port accepts a transfer after each reset.
+     - bench runs ``resets`` and ``both_resets`` (access in the first cycle)
+   * - R9
+     - moderate
+     - The top's area was undercounted. Its fixed storage is 3,800 to 4,200 scan flops,
+       85% of the area given to all of its cells.
+     - The top is sized from a storage inventory, so the strip is about 0.35 mm tall and the
+       die about 4.20 x 1.68 mm. The outline is fixed from measured areas at RTL freeze.
+     - first synthesis area report; floorplan target script
+   * - R10
+     - moderate
+     - One top-level scan chain could not hold the top's flops under the 1,500-flop cap, and
+       the ``hclk`` flops need a chain of their own.
+     - Four ``clk`` chains and one ``hclk`` chain at the top, plus the lanes' eight.
+     - scan shift simulation; floorplan and scan target script
+   * - R11
+     - moderate
+     - Fetch-only commands took output FIFO credits and produced no pixel, so the engine
+       stopped after about 20 lines.
+     - A ``nopix`` flag travels with each command. Fetch-only commands take no credit and
+       write no output entry.
+     - bench runs ``workload`` and ``random_warp`` (many more commands than credits)
+   * - R12
+     - minor
+     - The 14-cycle latency cannot hold under back-pressure.
+     - The latency is defined with ``pix_ready`` high and the output FIFO empty. Each waiting
+       pixel adds one cycle.
+     - bench run ``latency``; latency check on the routed netlist
+   * - R13
+     - minor
+     - SRAM figures were understated: 2P clock to output up to 5.43 ns, ``DIN`` and ``BM``
+       hold 1.05 ns at slow, positive ``MEN`` and ``WEN`` setup.
+     - Per-pin figures from the Liberty files. Every SRAM output is registered at the pins,
+       early clock branches are sized against the enable paths, and hold is repaired at both
+       corners.
+     - placed and routed timing at slow and fast
+   * - S1
+     - serious
+     - The texel cache was never invalidated between fields. At 64x magnification the source
+       area fits in 64 slots, every lookup of the next field hit, and old video was shown.
+     - Every tag and every window row's state is made invalid before the first lookup of a
+       new field. Pending flags and references of old commands stay until they finish.
+     - bench run ``zoom`` (two fields with different source data)
+   * - S2
+     - serious
+     - A field start before the previous field was finished had no defined outcome, so the
+       genlocked keyer could take old lines as the top of the new field.
+     - At the field start the engine abandons the old field: unrendered lines are skipped, old
+       pixels in the pipeline and the output FIFO are discarded, ``OVERRUN`` is set and counted,
+       and the new field's pixel 0 is presented first.
+     - bench run ``overrun``
+   * - S3
+     - serious
+     - An AHB reset alone cleared the size registers that the running core used, asynchronously
+       to ``clk``.
+     - The staged and active registers are in the core domain, written through the bridge and
+       made active only at a field start after a commit. Only the core reset clears them.
+     - bench run ``resets`` (AHB reset in mid-line with a non-default size)
+   * - S4
+     - moderate
+     - Texels outside the source picture were defined by neither side, and a tile at the left
+       edge has a negative origin.
+     - Request row and origin are signed. The field store returns black with a transparent key
+       for every texel outside the picture.
+     - bench run ``edges``
+   * - S5
+     - serious
+     - Grid writes between a commit and the field start overwrote the committed grid, so the
+       swap took a mixture of two grids.
+     - From commit until the swap every grid and staged-register write is answered ERROR and
+       changes nothing. Commit pending is readable, and the order at the field start is
+       specified.
+     - bench run ``swap``
