@@ -403,7 +403,13 @@ Where requests meet
    * - fill beat while ``fs_req_flush`` is high
      - dropped and counted
    * - ``rt_field_start`` and ``rt_line_start`` in the same cycle
-     - both are counted; ``LINE_COUNT`` restarts at 1
+     - both are counted; ``LINE_COUNT`` restarts at 1. It saturates at 2047
+   * - commit write at F while a commit is already pending
+     - the swap happens at F, and commit pending is set again for the next field start
+   * - staged or grid write at F while a commit is pending
+     - answered ERROR, the ERROR window includes the edge F
+   * - a write that clears ``OVERRUN_COUNT`` or ``DROP_COUNT`` and an event at the same edge
+     - the event is counted after the clear (the count reads 1)
    * - field start edge F and a pixel transfer at F
      - the pixel belongs to the old field and is transferred; later pixels belong to the new field
    * - ``rt_field_start`` while the previous field is not fully transferred
@@ -454,9 +460,11 @@ Resets
      - the longer of the two
      - everything
 
-``rst_n`` is released through a two-flop synchronizer. The first ``clk``
-edge at which the core is out of reset is the second rising edge after
-``rst_n`` rises; the lanes leave reset one edge later.
+``rst_n`` is released through a two-flop synchronizer, whose output rises
+just after the second rising ``clk`` edge after ``rst_n`` rises. The third
+edge is then the first at which core registers leave reset, and the lanes
+leave it one edge later. ``fs_req_flush`` falls at the 18th edge after
+``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -481,8 +489,15 @@ edge at which the core is out of reset is the second rising edge after
 
 While the core is in reset the AHB side keeps answering its own registers.
 While the AHB domain is in reset the core keeps rendering from its front
-grid and active registers, and a bridge transfer in progress is abandoned
-on both sides without writing anything.
+grid and active registers.
+
+A bridge transfer that a reset of either side cuts short writes either
+nothing or exactly the data the host sent, never zeros or stale data. The
+core half takes a request only after it has seen ``br_req`` held for three
+edges, so a reset before that point writes nothing. A reset after it lets
+the write complete with the held data, even where the host is answered
+ERROR or gets no answer. A host that sees an ERROR or a reset during a write
+must therefore write the register again, which is always safe.
 
 Latencies
 ---------

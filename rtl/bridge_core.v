@@ -1,0 +1,116 @@
+// Core half of the bus bridge: takes each request once and holds its answer.
+module bridge_core (
+  input  wire        clk,
+  input  wire        rst_core_n,
+  input  wire        hresetn,          // bus reset, hclk domain
+  input  wire        br_req,           // hclk domain
+  input  wire        br_write,         // hclk domain, held while br_req is high
+  input  wire [11:2] br_addr,          // hclk domain, held while br_req is high
+  input  wire [31:0] br_wdata,         // hclk domain, held while br_req is high
+  output reg         br_ack,
+  output reg         br_error,
+  output reg  [31:0] br_rdata,
+  output reg         creq_valid,
+  output reg         creq_write,
+  output reg  [11:2] creq_addr,
+  output reg  [31:0] creq_wdata,
+  input  wire        cresp_valid,
+  input  wire        cresp_error,
+  input  wire [31:0] cresp_rdata
+);
+
+  localparam [1:0] STATE_IDLE     = 2'd0;
+  localparam [1:0] STATE_CONFIRM  = 2'd1;
+  localparam [1:0] STATE_RESPONSE = 2'd2;
+  localparam [1:0] STATE_ACK      = 2'd3;
+
+  // SYNCHRONIZERS
+
+  wire request_seen;
+  wire bus_ready;
+
+  sync_bit u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_core_n),
+    .d     (br_req),
+    .q     (request_seen)
+  );
+
+  sync_bit u_bus_ready_sync (
+    .clk   (clk),
+    .rst_n (rst_core_n),
+    .d     (hresetn),
+    .q     (bus_ready)
+  );
+
+  // HANDSHAKE
+
+  reg [1:0] state;
+  reg [1:0] confirm_count;
+
+  always @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      state         <= STATE_IDLE;
+      confirm_count <= 2'd0;
+      br_ack        <= 1'b0;
+      br_error      <= 1'b0;
+      br_rdata      <= 32'd0;
+      creq_valid    <= 1'b0;
+      creq_write    <= 1'b0;
+      creq_addr     <= 10'd0;
+      creq_wdata    <= 32'd0;
+    end else begin
+      creq_valid <= 1'b0;
+      if (!bus_ready) begin
+        state  <= STATE_IDLE;
+        br_ack <= 1'b0;
+      end else begin
+        case (state)
+
+          STATE_IDLE: begin
+            if (request_seen) begin
+              creq_write    <= br_write;
+              creq_addr     <= br_addr;
+              creq_wdata    <= br_wdata;
+              confirm_count <= 2'd0;
+              state         <= STATE_CONFIRM;
+            end
+          end
+
+          // A bus reset clears the request word together with br_req, and
+          // the synchronized request lags by up to three edges. The word is
+          // used only when the request is still seen at the third edge after
+          // it was taken, so a bus reset never writes cleared data.
+          STATE_CONFIRM: begin
+            if (!request_seen) begin
+              state <= STATE_IDLE;
+            end else if (confirm_count != 2'd2) begin
+              confirm_count <= confirm_count + 2'd1;
+            end else begin
+              creq_valid <= 1'b1;
+              state      <= STATE_RESPONSE;
+            end
+          end
+
+          STATE_RESPONSE: begin
+            if (cresp_valid) begin
+              br_error <= cresp_error;
+              br_rdata <= cresp_rdata;
+              br_ack   <= 1'b1;
+              state    <= STATE_ACK;
+            end
+          end
+
+          default: begin
+            if (!request_seen) begin
+              br_ack <= 1'b0;
+              state  <= STATE_IDLE;
+            end
+          end
+
+        endcase
+      end
+    end
+  end
+
+endmodule
