@@ -241,7 +241,10 @@ Pixel port
 ----------
 
 ``pix_valid`` and ``pix_data`` hold until the edge where ``pix_ready`` is
-also high. Pixels of a field leave in raster order, line by line, with no
+also high, with one exception: at a field start edge F an old pixel that has
+not been taken is withdrawn, so ``pix_valid`` can fall without
+``pix_ready``. Up to 25 pixels wait under back-pressure (24 in the output
+FIFO and one in the output register). Pixels of a field leave in raster order, line by line, with no
 marker. The first pixel presented after ``rt_field_start`` is pixel 0 of
 line 0 of the new field (see `Field start and overrun`_).
 
