@@ -160,10 +160,10 @@ Cache group: ``tag_unit``, ``fill_queue``, ``delay_fifo``, ``footprint``, ``outp
    * - ``lane_fill_*``
      - fill stations
      - ``fill_valid``, ``fill_bank``, ``fill_addr``, ``fill_data`` of each lane
-   * - ``issue_valid``, issue register outputs
+   * - issue register outputs
      - delay FIFO
-     - the command leaving at p, driving every lane's ``cmd_*`` from p; ``issue_valid`` with
-       ``cmd_pixel`` marks a pixel command for the output pipeline
+     - the command leaving at p, driving every lane's ``cmd_*`` from p; ``cmd_pixel`` also marks
+       a pixel command for the output pipeline
    * - ``credit_return``
      - output FIFO
      - pulse, one credit back to the issue decision

@@ -212,13 +212,33 @@ slot with no lookup. A word in another tile is looked up by (y, k):
 - No victim: the tag unit stalls until a reference is released. The head command's tiles are
   always requested already, so the stall ends.
 
-References: every lookup that hits or allocates takes one. A command holds a
-reference on each slot it reads until its bank read. A window row holds one
-on its current slot until it moves to another slot or the field ends.
+References:
+
+- A command takes one reference for each bank read, also for a read from the row's current
+  slot without a lookup, and releases one for each enabled bank at its read edge p + 2. Two
+  reads of one slot take two and release two at the same edge.
+- A window row takes one when a lookup moves it to a slot, and releases it when it moves again
+  or at the field start edge F.
+- A count adds and subtracts at the same edge. A count needs 10 bits: at most 263 commands
+  (256 in the FIFO, capture, prefetch, head and the ones in flight) read a slot at most twice,
+  and the rows add their own.
+- Victim choice and hits see the tag array as it was before the edge, so a slot released or
+  filled at edge n can be a victim from n + 1. Where several lookups are done in one edge, their
+  victims are different slots and later lookups see the tags written by earlier ones.
+- A command is written into the delay FIFO only when all its reads are resolved. While it
+  waits for a victim, the tag unit keeps the references it has taken.
+- No slot is allocated while ``fs_req_flush`` is high; a miss waits until the flush ends.
 
 At a field start, every tag is made invalid and every row's window state is
-forgotten before the new field's first lookup. Pending flags and references
-of old commands stay until those commands and fills finish.
+forgotten before the new field's first lookup. The command being built is
+abandoned and its references are released. Pending flags and references of
+commands already written stay until those commands and fills finish.
+
+A beat whose slot matches the oldest outstanding request is taken, even if
+the field store sent it before a core reset. Only the field store's duty to
+drop its requests while ``fs_req_flush`` is high prevents that, which is why
+the flush lasts 16 cycles past the reset. The protocol models in the
+protocol notes check these rules.
 
 Command format
 --------------

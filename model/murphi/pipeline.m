@@ -9,8 +9,8 @@ const
   TILES : 3;
   BANKS : 2;                              -- also words a tile, so beats a tile
   ROWS : 2;
-  DEPTH : 2;                              -- delay FIFO commands behind the head
-  MAX_REFS : ROWS + BANKS * (DEPTH + 3);  -- rows, tag input, FIFO, head, issue
+  DEPTH : 1;                              -- delay FIFO commands behind the head
+  MAX_REFS : ROWS + BANKS * (DEPTH + 4);  -- rows, tag input, FIFO, head, issue, lane
 
 type
   slot_t : scalarset(SLOTS);
@@ -66,8 +66,10 @@ var
   fifo_count : 0..DEPTH;
   head_valid : boolean;
   head : command_t;
-  issue_valid : boolean;                  -- lane command register, p + 1
+  issue_valid : boolean;                  -- issue register, p
   issue : command_t;
+  lane_valid : boolean;                   -- lane command register, p + 1
+  lane : command_t;
 
   -- FILL PATH
   requests : array [0..SLOTS-1] of request_t;
@@ -139,6 +141,9 @@ begin
   if issue_valid then
     count := count + count_in(issue, s);
   end;
+  if lane_valid then
+    count := count + count_in(lane, s);
+  end;
   return count;
 end;
 
@@ -151,8 +156,13 @@ end;
 
 function drained() : boolean;
 begin
-  return !want_valid & fifo_count = 0 & !head_valid & !issue_valid & request_count = 0
+  return !want_valid & fifo_count = 0 & !head_valid & !issue_valid & !lane_valid & request_count = 0
     & !port.valid & !station.valid & !lane_fill.valid;
+end;
+
+function eligible(s : slot_t) : boolean;
+begin
+  return line[s].refs = 0 & !line[s].pending;
 end;
 
 -- START
@@ -178,6 +188,8 @@ begin
   clear_command(head);
   issue_valid := false;
   clear_command(issue);
+  lane_valid := false;
+  clear_command(lane);
   undefine requests;
   request_count := 0;
   next_beat := 0;
@@ -189,12 +201,7 @@ end;
 
 -- CLOCK EDGE
 
--- readN is 1 when the new input reads tileN in bank N
-ruleset beat_in : boolean; victim : slot_t;
-        read0 : 0..1; tile0 : tile_t; read1 : 0..1; tile1 : tile_t do
-rule "edge"
-  true
-==>
+procedure edge(beat_in : boolean; victim : slot_t; input : array [bank_t] of want_t);
 var
   before : array [slot_t] of line_t;
   issuing : boolean;
@@ -208,10 +215,10 @@ begin
   fifo_was := fifo_count;
 
   -- BANK READ AT P + 2
-  if issue_valid then
+  if lane_valid then
     for b : bank_t do
-      if issue[b].enable then
-        s := issue[b].slot;
+      if lane[b].enable then
+        s := lane[b].slot;
         if lane_fill.valid & lane_fill.word = b then
           error "fill write and bank read meet on one bank";
         end;
@@ -220,13 +227,16 @@ begin
         end;
         if isundefined(before[s].data[b]) then
           error "command reads a word never written";
-        elsif before[s].data[b] != issue[b].tile then
+        elsif before[s].data[b] != lane[b].tile then
           error "command reads another tile's word";
         end;
         drop_ref(s);
       end;
     end;
   end;
+
+  lane := issue;
+  lane_valid := issue_valid;
 
   -- FILL WRITE AT E + 3
   if lane_fill.valid then
@@ -265,8 +275,10 @@ begin
     if fifo_count > 0 then
       head := fifo[0];
       head_valid := true;
-      for k : 0..DEPTH-2 do
-        fifo[k] := fifo[k + 1];
+      for k : 0..DEPTH-1 do
+        if k < DEPTH - 1 then
+          fifo[k] := fifo[k + 1];
+        end;
       end;
       undefine fifo[DEPTH - 1];
       fifo_count := fifo_count - 1;
@@ -355,24 +367,77 @@ begin
       want_valid := false;
       undefine want;
     end;
-  elsif !quiet & (read0 = 1 | read1 = 1) then
+  elsif input[0].enable | input[1].enable then
     want_valid := true;
-    want[0].enable := read0 = 1;
-    want[0].done := false;
-    want[0].tile := tile0;
-    want[1].enable := read1 = 1;
-    want[1].done := false;
-    want[1].tile := tile1;
-    if read0 = 0 then
-      undefine want[0];
-      want[0].enable := false;
-    end;
-    if read1 = 0 then
-      undefine want[1];
-      want[1].enable := false;
-    end;
+    want := input;
   end;
 end;
+
+-- INPUTS
+
+-- The victim is any slot that may be chosen, a superset of least recently
+-- used with the lowest index on a tie.
+ruleset beat_in : boolean; victim : slot_t do
+  rule "edge"
+    eligible(victim) | !exists s : slot_t do eligible(s) end
+  ==>
+  var
+    input : array [bank_t] of want_t;
+  begin
+    undefine input;
+    input[0].enable := false;
+    input[1].enable := false;
+    edge(beat_in, victim, input);
+  end;
+
+  ruleset tile0 : tile_t do
+    rule "edge, new input reads bank 0"
+      !quiet & !want_valid & (eligible(victim) | !exists s : slot_t do eligible(s) end)
+    ==>
+    var
+      input : array [bank_t] of want_t;
+    begin
+      undefine input;
+      input[0].enable := true;
+      input[0].done := false;
+      input[0].tile := tile0;
+      input[1].enable := false;
+      edge(beat_in, victim, input);
+    end;
+  end;
+
+  ruleset tile1 : tile_t do
+    rule "edge, new input reads bank 1"
+      !quiet & !want_valid & (eligible(victim) | !exists s : slot_t do eligible(s) end)
+    ==>
+    var
+      input : array [bank_t] of want_t;
+    begin
+      undefine input;
+      input[0].enable := false;
+      input[1].enable := true;
+      input[1].done := false;
+      input[1].tile := tile1;
+      edge(beat_in, victim, input);
+    end;
+  end;
+
+  ruleset tile0 : tile_t; tile1 : tile_t do
+    rule "edge, new input reads both banks"
+      !quiet & !want_valid & (eligible(victim) | !exists s : slot_t do eligible(s) end)
+    ==>
+    var
+      input : array [bank_t] of want_t;
+    begin
+      input[0].enable := true;
+      input[0].done := false;
+      input[0].tile := tile0;
+      input[1].enable := true;
+      input[1].done := false;
+      input[1].tile := tile1;
+      edge(beat_in, victim, input);
+    end;
+  end;
 end;
 
 -- DRAIN CHECK
@@ -391,6 +456,7 @@ invariant "references match holders"
 
 invariant "referenced slot keeps its tile"
   owned(build) & (!head_valid | owned(head)) & (!issue_valid | owned(issue))
+  & (!lane_valid | owned(lane))
   & forall k : 0..DEPTH-1 do k >= fifo_count | owned(fifo[k]) end;
 
 invariant "one valid tag per tile"
