@@ -62,8 +62,8 @@ Common signals
    * - ``rst_core_n``
      - synchronized core reset (``reset_sync``), low while the core is in reset
    * - ``field_start``
-     - pulse from ``sequencer`` in the cycle before the field start edge F. Every unit acts on it
-       at F
+     - the ``rt_field_start`` port register in ``warp_top``, high in the cycle before the field
+       start edge F. Every unit acts on it at F
    * - ``act_*``
      - active registers from ``core_regs``: ``act_enable``, ``act_interlace``, ``act_width[10:0]``,
        ``act_lines[10:0]``, ``act_pw[7:0]``, ``act_ph[7:0]``, ``act_ustep[23:0]``,
@@ -104,6 +104,12 @@ high while ``rst_core_n`` is low and for 16 cycles after).
 
 Front group: ``sequencer``, ``spline_eval``
 -------------------------------------------
+
+The sequencer hands each output line to the spline evaluator on a valid and
+ready handshake (``line_valid``, ``line_ready``) with the line's patch row
+``line_patch_row`` (j), its row in the patch ``line_row_in_patch`` (rr) and
+``line_last``. The spline evaluator returns ``field_done`` once the tag unit
+has taken the field's last position, which ends ``field_active``.
 
 The spline evaluator delivers one source position a cycle at most, in
 raster order, on a valid and ready stream to the tag unit:

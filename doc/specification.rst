@@ -72,6 +72,10 @@ in patch column i = px div PW at step p = px mod PW. Patch (i, j) is shaped
 by the 16 grid points of columns i to i + 3 and rows j to j + 3. The largest
 case is 1920 x 1080 with PW = PH = 120 on a 19 x 12 grid, so 16 x 9 patches.
 The host must keep j + 3 <= 11 and i + 3 <= 18 for every pixel it asks for.
+The patch set-up takes about 97 cycles of the shared multiply-accumulate
+unit, so the spline evaluator delivers about PW / 97 positions a cycle for
+PW below 97 and 0.99 at PW = 120. Narrow patches are therefore a rate limit
+of the engine.
 
 Grid points are source positions in texels of the source field, signed with
 18 integer and 6 fraction bits. The host keeps them within plus or minus
