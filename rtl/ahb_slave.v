@@ -20,7 +20,8 @@ module ahb_slave (
   output reg  [31:0] br_wdata,
   input  wire        br_ack,           // core domain
   input  wire        br_error,         // core domain, held while br_ack is high
-  input  wire [31:0] br_rdata          // core domain, held while br_ack is high
+  input  wire [31:0] br_rdata,         // core domain, held while br_ack is high
+  output reg         bus_ready         // low while the bus side is in reset
 );
 
   localparam [31:0] IDENTITY = 32'h5752_0001;
@@ -58,6 +59,18 @@ module ahb_slave (
     .d     (commit_pending),
     .q     (pending_seen)
   );
+
+  // BUS READY
+
+  // The core half of the bridge sees the bus reset through this register, so
+  // that the crossing starts at a clocked point and not at the hresetn pin.
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      bus_ready <= 1'b0;
+    end else begin
+      bus_ready <= 1'b1;
+    end
+  end
 
   // ADDRESS DECODE
 

@@ -2,7 +2,7 @@
 module bridge_core (
   input  wire        clk,
   input  wire        rst_core_n,
-  input  wire        hresetn,          // bus reset, hclk domain
+  input  wire        bus_ready,        // hclk domain, low while the bus side is in reset
   input  wire        br_req,           // hclk domain
   input  wire        br_write,         // hclk domain, held while br_req is high
   input  wire [11:2] br_addr,          // hclk domain, held while br_req is high
@@ -27,7 +27,7 @@ module bridge_core (
   // SYNCHRONIZERS
 
   wire request_seen;
-  wire bus_ready;
+  wire bus_ready_seen;
 
   sync_bit u_req_sync (
     .clk   (clk),
@@ -39,8 +39,8 @@ module bridge_core (
   sync_bit u_bus_ready_sync (
     .clk   (clk),
     .rst_n (rst_core_n),
-    .d     (hresetn),
-    .q     (bus_ready)
+    .d     (bus_ready),
+    .q     (bus_ready_seen)
   );
 
   // HANDSHAKE
@@ -61,7 +61,7 @@ module bridge_core (
       creq_wdata    <= 32'd0;
     end else begin
       creq_valid <= 1'b0;
-      if (!bus_ready) begin
+      if (!bus_ready_seen) begin
         state  <= STATE_IDLE;
         br_ack <= 1'b0;
       end else begin

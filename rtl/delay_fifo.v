@@ -12,7 +12,6 @@ module delay_fifo (
   input  wire [1:0]  port_beat_bank,
   input  wire        credit_return,
 
-  output reg         issue_valid,
   output reg         cmd_pixel,
   output reg  [3:0]  cmd_bank_en,
   output reg  [7:0]  cmd_bank_row,
@@ -195,11 +194,9 @@ module delay_fifo (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid <= 1'b0;
       cmd_pixel   <= 1'b0;
       cmd_bank_en <= 4'd0;
     end else begin
-      issue_valid <= issue;
       cmd_pixel   <= issue & head_pixel;
       cmd_bank_en <= issue ? head_bank_en : 4'd0;
     end
