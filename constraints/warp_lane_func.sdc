@@ -1,0 +1,55 @@
+# CLOCK
+
+create_clock -name clk -period 7.2727 [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# DERATES
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+
+# Functional mode: scan shift is off, and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+
+# The kit's fanout limit, which sign-off applies to every net.
+set_max_fanout 8 [current_design]
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# PORT BUDGETS
+
+# Every budget counts from the mean clock arrival at the lane's registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# fill slice and address from the lane's fill station, at most 1.8 mm away
+set fill_inputs [get_ports {fill_valid fill_bank[*] fill_addr[*] fill_data[*]}]
+set_input_delay {*}$outside -max 1.5 $fill_inputs
+set_input_delay {*}$outside -min 0.0 $fill_inputs
+
+# command and weights from the issue and weight registers, at most 2.2 mm away
+set command_inputs [get_ports {cmd_pixel cmd_bank_en[*] cmd_bank_row[*] cmd_bank_addr[*] cmd_offset[*] cmd_weight[*]}]
+set_input_delay {*}$outside -max 1.6 $command_inputs
+set_input_delay {*}$outside -min 0.0 $command_inputs
+
+# lane reset register and its test bypass at the top, at most 2.2 mm away
+set_input_delay {*}$outside -max 1.8 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# result station above the lane
+set_output_delay {*}$outside -max 0.9 [get_ports {res_data[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {res_data[*]}]
+
+# scan chains straight from and to the engine's scan ports
+set_input_delay {*}$outside -max 4.1 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 3.4 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -1,0 +1,80 @@
+export DESIGN_NAME = warp_lane
+export DESIGN_NICKNAME = warp_lane
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(realpath $(FLOW_DIR)/..)
+
+# DESIGN
+
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/warp_lane.v \
+                       $(wildcard $(PROJECT_DIR)/rtl/lane_*.v) \
+                       $(PROJECT_DIR)/rtl/sram_256x64.v \
+                       $(PROJECT_DIR)/rtl/clock_gate.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/warp_lane_func.sdc
+
+# The banks' views come from the PDK. The flow platform's copy of their Liberty
+# gives the read data's capacitance limit in farads in a picofarad library,
+# which no wire can meet.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(BANK).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK).gds
+
+# Both corners are timed and repaired, each with the banks' own view.
+export CORNERS = slow fast
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib
+
+# The pin script is the footprint, so the pad ring's views are not wanted.
+export LOAD_ADDITIONAL_FILES = 0
+
+# FLOORPLAN
+
+# Core of 2061 sites by 207 rows, 52 % of the free area taken by the scan netlist.
+# The physical design notes derive it.
+export DIE_AREA = 0 0 998.88 790.02
+export CORE_AREA = 4.80 3.78 994.08 786.24
+
+# The platform's tracks miss the cell grid, which slowed the router threefold.
+export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+
+# The lane routes signals on Metal2 to Metal5 only; TopMetal1 carries its supply.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+export FOOTPRINT_TCL = $(FLOW_DIR)/warp_lane/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/warp_lane/banks.tcl
+# Keep-out around each bank as the rows are cut: 4.8 um at the sides, a row at the long edges.
+export MACRO_PLACE_HALO = 4.8 3.78
+
+# The kit has no well taps; rows are only cut around the banks.
+export TAPCELL_TCL = $(FLOW_DIR)/common/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/warp_lane/pdn.tcl
+
+# Synthesis buffers were sized on wire estimates; placement builds them again.
+export REMOVE_ABC_BUFFERS = 1
+
+# Scan flops replace the plain ones before placement, so that placement and
+# repair see their real size and pins.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+
+# PLACEMENT
+
+# Two chains, each of at most 1,500 flops, stitched by location after a quick
+# first placement; the reset and scan enable get their trees at the same time.
+export SCAN_CHAINS = 2
+export SCAN_CHAIN_MAX = 1500
+export FANOUT_TREE_PORTS = rst_n scan_en
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/first_placement.tcl
+
+# The filter's multiplier trees and the read path fill most of the cycle, so
+# placement follows the timing as well as the wire length.
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# The cells fill 56 % of the rows left free by the banks and their keep-outs;
+# a target a little above that spreads them evenly and leaves the corridor room.
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,64 @@
+include = "signoff/warp_lane.limits.toml"
+design = "designs/warp_lane.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/warp_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/warp_lane_shift.sdc"]
+
+# Port budgets of the bus plan (physical design notes), which the SDCs must keep.
+[[timing.port]]
+name = ["fill_*"]
+modes = ["func"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["cmd_*"]
+modes = ["func"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = ["res_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[files]
+synth = "build/flow_lane/synth/warp_lane.v"
+def = "build/flow_lane/results/ihp-sg13g2/warp_lane/base/3_place.def"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first placement, and the RTL leaves their ports open"
