@@ -1,0 +1,130 @@
+Continuous integration
+======================
+
+CI runs on every landing. It starts from a clean checkout with an empty
+``build/`` folder, so every step builds what it needs from committed files
+and the installed tools. ``.ci/run`` installs the few system packages that the
+steps use, sets up the environment and runs ``make ci``. The steps run in
+the order below, and CI stops at the first one that fails. We aim at 20
+minutes for the whole run.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - target
+     - what it runs
+   * - ``ci-lock``
+     - ``signoff lock``, which compares the locked limits with the project's copy
+   * - ``ci-bench``
+     - ``signoff run signoff/warp_top.toml --only lock,design,bench``, the top-level testbench in Verilator
+   * - ``ci-lane-flow``
+     - synthesis, floorplan and placement of the lane (``lane-place``) on ``CI_NUM_CORES`` cores (8)
+   * - ``ci-equiv``
+     - the equivalence check of the placed lane netlist against the lane RTL (``equiv-lane``)
+   * - ``ci-lane-early``
+     - ``signoff run signoff/warp_lane.toml --early`` on the placed lane DEF
+   * - ``ci-top-synth``
+     - the lane views from the placed lane, then synthesis of the top
+   * - ``ci-top-early``
+     - ``signoff run signoff/warp_top.toml --early`` on the top's synthesized netlist
+   * - ``ci-layout-check``
+     - the floorplan and scan target script on the lane's floorplan and placed databases
+
+The checks of ``ci-bench`` come from the make variable ``CI_BENCH_CHECKS``.
+Mutants join them once the bench passes, and coverage from RTL freeze on.
+
+We place only the lane in CI. It is the partition that is hardened once and
+placed four times, and its placement is where scan stitching, the banks and
+the port budgets meet. The top is not placed in CI, so its early check runs
+on its synthesized netlist and judges no taps. The full build to GDS and the
+whole sign-off run are ``make signoff``, outside CI.
+
+Every step that can't run fails. A missing database, a missing script or a
+missing configuration ends the step with a message that names the file.
+
+Equivalence of the lane
+-----------------------
+
+The netlist is written from the last database of the lane flow that CI runs
+(``3_place.odb``). That is the global placement with the scan flops swapped
+and the chains stitched, followed by repair and detailed placement, so the
+check also covers the buffers and resizing of the placement step. The
+reference is the lane RTL as the lane's design file lists it. The SRAM
+banks are compared at their pins.
+
+The job is set up as follows:
+
+- The only clock is ``clk``, as the lane's design file lists it.
+- ``scan_en`` is held at 0.
+- ``scan_out`` is taken off the reference and off a copy of the netlist,
+  because the RTL ties it low and the layout drives it from the chains.
+- Registers may be moved or merged (replace mode), and an unknown in the
+  reference never excuses a difference.
+- The wall-clock budget is 900 s on 4 threads.
+
+Only a proof passes. A difference, and also a run that ends with no answer
+within its budget, fails the step. The scan path itself (``scan_en`` high)
+is not covered here, and is left to the scan shift simulation.
+
+``make equiv-lane-fault`` runs the same job on a copy of the netlist in
+which the first ``nand2`` is made a ``nor2``, and passes only when the check
+finds the difference. On the lane of 12,530 synthesized cells (14,892 placed
+instances) it reported ``NOT-EQUIVALENT (exit 1)`` in 3 s and named the
+changed instance as the first suspect. A placed database with the same
+change, given to ``equiv-lane`` itself, failed it with exit 1.
+
+Run times
+---------
+
+The times below come from running each step alone, from an empty ``build/``
+and an empty ``HOME``, on commit ``ac1dba2`` with the lane flow, the
+constraints and the sign-off configurations added to it. The lane flow had 8 cores,
+and synthesis, the equivalence check and sign-off had 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - ``ci-lock``
+     - pass
+     - 2
+   * - ``ci-bench``
+     - fail
+     - 5
+   * - ``ci-lane-flow``
+     - pass
+     - 70
+   * - ``ci-equiv``
+     - pass
+     - 4
+   * - ``ci-lane-early``
+     - pass
+     - 33
+   * - ``ci-top-synth``
+     - pass
+     - 29
+   * - ``ci-top-early``
+     - fail
+     - 83
+   * - ``ci-layout-check``
+     - pass
+     - 3
+   * - total
+     -
+     - 229
+
+The bench step failed at once, because the design file names no top-level
+bench yet, so its time says nothing about the bench. The testbench may take
+40 s for all its runs, and its Verilator build comes on top. Mutants repeat
+the runs once for each of 50 mutants, which is the largest threat to the
+20 minutes. The top's early check failed on 12 of its 24 timing exceptions,
+which have no written reason. No step needed more than 0.5 GB.
+
+Where no locked limits lie beside the checkout, ``signoff lock`` reports
+N/A and passes, so CI's checkout must have them.
