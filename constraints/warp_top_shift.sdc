@@ -37,15 +37,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set bus [at_mean_arrival hclk]
 
-set bus_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[4]}]
-set bus_outputs [get_ports {hrdata[*] hreadyout hresp scan_out[4]}]
+set bus_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[9]}]
+set bus_outputs [get_ports {hrdata[*] hreadyout hresp scan_out[9]}]
 set_input_delay {*}$bus -max 8.0 $bus_inputs
 set_input_delay {*}$bus -min 0.0 $bus_inputs
 set_output_delay {*}$bus -max 8.0 $bus_outputs
 set_output_delay {*}$bus -min 0.0 $bus_outputs
 
-set core_inputs [get_ports {fs_fill_* pix_ready rt_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]}]
-set core_outputs [get_ports {fs_req_* pix_valid pix_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
+set core_inputs [get_ports {fs_fill_* pix_ready rt_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
+set core_outputs [get_ports {fs_req_* pix_valid pix_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
 set_input_delay {*}$core -max 8.0 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max 8.0 $core_outputs

@@ -94,7 +94,9 @@ the plan.
      - moderate
      - One top-level scan chain could not hold the top's flops under the 1,500-flop cap, and
        the ``hclk`` flops need a chain of their own.
-     - Four ``clk`` chains and one ``hclk`` chain at the top, plus the lanes' eight.
+     - Nine ``clk`` chains and one ``hclk`` chain at the top, plus the lanes' eight. The first
+       synthesis counted 10,642 ``clk`` flops at the top, so four chains (2,660 each) were not
+       enough either.
      - scan shift simulation; floorplan and scan target script
    * - R11
      - moderate

@@ -133,9 +133,9 @@ sampled on the rising edge, outputs change after the rising edge.
      - 1
      - static
      - 1 in every test mode; bypasses the reset synchronizer
-   * - ``scan_in[12:0]``, ``scan_out[12:0]``
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``
      - in, out
-     - 13
+     - 18
      - see `Scan chains`_
      - scan chain inputs and outputs
 
@@ -256,12 +256,16 @@ Scan chains
 
    * - bits
      - chain
-   * - 0 to 3
+   * - 0 to 8
      - top-level ``clk`` registers
-   * - 4
+   * - 9
      - top-level ``hclk`` registers
-   * - 5 + 2i, 6 + 2i
+   * - 10 + 2i, 11 + 2i
      - lane ``i``'s chains 0 and 1
+
+Every chain holds at most 1,500 flops and is clocked by one clock. The top
+has about 10,600 ``clk`` flops, so nine chains of about 1,200 leave room
+for growth.
 
 Registers
 ---------
