@@ -1,0 +1,170 @@
+Scan chains and the shift simulation
+====================================
+
+Every flop of the engine is a scan flop (``sg13g2_sdfrbp_1``) with an
+asynchronous reset. The RTL declares the scan ports and ties the outputs
+low. The layout flow swaps the flops after the floorplan and stitches the
+chains after a first global placement, by location, as the physical design
+notes describe under Scan. A chain holds flops of one clock only, never ends
+on a synchronizer's first stage, and holds at most 1,500 flops. Its last flop
+drives the ``scan_out`` port through a buffer.
+
+- The lane has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``.
+- The top has four ``clk`` chains on bits 0 to 3 and one ``hclk`` chain on
+  bit 4. Bits 5 to 12 are wired in the RTL to the lanes' own ports, so lane
+  ``i``'s chains 0 and 1 are top chains 5 + 2i and 6 + 2i.
+- ``scan_en`` selects the scan input of every flop and is the test enable of
+  every clock gate, so gated registers shift too.
+- ``test_mode`` takes ``rst_n`` past the reset synchronizer and past the lane
+  reset register straight to every core and lane reset pin. The lane reset
+  register is itself a scan flop, and without this bypass the zeros shifted
+  through it would clear the lanes' chains (design review, R5).
+
+Shift mode
+----------
+
+The tester holds ``test_mode`` and ``scan_en`` at 1 and runs ``clk`` and
+``hclk`` at 40 ns. It pulses ``rst_n`` and ``hresetn`` low to clear every
+flop, then holds both high for as long as it shifts, because in test mode a
+low ``rst_n`` clears every chain at once.
+
+Shift simulation
+----------------
+
+``make scan-shift-lane`` and ``make scan-shift-top`` check the chains of the
+newest layout database of each level (placed now, routed once the flow gets
+there). For the top, the top's netlist holds the lanes as hardened blocks,
+so the lane's own stitched netlist is bound under ``u_lane0`` to ``u_lane3``.
+The simulator runs the gate-level netlists with the PDK's cell and SRAM
+models, timing off, every register starting unknown.
+
+``scripts/scan_shift.py`` reads the netlist and follows each ``scan_in`` bit
+through buffers, inverters, the flops' ``SCD`` to ``Q`` and the lane
+instances' scan ports to a ``scan_out`` bit. It records a fault when a chain
+stops, forks, ends on the wrong port, differs in length from the stitch
+step's report, or holds more than 1,500 flops, and when any flop is on no
+chain. It then writes the testbench, which carries these faults and fails on
+them, so that the simulation always runs.
+
+The testbench does the following:
+
+- Clears every flop with a reset of four cycles in shift mode, then releases
+  ``rst_n`` and ``hresetn``.
+- Shifts the longest chain's length plus 128 bits into every chain at once,
+  ``0011 0101`` and then random bits, a different stream for each chain.
+- Samples every ``scan_out`` before each rising edge and looks for the
+  smallest shift count after which the output repeats its input stream bit
+  for bit to the end. That count must equal the traced and the stitched
+  length, and no sample may be unknown.
+- At the top, checks in every shift cycle that the four lane reset pins are
+  high, and counts the cycles in which the lane reset register holds 0. The
+  reset leaves it at 0 until the stream reaches it, so the lanes shift for
+  many cycles with that register at 0, and the count must not be zero.
+
+A fault is reported per chain, and the last line is ``SCAN SHIFT PASS`` or
+``SCAN SHIFT FAIL``.
+
+Results
+-------
+
+Lane: ``make scan-shift-lane`` on the lane's database after the clock tree
+(``4_cts``), 15,321 instances, 825 shifts. The simulation took under 1 s and
+the whole target about 3 s. It passes.
+
+Top: ``make scan-shift-top`` on the top's placed database (``3_place``),
+60,876 instances of its own and the four lanes from the same ``4_cts`` lane
+netlist, 2,789 shifts. The simulation took about 6 s and the whole target
+about 17 s. Every chain shifts at exactly its stitched length, and the lane
+reset pins stay high while the lane reset register holds 0 for 2,074 of the
+2,789 shifts. The target fails, because the four ``clk`` chains are over the
+1,500-flop limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - stitched
+     - traced
+     - seen in the simulation
+   * - lane 0, 1
+     - ``clk``
+     - 697, 696
+     - 697, 696
+     - 697, 696
+   * - top 0 to 3
+     - ``clk``
+     - 2,661, 2,661, 2,661, 2,659
+     - the same
+     - the same
+   * - top 4
+     - ``hclk``
+     - 118
+     - 118
+     - 118
+   * - top 5 to 12
+     - ``clk``, through the lanes
+     - 697, 696 for each lane
+     - the same
+     - the same
+
+The top holds 10,642 ``clk`` flops of its own. Four chains of at most 1,500
+hold only 6,000, so the top needs at least eight ``clk`` chains, which the
+interface's 13 scan ports do not have. The flop count is 2.5 times the
+3,800 to 4,200 of the design review's inventory (R9, R10).
+
+The check was seen to fail on each of these damaged inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - damage
+     - command
+     - result
+   * - scan input of the middle flop of lane chain 0 left open
+     - ``make scan-shift-lane SCAN_DAMAGE=cut``
+     - the trace stops after 348 flops and leaves 697 flops on no chain.
+       Chain 0 shows 477 unknown samples and never the pattern
+   * - scan inputs of one flop in each lane chain swapped
+     - ``make scan-shift-lane SCAN_DAMAGE=swap``
+     - traced lengths are 348 and 1,045 against 697 and 696, and each chain
+       ends on the other's port. Neither output shows its pattern
+   * - lane reset pins driven by the lane reset register, with no test-mode
+       bypass
+     - ``make scan-shift-top SCAN_DAMAGE=lane-reset``
+     - the lane reset pins are low in 8,296 samples, and chains 5 to 12
+       never show the pattern
+
+Four-state simulation
+---------------------
+
+``make sim-four-state`` runs the top's RTL with ``tests/fourstate_tb.sv`` in
+four states, with every register unknown at the start and no random or zero
+start. The clocks run at 7.2727 ns and 20 ns, and all inputs are idle. Both
+resets are asserted at the start and held for exactly their minimum lengths
+(``rst_n`` 60 ns, ``hresetn`` four ``hclk`` cycles, released just after an
+``hclk`` edge). From the first edge of its own clock after each release,
+every change of ``pix_valid``, ``fs_req_valid`` and ``fs_req_flush``, and of
+``hreadyout`` and ``hresp``, must give 0 or 1. The data outputs and
+``scan_out`` are not checked. After 3 us the bench reads ``CORE_STATUS``
+through the bridge, then applies each reset alone at its minimum length, and
+ends 1 us after the last.
+
+It passes: 879 ``clk`` and 319 ``hclk`` edges with no unknown control
+output, and the read answered OKAY with 0 after 9 wait states. The
+simulation takes 0.6 s.
+
+It was seen to fail on a copy of the RTL in which the ``pix_valid`` register
+of the output FIFO has lost its reset (``make sim-four-state
+FOUR_STATE_DAMAGE=pix_valid``): ``pix_valid`` is unknown from the first
+checked edge at 61.8 ns to the end.
+
+What is not checked
+-------------------
+
+- Capture mode and test patterns. The shift checks only the chains.
+- Shift timing. Zero-delay simulation shows connectivity only, and shift
+  timing is judged by sign-off's shift mode with extracted parasitics.
+- Routed netlists. Neither level has been routed yet. The lane's result is
+  on the netlist with its clock tree and hold buffers, so the zero-delay
+  models have been seen to shift without races through a clock tree.
