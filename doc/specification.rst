@@ -223,9 +223,10 @@ References:
   reads of one slot take two and release two at the same edge.
 - A window row takes one when a lookup moves it to a slot, and releases it when it moves again
   or at the field start edge F.
-- A count adds and subtracts at the same edge. A count needs 10 bits: at most 263 commands
-  (256 in the FIFO, capture, prefetch, head and the ones in flight) read a slot at most twice,
-  and the rows add their own.
+- A count adds and subtracts at the same edge. A command never reads one slot twice, because
+  its reads come from different window rows, which are different source rows and so different
+  tiles. At most 263 commands (256 in the FIFO, capture, prefetch, head and the ones in
+  flight) and the four rows hold a slot, so a count needs 9 bits.
 - Victim choice and hits see the tag array as it was before the edge, so a slot released or
   filled at edge n can be a victim from n + 1. Where several lookups are done in one edge, their
   victims are different slots and later lookups see the tags written by earlier ones.
