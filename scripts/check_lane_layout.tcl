@@ -47,30 +47,32 @@ if {$stage eq "floorplan"} {
 
 # BANKS
 
+# Upright, side by side from the west edge, each the full height of the core.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $bank_master} {
-    lappend banks [list [[$inst getBBox] yMin] $inst]
+    lappend banks [list [[$inst getBBox] xMin] $inst]
   }
 }
 set banks [lmap item [lsort -integer -index 0 $banks] { lindex $item 1 }]
 verdict [expr {[llength $banks] == 4}] "four banks ([llength $banks])"
 
 set orientations [lmap bank $banks { $bank getOrient }]
-verdict [expr {$orientations eq {MX R0 MX R0}}] "bank orientations from the south: $orientations (MX R0 MX R0)"
+verdict [expr {$orientations eq {R90 MXR90 R90 MXR90}}] "bank orientations from the west: $orientations (R90 MXR90 R90 MXR90)"
 
-set flush 1
+set upright 1
 foreach bank $banks {
-  if {[[$bank getBBox] xMin] != [$core xMin] || ![string match FIRM [$bank getPlacementStatus]]} {
-    set flush 0
+  if {[[$bank getBBox] yMin] != [$core yMin] || ![string match FIRM [$bank getPlacementStatus]]} {
+    set upright 0
   }
 }
-verdict $flush "banks fixed and flush with the west edge of the core"
+verdict $upright "banks fixed on the south edge of the core"
+verdict [expr {[[[lindex $banks 0] getBBox] xMin] == [$core xMin]}] "first bank flush with the west edge of the core"
 
-# Pins face each other across a channel of at least ten rows.
-foreach {lower upper} $banks {
-  set gap [expr {([[$upper getBBox] yMin] - [[$lower getBBox] yMax]) / double($row_height)}]
-  verdict [expr {$gap >= 10}] [format "channel between %s and %s: %.1f rows" [$lower getName] [$upper getName] $gap]
+# Pins face each other across a channel of at least 40 um.
+foreach {west east} $banks {
+  set gap [expr {([[$east getBBox] xMin] - [[$west getBBox] xMax]) / double($dbu)}]
+  verdict [expr {$gap >= 40.0}] [format "channel between %s and %s: %.1f um" [$west getName] [$east getName] $gap]
 }
 
 # KEEP-OUTS
@@ -95,6 +97,7 @@ verdict [expr {$intruders == 0}] "cells inside the banks' keep-outs: $intruders"
 
 set off_edge 0
 set high_pins 0
+set over_banks 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach pin [$bterm getBPins] {
@@ -105,11 +108,18 @@ foreach bterm [$block getBTerms] {
       if {[[$box getTechLayer] getRoutingLevel] > $top_signal_layer} {
         incr high_pins
       }
+      foreach bank $banks {
+        set keep [$bank getBBox]
+        if {[$box xMax] > [$keep xMin] && [$box xMin] < [$keep xMax]} {
+          incr over_banks
+        }
+      }
     }
   }
 }
 verdict [expr {$off_edge == 0}] "signal pins off the north edge: $off_edge"
 verdict [expr {$high_pins == 0}] "signal pins above Metal5: $high_pins"
+verdict [expr {$over_banks == 0}] "signal pins above a bank: $over_banks"
 
 # SCAN CHAINS
 
@@ -161,8 +171,13 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     set flops [lsearch -all -inline -index 0 $loads flop]
     set ports [lsearch -all -inline -index 0 $loads port]
     if {[llength $flops] != 1} {
-      set end [lindex $ports 0 1]
-      incr inverted [lindex $ports 0 2]
+      # The last flop may drive a functional port too; the chain's own port counts.
+      set found [lsearch -exact -inline -index 1 $ports "scan_out\[$chain\]"]
+      if {$found eq ""} {
+        set found [lindex $ports 0]
+      }
+      set end [lindex $found 1]
+      incr inverted [lindex $found 2]
       break
     }
     set last [lindex $flops 0 1]

@@ -52,10 +52,18 @@ load_ff = 20
 
 [files]
 synth = "build/flow_lane/synth/warp_lane.v"
-def = "build/flow_lane/results/ihp-sg13g2/warp_lane/base/3_place.def"
+def = "build/flow_lane/results/ihp-sg13g2/warp_lane/base/6_final.def"
+gds = "build/flow_lane/results/ihp-sg13g2/warp_lane/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The top's memories, which the engine's testbench builds around the lane.
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[inserted]]
 hold = { scan_en = 0 }

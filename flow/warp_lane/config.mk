@@ -32,10 +32,10 @@ export LOAD_ADDITIONAL_FILES = 0
 
 # FLOORPLAN
 
-# Core of 2061 sites by 207 rows, 52 % of the free area taken by the scan netlist.
-# The physical design notes derive it.
-export DIE_AREA = 0 0 998.88 790.02
-export CORE_AREA = 4.80 3.78 994.08 786.24
+# Core of 2061 sites by 208 rows, 52 % of the free area taken by the scan
+# netlist. An upright bank takes 207.5 rows. The physical design notes derive it.
+export DIE_AREA = 0 0 998.88 793.80
+export CORE_AREA = 4.80 3.78 994.08 790.02
 
 # The platform's tracks miss the cell grid, which slowed the router threefold.
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
@@ -47,12 +47,13 @@ export MAX_ROUTING_LAYER = Metal5
 
 export FOOTPRINT_TCL = $(FLOW_DIR)/warp_lane/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/warp_lane/banks.tcl
-# Keep-out around each bank as the rows are cut: 4.8 um at the sides, a row at the long edges.
+# Keep-out around each bank as the rows are cut: 4.8 um along its pin and back edges, a row at its ends.
 export MACRO_PLACE_HALO = 4.8 3.78
 
 # The kit has no well taps; rows are only cut around the banks.
 export TAPCELL_TCL = $(FLOW_DIR)/common/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/warp_lane/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/warp_lane/supply_links.tcl
 
 # Synthesis buffers were sized on wire estimates; placement builds them again.
 export REMOVE_ABC_BUFFERS = 1
@@ -76,5 +77,53 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # The cells fill 56 % of the rows left free by the banks and their keep-outs;
-# a target a little above that spreads them evenly and leaves the corridor room.
+# a target a little above that spreads them evenly over the logic block.
 export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+
+# The kit's fanout limit of 8 binds clock nets too, so a leaf cluster takes
+# eight sinks at most. CTS_ARGS replaces every argument that the flow would
+# build from CTS_CLUSTER_SIZE and the rest, so the size is given there. The
+# skew bound keeps the tree builder from spending skew on timing: sign-off
+# holds every port register within 0.5 ns of the mean arrival, and half of
+# that is left for routing and the other corner.
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
+
+# Port budgets follow the tree, so the flow's repair after the tree is left
+# out and the hook reads the constraints again before it repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# A bank's write data and mask need 1.05 ns of hold at the slow corner and
+# 0.41 ns at the fast one, from its own Liberty. Repair covers both corners
+# and aims 0.1 ns past every hold check, which the kit's SRAMs have needed to
+# pass hold once the wires are extracted.
+export HOLD_SLACK_MARGIN = 0.1
+
+# GLOBAL ROUTE
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/warp_lane/global_route.tcl
+
+# Nets from the channels cross the banks on long Metal5 wires, so antennas
+# are repaired with diodes on the global routes, before detailed routing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE
+
+# The router cures what antennas it can itself; the flow's repair then runs
+# again on the detailed routes, with a new route after each round.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FILL
+
+# Fill cells alone: the kit's decap cells break rule M1.b beside some cells.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# FINAL
+
+# No metal fill: the lane's sign-off runs no density rules, and the top's
+# fill covers the whole die.
+export USE_FILL = 0
