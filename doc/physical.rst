@@ -11,14 +11,15 @@ feedthroughs.
 
 Figures below name the run that made them (see ``runs/``). All timing is at
 the slow corner (1.08 V, 125 C) with 5 % derates unless it says otherwise.
-Nothing here has been routed yet.
+The lane is routed. The top is not.
 
-.. image:: ../runs/warp_lane_placed.png
+.. image:: ../runs/warp_lane_routed.png
    :width: 480
 
-The lane after detailed placement (run warp_lane-05): the four banks in the
-south-west, the two channels between them, the corridor on the east, and the
-pins on the north edge. TopMetal1 straps run north-south.
+The routed lane (run warp_lane-08): the four banks standing upright from the
+west edge, the two channels between them, the logic east of the banks, and
+the pins on the north edge above that logic. TopMetal1 straps run
+north-south. Metal5 wires cross the banks east-west.
 
 Lane floorplan
 --------------
@@ -37,9 +38,10 @@ plan's estimate of 16,000 cells.
 - Utilization is the standard-cell area over the core area less the area of
   the four banks. At 52 % the free area is 401,290 um2, and with the banks'
   372,722 um2 the core is 774,010 um2.
-- The width is fixed by a bank (784.48 um), its 4.8 um keep-out and a corridor
-  of about 200 um, which gives 2,061 sites of 0.48 um (989.28 um). The height
-  is then 207 rows of 3.78 um (782.46 um).
+- The width of 2,061 sites of 0.48 um (989.28 um) is kept from the first
+  floorplan, whose banks lay flat. An upright bank is 784.48 um tall, so the
+  core takes 208 rows of 3.78 um (786.24 um). The starting utilization is
+  then 51.5 %.
 
 .. list-table::
    :header-rows: 1
@@ -47,27 +49,27 @@ plan's estimate of 16,000 cells.
    * - item
      - value
    * - die
-     - 998.88 x 790.02 um
+     - 998.88 x 793.80 um
    * - core
-     - 989.28 x 782.46 um, inset 4.80 um at the sides and 3.78 um at the bottom and top
+     - 989.28 x 786.24 um, inset 4.80 um at the sides and 3.78 um at the bottom and top
    * - banks
-     - 4 x 784.48 x 118.78 um, 372,722 um2
+     - 4 x 118.78 x 784.48 um, 372,722 um2
    * - standard cells at the start
-     - 208,669 um2, 52.0 % of the free area (75.1 % with the banks)
-   * - rows left free by the banks and their keep-outs
-     - 371,139 um2, of which the cells take 56 %
+     - 208,669 um2, 51.5 % of the free area
+   * - standard cells when routed (run warp_lane-08)
+     - 231,467 um2 in 15,256 cells, fill, banks and antenna diodes aside
 
 The plan's lane of about 1.02 x 1.31 mm assumed 20 um2 a cell. The lane
-synthesizes to 14.5 um2 a cell, and so it is 0.78 mm tall, not 1.31 mm. See
+synthesizes to 14.5 um2 a cell, and so it is 0.79 mm tall, not 1.31 mm. See
 `Open points`_ for what that does to the outline.
 
 Banks
 ~~~~~
 
 The banks (``u_bank0`` to ``u_bank3``, ``RM_IHPSG13_1P_256x64_c2_bm_bist``)
-are stacked in the southern part, flush with the west edge of the core. Their
-pins are on Metal2 along the bottom edge in R0, spread over the whole width,
-so we pair them across common channels.
+stand upright side by side from the west edge of the core, each the full
+height of the core. A bank's pins lie along one long edge (its bottom edge in
+R0), so we pair them across common channels.
 
 .. list-table::
    :header-rows: 1
@@ -77,52 +79,77 @@ so we pair them across common channels.
      - lower left (um)
      - pins face
    * - ``u_bank0``
-     - MX
+     - R90
      - (4.80, 3.78)
-     - north, into channel A
+     - east, into channel A
    * - ``u_bank1``
-     - R0
-     - (4.80, 170.10)
-     - south, into channel A
+     - MXR90
+     - (183.84, 3.78)
+     - west, into channel A
    * - ``u_bank2``
-     - MX
-     - (4.80, 298.62)
-     - north, into channel B
+     - R90
+     - (312.48, 3.78)
+     - east, into channel B
    * - ``u_bank3``
-     - R0
-     - (4.80, 464.94)
-     - south, into channel B
+     - MXR90
+     - (491.52, 3.78)
+     - west, into channel B
 
-- Each channel is twelve rows (45 um) between the pin edges. Bank 1 and
-  bank 2 stand back to back, two rows apart, with no rows between them.
-- Keep-outs are 4.8 um at a bank's sides and one row at its long edges. The
-  rows are cut there, so no cell lands in them.
+- Each channel is 60.3 um between the pin edges. Bank 1 and bank 2 stand
+  back to back, their keep-outs apart (9.86 um).
+- R90 and MXR90 put bit i of both banks of a pair at the same height, so a
+  bit of the write data reaches both pins of a channel on one row.
+- Keep-outs are 4.8 um along a bank's long edges and one row at its ends. The
+  rows are cut there before any cell is fixed in them, so no cell lands in a
+  keep-out.
 - A bank's read data comes 5.15 to 5.43 ns after the clock edge, and its
   output pins drive at most 64 fF. Each capture register is therefore fixed
-  straight beside its pin, in the two channel rows nearest its bank, before
+  straight beside its pin, in the first free column of the channel, before
   placement, and the read data nets are kept from repair. The four capture
-  clock gates are fenced into their channels. The placer fills the rest of
-  the channels with the banks' address and write data logic.
+  clock gates start in the middle of their channels, unfenced: with fences
+  the clock tree could not buffer the capture registers from inside the
+  channels and ran a skew of 0.91 ns (run warp_lane-06). The placer fills the
+  rest of the channels with the banks' tie cells, the hold buffers of their
+  inputs, part of the command and fill registers, and about a third of the
+  window's A and B words with their select logic (run warp_lane-08).
 - The banks' Liberty and LEF are taken from the PDK. The flow platform's copy
   of the Liberty gives the read data's capacitance limit as 6.4e-14 in a
   picofarad library, which no wire can meet (run warp_lane-03).
 
-Corridor and northern part
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Why the banks stand upright
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The banks block Metal1 to Metal4, and Metal5 runs east-west, so every
-north-south signal passes the 200 um corridor east of the banks on Metal2 and
-Metal4 (832 vertical tracks). About 300 nets need it: the four 48-bit read
-words going north to the window, and the write data, addresses and enables
-going south. The fill, command and weight registers, the window and the
-filter are placed above the banks and in the corridor.
+The first floorplan stacked the banks flat in the south-west, with a
+corridor of 200 um east of them for every north-south wire. The banks block
+Metal1 to Metal4 and Metal5 runs east-west, so only the corridor's Metal2 and
+Metal4 tracks cross the line along the top of the bank stack. Global routing
+counted 815 nets across that line against 484 tracks (run warp_lane-07). The
+logic of the lane does not fit north of the banks, so the window and filter
+straddle the line whatever the placer does. No split of the datapath
+between the two sides gave a cut under about 400 nets with both sides below
+75 % full.
+
+Upright, the banks leave the logic one block of 374 um by 786 um east of
+them, with all four routing layers (Metal2 to Metal5) free. The channels reach that block over the
+banks on Metal5, which has 1,870 tracks along the banks' length. Global
+routing then ended with 2 tracks of overflow (run warp_lane-08).
+
+Logic block
+~~~~~~~~~~~
+
+Most of the fill, command and weight registers and of the window, both
+filter passes and the result register are placed east of the banks, from
+x = 615 um to the east edge of the core. Placement is timing and routability
+driven, with a target density of 0.60.
 
 Pins
 ~~~~
 
 Every port is on the north edge, on Metal4, where the top's buses drop in.
-The groups are placed by ``flow/warp_lane/pins.tcl`` over the logic that
-they feed.
+The upright banks reach from the core's south edge to its north edge, so a
+pin above them could not reach down, and every pin stands over the logic
+block. The groups are placed by ``flow/warp_lane/pins.tcl`` over the logic
+that they feed.
 
 .. list-table::
    :header-rows: 1
@@ -132,22 +159,22 @@ they feed.
      - x (um)
    * - scan
      - ``scan_in[1:0]``, ``scan_en``, ``scan_out[1:0]``
-     - 20 to 80
+     - 622 to 639
    * - result
      - ``res_data[11:0]``
-     - 100 to 200
+     - 650 to 684
    * - weights
      - ``cmd_weight[63:0]``
-     - 220 to 499
+     - 694 to 804
    * - clock and reset
      - ``clk``, ``rst_n``
-     - 519 to 559
+     - 816 to 823
    * - command
      - ``cmd_pixel``, ``cmd_offset``, ``cmd_bank_en``, ``cmd_bank_row``, ``cmd_bank_addr``
-     - 579 to 779
+     - 835 to 907
    * - fill
      - ``fill_valid``, ``fill_bank``, ``fill_addr``, ``fill_data``
-     - 799 to 979, above the corridor, where the fill register sits
+     - 916 to 989
 
 Top floorplan
 -------------
@@ -173,6 +200,209 @@ test, clocks) stand where no SRAM lies below them. The four SRAMs take
 With lanes of 998.88 um and channels of 40 um the die is 4,115.5 um wide.
 Each lane's west edge lies at x = 1,038.88 i um for lane i. The 40 um
 channels between the lanes hold no cells.
+
+Top level as placed
+-------------------
+
+We size the top from its synthesized netlist and the lane's LEF. The flow
+reads the lane's size from that LEF, so the die follows the lane. Figures
+here are from run warp_top-05, which placed the lanes' views from the lane's
+placed layout. Once the lane is routed the flow takes its views from the
+routed layout instead (run warp_top-07).
+
+.. image:: ../runs/warp_top_placed.png
+   :width: 600
+
+The top after detailed placement (run warp_top-07): the strip with its four
+SRAMs along the north edge, the four lanes below it, and the pins on the
+west, north and east edges.
+
+The width holds four lanes of 998.88 um, three channels of 39.84 um (83
+sites, the widest on the site grid under 40 um) and a margin of one site on
+each side: 2 x 4.80 + 4 x 998.88 + 3 x 39.84 = 4,124.64 um.
+
+The strip is sized for 52 % of its free rows:
+
+- Synthesis gives 52,709 cells, 10,819 of them flops, and 970,880 um2.
+- The scan swap adds 16.33 um2 to each flop, 176,670 um2, so the cells need
+  1,147,549 / 0.52 = 2,206,826 um2 of rows.
+- The SRAMs with their keep-outs and the row cut above the lanes take
+  360,327 um2 of the strip.
+- (2,206,826 + 360,327) / 4,115.04 = 623.8 um, so the strip gets 166 rows of
+  3.78 um, 627.48 um. The floorplan counts 1,132,305 um2 of cells on
+  2,221,778 um2 of rows (51.0 %), after it has removed the synthesis buffers.
+
+The height is then 2 x 3.78 + 793.80 + 627.48 = 1,428.84 um, and the die
+4.12 x 1.43 mm (5.89 mm2), 2.89:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - warp_top-05
+   * - top cells
+     - 17,000, 0.43 mm2
+     - 52,709, 0.97 mm2 (1.15 mm2 with scan)
+   * - top flops
+     - about 3,800
+     - 10,819
+   * - lane
+     - 1.02 x 1.31 mm
+     - 0.999 x 0.794 mm
+   * - strip height
+     - 0.35 mm
+     - 0.627 mm
+   * - die
+     - 4.20 x 1.68 mm, 2.5:1
+     - 4.12 x 1.43 mm, 2.89:1
+
+Macros
+~~~~~~
+
+The floorplan script finds every macro by its cell and places it fixed. The
+lanes stand on the core's south edge. The delay FIFO pair ends 150 um west of
+the die's middle and the grid pair starts 150 um east of it, each pair 9.6 um
+apart, with their tops on the core's top edge and their bottoms on the row
+grid. The 300 um gap between the pairs takes the footprint unit, the issue
+registers and the core clock's pin. The placer kept the head register under
+the delay FIFO (x = 0.8 to 2.0 mm) and put the sequencer with the spline
+evaluator (x = 2.5 to 3.2 mm).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place (um)
+     - orientation
+   * - ``u_lane0`` to ``u_lane3``
+     - x = 4.80, 1043.52, 2082.24 and 3120.96, y = 3.78
+     - R0
+   * - ``u_delay_fifo.u_dfifo_lo``, ``u_dfifo_hi``
+     - x = 496.80 and 1209.12, y = 1285.20
+     - R0, pins south
+   * - ``u_grid_buffer.u_grid0``, ``u_grid1``
+     - x = 2212.32 and 2818.08, y = 1304.10
+     - R0, pins south
+
+Rows beside and between the lanes are removed, so the channels stay plain
+and no cell or repair buffer lands there. Each SRAM's capture registers are
+fixed before placement in the second and third rows under it, each under its
+read data pin, since the read data leaves the macro 5.15 to 5.43 ns after the
+edge and its pins drive at most 64 fF. The read paths then have 1.18 ns to
+spare at the slow corner.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - where
+   * - west
+     - ``fs_fill_*`` (199), then ``fs_req_*`` (44)
+     - Metal3
+     - the strip's height, 5 to 75 % and 77 to 97 % of it
+   * - east
+     - ``pix_*`` (50)
+     - Metal3
+     - 20 to 80 % of the strip's height
+   * - north
+     - test and scan, ``clk``, ``rst_n``, ``rt_*``, AHB-Lite
+     - Metal4
+     - only over the three stretches with no SRAM below: west of the delay
+       FIFO, the middle gap, east of the grid SRAMs
+
+``scan_en`` and ``test_mode`` take the west stretch, the core clock, reset and
+raster timing the middle one, and AHB-Lite the east one. Each scan port goes
+to the stretch nearest the chain it serves: a lane's ports towards that
+lane's scan pins, the top's ``clk`` chains by the part of the strip they
+cover, and the ``hclk`` chain towards the bus slave.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width, pitch (um)
+     - extent
+     - joins
+   * - Metal1
+     - 0.44, rails
+     - the strip's rows
+     - TopMetal1
+   * - Metal5
+     - 2.0, 20
+     - over each SRAM
+     - the SRAM's Metal4 pins, TopMetal1
+   * - TopMetal1
+     - 3.2, 50.16
+     - the strip, cut at the lanes
+     - Metal1, Metal5, TopMetal2
+   * - TopMetal2
+     - 6.0, 60.0
+     - the whole die, west to east
+     - the strip's TopMetal1 and the lanes' TopMetal1 pins
+
+TopMetal2 is the engine's supply pin layer. Over the logic Metal5 is left to
+the buses, as in the lane: with Metal5 straps over the whole strip the grid
+generator could not join the rails between them (run warp_top-06). Signals
+route on Metal2 to TopMetal1. The drop has not been measured yet.
+
+Scan and trees
+~~~~~~~~~~~~~~
+
+- The stitch takes the top's chains from the scan ports that the RTL leaves
+  free: all but the last carry ``clk`` chains, the last the ``hclk`` chain.
+  In warp_top-05 that is nine chains of 1,189 ``clk`` flops on bits 0 to 8
+  and 118 ``hclk`` flops on bit 9. A chain that would pass 1,500 flops stops
+  the flow.
+- The core reset gets its own tree after the first placement, groups of
+  eight by place, five levels, kept from later repair (run warp_top-03).
+  ``scan_en`` gets the same kind of tree from the lane's script.
+- The constraints are read again after the scan swap, which would otherwise
+  drop six of the ten exceptions (run warp_top-04).
+
+Placement settings
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - reason
+   * - target density
+     - 0.60
+     - above the strip's 52 %, so that the placer spreads the cells over it
+   * - timing and routability driven
+     - on
+     - the strip's buses run up to 4 mm
+   * - synthesis buffers
+     - removed at the floorplan
+     - they were sized on wire estimates, and placement builds them again
+   * - macro keep-out
+     - 9.6 um beside, 7.56 um below
+     - room to reach the SRAMs' pins and the lanes' ports
+   * - placement regions
+     - none
+     - a region for the sequencer made timing worse (run warp_top-02)
+
+After detailed placement the rows are 60.2 % full, and setup has 0.29 ns to
+spare at the slow corner with ideal clocks, on the tag unit's lookup (run
+warp_top-05). With the routed lane's views it misses by 0.46 ns, on the tag
+unit's loop from its resolve stage back to the lookup key (run warp_top-07).
+The tag unit is the worst in every run, and its margin moves by about 0.5 ns
+from one placement to the next.
+
+The outline is the open point: at 52 % and with lanes of 0.79 mm the die is
+2.89:1, and 2.5:1 at this width needs a die 1.65 mm tall, so the strip
+would be only 37 % full. The lane's shape or the outline has to move.
 
 Bus plan
 --------
@@ -306,7 +536,14 @@ Clock structure
   gates (``sg13g2_slgcp_1`` behind ``clock_gate``) gate the four capture
   registers, the weights, the window's tap stage and rows, and the stages of
   both filter passes. Their test enable is ``scan_en``.
-- The kit's fanout limit of 8 binds the clock tree as well as the data.
+- The kit's fanout limit of 8 binds the clock tree as well as the data, so
+  the lane's leaf clusters take eight sinks at most.
+- The lane's tree is built with a skew bound of 0.25 ns. Sign-off holds every
+  port register within 0.5 ns of the mean arrival (3 % of the period, or
+  0.5 ns with macros), and half of that is left for routing and the fast
+  corner. The tree step built 244 buffers, with an insertion delay of 1.11 to
+  1.38 ns, a skew of 0.27 ns and a largest slew at a register of 102 ps at
+  the slow corner (run warp_lane-08).
 - At the top, one ``clk`` tree drives the strip's registers, the four lane
   clock pins and the top's SRAMs, and is balanced against each lane's
   insertion delay from the lane's timing view. ``hclk`` has its own tree.
@@ -324,25 +561,55 @@ asynchronous ``rst_n`` of the engine is bounded the same way.
 Power grid
 ----------
 
-The lane's grid has three layers.
+The upright banks cut the lane's rows into three parts (channel A, channel B
+and the logic block), and they leave no rows of their own, so the lane's grid
+is joined across the banks on Metal5.
 
-- Metal1 rails, 0.44 um, along the rows.
-- TopMetal1 straps, 3.2 um wide at a 50.16 um pitch (19 VDD and 20 VSS), the
-  full height of the lane. They are the lane's supply pins, where the top's
-  TopMetal2 straps land.
-- Metal5 straps across each bank, 2.0 um wide at a 20 um pitch, joined to the
-  bank's Metal4 supply pins below (``VDD!`` in the lower 38.8 um,
-  ``VDDARRAY!`` in the upper 73.3 um, ``VSS!`` the full height) and to
-  TopMetal1 above. ``VDD!`` and ``VDDARRAY!`` both join VDD.
+.. list-table::
+   :header-rows: 1
 
-Over the logic, the rails join TopMetal1 directly and Metal5 carries signals
-only (run warp_lane-02). The top adds Metal1 rails, Metal5 and TopMetal1
-straps in the strip, and TopMetal2 straps over the whole die for chip power.
+   * - layer
+     - width, pitch (um)
+     - extent
+     - joins
+   * - Metal1
+     - 0.44, rails
+     - the rows
+     - TopMetal1
+   * - Metal5 links
+     - 1.2, about 40 for each net
+     - the core's width, each on a rail of its own net
+     - TopMetal1
+   * - TopMetal1
+     - 3.2, 50.16 (offset 24.88)
+     - the full height of the lane
+     - Metal1, Metal5, the banks' Metal4 pins
+
+- TopMetal1 straps are the lane's supply pins, where the top's TopMetal2
+  straps land. Their offset puts a VDD and a VSS strap in each channel
+  (x = 130.0 and 155.1 um, 456.0 and 481.1 um), since each part of the rows
+  reaches only the straps that cross it. A pitch of 25.08 um would have done
+  that without the offset, but its stacks of vias took a fifth of the Metal2
+  and Metal4 tracks and detailed routing left 284 violations (run
+  warp_lane-08).
+- A bank's supply pins run along its length on Metal4. Upright they lie
+  east-west under four TopMetal1 straps, joined at each crossing by a stack of
+  vias. ``VDD!`` and ``VDDARRAY!`` both join VDD.
+- The Metal5 links join every TopMetal1 strap of their net, also the straps
+  over the banks, which would otherwise reach only their bank. Each lies on a
+  rail of its own net, where only that net's vias stand, and is 1.2 um wide,
+  under the 1.4 um at which the kit wants two cuts in a via. A link that would
+  pass a via of the banks' grid is left out. Twelve links are drawn
+  (``flow/warp_lane/supply_links.tcl``), after the grid generator, which
+  takes Metal5 straps along the rails for a layer that the rails need and
+  stops (runs warp_lane-02 and warp_lane-08).
 
 The static drop is limited to 3 % of the supply a rail, split as 1.5 % in
-the lane and 1.5 % at the top, since their drops add. The top's drop is
-taken from TopMetal2 points at the chip's bump pitch. Neither has been
-measured yet.
+the lane and 1.5 % at the top, since their drops add. The flow's own
+estimate on the routed lane, fed at every TopMetal1 strap, is 8.5 mV on VDD
+and 10.8 mV on VSS (0.7 % and 0.9 % of 1.2 V, run warp_lane-08). Sign-off,
+with the engine's workload and ideal supplies on every TopMetal1 strap,
+measures 0.060 % on VDD and 0.062 % on VSS (run warp_lane-09).
 
 Scan
 ----
@@ -361,14 +628,91 @@ Scan
 - The top has at least three ``clk`` chains and one ``hclk`` chain, and takes
   the lanes' eight chains to its ``scan_in`` and ``scan_out`` bits 5 to 12.
 
+Lane layout flow
+----------------
+
+The lane's flow runs from synthesis to GDS with ``make -f tools/flow.mk``
+(targets ``lane-place``, ``lane-cts``, ``lane-grt``, ``lane-route``,
+``lane-final`` and ``lane-views``). Every stage leaves its database and a
+DEF. A stage is redone only when the content of its scripts or of its part
+of ``flow/warp_lane/config.mk`` changes, and then every stage after it too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - settings
+     - reason
+   * - clock tree
+     - clusters of 8, skew bound 0.25 ns
+     - the kit's fanout limit, and sign-off's port skew (see `Clock structure`_)
+   * - clock tree
+     - the flow's own repair left out; the constraints read again with the tree built, then setup and hold repaired at both corners and the cells legalised
+     - port budgets count from the mean clock arrival, which exists only once the tree is built
+   * - clock tree
+     - hold aimed 0.1 ns past every check, at both corners
+     - the banks' write data and mask need 1.05 ns of hold at slow and 0.41 ns at fast, and the kit's SRAMs have needed that margin once extracted
+   * - global route
+     - 0.65 of Metal2 held back, 0.5 of Metal3, 0.15 of Metal4 and Metal5
+     - Metal2 carries every cell pin and Metal3 the short hops; the long wires get Metal4 and Metal5
+   * - global route
+     - antenna repair with diodes
+     - nets across the banks run long on Metal5
+   * - detailed route
+     - Metal2 to Metal5, the flow's antenna repair after it
+     - the specification's layers for a lane
+   * - fill
+     - ``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells
+     - the kit's decap cells break rule M1.b beside some cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (run warp_lane-08)
+     - setup, slow (ns)
+     - hold (ns)
+     - overflow or violations
+   * - clock tree, after repair
+     - +0.75 (placement estimate)
+     - +0.10, both corners
+     -
+   * - global route
+     - +0.70
+     -
+     - 2 tracks on 2 gcell edges
+   * - detailed route
+     -
+     -
+     - 0 violations, 0 antenna violations
+   * - sign-off parasitics, both modes
+     - +0.36
+     - +0.05
+     -
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make -f tools/flow.mk lane-views`` writes into ``build/flow_lane/views/``
+the GDS, the abstract LEF, the netlist, the SDC, and Liberty and SPEF at
+slow, typical and fast. Each Liberty view is written in a session of its
+own, from the corner's own SPEF and from constraints without the
+``set_driving_cell`` lines: with several corners loaded the fast view takes
+the slow clock to output, and the driving cell would be counted into every
+arc. The SPEF files come from the kit's maximum, nominal and minimum
+extraction rules. The clock to output of ``res_data[0]`` reads 0.82 ns at
+fast, 1.31 ns at typical and 2.15 ns at slow in these views.
+
 Open points
 -----------
 
-- With the lane at 0.78 mm the die comes to about 4.12 x 1.14 mm, 3.6:1,
-  against the 2.5:1 outline. Keeping 52 % in the lane, the outline can only
-  be met by a taller strip or by lanes of another shape. The outline is fixed
-  from both levels' measured areas at RTL freeze.
-- Hold is not yet repaired. Before the clock tree the banks' write data
-  pins miss it by up to 0.36 ns at the slow corner (run warp_lane-05).
-- Repair warns that neighbours could upset ten nets of the lane's reset
-  tree. This is to be checked after routing.
+- With the lane at 0.79 mm the engine's outline misses 2.5:1 (see the top
+  floorplan). Keeping 52 % in the lane, the outline can only be met by a
+  taller strip or by lanes of another shape. The upright banks would allow a
+  narrower, taller lane. The outline is fixed from both levels' measured
+  areas at RTL freeze.
+- The lane's pins moved east, over the logic block, when the banks were
+  stood upright (run warp_lane-07). The bus plan's drops into each lane
+  follow the new pin table above.
+- Repair warns that neighbours' switching could upset six nets of the
+  lane's reset tree and push eight bank input pins over their slew limit.
+  Sign-off does not judge crosstalk, and nothing here measures it.

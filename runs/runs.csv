@@ -6,3 +6,27 @@ warp_lane-03,lane,detailed placement,0.217,0,-0.394,,,,,capture registers fenced
 warp_lane-04,lane,detailed placement,-3.489,-118.984,-0.293,,,,,capture registers fixed at their pins; reset chained by repair
 warp_lane-05,lane,global placement,0.696,0,-0.462,0.0997,,224808,14712,own reset and scan enable trees; ideal clocks
 warp_lane-05,lane,detailed placement,0.867,0,-0.358,,,226083,14888,ideal clocks; hold not yet repaired
+warp_top-01,top,global placement,-2.476,-77.398,-0.682,0.0989,,1210727,,hresetn into a clk synchronizer against the 7.0 ns bound; scan limit raised to 2700 for four chains; ideal clocks
+warp_top-01,top,detailed placement,-2.479,-62.065,-0.650,,,1214570,,tag unit allocation paths -0.76 ns; hold at slow before the clock tree
+warp_top-02,top,global placement,-1.009,-3.995,-0.647,0.0985,,1217736,,sequencer registers in a region under the grid SRAMs
+warp_top-02,top,detailed placement,-0.728,-7.734,-0.651,,,1221271,,sequencer registers in a region under the grid SRAMs
+warp_top-02,top,global placement,-0.048,-0.048,-0.665,0.0996,,1215844,60278,same netlist without the region
+warp_top-02,top,detailed placement,0.129,0,-0.690,,,1218529,60641,same netlist without the region; region dropped
+warp_top-03,top,global placement,-0.337,-0.337,-0.590,0.0993,,1213502,60538,no core reset tree
+warp_top-03,top,detailed placement,0.065,0,-0.635,,,1219360,61209,no core reset tree; worst recovery 0.428 ns through 28 cells
+warp_top-03,top,global placement,0.218,0,-0.602,0.0988,,1215568,60390,core reset tree of five levels
+warp_top-03,top,detailed placement,0.302,0,-0.619,,,1219195,60868,core reset tree; worst recovery 3.404 ns through 6 cells
+warp_top-05,top,global placement,-1.613,-7.666,-0.606,0.0999,,1211074,59703,capture registers fixed at the SRAM pins; nine clk chains; ideal clocks
+warp_top-05,top,detailed placement,0.294,0,-0.605,,,1213861,60075,ideal clocks; hold not yet repaired; early sign-off check passes
+warp_top-05,top,detailed placement,-0.190,-0.289,-0.662,,,1212368,59953,netlist of 52651 cells after the lane's views changed; tag lookup
+warp_top-05,top,detailed placement,-0.608,-2.187,-0.618,,,1214567,60280,netlist of 52602 cells after the lane's views changed; tag lookup
+warp_top-06,top,floorplan,,,,,,,,power grid stopped with Metal5 straps over the strip's logic (PDN-0179)
+warp_top-07,top,global placement,-0.545,-1.437,-0.608,0.0998,,1210771,59494,lane's views from its routed database; ideal clocks
+warp_top-07,top,detailed placement,-0.464,-0.535,-0.651,,,1213463,59880,tag unit resolve to lookup loop 27 cells; hold not yet repaired
+warp_lane-06,lane,clock tree,0.40,0,0.05,,,,,capture fences kept: tree skew 0.911 ns; 268 hold buffers
+warp_lane-06,lane,clock tree,1.29,0,0.10,,,,,capture fences removed before the tree: skew 0.242 ns; 115 hold buffers
+warp_lane-07,lane,global route,,,,13607,,,,banks flat; 815 nets across the bank stack against 484 tracks; stopped
+warp_lane-08,lane,global route,0.699,0,,2,,,,banks upright; flow's estimate at the slow corner
+warp_lane-08,lane,detailed route,0.75,0,,,0,231467,15256,flow's final report; cells and area without fill and banks
+warp_lane-08,lane,sign-off slack,0.361,0,0.048,,0,231467,15256,signoff --only slack electrical; both modes and corners
+warp_lane-09,lane,whole sign-off,0.361,0,0.048,,0,231467,15256,SIGNOFF FAIL: bench checks lacked the top's memories (pass again with --only); record open
