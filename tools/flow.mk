@@ -1,43 +1,98 @@
 # TOOLS
 
-# gatesyn synthesizes; laypnr runs every layout stage of the ORFS make flow.
+# gatesyn synthesizes; laypnr runs every layout stage of the ORFS make flow;
+# openroad draws the pictures and KLayout streams the GDS.
 FLOW_HOME ?= /opt/orfs/flow
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
 NUM_CORES ?= 6
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # LANE
 
 LANE_BUILD ?= build/flow_lane
+LANE_CONFIG := flow/warp_lane/config.mk
 LANE_RTL := rtl/warp_lane.v $(sort $(wildcard rtl/lane_*.v)) rtl/sram_256x64.v rtl/clock_gate.v
 LANE_SDC := constraints/warp_lane_func.sdc
 LANE_NETLIST := $(LANE_BUILD)/synth/warp_lane.v
 LANE_RESULTS := $(LANE_BUILD)/results/ihp-sg13g2/warp_lane/base
 LANE_REPORTS := $(LANE_BUILD)/reports/ihp-sg13g2/warp_lane/base
+LANE_STAMPS := $(LANE_BUILD)/stamps
+LANE_BANK := RM_IHPSG13_1P_256x64_c2_bm_bist
+LANE_BANK_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(LANE_BANK).lef
+
+# Scripts that the flow names as prerequisites of its own stages. It would
+# redo a stage whenever one of them is touched, so it is told to take them as
+# old (-o), and the content stamps below decide instead.
+LANE_HOOKS := flow/warp_lane/pins.tcl flow/warp_lane/banks.tcl flow/common/rows.tcl flow/warp_lane/pdn.tcl \
+	flow/common/fastroute.tcl flow/warp_lane/global_route.tcl
 
 # The flow's own synthesis step copies the netlist again on every call and so
 # redoes every stage after it; -o keeps it out, and the rule for 1_synth.odb
-# below hands over a new netlist instead.
+# below hands over a new netlist instead. The GDS merge hangs on a phony
+# check for KLayout, which would stream the GDS again on every call.
 LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/warp_lane/config.mk) \
+	DESIGN_CONFIG=$(abspath $(LANE_CONFIG)) \
 	WORK_HOME=$(abspath $(LANE_BUILD)) \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(NUM_CORES) \
 	SYNTH_NETLIST_FILES=$(abspath $(LANE_NETLIST)) \
 	-o $(abspath $(LANE_RESULTS))/1_2_yosys.v \
-	-o $(abspath $(LANE_RESULTS))/1_2_yosys.sdc
+	-o $(abspath $(LANE_RESULTS))/1_2_yosys.sdc \
+	-o check-klayout \
+	$(foreach hook,$(LANE_HOOKS),-o $(abspath $(hook)))
 
-.PHONY: lane-synth lane-floorplan lane-place lane-timing lane-picture lane-check lane-early
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views \
+	lane-timing lane-picture lane-routed-picture lane-check lane-early FORCE
+
+# CONTENT STAMPS
+
+# Each stage has a stamp that holds what its run depends on: the settings of
+# its part of the flow configuration (comment lines left out) and a sha256 of
+# each of its scripts. The stamp is rewritten only when that text changes, so
+# make sees a new date only then, and the stage's first database is removed so
+# that the flow redoes that stage and every stage after it, and nothing before.
+lane_settings = awk -v wanted='$(1)' 'BEGIN {split(wanted, names, "|"); for (i in names) keep[names[i]] = 1; section = "DESIGN"} \
+	/^\# [A-Z][A-Z ]*$$/ {section = substr($$0, 3); next} keep[section] && NF && !/^[[:space:]]*\#/' $(LANE_CONFIG)
+
+# $(1) stage, $(2) configuration sections joined by |, $(3) scripts, $(4) files removed on a change
+define lane_stamp
+$(LANE_STAMPS)/$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ $$(call lane_settings,$(2)); $(if $(3),sha256sum $(3);) } > $$@.new
+	@if cmp -s $$@.new $$@; then \
+	  rm $$@.new; \
+	else \
+	  echo "$(1): inputs changed, the stage is redone"; \
+	  rm -f $(4); \
+	  mv $$@.new $$@; \
+	fi
+endef
+
+$(eval $(call lane_stamp,synth,NONE,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl,))
+$(eval $(call lane_stamp,floorplan,DESIGN|FLOORPLAN,flow/common/tracks.tcl flow/common/fastroute.tcl \
+	flow/common/scan_swap.tcl flow/warp_lane/pins.tcl flow/warp_lane/banks.tcl flow/common/rows.tcl flow/warp_lane/pdn.tcl \
+	flow/warp_lane/supply_links.tcl,\
+	$(LANE_RESULTS)/2_1_floorplan.odb))
+$(eval $(call lane_stamp,place,PLACEMENT,flow/common/first_placement.tcl flow/common/scan_stitch.tcl flow/common/fanout_trees.tcl,\
+	$(LANE_RESULTS)/3_1_place_gp_skip_io.odb))
+$(eval $(call lane_stamp,cts,CLOCK TREE,flow/common/post_cts.tcl,$(LANE_RESULTS)/4_1_cts.odb))
+$(eval $(call lane_stamp,grt,GLOBAL ROUTE,flow/warp_lane/global_route.tcl,$(LANE_RESULTS)/5_1_grt.odb))
+$(eval $(call lane_stamp,route,DETAILED ROUTE,,$(LANE_RESULTS)/5_2_route.odb))
+$(eval $(call lane_stamp,fill,FILL,,$(LANE_RESULTS)/5_3_fillcell.odb))
+$(eval $(call lane_stamp,final,FINAL,,$(LANE_RESULTS)/6_1_fill.odb))
+
+# SYNTHESIS
 
 lane-synth: $(LANE_NETLIST)
 
-$(LANE_NETLIST): $(LANE_RTL) $(LANE_SDC) tools/synth.tcl
+$(LANE_NETLIST): $(LANE_STAMPS)/synth
 	mkdir -p $(@D)
 	SYNTH_TOP=warp_lane \
 	SYNTH_RTL="$(LANE_RTL)" \
 	SYNTH_SDC=$(LANE_SDC) \
-	SYNTH_MACROS=RM_IHPSG13_1P_256x64_c2_bm_bist \
+	SYNTH_MACROS=$(LANE_BANK) \
 	SYNTH_NETLIST=$@ \
 	SYNTH_REPORTS=$(@D) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -45,40 +100,95 @@ $(LANE_NETLIST): $(LANE_RTL) $(LANE_SDC) tools/synth.tcl
 	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E "FLOW-040|Warning" $(@D)/synth.log || true
 
-$(LANE_RESULTS)/1_synth.odb: $(LANE_NETLIST) $(LANE_SDC)
+$(LANE_RESULTS)/1_synth.odb: $(LANE_NETLIST)
 	mkdir -p $(@D)
 	cp -p $(LANE_NETLIST) $(LANE_RESULTS)/1_2_yosys.v
 	cp -p $(LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
 	$(LANE_FLOW) do-1_synth
 
-# A changed script or setting removes the stage that runs it, so that the flow
-# redoes that stage and every stage after it.
-LANE_FLOORPLAN_INPUTS := flow/warp_lane/config.mk flow/common/tracks.tcl flow/common/fastroute.tcl \
-	flow/common/scan_swap.tcl
-LANE_PLACE_INPUTS := flow/common/first_placement.tcl flow/common/scan_stitch.tcl flow/common/fanout_trees.tcl
+# LAYOUT
 
-$(LANE_BUILD)/stamps/floorplan: $(LANE_FLOORPLAN_INPUTS)
-	rm -f $(LANE_RESULTS)/2_1_floorplan.odb
-	mkdir -p $(@D)
-	touch $@
-
-$(LANE_BUILD)/stamps/place: $(LANE_PLACE_INPUTS)
-	rm -f $(LANE_RESULTS)/3_1_place_gp_skip_io.odb $(LANE_RESULTS)/3_3_place_gp.odb
-	mkdir -p $(@D)
-	touch $@
-
-lane-floorplan: $(LANE_RESULTS)/1_synth.odb $(LANE_BUILD)/stamps/floorplan
+# One target a stage. Each writes a DEF beside its databases, for the programs
+# that can't read them.
+lane-floorplan: $(LANE_RESULTS)/1_synth.odb $(LANE_STAMPS)/floorplan
 	$(LANE_FLOW) floorplan
 	$(MAKE) -f tools/flow.mk $(LANE_RESULTS)/2_floorplan.def
 
-lane-place: lane-floorplan $(LANE_BUILD)/stamps/place
+lane-place: lane-floorplan $(LANE_STAMPS)/place
 	$(LANE_FLOW) place
 	$(MAKE) -f tools/flow.mk $(LANE_RESULTS)/3_1_place_gp_skip_io.def \
 		$(LANE_RESULTS)/3_3_place_gp.def $(LANE_RESULTS)/3_place.def
 
-# A DEF beside each stage's database, for the programs that can't read it.
+lane-cts: lane-place $(LANE_STAMPS)/cts
+	$(LANE_FLOW) cts
+	$(MAKE) -f tools/flow.mk $(LANE_RESULTS)/4_cts.def
+
+lane-grt: lane-cts $(LANE_STAMPS)/grt
+	$(LANE_FLOW) grt
+	$(MAKE) -f tools/flow.mk $(LANE_RESULTS)/5_1_grt.def
+
+lane-route: lane-grt $(LANE_STAMPS)/route $(LANE_STAMPS)/fill
+	$(LANE_FLOW) route
+	$(MAKE) -f tools/flow.mk $(LANE_RESULTS)/5_2_route.def $(LANE_RESULTS)/5_route.def
+
+# The final step writes 6_final.def itself, before extraction, with the
+# router's patches still in it; the GDS is streamed from that DEF.
+lane-final: lane-route $(LANE_STAMPS)/final
+	$(LANE_FLOW) finish
+
 $(LANE_RESULTS)/%.def: $(LANE_RESULTS)/%.odb
 	DATABASE=$< DEF=$@ $(LAYPNR) -exit flow/common/write_def.tcl > $@.log 2>&1
+
+# HAND-OFF VIEWS
+
+# LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of the
+# final lane, for the top level. Each Liberty view is written in a session of
+# its own: with several corners loaded, every view takes the slow corner's
+# clock to output, which hides hold misses at the top. The constraints lose
+# their driving cell first, which the timing model would otherwise count into
+# every arc. Each session reads its own corner's parasitics.
+LANE_HANDOFF := $(LANE_BUILD)/views
+LANE_HANDOFF_WORK := $(LANE_BUILD)/abstract
+LANE_HANDOFF_RESULTS := $(LANE_HANDOFF_WORK)/results/ihp-sg13g2/warp_lane/base
+LANE_HANDOFF_CORNERS := fast typ slow
+LANE_HANDOFF_FILES := $(LANE_HANDOFF)/warp_lane.lef $(LANE_HANDOFF)/warp_lane.gds $(LANE_HANDOFF)/warp_lane.v \
+	$(LANE_HANDOFF)/warp_lane.sdc \
+	$(foreach corner,$(LANE_HANDOFF_CORNERS),$(LANE_HANDOFF)/warp_lane_$(corner).lib $(LANE_HANDOFF)/warp_lane_$(corner).spef)
+
+LANE_HANDOFF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(LANE_CONFIG)) \
+	WORK_HOME=$(abspath $(LANE_HANDOFF_WORK)) \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(NUM_CORES) \
+	ABSTRACT_SOURCE=6_final
+
+lane-views: lane-final $(LANE_HANDOFF_FILES)
+
+$(LANE_HANDOFF_FILES) &: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc $(LANE_RESULTS)/6_final.gds \
+		flow/common/write_spef.tcl
+	rm -rf $(LANE_HANDOFF_WORK)
+	mkdir -p $(LANE_HANDOFF_RESULTS) $(LANE_HANDOFF)
+	DATABASE=$(LANE_RESULTS)/6_final.odb SPEF=$(abspath $(LANE_HANDOFF))/warp_lane \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -exit flow/common/write_spef.tcl > $(LANE_HANDOFF_WORK)/spef.log 2>&1 \
+	  || { tail -20 $(LANE_HANDOFF_WORK)/spef.log; exit 1; }
+	cp $(LANE_RESULTS)/6_final.odb $(LANE_HANDOFF_RESULTS)/
+	sed '/set_driving_cell/d' $(LANE_RESULTS)/6_final.sdc > $(LANE_HANDOFF_RESULTS)/6_final.sdc
+	for corner in $(LANE_HANDOFF_CORNERS); do \
+	  cp $(LANE_HANDOFF)/warp_lane_$$corner.spef $(LANE_HANDOFF_RESULTS)/6_final.spef; \
+	  $(LANE_HANDOFF_FLOW) CORNERS=$$corner do-generate_abstract > $(LANE_HANDOFF_WORK)/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(LANE_HANDOFF_WORK)/abstract_$$corner.log; exit 1; }; \
+	  grep -q "read_spef" $(LANE_HANDOFF_WORK)/abstract_$$corner.log \
+	    || { echo "the $$corner view was written without parasitics"; exit 1; }; \
+	  cp $(LANE_HANDOFF_RESULTS)/warp_lane_$$corner.lib $(LANE_HANDOFF)/; \
+	done
+	cp $(LANE_HANDOFF_RESULTS)/warp_lane.lef $(LANE_HANDOFF)/
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_HANDOFF)/warp_lane.gds
+	cp $(LANE_RESULTS)/6_final.v $(LANE_HANDOFF)/warp_lane.v
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_HANDOFF)/warp_lane.sdc
+	ls -l $(LANE_HANDOFF)
+
+# REPORTS
 
 # Slack at both corners after global and after detailed placement.
 lane-timing: lane-place
@@ -91,10 +201,19 @@ lane-timing: lane-place
 
 # Picture of the placed lane for the documents, kept under 300 kB.
 lane-picture: lane-place
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
-	EXTRA_LEFS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEFS=$(LANE_BANK_LEF) \
 	DEF=$(LANE_RESULTS)/3_place.def IMAGE=runs/warp_lane_placed.png RESOLUTION=2.2 \
-	openroad -exit flow/common/picture.tcl > $(LANE_BUILD)/picture.log 2>&1
+	$(OPENROAD) -exit flow/common/picture.tcl > $(LANE_BUILD)/picture.log 2>&1
+
+# Picture of the routed lane. The drawing's antialiased edges give thousands
+# of colours; sixteen keep it under 300 kB.
+lane-routed-picture: lane-final
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEFS=$(LANE_BANK_LEF) \
+	DEF=$(LANE_RESULTS)/6_final.def IMAGE=$(LANE_REPORTS)/warp_lane_routed_full.png RESOLUTION=1.4 \
+	$(OPENROAD) -exit flow/common/picture.tcl > $(LANE_BUILD)/routed_picture.log 2>&1 \
+	  || { tail -20 $(LANE_BUILD)/routed_picture.log; exit 1; }
+	pngquant 16 --force --output runs/warp_lane_routed.png $(LANE_REPORTS)/warp_lane_routed_full.png
+	ls -l runs/warp_lane_routed.png
 
 # Floorplan and scan targets of the lane: utilization, banks, keep-outs, pins and chains.
 lane-check: lane-place
