@@ -401,15 +401,21 @@ module tag_unit (
 
   // COMMAND REGISTER
 
-  reg [43:0] bank_fields;
+  // Each bank's field is chosen by comparison rather than by a variable part-select on the
+  // left of an assignment, which some readers of the RTL build wrongly.
+  wire [43:0]  bank_fields;
+  wire [10:0]  read_field0 = {1'b1, resolve_row[1:0], final_slot0, resolve_word[3:2]};
+  wire [10:0]  read_field1 = {1'b1, resolve_row[3:2], final_slot1, resolve_word[20:19]};
 
-  always @(*) begin
-    bank_fields = 44'd0;
-    if (resolve_enable[0])
-      bank_fields[11*bank[1:0] +: 11] = {1'b1, resolve_row[1:0], final_slot0, resolve_word[3:2]};
-    if (resolve_enable[1])
-      bank_fields[11*bank[3:2] +: 11] = {1'b1, resolve_row[3:2], final_slot1, resolve_word[20:19]};
-  end
+  genvar b;
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_bank_field
+      wire to_bank0 = resolve_enable[0] & (bank[1:0] == b);
+      wire to_bank1 = resolve_enable[1] & (bank[3:2] == b);
+
+      assign bank_fields[11*b+10:11*b] = to_bank1 ? read_field1 : (to_bank0 ? read_field0 : 11'd0);
+    end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -70,8 +70,3 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode rst_n drives every core and lane reset directly, past reset_sync and the lane reset register; the tester holds it high while it shifts"
 
-# MUTANTS
-
-[[mutants.keep]]
-module = "clock_gate"
-reason = "flattened, the gated clock is computed in the same zero-delay step as the data it captures, so registers behind the gate take the new value; kept whole it is timed as the cell"
