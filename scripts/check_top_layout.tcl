@@ -1,0 +1,416 @@
+set failures 0
+proc verdict {ok text} {
+  global failures
+  if {$ok} {
+    puts "pass  $text"
+  } else {
+    puts "FAIL  $text"
+    incr failures
+  }
+}
+
+proc finish {} {
+  global failures
+  puts [expr {$failures ? "CHECK FAIL ($failures)" : "CHECK PASS"}]
+  exit [expr {$failures ? 1 : 0}]
+}
+
+set lane_master warp_lane
+set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set widest_channel 40.0
+set longest_chain 1500
+set top_signal_layer TopMetal1
+
+if {![file isfile $::env(DATABASE)]} {
+  puts "FAIL  no database $::env(DATABASE)"
+  incr failures
+  finish
+}
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set stage $::env(STAGE)
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc area_of {master} {
+  global dbu
+  return [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+
+# UTILIZATION
+
+# The strip's utilization is the standard cells' area over the area of the
+# rows left in the strip, once the rows beside the SRAMs and the lanes are cut.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * double([$box dy]) / $dbu / $dbu}]
+}
+# Fill cells are left out, so that a routed database reads as placed.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && ![string match *fill* [$master getName]] && ![string match *decap* [$master getName]]} {
+    set cell_area [expr {$cell_area + [area_of $master]}]
+  }
+}
+verdict [expr {$row_area > 0}] [format "rows in the strip: %.0f um2" $row_area]
+if {$row_area == 0} {
+  finish
+}
+set utilization [expr {100.0 * $cell_area / $row_area}]
+
+if {$stage eq "floorplan"} {
+  verdict [expr {abs($utilization - 52.0) <= 1.0}] [format "starting utilization of the strip %.1f %% (52 +- 1)" $utilization]
+  finish
+} elseif {$stage ne "placed" && $stage ne "routed"} {
+  error "STAGE must be floorplan, placed or routed, not $stage"
+}
+puts [format "note  utilization of the strip %.1f %% (not judged after the floorplan)" $utilization]
+
+# LANES
+
+# Four lanes on the south edge of the core, u_lane0 to u_lane3 from west to
+# east, flush with the core's west and east edges, with channels of at most 40 um.
+set lanes {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $lane_master} {
+    lappend lanes [list [[$inst getBBox] xMin] $inst]
+  } elseif {$master in $sram_masters} {
+    lappend srams [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set lanes [lmap item [lsort -integer -index 0 $lanes] { lindex $item 1 }]
+set srams [lmap item [lsort -integer -index 0 $srams] { lindex $item 1 }]
+verdict [expr {[llength $lanes] == 4}] "four lanes ([llength $lanes])"
+
+set names [lmap lane $lanes { $lane getName }]
+verdict [expr {$names eq {u_lane0 u_lane1 u_lane2 u_lane3}}] "lanes from west to east: $names"
+
+set lane_orientations [lmap lane $lanes { $lane getOrient }]
+verdict [expr {[lsort -unique $lane_orientations] eq "R0"}] "lane orientations: $lane_orientations (R0)"
+
+set seated 1
+foreach lane $lanes {
+  if {[[$lane getBBox] yMin] != [$core yMin] || [$lane getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    set seated 0
+  }
+}
+verdict $seated "lanes fixed on the south edge of the core"
+if {[llength $lanes]} {
+  verdict [expr {[[[lindex $lanes 0] getBBox] xMin] == [$core xMin]}] "first lane flush with the west edge of the core"
+  verdict [expr {[[[lindex $lanes end] getBBox] xMax] == [$core xMax]}] "last lane flush with the east edge of the core"
+}
+
+foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
+  set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+  verdict [expr {$gap >= 0.0 && $gap <= $widest_channel}] \
+    [format "channel between %s and %s: %.2f um (at most %.0f)" [$west getName] [$east getName] $gap $widest_channel]
+}
+
+# Every signal pin of a macro lies on one edge of it, and that edge must face
+# the strip's logic: the north edge for a lane, the south edge for an SRAM.
+proc pin_edges {inst} {
+  set box [$inst getBBox]
+  set edges {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    set found ""
+    foreach {edge distance} [list south [expr {[$pin yMin] - [$box yMin]}] north [expr {[$box yMax] - [$pin yMax]}] \
+                                  west [expr {[$pin xMin] - [$box xMin]}] east [expr {[$box xMax] - [$pin xMax]}]] {
+      if {$distance <= 1000} {
+        set found $edge
+        break
+      }
+    }
+    lappend edges $found
+  }
+  return [lsort -unique $edges]
+}
+
+foreach lane $lanes {
+  set edges [pin_edges $lane]
+  verdict [expr {$edges eq "north"}] "[$lane getName] pins face the strip (edges: $edges)"
+}
+
+# SRAMS
+
+set strip_bottom 0
+foreach lane $lanes {
+  set strip_bottom [expr {max($strip_bottom, [[$lane getBBox] yMax])}]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+verdict [expr {[llength $srams] == 4}] "four SRAMs in the strip ([llength $srams])"
+foreach sram $srams {
+  set box [$sram getBBox]
+  set edges [pin_edges $sram]
+  verdict [expr {[$sram getOrient] eq "R0" && $edges eq "south"}] \
+    "[$sram getName] in [$sram getOrient], pins on its $edges edge (R0, south)"
+  verdict [expr {[$box yMax] <= [$core yMax] && [$core yMax] - [$box yMax] < $row_height && [$box yMin] > $strip_bottom}] \
+    [format "%s on the north edge of the strip (top %.2f um below the core's)" [$sram getName] [um [expr {[$core yMax] - [$box yMax]}]]]
+}
+
+# KEEP-OUTS
+
+# Rows keep 4.8 um from a macro's sides and one row from its edges, and no
+# cell stands beside or between the lanes.
+set halo_x [expr {round(4.8 * $dbu)}]
+set halo_y $row_height
+set in_keepout 0
+set below_strip 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] < $strip_bottom} {
+    incr below_strip
+  }
+  foreach macro [concat $lanes $srams] {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x &&
+        [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
+      incr in_keepout
+      break
+    }
+  }
+}
+verdict [expr {$in_keepout == 0}] "cells inside the macros' keep-outs: $in_keepout"
+verdict [expr {$below_strip == 0}] "cells beside or between the lanes: $below_strip"
+
+# PINS
+
+# fs_* on the west edge, pix_* on the east edge, every other signal on the
+# north edge, none above TopMetal1.
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set wrong_side {}
+set high_pins {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {[string match fs_* $name]} {
+    set wanted west
+  } elseif {[string match pix_* $name]} {
+    set wanted east
+  } else {
+    set wanted north
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      incr pin_count
+      set side ""
+      if {[$box xMin] == [$die xMin]} {
+        set side west
+      } elseif {[$box xMax] == [$die xMax]} {
+        set side east
+      } elseif {[$box yMax] == [$die yMax]} {
+        set side north
+      } elseif {[$box yMin] == [$die yMin]} {
+        set side south
+      }
+      if {$side ne $wanted} {
+        lappend wrong_side "$name ($side)"
+      }
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend high_pins $name
+      }
+    }
+  }
+}
+verdict [expr {$pin_count > 0}] "signal pin shapes: $pin_count"
+verdict [expr {[llength $wrong_side] == 0}] "pins off their edge: [llength $wrong_side] [lrange $wrong_side 0 4]"
+verdict [expr {[llength $high_pins] == 0}] "signal pins above $top_signal_layer: [llength $high_pins] [lrange $high_pins 0 4]"
+
+# ROUTING LAYERS
+
+# The flow's own setting, as the database keeps it, and once routed every
+# signal wire.
+set highest [$tech findRoutingLayer [$block getMaxRoutingLayer]]
+set highest_name [expr {$highest eq "NULL" ? "none" : [$highest getName]}]
+verdict [expr {$highest ne "NULL" && [$block getMaxRoutingLayer] <= $top_level}] "highest signal routing layer: $highest_name ($top_signal_layer)"
+
+if {$stage eq "routed"} {
+  set high_nets 0
+  set routed_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed_nets
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set highest_level 0
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL"} {
+        set highest_level [expr {max($highest_level, [$layer getRoutingLevel])}]
+      }
+    }
+    if {$highest_level > $top_level} {
+      incr high_nets
+    }
+  }
+  verdict [expr {$routed_nets > 0}] "routed signal nets: $routed_nets"
+  verdict [expr {$high_nets == 0}] "signal nets routed above $top_signal_layer: $high_nets"
+}
+
+# SCAN CHAINS
+
+# Each chain is followed from its scan input through the scan data pins, and
+# through the buffers and inverters that repair puts on the way. Each load is
+# listed with the number of inverters in front of it.
+proc scan_loads {net inversions} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD"} {
+      lappend found [list flop $inst $inversions]
+    } elseif {$master eq "warp_lane"} {
+      lappend found [list lane "[$inst getName]/$pin" $inversions]
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      lappend found {*}[scan_loads [[$inst findITerm X] getNet] $inversions]
+    } elseif {[regexp {^sg13g2_inv} $master]} {
+      lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend found [list port [$bterm getName] $inversions]
+  }
+  return $found
+}
+
+# Follows a clock pin back through buffers, inverters and clock gates to the
+# port that drives it.
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master] || [string match sg13g2_lgcp_* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_sdfrbp} $master]} {
+    incr scan_flops
+  } elseif {[regexp {^sg13g2_df} $master]} {
+    incr plain_flops
+  }
+}
+verdict [expr {$plain_flops == 0}] "flops without scan: $plain_flops"
+
+# A lane's chain c is wired from scan_in[10 + 2i + c] and to scan_out[10 + 2i + c].
+set lane_ports_right 1
+foreach lane $lanes {
+  regexp {(\d+)$} [$lane getName] match index
+  foreach chain {0 1} {
+    set bit [expr {10 + 2 * $index + $chain}]
+    set port [$block findBTerm "scan_in\[$bit\]"]
+    set loads {}
+    if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+      set loads [scan_loads [$port getNet] 0]
+    }
+    if {[list lane "[$lane getName]/scan_in\[$chain\]" 0] ni $loads} {
+      set lane_ports_right 0
+      puts "      scan_in\[$bit\] does not reach [$lane getName] scan_in\[$chain\]"
+    }
+    set out [[$lane findITerm "scan_out\[$chain\]"] getNet]
+    set loads {}
+    if {$out ne "NULL"} {
+      set loads [scan_loads $out 0]
+    }
+    if {[list port "scan_out\[$bit\]" 0] ni $loads} {
+      set lane_ports_right 0
+      puts "      [$lane getName] scan_out\[$chain\] does not reach scan_out\[$bit\]"
+    }
+  }
+}
+verdict $lane_ports_right "lane chains on scan bits 10 to 17"
+
+set chains [dict create clk {} hclk {}]
+set chained 0
+for {set chain 0} {$chain < 10} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    verdict 0 "chain $chain has no scan input"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set last ""
+  set end ""
+  set inverted 0
+  set clocks {}
+  while 1 {
+    set loads [scan_loads $net 0]
+    set flops [lsearch -all -inline -index 0 $loads flop]
+    set ports [lsearch -all -inline -index 0 $loads port]
+    if {[llength $flops] != 1} {
+      set found [lsearch -exact -inline -index 1 $ports "scan_out\[$chain\]"]
+      if {$found eq ""} {
+        set found [lindex $ports 0]
+      }
+      set end [lindex $found 1]
+      incr inverted [lindex $found 2]
+      break
+    }
+    set last [lindex $flops 0 1]
+    incr inverted [lindex $flops 0 2]
+    incr length
+    dict incr clocks [clock_port [$last findITerm CLK]]
+    set net [[$last findITerm Q] getNet]
+    if {$length > 2 * $longest_chain} break
+  }
+  set clock_names [dict keys $clocks]
+  verdict [expr {$length > 0 && $length <= $longest_chain}] "chain $chain: $length flops (at most $longest_chain)"
+  verdict [expr {$end eq "scan_out\[$chain\]"}] "chain $chain ends on scan_out\[$chain\] ($end)"
+  verdict [expr {$inverted % 2 == 0}] "chain $chain shifts its data uninverted"
+  verdict [expr {[llength $clock_names] == 1 && [lindex $clock_names 0] in {clk hclk}}] "chain $chain clocked by $clock_names alone"
+  verdict [expr {$last ne "" && ![regexp {(^|\.)meta(\$|\[|$)} [$last getName]]}] "chain $chain ends on no synchronizer's first stage"
+  if {[llength $clock_names] == 1 && [dict exists $chains $clock_names]} {
+    dict lappend chains $clock_names $chain
+  }
+  incr chained $length
+}
+verdict [expr {[llength [dict get $chains clk]] == 9}] "clk chains: [dict get $chains clk] (nine)"
+verdict [expr {[dict get $chains hclk] eq "9"}] "hclk chain: [dict get $chains hclk] (bit 9)"
+verdict [expr {$chained == $scan_flops}] "flops in chains: $chained of $scan_flops"
+
+finish

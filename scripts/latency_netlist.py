@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+BANK_CELL = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
+ISSUE_FLAG = re.compile(r"^u_delay_fifo\.cmd_pixel(\$.*)?$")
+BANK_NAME = re.compile(r"^u_bank([0-3])\.u_mem$")
+INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(", re.DOTALL)
+PIN = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(\\\S+\s|[^(){}\s]*)\s*\)")
+
+
+def statements(text):
+    """Splits a netlist at its semicolons, stepping over escaped names."""
+    start = 0
+    position = 0
+    length = len(text)
+    while position < length:
+        character = text[position]
+        if character == "\\":
+            while position < length and not text[position].isspace():
+                position += 1
+            continue
+        if character == ";":
+            yield start, position + 1
+            start = position + 1
+        position += 1
+
+
+def blank_comments(text):
+    """Comments become spaces of the same length, so that offsets stay those of the file."""
+    return re.sub(r"//[^\n]*|/\*.*?\*/", lambda match: re.sub(r"[^\n]", " ", match.group(0)), text, flags=re.DOTALL)
+
+
+def read_netlist(path):
+    text = Path(path).read_text()
+    plain = blank_comments(text)
+    modules = {}
+    module = None
+    for start, end in statements(plain):
+        body = plain[start:end]
+        head = re.match(r"\s*module\s+(\S+)", body)
+        if head:
+            module = head.group(1)
+            modules[module] = []
+            continue
+        if module is None:
+            continue
+        if re.match(r"\s*endmodule", body):
+            module = None
+            continue
+        match = INSTANCE.match(body)
+        if match and match.group(1) not in ("input", "output", "inout", "wire", "assign", "reg"):
+            name = match.group(2)
+            name = name[1:] if name.startswith("\\") else name
+            modules[module].append((match.group(1), name, start, end))
+    return text, modules
+
+
+def reference(name):
+    """A name as a hierarchical reference: escaped unless it is a plain identifier."""
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else "\\" + name + " "
+
+
+def fail(message):
+    print(f"LATENCY FAIL: {message}")
+    sys.exit(1)
+
+
+def bypass(text, instances, wanted):
+    """Replaces one flop with a buffer from its D to its Q net, so that its stage is skipped."""
+    for cell, name, start, end in instances:
+        if name != wanted:
+            continue
+        pins = {pin: net.strip() for pin, net in PIN.findall(text[start:end])}
+        if not re.match(r"sg13g2_s?df", cell) or not pins.get("D") or not pins.get("Q"):
+            fail(f"{wanted} is a {cell}, not a flop with D and Q connected")
+        data_in = pins["D"] + (" " if pins["D"].startswith("\\") else "")
+        data_out = pins["Q"] + (" " if pins["Q"].startswith("\\") else "")
+        buffer = f"\n sg13g2_buf_1 {reference(name)} (.A({data_in}),\n    .X({data_out}));"
+        return text[:start] + buffer + text[end:]
+    fail(f"no instance {wanted} to bypass")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Probes of the fixed latencies in the routed netlists.")
+    parser.add_argument("--top", required=True, help="netlist of warp_top, with the lanes as instances")
+    parser.add_argument("--lane", required=True, help="netlist of warp_lane")
+    parser.add_argument("--out", required=True, help="folder for the probes and any damaged netlist")
+    parser.add_argument("--bypass", help="top-level flop replaced by a buffer, for a run that must fail")
+    arguments = parser.parse_args()
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    top_text, top_modules = read_netlist(arguments.top)
+    lane_text, lane_modules = read_netlist(arguments.lane)
+    if "warp_top" not in top_modules:
+        fail(f"{arguments.top} holds no module warp_top")
+    if "warp_lane" not in lane_modules:
+        fail(f"{arguments.lane} holds no module warp_lane")
+    if "warp_lane" in top_modules:
+        fail(f"{arguments.top} defines warp_lane itself, so the lane's netlist would not be bound")
+
+    top = top_modules["warp_top"]
+    lanes = sorted(name for cell, name, _, _ in top if cell == "warp_lane")
+    if lanes != LANES:
+        fail(f"the top instantiates the lanes {lanes}, expected {LANES}")
+
+    flags = [name for cell, name, _, _ in top if ISSUE_FLAG.match(name) and re.match(r"sg13g2_s?df", cell)]
+    if len(flags) != 1:
+        fail(f"expected one flop of the issue register's pixel flag, found {flags}")
+
+    banks = {}
+    for cell, name, _, _ in lane_modules["warp_lane"]:
+        match = BANK_NAME.match(name)
+        if cell == BANK_CELL and match:
+            banks[int(match.group(1))] = name
+    if sorted(banks) != [0, 1, 2, 3]:
+        fail(f"expected banks u_bank0 to u_bank3 of {BANK_CELL} in the lane, found {sorted(banks.values())}")
+
+    lines = [f"// Generated by scripts/latency_netlist.py from {arguments.top} and {arguments.lane}; do not edit.",
+             f"assign issue_pixel = dut.{reference(flags[0])}.Q;"]
+    for lane_index, lane in enumerate(LANES):
+        for bank_index in range(4):
+            index = 4 * lane_index + bank_index
+            macro = f"dut.{lane}.{reference(banks[bank_index])}"
+            lines.append(f"assign bank_enable[{index}] = {macro}.A_MEN;")
+            lines.append(f"assign bank_write[{index}] = {macro}.A_WEN;")
+            lines.append(f"assign bank_address[{index}] = {macro}.A_ADDR;")
+            lines.append(f"assign bank_data[{index}] = {macro}.A_DIN[47:0];")
+    (out / "latency_probes.svh").write_text("\n".join(lines) + "\n")
+    print(f"probes: issue flag {flags[0]}, banks {', '.join(banks[b] for b in range(4))} in {', '.join(LANES)}")
+
+    top_out = out / "warp_top.v"
+    if arguments.bypass:
+        top_out.write_text(bypass(top_text, top, arguments.bypass))
+        print(f"damaged copy of the top: {arguments.bypass} bypassed, in {top_out}")
+    else:
+        top_out.write_text(top_text)
+
+
+if __name__ == "__main__":
+    main()
