@@ -1,0 +1,232 @@
+# TOOLS
+
+# laypnr times the flat design, writes the top's netlist and estimated wires
+# from its layout databases, and runs the floorplan check; Poppy simulates the
+# netlists for the latencies, with the kit's cell models and no delays.
+LAYPNR ?= /usr/local/bin/laypnr
+POPPY ?= poppy
+PYTHON ?= python3
+OWN_THREADS ?= 4
+OWN_DIR ?= build/own
+OWN_PLATFORM ?= /opt/orfs/flow/platforms/ihp-sg13g2
+OWN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+OWN_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+.PHONY: flat-timing latency-netlist top-check-own
+
+# LEVELS
+
+# Each level's netlist and parasitics come from its whole sign-off run when
+# that has written them, and from the level's own flow otherwise.
+OWN_TOP_SIGNOFF ?= build/signoff_top
+OWN_LANE_SIGNOFF ?= build/signoff_lane
+OWN_TOP_RESULTS ?= build/flow_top/results/ihp-sg13g2/warp_top/base
+OWN_LANE_VIEWS ?= build/flow_lane/views
+OWN_CORNER_slow := slow_1p08V_125C
+OWN_CORNER_fast := fast_1p32V_m40C
+
+ifneq ($(wildcard $(OWN_LANE_SIGNOFF)/layout/final.v),)
+OWN_LANE_FROM := sign-off run $(OWN_LANE_SIGNOFF)
+OWN_LANE_NETLIST := $(OWN_LANE_SIGNOFF)/layout/final.v
+own_lane_spef = $(OWN_LANE_SIGNOFF)/parasitics/$(OWN_CORNER_$(1)).spef
+else
+OWN_LANE_FROM := lane flow's views $(OWN_LANE_VIEWS)
+OWN_LANE_NETLIST := $(OWN_LANE_VIEWS)/warp_lane.v
+own_lane_spef = $(OWN_LANE_VIEWS)/warp_lane_$(1).spef
+endif
+
+ifneq ($(wildcard $(OWN_TOP_SIGNOFF)/layout/final.v),)
+OWN_TOP_FROM := sign-off run $(OWN_TOP_SIGNOFF)
+OWN_TOP_NETLIST := $(OWN_TOP_SIGNOFF)/layout/final.v
+own_top_spef = $(OWN_TOP_SIGNOFF)/parasitics/$(OWN_CORNER_$(1)).spef
+else ifneq ($(wildcard $(OWN_TOP_RESULTS)/6_final.v),)
+# The flow extracts the top once, with one set of rules, so its SPEF serves
+# both corners. Its netlist leaves out the antenna diodes that the SPEF joins.
+OWN_TOP_FROM := top flow's final stage $(OWN_TOP_RESULTS)
+OWN_TOP_NETLIST := $(OWN_TOP_RESULTS)/6_final.v
+own_top_spef = $(OWN_TOP_RESULTS)/6_final.spef
+else
+OWN_TOP_FROM := none
+endif
+
+# Newest placed or routed database of the top, for the runs that may take a
+# layout before it is routed.
+OWN_TOP_STAGES := 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb
+own_newest = $(if $(1),$(firstword $(shell ls -t $(1))))
+OWN_TOP_DATABASE ?= $(call own_newest,$(wildcard $(addprefix $(OWN_TOP_RESULTS)/,$(OWN_TOP_STAGES))))
+
+# FLAT TIMING
+
+# Setup and hold of every path across the lanes' boundaries, with the lane
+# netlists linked under u_lane0 to u_lane3 and each level's parasitics, one
+# timing run for each corner and mode. The inputs are copied first, so that a
+# flow that writes its results meanwhile can't mix two runs. FLAT_TOP =
+# placed times the newest placed top on wires estimated from its placement,
+# before the top is routed. FLAT_DAMAGE = lane-spef cuts the lanes' SPEF after
+# its first net, and period cuts the functional clock to 5 ns; either run must
+# fail.
+FLAT_DIR := $(OWN_DIR)/flat
+FLAT_INPUTS := $(FLAT_DIR)/inputs
+FLAT_TOP ?= routed
+FLAT_DAMAGE ?=
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_SRAM_CORNER_slow := slow_1p08V_125C
+FLAT_SRAM_CORNER_fast := fast_1p32V_m55C
+flat_libs = $(OWN_PLATFORM)/lib/sg13g2_stdcell_$(OWN_CORNER_$(1)).lib \
+	$(foreach sram,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lib/$(sram)_$(FLAT_SRAM_CORNER_$(1)).lib)
+FLAT_LEFS := $(OWN_PLATFORM)/lef/sg13g2_tech.lef $(OWN_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach sram,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lef/$(sram).lef)
+flat_sdc = $(if $(filter period,$(FLAT_DAMAGE)),$(FLAT_DIR)/warp_top_$(1).sdc,constraints/warp_top_$(1).sdc)
+
+ifeq ($(FLAT_TOP),placed)
+FLAT_TOP_FROM := placed database $(OWN_TOP_DATABASE), wires estimated from the placement
+else
+FLAT_TOP_FROM := $(OWN_TOP_FROM)
+endif
+
+# $(1) file, $(2) its copy
+own_copy = if [ -f "$(1)" ]; then cp -p $(1) $(2); else echo "FLAT TIMING FAIL: no file '$(1)'"; fi
+
+# $(1) corner, $(2) mode
+define flat_corner_mode
+	@echo "timing $(2) at $(1)"
+	@MODE=$(2) CORNER=$(1) LEFS="$(FLAT_LEFS)" LIBS="$(call flat_libs,$(1))" SDC=$(call flat_sdc,$(2)) \
+	TOP_NETLIST=$(FLAT_INPUTS)/warp_top.v TOP_SPEF=$(FLAT_INPUTS)/warp_top_$(1).spef \
+	LANE_NETLIST=$(FLAT_INPUTS)/warp_lane.v LANE_SPEF=$(FLAT_INPUTS)/warp_lane_$(1).spef \
+	REPORT=$(FLAT_DIR)/$(2)_$(1).rpt \
+	  $(LAYPNR) -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(2)_$(1).log 2>&1; \
+	echo $$? > $(FLAT_DIR)/$(2)_$(1).status; \
+	grep -E "^FAIL" $(FLAT_DIR)/$(2)_$(1).log | head -6; \
+	grep -E "^(FLAT TIMING|TOTAL)" $(FLAT_DIR)/$(2)_$(1).log || tail -3 $(FLAT_DIR)/$(2)_$(1).log
+
+endef
+
+flat-timing:
+	rm -rf $(FLAT_DIR)
+	mkdir -p $(FLAT_INPUTS)
+	@echo "top:  $(FLAT_TOP_FROM)"
+	@echo "lane: $(OWN_LANE_FROM)"
+ifeq ($(FLAT_TOP),placed)
+	test -n "$(OWN_TOP_DATABASE)" || { echo "FLAT TIMING FAIL: the top has no placed database"; exit 1; }
+	ESTIMATE_DATABASE=$(OWN_TOP_DATABASE) LIBS="$(call flat_libs,slow)" LANE_LIB=$(OWN_LANE_VIEWS)/warp_lane_slow.lib \
+	PLATFORM_DIR=$(OWN_PLATFORM) TOP_NETLIST=$(FLAT_INPUTS)/warp_top.v TOP_SPEF=$(FLAT_INPUTS)/warp_top_slow.spef \
+	  $(LAYPNR) -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/estimate.log 2>&1 \
+	  || { tail -5 $(FLAT_DIR)/estimate.log; exit 1; }
+	cp -p $(FLAT_INPUTS)/warp_top_slow.spef $(FLAT_INPUTS)/warp_top_fast.spef
+else
+	@$(call own_copy,$(OWN_TOP_NETLIST),$(FLAT_INPUTS)/warp_top.v)
+	@$(foreach corner,$(FLAT_CORNERS),$(call own_copy,$(call own_top_spef,$(corner)),$(FLAT_INPUTS)/warp_top_$(corner).spef);)
+endif
+	@$(call own_copy,$(OWN_LANE_NETLIST),$(FLAT_INPUTS)/warp_lane.v)
+	@$(foreach corner,$(FLAT_CORNERS),$(call own_copy,$(call own_lane_spef,$(corner)),$(FLAT_INPUTS)/warp_lane_$(corner).spef);)
+ifeq ($(filter lane-spef,$(FLAT_DAMAGE)),lane-spef)
+	for corner in $(FLAT_CORNERS); do \
+	  sed -n '1,/^\*END/p' $(FLAT_INPUTS)/warp_lane_$$corner.spef > $(FLAT_INPUTS)/cut.spef; \
+	  mv $(FLAT_INPUTS)/cut.spef $(FLAT_INPUTS)/warp_lane_$$corner.spef; \
+	done
+endif
+ifeq ($(filter period,$(FLAT_DAMAGE)),period)
+	for mode in $(FLAT_MODES); do \
+	  sed 's/-name clk -period 7.2727/-name clk -period 5.0/' constraints/warp_top_$$mode.sdc > $(FLAT_DIR)/warp_top_$$mode.sdc; \
+	done
+	! cmp -s constraints/warp_top_func.sdc $(FLAT_DIR)/warp_top_func.sdc \
+	  || { echo "FLAT TIMING FAIL: the functional clock period was not found to cut"; exit 1; }
+endif
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_corner_mode,$(corner),$(mode))))
+	@{ echo "top:  $(FLAT_TOP_FROM)"; echo "lane: $(OWN_LANE_FROM)"; \
+	   cd $(FLAT_INPUTS) && sha256sum * | awk '{print "  " substr($$1, 1, 12), $$2}'; cd $(CURDIR); \
+	   echo "SPEF warnings on pins that the netlists lack: $$(grep -c 'STA-16\(47\|54\)' $(FLAT_DIR)/func_slow.log)"; \
+	   printf '%-6s %-5s %8s %8s %9s %8s %8s %9s\n' mode corner "setup at" worst TNS "hold at" worst total; \
+	   grep -h "^TOTAL" $(FLAT_DIR)/*.log | awk '{printf "%-6s %-5s %8s %8s %9s %8s %8s %9s\n", $$2, $$3, $$5, $$6, $$7, $$9, $$10, $$11}'; \
+	} | tee $(FLAT_DIR)/summary.txt
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  test "$$(cat $(FLAT_DIR)/$${mode}_$$corner.status 2>/dev/null)" = 0 || failed=$$((failed + 1)); \
+	done; done; \
+	if [ $$failed -eq 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL ($$failed of 4 corner and mode runs)"; exit 1; fi
+
+# LATENCIES ON THE NETLISTS
+
+# The routed top with the routed lanes bound under its lane instances; until
+# the top is routed, its newest placed database stands in, and the run says
+# so. LATENCY_DAMAGE = fill-station bypasses lane 2's fill station valid flop,
+# and pixel-stage one stage of the output pipeline's valid; either run must fail.
+LATENCY_DIR := $(OWN_DIR)/latency
+LATENCY_SEED ?= 1
+LATENCY_DAMAGE ?=
+LATENCY_BYPASS_fill-station := g_fill_station[2].u_fill_station.fill_valid$$_DFF_PP0_
+LATENCY_BYPASS_pixel-stage := u_output_fifo.pixel_stage[4]$$_DFF_PP0_
+LATENCY_SRAM_MODELS := $(OWN_KIT)/sg13g2_sram/verilog
+LATENCY_CELL_MODELS := $(OWN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(OWN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(foreach sram,$(OWN_SRAMS),$(LATENCY_SRAM_MODELS)/$(sram).v) \
+	$(LATENCY_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(LATENCY_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+ifeq ($(OWN_TOP_FROM),none)
+LATENCY_TOP_NETLIST := $(LATENCY_DIR)/placed/warp_top.v
+LATENCY_TOP_FROM := placed database $(OWN_TOP_DATABASE) (the top is not routed yet)
+else
+LATENCY_TOP_NETLIST := $(OWN_TOP_NETLIST)
+LATENCY_TOP_FROM := $(OWN_TOP_FROM)
+endif
+
+latency-netlist:
+	rm -rf $(LATENCY_DIR)
+	mkdir -p $(LATENCY_DIR)/placed
+	@echo "top:  $(LATENCY_TOP_FROM)"
+	@echo "lane: $(OWN_LANE_FROM)"
+ifeq ($(OWN_TOP_FROM),none)
+	test -n "$(OWN_TOP_DATABASE)" || { echo "LATENCY FAIL: the top has no placed or routed layout"; exit 1; }
+	DATABASE=$(OWN_TOP_DATABASE) NETLIST=$(LATENCY_TOP_NETLIST) $(LAYPNR) -exit flow/common/write_netlist.tcl \
+	  > $(LATENCY_DIR)/placed/netlist.log 2>&1 || { tail -5 $(LATENCY_DIR)/placed/netlist.log; exit 1; }
+endif
+ifneq ($(LATENCY_DAMAGE),)
+	test -n '$(LATENCY_BYPASS_$(LATENCY_DAMAGE))' || { echo "LATENCY FAIL: unknown LATENCY_DAMAGE '$(LATENCY_DAMAGE)'"; exit 1; }
+endif
+	$(PYTHON) scripts/latency_netlist.py --top $(LATENCY_TOP_NETLIST) --lane $(OWN_LANE_NETLIST) --out $(LATENCY_DIR) \
+	  $(if $(LATENCY_DAMAGE),--bypass '$(LATENCY_BYPASS_$(LATENCY_DAMAGE))')
+	@start=$$(date +%s%N); \
+	$(POPPY) sim +define+FUNCTIONAL -nospecify --threads $(OWN_THREADS) --seed $(LATENCY_SEED) \
+	  $(addprefix -v ,$(LATENCY_CELL_MODELS)) +incdir+$(LATENCY_DIR) --top latency_tb \
+	  tb/ahb_master.sv tb/fs_model.sv tests/latency_tb.sv $(OWN_LANE_NETLIST) $(LATENCY_DIR)/warp_top.v \
+	  > $(LATENCY_DIR)/simulation.log 2>&1; \
+	status=$$?; \
+	echo "simulation: $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(LATENCY_DIR)/simulation.log; \
+	grep -v -i warning $(LATENCY_DIR)/simulation.log | grep -E "^(ERROR|LATENCY|RESULT|simulation)" | head -16; \
+	last=$$(grep -E "^LATENCY (PASS|FAIL)" $(LATENCY_DIR)/simulation.log | tail -1); \
+	test $$status -eq 0 && test "$$last" = "LATENCY PASS"
+
+# TOP FLOORPLAN AND SCAN TARGETS
+
+# The floorplan database is held to the starting utilization, the placed one
+# to the rest, and the final one also to its routed layers.
+# TOP_CHECK_DAMAGE = channel moves u_lane1 10 um east in a copy of the placed
+# database, which must fail.
+TOP_CHECK_DIR := $(OWN_DIR)/top_check
+TOP_CHECK_DAMAGE ?=
+TOP_CHECK_PLACED := $(OWN_TOP_RESULTS)/3_place.odb
+
+top-check-own:
+	rm -rf $(TOP_CHECK_DIR)
+	mkdir -p $(TOP_CHECK_DIR)
+	test -f $(OWN_TOP_RESULTS)/2_floorplan.odb || { echo "CHECK FAIL: the top has no floorplan database"; exit 1; }
+	test -f $(TOP_CHECK_PLACED) || { echo "CHECK FAIL: the top has no placed database"; exit 1; }
+ifeq ($(TOP_CHECK_DAMAGE),channel)
+	printf '%s\n' 'read_db $(TOP_CHECK_PLACED)' 'set lane [[ord::get_db_block] findInst u_lane1]' \
+	  '$$lane setPlacementStatus PLACED' 'lassign [$$lane getLocation] x y' \
+	  '$$lane setLocation [expr {$$x + 10 * [[ord::get_db_block] getDbUnitsPerMicron]}] $$y' \
+	  '$$lane setPlacementStatus FIRM' 'write_db $(TOP_CHECK_DIR)/damaged.odb' > $(TOP_CHECK_DIR)/damage.tcl
+	$(LAYPNR) -exit $(TOP_CHECK_DIR)/damage.tcl > $(TOP_CHECK_DIR)/damage.log 2>&1 || { tail -5 $(TOP_CHECK_DIR)/damage.log; exit 1; }
+	STAGE=placed DATABASE=$(TOP_CHECK_DIR)/damaged.odb $(LAYPNR) -exit scripts/check_top_layout.tcl
+else ifneq ($(TOP_CHECK_DAMAGE),)
+	@echo "CHECK FAIL: unknown TOP_CHECK_DAMAGE '$(TOP_CHECK_DAMAGE)'"; exit 1
+else
+	STAGE=floorplan DATABASE=$(OWN_TOP_RESULTS)/2_floorplan.odb $(LAYPNR) -exit scripts/check_top_layout.tcl
+	STAGE=placed DATABASE=$(TOP_CHECK_PLACED) $(LAYPNR) -exit scripts/check_top_layout.tcl
+	if [ -f $(OWN_TOP_RESULTS)/6_final.odb ]; then \
+	  STAGE=routed DATABASE=$(OWN_TOP_RESULTS)/6_final.odb $(LAYPNR) -exit scripts/check_top_layout.tcl; \
+	else \
+	  echo "note  the top is not routed, so its routed layers are not checked"; \
+	fi
+endif
