@@ -21,6 +21,7 @@
     "rtl/tag_refcount.v",
     "rtl/tag_victim.v",
     "rtl/tag_window.v",
+    "rtl/tag_queue.v",
     "rtl/tag_unit.v",
     "rtl/fill_queue.v",
     "rtl/fill_station.v",

@@ -264,8 +264,7 @@ Scan chains
      - lane ``i``'s chains 0 and 1
 
 Every chain holds at most 1,500 flops and is clocked by one clock. The top
-has about 10,600 ``clk`` flops, so nine chains of about 1,200 leave room
-for growth.
+has about 11,700 ``clk`` flops, so nine chains hold about 1,300 each.
 
 Registers
 ---------

@@ -73,37 +73,22 @@ module tag_unit (
     .read_lookup     (window_lookup)
   );
 
-  // STAGE REGISTERS
+  // STAGES
 
-  // lookup stage: the tag compare runs on these
+  // A read moves from the window through the request register, the lookup stage (the key
+  // copies in the array), the match stage (the array's quarter hits) and the queue, whose
+  // head is the resolve stage. The lookup and match stages never stall: the request register
+  // lets a read go only while fewer than four reads are on their way, which the queue can
+  // always hold. An item is {pixel, offset, phase x, phase y, scale x, scale y, enable, row,
+  // needed, y, word} in 96:0, with port i's y in 18i+51:18i+34 and word in 17i+16:17i.
+  reg        request_valid;
+  reg [96:0] request_item;
   reg        lookup_valid;
-  reg        lookup_pixel;
-  reg [1:0]  lookup_offset;
-  reg [5:0]  lookup_phase_x;
-  reg [5:0]  lookup_phase_y;
-  reg [1:0]  lookup_scale_x;
-  reg [1:0]  lookup_scale_y;
-  reg [1:0]  lookup_enable;
-  reg [3:0]  lookup_row;
-  reg [35:0] lookup_y;
-  reg [33:0] lookup_word;
-  reg [1:0]  lookup_needed;
-
-  // resolve stage: hits, misses and the victim
-  reg        resolve_valid;
-  reg        resolve_pixel;
-  reg [1:0]  resolve_offset;
-  reg [5:0]  resolve_phase_x;
-  reg [5:0]  resolve_phase_y;
-  reg [1:0]  resolve_scale_x;
-  reg [1:0]  resolve_scale_y;
-  reg [1:0]  resolve_enable;
-  reg [3:0]  resolve_row;
-  reg [35:0] resolve_y;
-  reg [33:0] resolve_word;
-  reg [1:0]  resolve_needed;
-  reg [1:0]  resolve_found;
-  reg [11:0] resolve_slot;
+  reg [96:0] lookup_item;
+  reg        match_valid;
+  reg [96:0] match_item;
+  reg [1:0]  match_same_before;   // the allocation seen at the lookup stage is this tile
+  reg [2:0]  outstanding;         // reads in the lookup and match stages and the queue
 
   // command register, written into the delay FIFO
   reg        command_valid;
@@ -115,13 +100,21 @@ module tag_unit (
   reg [1:0]  command_had;         // the row held a slot before
   reg [11:0] command_old;
 
-  // allocation made at the last edge, and the slots of the two before
+  // allocation made now, with the victim search's candidate
+  wire        allocate;
+  wire        candidate_valid;
+  wire [5:0]  candidate;
+  wire [17:0] allocate_y;
+  wire [12:0] allocate_tile;
+
+  // allocation made at the last edge, and the slots of the three before
   reg        allocated;
+  reg        allocated_port;
   reg [5:0]  allocated_slot;
   reg [17:0] allocated_y;
   reg [12:0] allocated_tile;
-  reg [1:0]  allocated_before;
-  reg [11:0] allocated_slot_before;
+  reg [2:0]  allocated_before;
+  reg [17:0] allocated_slot_before;
 
   // copy of the command written at the last edge, whose references are taken now
   reg        copy_valid;
@@ -140,24 +133,49 @@ module tag_unit (
   reg [3:0]  held_valid;
   reg [23:0] held_slot;
 
+  // REQUEST REGISTER
+
+  wire [96:0] window_item = {window_pixel, window_offset, window_phase_x, window_phase_y,
+                             window_scale_x, window_scale_y, window_enable, window_row,
+                             window_lookup, window_y, window_word};
+  wire        request_move = request_valid & ~outstanding[2];
+
+  assign window_ready = ~request_valid | request_move;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else if (field_start) begin
+      request_valid <= 1'b0;
+    end else if (window_ready) begin
+      request_valid <= window_valid;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_item <= 97'd0;
+    end else if (window_valid & window_ready) begin
+      request_item <= window_item;
+    end
+  end
+
   // TAG ARRAY
 
-  wire [1:0]  lookup_hit;
-  wire [11:0] lookup_hit_slot;
-  wire        allocate;
-  wire [5:0]  candidate;
-  wire [17:0] allocate_y;
-  wire [12:0] allocate_tile;
+  wire [7:0]  quarter_hit;
+  wire [31:0] quarter_index;
 
+  // The array registers each allocation and writes it one edge later, so that the resolve
+  // logic does not drive the 64 entries.
   tag_array u_array (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .field_start    (field_start),
-    .lookup_y       (lookup_y),
-    .lookup_tile    ({lookup_word[33:21], lookup_word[16:4]}),
-    .hit            (lookup_hit),
-    .hit_slot       (lookup_hit_slot),
+    .key_y          (request_item[69:34]),
+    .key_tile       ({request_item[33:21], request_item[16:4]}),
+    .quarter_hit    (quarter_hit),
+    .quarter_index  (quarter_index),
     .write_enable   (allocate),
     .write_slot     (candidate),
     .write_y        (allocate_y),
@@ -167,44 +185,154 @@ module tag_unit (
     .pending        (slot_pending)
   );
 
+  // LOOKUP AND MATCH STAGES
+
+  // The array compares during the lookup stage against the tags written up to that edge, so
+  // the allocation made at that edge, and the one made at the next, are taken in here.
+  wire [1:0]  lookup_same;
+  wire [1:0]  push_found;
+  wire [11:0] push_slot;
+
+  genvar i;
+  generate
+    for (i = 0; i < 2; i = i + 1) begin : g_match
+      wire [17:0] lookup_y = lookup_item[34+18*i+17:34+18*i];
+      wire [12:0] lookup_tile = lookup_item[17*i+16:17*i+4];
+      wire [17:0] match_y = match_item[34+18*i+17:34+18*i];
+      wire [12:0] match_tile = match_item[17*i+16:17*i+4];
+      wire [3:0]  hit = quarter_hit[4*i+3:4*i];
+      wire [15:0] index = quarter_index[16*i+15:16*i];
+
+      assign lookup_same[i] = allocated & (allocated_y == lookup_y) & (allocated_tile == lookup_tile);
+
+      // quarter hits to a slot
+      wire       array_found = |hit;
+      wire [5:0] array_slot = {hit[3] | hit[2], hit[3] | hit[1],
+                               index[15:12] | index[11:8] | index[7:4] | index[3:0]};
+
+      // allocation seen at the lookup stage
+      wire       over_before = allocated_before[0] & (allocated_slot_before[5:0] == array_slot);
+      wire       found_before = match_same_before[i] | (array_found & ~over_before);
+      wire [5:0] slot_before = match_same_before[i] ? allocated_slot_before[5:0] : array_slot;
+
+      // allocation of the last edge
+      wire       same_now = allocated & (allocated_y == match_y) & (allocated_tile == match_tile);
+      wire       over_now = allocated & (allocated_slot == slot_before);
+
+      assign push_found[i] = same_now | (found_before & ~over_now);
+      assign push_slot[6*i+5:6*i] = same_now ? allocated_slot : slot_before;
+    end
+  endgenerate
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+      match_valid  <= 1'b0;
+    end else if (field_start) begin
+      lookup_valid <= 1'b0;
+      match_valid  <= 1'b0;
+    end else begin
+      lookup_valid <= request_move;
+      match_valid  <= lookup_valid;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_item       <= 97'd0;
+      match_item        <= 97'd0;
+      match_same_before <= 2'd0;
+    end else begin
+      lookup_item       <= request_item;
+      match_item        <= lookup_item;
+      match_same_before <= lookup_same;
+    end
+  end
+
+  // QUEUE
+
+  wire        resolve_valid;
+  wire [96:0] resolve_item;
+  wire [1:0]  resolve_stored;
+  wire [11:0] resolve_stored_slot;
+  wire [1:0]  resolve_found;
+  wire [11:0] resolve_slot;
+  wire        resolve_move;
+
+  tag_queue u_queue (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .field_start      (field_start),
+    .push             (match_valid),
+    .push_item        (match_item),
+    .push_found       (push_found),
+    .push_slot        (push_slot),
+    .pop              (resolve_move),
+    .allocated        (allocated),
+    .allocated_port   (allocated_port),
+    .allocated_slot   (allocated_slot),
+    .allocated_y      (allocated_y),
+    .allocated_tile   (allocated_tile),
+    .head_valid       (resolve_valid),
+    .head_item        (resolve_item),
+    .head_stored      (resolve_stored),
+    .head_stored_slot (resolve_stored_slot),
+    .head_found       (resolve_found),
+    .head_slot        (resolve_slot)
+  );
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding <= 3'd0;
+    end else if (field_start) begin
+      outstanding <= 3'd0;
+    end else begin
+      outstanding <= outstanding + {2'd0, request_move} - {2'd0, resolve_move};
+    end
+  end
+
   // RESOLVE
 
-  wire        candidate_valid;
+  wire        resolve_pixel = resolve_item[96];
+  wire [1:0]  resolve_offset = resolve_item[95:94];
+  wire [5:0]  resolve_phase_x = resolve_item[93:88];
+  wire [5:0]  resolve_phase_y = resolve_item[87:82];
+  wire [1:0]  resolve_scale_x = resolve_item[81:80];
+  wire [1:0]  resolve_scale_y = resolve_item[79:78];
+  wire [1:0]  resolve_enable = resolve_item[77:76];
+  wire [3:0]  resolve_row = resolve_item[75:72];
+  wire [1:0]  resolve_needed = resolve_item[71:70];
+  wire [35:0] resolve_y = resolve_item[69:34];
+  wire [33:0] resolve_word = resolve_item[33:0];
+
   wire [63:0] unreferenced;
   wire        written = command_valid & cmdw_ready;
-  wire [1:0]  found;
   wire [1:0]  miss;
   wire [1:0]  known;
   wire [1:0]  clash;
   wire [11:0] slot;
   wire [3:0]  bank;
 
-  // The lookup stage compared against the tags before the last edge. A hit on the slot
-  // allocated at that edge is stale, and a lookup of the tile allocated there is a hit.
-  genvar i;
   generate
     for (i = 0; i < 2; i = i + 1) begin : g_port
-      wire [17:0] y = resolve_y[18*i+17:18*i];
-      wire [12:0] tile = resolve_word[17*i+16:17*i+4];
+      wire [1:0]  y_low = resolve_y[18*i+1:18*i];
       wire [1:0]  word_low = resolve_word[17*i+1:17*i];
-      wire [5:0]  stored = resolve_slot[6*i+5:6*i];
       wire [1:0]  row = resolve_row[2*i+1:2*i];
-      wire        same_tile = allocated & (allocated_y == y) & (allocated_tile == tile);
-      wire        overwritten = allocated & (allocated_slot == stored);
-      wire [5:0]  looked_up = same_tile ? allocated_slot : stored;
+      wire        found = resolve_found[i];
 
-      assign found[i] = same_tile | (resolve_found[i] & ~overwritten);
-      assign slot[6*i+5:6*i] = resolve_needed[i] ? looked_up : row_slot[6*row +: 6];
-      assign miss[i] = resolve_valid & resolve_enable[i] & resolve_needed[i] & ~found[i];
-      assign known[i] = resolve_enable[i] & (found[i] | ~resolve_needed[i]);
+      assign slot[6*i+5:6*i] = resolve_needed[i] ? resolve_slot[6*i+5:6*i] : row_slot[6*row +: 6];
+      assign miss[i] = resolve_valid & resolve_enable[i] & resolve_needed[i] & ~found;
+      assign known[i] = resolve_enable[i] & (found | ~resolve_needed[i]);
       assign clash[i] = (known[i] & (slot[6*i+5:6*i] == candidate))
                       | (command_valid & command_enable[i] & (command_slot[6*i+5:6*i] == candidate))
                       | (copy_valid & copy_enable[i] & (copy_slot[6*i+5:6*i] == candidate));
-      assign bank[2*i+1:2*i] = y[1:0] + word_low;
+      assign bank[2*i+1:2*i] = y_low + word_low;
     end
   endgenerate
 
-  // The candidate comes from state four edges old, so it is checked again here.
+  // The candidate comes from state four edges old, so it is checked again here. A pending
+  // flag is set one edge after its allocation, and until then the slot is held by the read
+  // that took it, here or in the command register, so the clash covers it.
   wire victim_free = candidate_valid
                    & unreferenced[candidate]
                    & ~slot_pending[candidate]
@@ -224,114 +352,19 @@ module tag_unit (
 
   wire resolved = resolve_valid & ~(miss[0] & miss[1]) & (~any_miss | victim_free);
   wire command_open = ~command_valid | written;
-  wire resolve_move = resolved & command_open;
-  wire resolve_open = ~resolve_valid | resolve_move;
-  wire lookup_move = lookup_valid & resolve_open;
 
-  assign window_ready = ~lookup_valid | lookup_move;
-
-  // LOOKUP STAGE
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lookup_valid <= 1'b0;
-    end else if (field_start) begin
-      lookup_valid <= 1'b0;
-    end else if (~lookup_valid | lookup_move) begin
-      lookup_valid <= window_valid;
-    end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lookup_pixel   <= 1'b0;
-      lookup_offset  <= 2'd0;
-      lookup_phase_x <= 6'd0;
-      lookup_phase_y <= 6'd0;
-      lookup_scale_x <= 2'd0;
-      lookup_scale_y <= 2'd0;
-      lookup_enable  <= 2'd0;
-      lookup_row     <= 4'd0;
-      lookup_y       <= 36'd0;
-      lookup_word    <= 34'd0;
-      lookup_needed  <= 2'd0;
-    end else if (window_valid & window_ready) begin
-      lookup_pixel   <= window_pixel;
-      lookup_offset  <= window_offset;
-      lookup_phase_x <= window_phase_x;
-      lookup_phase_y <= window_phase_y;
-      lookup_scale_x <= window_scale_x;
-      lookup_scale_y <= window_scale_y;
-      lookup_enable  <= window_enable;
-      lookup_row     <= window_row;
-      lookup_y       <= window_y;
-      lookup_word    <= window_word;
-      lookup_needed  <= window_lookup;
-    end
-  end
-
-  // RESOLVE STAGE
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      resolve_valid <= 1'b0;
-    end else if (field_start) begin
-      resolve_valid <= 1'b0;
-    end else if (resolve_open) begin
-      resolve_valid <= lookup_valid;
-    end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      resolve_pixel   <= 1'b0;
-      resolve_offset  <= 2'd0;
-      resolve_phase_x <= 6'd0;
-      resolve_phase_y <= 6'd0;
-      resolve_scale_x <= 2'd0;
-      resolve_scale_y <= 2'd0;
-      resolve_enable  <= 2'd0;
-      resolve_row     <= 4'd0;
-      resolve_y       <= 36'd0;
-      resolve_word    <= 34'd0;
-      resolve_needed  <= 2'd0;
-    end else if (lookup_move) begin
-      resolve_pixel   <= lookup_pixel;
-      resolve_offset  <= lookup_offset;
-      resolve_phase_x <= lookup_phase_x;
-      resolve_phase_y <= lookup_phase_y;
-      resolve_scale_x <= lookup_scale_x;
-      resolve_scale_y <= lookup_scale_y;
-      resolve_enable  <= lookup_enable;
-      resolve_row     <= lookup_row;
-      resolve_y       <= lookup_y;
-      resolve_word    <= lookup_word;
-      resolve_needed  <= lookup_needed;
-    end
-  end
-
-  // While a command waits here, its hits are kept up to date with its own allocations.
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      resolve_found <= 2'd0;
-      resolve_slot  <= 12'd0;
-    end else if (lookup_move) begin
-      resolve_found <= lookup_hit;
-      resolve_slot  <= lookup_hit_slot;
-    end else begin
-      resolve_found <= found | {allocate & allocate_port, allocate & ~allocate_port};
-      resolve_slot  <= {final_slot1, final_slot0};
-    end
-  end
+  assign resolve_move = resolved & command_open;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       allocated      <= 1'b0;
+      allocated_port <= 1'b0;
       allocated_slot <= 6'd0;
       allocated_y    <= 18'd0;
       allocated_tile <= 13'd0;
     end else begin
       allocated      <= allocate;
+      allocated_port <= allocate_port;
       allocated_slot <= candidate;
       allocated_y    <= allocate_y;
       allocated_tile <= allocate_tile;
@@ -340,11 +373,11 @@ module tag_unit (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      allocated_before      <= 2'd0;
-      allocated_slot_before <= 12'd0;
+      allocated_before      <= 3'd0;
+      allocated_slot_before <= 18'd0;
     end else begin
-      allocated_before      <= {allocated_before[0], allocated};
-      allocated_slot_before <= {allocated_slot_before[5:0], allocated_slot};
+      allocated_before      <= {allocated_before[1:0], allocated};
+      allocated_slot_before <= {allocated_slot_before[11:0], allocated_slot};
     end
   end
 
@@ -553,9 +586,9 @@ module tag_unit (
                        copy_valid & copy_enable[0],
                        command_valid & command_enable[1],
                        command_valid & command_enable[0],
-                       resolve_valid & resolve_enable[1] & resolve_needed[1] & resolve_found[1],
-                       resolve_valid & resolve_enable[0] & resolve_needed[0] & resolve_found[0]}),
-    .exclude_slot    ({copy_slot, command_slot, resolve_slot}),
+                       resolve_valid & resolve_enable[1] & resolve_needed[1] & resolve_stored[1],
+                       resolve_valid & resolve_enable[0] & resolve_needed[0] & resolve_stored[0]}),
+    .exclude_slot    ({copy_slot, command_slot, resolve_stored_slot}),
     .touch_valid     ({copy_valid & copy_moves[1], copy_valid & copy_moves[0]}),
     .touch_slot      (copy_slot),
     .recent_valid    ({allocated_before, allocated}),

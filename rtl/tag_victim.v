@@ -9,8 +9,8 @@ module tag_victim (
   input  wire [35:0] exclude_slot,
   input  wire [1:0]  touch_valid,
   input  wire [11:0] touch_slot,
-  input  wire [2:0]  recent_valid,    // allocations at the last three edges
-  input  wire [17:0] recent_slot,
+  input  wire [3:0]  recent_valid,    // allocations at the last four edges
+  input  wire [23:0] recent_slot,
 
   output reg         candidate_valid,
   output reg  [5:0]  candidate
@@ -130,8 +130,9 @@ module tag_victim (
 
   // THIRD STAGE, 4 TO 1
 
-  // The three slots allocated since the eligible flags were taken are dropped here, so that
-  // misses in a row get different slots without waiting for the search.
+  // The slots allocated since the eligible flags were taken are dropped here, so that misses
+  // in a row get different slots without waiting for the search. A slot's pending flag is
+  // set one edge after its allocation, so that takes the last four.
   wire [51:0] fresh;
 
   generate
@@ -139,7 +140,8 @@ module tag_victim (
       wire [5:0] slot = best4[13*n+5:13*n];
       wire       taken = (recent_valid[0] & (recent_slot[5:0] == slot))
                        | (recent_valid[1] & (recent_slot[11:6] == slot))
-                       | (recent_valid[2] & (recent_slot[17:12] == slot));
+                       | (recent_valid[2] & (recent_slot[17:12] == slot))
+                       | (recent_valid[3] & (recent_slot[23:18] == slot));
       assign fresh[13*n+12:13*n] = {best4[13*n+12] & ~taken, best4[13*n+11:13*n]};
     end
   endgenerate

@@ -27,30 +27,54 @@ module tag_window (
   output wire [1:0]  read_lookup
 );
 
+  // INPUT BUFFER
+
+  // Positions wait in a buffer of two, so that pos_ready comes from a register and every
+  // position reaches the held register from a register.
+  reg [1:0]  waiting;               // positions in the buffer
+  reg        write_entry;
+  reg        read_entry;
+  reg [52:0] entry0;                // {first, qy, qx, y, x}
+  reg [52:0] entry1;
+
+  wire [52:0] buffer_head = read_entry ? entry1 : entry0;
+  wire [17:0] buffer_xi = buffer_head[23:6];
+  wire [1:0]  buffer_yi_low = buffer_head[31:30];
+
   // POSITION
 
-  // Word A of each row, W(xi - 1, y_k), is worked out as the position comes in.
-  wire [17:0] pos_xi = pos_x[23:6];
-  wire [67:0] pos_word_a;
+  // Word A of each row, W(xi - 1, y_k), is worked out as the position leaves the buffer, and
+  // waits with it in the staged register.
+  reg        staged_valid;
+  reg [7:0]  staged_x;
+  reg [23:0] staged_y;
+  reg [1:0]  staged_qx;
+  reg [1:0]  staged_qy;
+  reg        staged_first;
+  reg [67:0] staged_word_a;         // row k in 17k+16:17k
+
+  wire [67:0] buffer_word_a;
+  wire [17:0] staged_yi = staged_y[23:6];
 
   genvar k;
+  genvar b;
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_word
       localparam [1:0] ROW_OFFSET = k - 1;
 
-      wire [1:0]  row_low = pos_y[7:6] + ROW_OFFSET;
+      wire [1:0]  row_low = buffer_yi_low + ROW_OFFSET;
       wire [5:0]  tile_shift = {row_low, 4'd0} + {4'd0, row_low};
 
       // W = (xi - 1 - 17 (y mod 4)) >> 2 is xi >> 2 less a step of 0 to 13 that depends only
       // on the low bits, so the borrow into the tile bits picks a decrement worked out aside.
-      wire [6:0]  low_part = {5'd0, pos_xi[1:0]} - 7'd1 - {1'b0, tile_shift};
+      wire [6:0]  low_part = {5'd0, buffer_xi[1:0]} - 7'd1 - {1'b0, tile_shift};
       wire [1:0]  unused_texel = low_part[1:0];
       wire [4:0]  step = 5'd0 - low_part[6:2];
-      wire [4:0]  word_low = {1'b0, pos_xi[5:2]} - step;
-      wire [12:0] tile = {pos_xi[17], pos_xi[17:6]};
+      wire [4:0]  word_low = {1'b0, buffer_xi[5:2]} - step;
+      wire [12:0] tile = {buffer_xi[17], buffer_xi[17:6]};
       wire [12:0] tile_before = tile - 13'd1;
 
-      assign pos_word_a[17*k+16:17*k] = {word_low[4] ? tile_before : tile, word_low[3:0]};
+      assign buffer_word_a[17*k+16:17*k] = {word_low[4] ? tile_before : tile, word_low[3:0]};
     end
   endgenerate
 
@@ -59,30 +83,66 @@ module tag_window (
   reg [23:0] held_y;
   reg [1:0]  held_qx;
   reg [1:0]  held_qy;
-  reg        held_first;
   reg [67:0] held_word_a;           // row k in 17k+16:17k
+  reg [7:0]  held_bank_a;           // bank of word A of row k, 2k+1:2k
+  reg [5:0]  held_same_bank;        // rows 01, 02, 03, 12, 13, 23 read one bank
+  reg [3:0]  held_lookup;           // word A of row k lies outside the row's tile
+  reg [7:0]  left;                  // reads of row k still to pack, 2k+1:2k
 
   wire [1:0]  xi_low = held_x[7:6];
   wire [17:0] yi = held_y[23:6];
 
   // ROW STATE
 
-  reg        front_valid;
-  reg [17:0] front_yi;              // yi of the last position
-  reg [67:0] front_word_a;          // words in A and B of row k, 17k+16:17k
-  reg [67:0] front_word_b;
-  reg [7:0]  sent;                  // reads of row k already packed, 2k+1:2k
+  // Once a position is packed, its rows hold words A and B. The held register keeps the last
+  // position until the next one is taken, so it is also the state of the rows.
+  reg        rows_valid;            // a position of this field has been packed
 
-  wire same_rows = front_valid & (front_yi == yi);
+  wire [67:0] row_word_b;
+
+  // NEXT POSITION
+
+  // The reads that a position needs follow from the position before it, so they are worked
+  // out as it is taken, against the held position when that one finishes at the same edge.
+  // That keeps the comparisons out of the loop that packs the held position.
+  wire        last_valid = held_valid | rows_valid;
+  wire        next_same_rows = last_valid & (yi == staged_yi) & ~staged_first;
+  wire [7:0]  next_left;
+  wire [7:0]  next_bank_a;
+  wire [3:0]  next_lookup;
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_next
+      localparam [1:0] ROW_OFFSET = k - 1;
+
+      wire [16:0] word_a = staged_word_a[17*k+16:17*k];
+      wire [16:0] last_a = held_word_a[17*k+16:17*k];
+      wire [16:0] last_b = row_word_b[17*k+16:17*k];
+
+      // nothing, one shift or a jump
+      wire keep = next_same_rows & (last_a == word_a);
+      wire shift = next_same_rows & (last_b == word_a);
+
+      assign next_left[2*k+1:2*k] = keep ? 2'd0 : (shift ? 2'd1 : 2'd2);
+      assign next_bank_a[2*k+1:2*k] = staged_yi[1:0] + ROW_OFFSET + word_a[1:0];
+      assign next_lookup[k] = ~(last_valid & (yi == staged_yi)) | (word_a[16:4] != last_b[16:4]);
+    end
+  endgenerate
+
+  // Word A of two rows lies in one bank exactly when word B does.
+  wire [5:0] next_same_bank = {next_bank_a[5:4] == next_bank_a[7:6],
+                               next_bank_a[3:2] == next_bank_a[7:6],
+                               next_bank_a[3:2] == next_bank_a[5:4],
+                               next_bank_a[1:0] == next_bank_a[7:6],
+                               next_bank_a[1:0] == next_bank_a[5:4],
+                               next_bank_a[1:0] == next_bank_a[3:2]};
 
   // READS OF EACH ROW
 
   wire [71:0] row_y;
   wire [67:0] row_word;
-  wire [67:0] row_word_b;
   wire [3:0]  row_lookup;
   wire [7:0]  row_bank;
-  wire [7:0]  row_left;
 
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_row
@@ -90,29 +150,29 @@ module tag_window (
 
       wire [17:0] y = yi + ROW_OFFSET;
       wire [16:0] word_a = held_word_a[17*k+16:17*k];
-      wire [16:0] word_b = word_a + 17'd1;
-      wire [16:0] front_a = front_word_a[17*k+16:17*k];
-      wire [16:0] front_b = front_word_b[17*k+16:17*k];
+      wire [16:0] word_b;
+      wire [1:0]  bank_a = held_bank_a[2*k+1:2*k];
 
-      // nothing, one shift or a jump
-      wire keep = same_rows & ~held_first & (front_a == word_a);
-      wire shift = same_rows & ~held_first & (front_b == word_a);
-      wire jump = ~keep & ~shift;
-      wire [1:0] total = keep ? 2'd0 : (shift ? 2'd1 : 2'd2);
-      wire [1:0] done = sent[2*k+1:2*k];
-      wire first_of_jump = jump & (done == 2'd0);
+      // Each bit of the increment takes its own carry, so that no carry ripples into the
+      // comparison that sizes the next position.
+      assign word_b[0] = ~word_a[0];
+      for (b = 1; b < 17; b = b + 1) begin : g_carry
+        assign word_b[b] = word_a[b] ^ (&word_a[b-1:0]);
+      end
+
+      // Two reads left means a jump with nothing read yet, which starts at word A.
+      wire first_of_jump = left[2*k+1:2*k] == 2'd2;
 
       // A word in the row's current tile takes the row's slot with no lookup.
       wire [16:0] word = first_of_jump ? word_a : word_b;
-      wire lookup_a = ~same_rows | (word_a[16:4] != front_b[16:4]);
+      wire lookup_a = held_lookup[k];
       wire lookup_b = word_a[3:0] == 4'hf;
 
       assign row_y[18*k+17:18*k] = y;
       assign row_word[17*k+16:17*k] = word;
       assign row_word_b[17*k+16:17*k] = word_b;
       assign row_lookup[k] = first_of_jump ? lookup_a : lookup_b;
-      assign row_bank[2*k+1:2*k] = y[1:0] + word[1:0];
-      assign row_left[2*k+1:2*k] = total - done;
+      assign row_bank[2*k+1:2*k] = first_of_jump ? bank_a : bank_a + 2'd1;
     end
   endgenerate
 
@@ -123,10 +183,10 @@ module tag_window (
   wire [3:0] want;
   wire [3:0] take;
 
-  assign want[0] = row_left[1:0] != 2'd0;
-  assign want[1] = row_left[3:2] != 2'd0;
-  assign want[2] = row_left[5:4] != 2'd0;
-  assign want[3] = row_left[7:6] != 2'd0;
+  assign want[0] = left[1:0] != 2'd0;
+  assign want[1] = left[3:2] != 2'd0;
+  assign want[2] = left[5:4] != 2'd0;
+  assign want[3] = left[7:6] != 2'd0;
 
   assign take[0] = want[0];
   assign take[1] = want[1]
@@ -143,10 +203,21 @@ module tag_window (
                  & ~(take[1] & (row_bank[7:6] == row_bank[3:2]))
                  & ~(take[2] & (row_bank[7:6] == row_bank[5:4]));
 
-  wire last = (row_left[1:0] == {1'b0, take[0]})
-            & (row_left[3:2] == {1'b0, take[1]})
-            & (row_left[5:4] == {1'b0, take[2]})
-            & (row_left[7:6] == {1'b0, take[3]});
+  // The position is done when this command takes every read left: no row needs two, at most
+  // two rows need one, and two such rows read different banks, which are their B words. That
+  // is what the packing above takes, worked out without it to keep it out of the loop.
+  wire needs_two = left[7] | left[5] | left[3] | left[1];
+  wire three_rows = (want[0] & want[1] & want[2])
+                  | (want[0] & want[1] & want[3])
+                  | (want[0] & want[2] & want[3])
+                  | (want[1] & want[2] & want[3]);
+  wire bank_taken = (want[0] & want[1] & held_same_bank[0])
+                  | (want[0] & want[2] & held_same_bank[1])
+                  | (want[0] & want[3] & held_same_bank[2])
+                  | (want[1] & want[2] & held_same_bank[3])
+                  | (want[1] & want[3] & held_same_bank[4])
+                  | (want[2] & want[3] & held_same_bank[5]);
+  wire last = ~needs_two & ~three_rows & ~bank_taken;
 
   wire two_reads = (take[0] & (take[1] | take[2] | take[3]))
                  | (take[1] & (take[2] | take[3]))
@@ -192,18 +263,83 @@ module tag_window (
   assign read_word = {row_word[17*high_row +: 17], row_word[17*low_row +: 17]};
   assign read_lookup = {row_lookup[high_row], row_lookup[low_row]};
 
-  assign pos_ready = (~held_valid | finish) & ~field_start;
+  assign pos_ready = ~waiting[1] & ~field_start;
 
   // REGISTERS
 
   wire take_position = pos_valid & pos_ready;
+  wire held_free = ~held_valid | finish;
+  wire load_held = held_free & staged_valid;
+  wire load_staged = (waiting != 2'd0) & (~staged_valid | load_held);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting     <= 2'd0;
+      write_entry <= 1'b0;
+      read_entry  <= 1'b0;
+    end else if (field_start) begin
+      waiting     <= 2'd0;
+      write_entry <= 1'b0;
+      read_entry  <= 1'b0;
+    end else begin
+      waiting     <= waiting + {1'b0, take_position} - {1'b0, load_staged};
+      write_entry <= write_entry ^ take_position;
+      read_entry  <= read_entry ^ load_staged;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry0 <= 53'd0;
+    end else if (take_position & ~write_entry) begin
+      entry0 <= {pos_first, pos_qy, pos_qx, pos_y, pos_x};
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry1 <= 53'd0;
+    end else if (take_position & write_entry) begin
+      entry1 <= {pos_first, pos_qy, pos_qx, pos_y, pos_x};
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+    end else if (field_start) begin
+      staged_valid <= 1'b0;
+    end else if (load_staged) begin
+      staged_valid <= 1'b1;
+    end else if (load_held) begin
+      staged_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_x      <= 8'd0;
+      staged_y      <= 24'd0;
+      staged_qx     <= 2'd0;
+      staged_qy     <= 2'd0;
+      staged_first  <= 1'b0;
+      staged_word_a <= 68'd0;
+    end else if (load_staged) begin
+      staged_x      <= buffer_head[7:0];
+      staged_y      <= buffer_head[47:24];
+      staged_qx     <= buffer_head[49:48];
+      staged_qy     <= buffer_head[51:50];
+      staged_first  <= buffer_head[52];
+      staged_word_a <= buffer_word_a;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
     end else if (field_start) begin
       held_valid <= 1'b0;
-    end else if (take_position) begin
+    end else if (load_held) begin
       held_valid <= 1'b1;
     end else if (finish) begin
       held_valid <= 1'b0;
@@ -212,48 +348,48 @@ module tag_window (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_x      <= 8'd0;
-      held_y      <= 24'd0;
-      held_qx     <= 2'd0;
-      held_qy     <= 2'd0;
-      held_first  <= 1'b0;
-      held_word_a <= 68'd0;
-    end else if (take_position) begin
-      held_x      <= pos_x[7:0];
-      held_y      <= pos_y;
-      held_qx     <= pos_qx;
-      held_qy     <= pos_qy;
-      held_first  <= pos_first;
-      held_word_a <= pos_word_a;
+      held_x         <= 8'd0;
+      held_y         <= 24'd0;
+      held_qx        <= 2'd0;
+      held_qy        <= 2'd0;
+      held_word_a    <= 68'd0;
+      held_bank_a    <= 8'd0;
+      held_same_bank <= 6'd0;
+      held_lookup    <= 4'd0;
+    end else if (load_held) begin
+      held_x         <= staged_x;
+      held_y         <= staged_y;
+      held_qx        <= staged_qx;
+      held_qy        <= staged_qy;
+      held_word_a    <= staged_word_a;
+      held_bank_a    <= next_bank_a;
+      held_same_bank <= next_same_bank;
+      held_lookup    <= next_lookup;
     end
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sent <= 8'd0;
-    end else if (field_start | finish) begin
-      sent <= 8'd0;
-    end else if (emit) begin
-      sent <= {sent[7:6] + {1'b0, take[3]},
-               sent[5:4] + {1'b0, take[2]},
-               sent[3:2] + {1'b0, take[1]},
-               sent[1:0] + {1'b0, take[0]}};
-    end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      front_valid  <= 1'b0;
-      front_yi     <= 18'd0;
-      front_word_a <= 68'd0;
-      front_word_b <= 68'd0;
+      left <= 8'd0;
     end else if (field_start) begin
-      front_valid  <= 1'b0;
+      left <= 8'd0;
+    end else if (load_held) begin
+      left <= next_left;
+    end else if (emit) begin
+      left <= {left[7:6] - {1'b0, take[3]},
+               left[5:4] - {1'b0, take[2]},
+               left[3:2] - {1'b0, take[1]},
+               left[1:0] - {1'b0, take[0]}};
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_valid <= 1'b0;
+    end else if (field_start) begin
+      rows_valid <= 1'b0;
     end else if (finish) begin
-      front_valid  <= 1'b1;
-      front_yi     <= yi;
-      front_word_a <= held_word_a;
-      front_word_b <= row_word_b;
+      rows_valid <= 1'b1;
     end
   end
 
