@@ -76,6 +76,14 @@ in an even source row, so word w is in bank w. Row b reads only bank b, so a
 jump of one row that reads two words in one command is not modelled. The
 tag unit does at most one lookup an edge.
 
+The tag unit was pipelined after these models were run: its lookups now go
+through a request register and a queue of up to four reads, and every read
+in flight takes in the allocations made ahead of it, so that the results
+equal those of lookups done one at a time. The models do not contain that
+queue or its forwarding. It is covered by the tag unit's own testbench
+(28 planted faults caught) and the top-level testbench, not by a model
+check.
+
 Properties
 ----------
 
