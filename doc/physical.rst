@@ -11,7 +11,7 @@ feedthroughs.
 
 Figures below name the run that made them (see ``runs/``). All timing is at
 the slow corner (1.08 V, 125 C) with 5 % derates unless it says otherwise.
-The lane is routed. The top is not.
+Both levels are routed (runs warp_lane-08 and warp_top-14).
 
 .. image:: ../runs/warp_lane_routed.png
    :width: 480
@@ -352,7 +352,8 @@ Power grid
 TopMetal2 is the engine's supply pin layer. Over the logic Metal5 is left to
 the buses, as in the lane: with Metal5 straps over the whole strip the grid
 generator could not join the rails between them (run warp_top-06). Signals
-route on Metal2 to TopMetal1. The drop has not been measured yet.
+route on Metal2 to TopMetal1. The drop, fed from the chip's bumps, is in
+`Bump plan and drop`_.
 
 Scan and trees
 ~~~~~~~~~~~~~~
@@ -403,6 +404,294 @@ from one placement to the next.
 The outline is the open point: at 52 % and with lanes of 0.79 mm the die is
 2.89:1, and 2.5:1 at this width needs a die 1.65 mm tall, so the strip
 would be only 37 % full. The lane's shape or the outline has to move.
+
+Top level as routed
+-------------------
+
+The top was first routed and signed off on the RTL of commit 49fd983 (runs
+warp_top-12 and warp_top-13), and then routed again on the pipelined tag unit
+of commit efb5ccb (run warp_top-14), which has only had sign-off's timing and
+electrical checks. Figures in this section are from run warp_top-12 unless
+they say otherwise. Run warp_top-14 differs from it as follows:
+
+- 55,587 cells and 11,773 flops from synthesis, nine ``clk`` chains of 1,295
+  flops, 70,534 cells in 1,378,051 um2 when routed
+- setup +0.614 ns and hold +0.055 ns at sign-off, and the tag unit's worst
+  path at +1.01 ns
+- 53,384 cells against the size bar of 51,000, which the RTL of warp_top-12
+  met with 50,058
+
+.. image:: ../runs/warp_top_routed.png
+   :width: 600
+
+The routed top (run warp_top-14): the strip's routing along the north edge,
+with the four SRAMs on its north edge and the pins on the west, north and
+east edges, and the four lanes below it as their abstracts, whose TopMetal1
+supply straps run north-south.
+
+Lane views
+~~~~~~~~~~
+
+The top times the lanes by views that its own flow writes from the lane's
+routed database and the lane flow's own extraction, one corner at a time.
+The lane's hand-off views are not used: their slow SPEF, extracted with the
+kit's maximum rules, puts the lane's worst internal path at 16.1 ns, against
+7.4 ns by sign-off's extraction of the same layout, and gives the lane a
+minimum period of 15.32 ns (run warp_top-10). The GDS is the lane flow's
+own, on which the lane's sign-off ran its DRC and LVS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane view
+     - minimum period (ns)
+     - insertion delay, slow (ns)
+     - insertion delay, fast (ns)
+   * - the top's own, from the lane flow's extraction
+     - 6.52
+     - 0.88 to 1.15
+     - 0.38 to 0.50
+   * - hand-off, from the kit's maximum and minimum rules
+     - 15.32
+     - 1.32 to 1.72
+     - 0.50 to 0.66
+   * - the lane's sign-off, mean arrival at its registers (run warp_lane-09)
+     - 6.91
+     - 1.33
+     - 0.54
+
+Our own views are closer to sign-off's, but they read the lane's tree
+0.2 to 0.45 ns shorter at the slow corner, so the lanes' registers are
+clocked a little later than the top's tree allows for. Only flat timing
+across both levels shows what that costs.
+
+Clock tree
+~~~~~~~~~~
+
+One ``clk`` tree drives the strip's registers, the four lane clock pins and
+the four SRAMs. The tree builder reads each lane's insertion delay from its
+view and brings the lane's clock pin that much earlier. The SRAMs hang on
+the register tree: their clock pins arrive with the strip's registers, and no
+separate tree is built for them. ``hclk`` has its own tree.
+
+- Leaf clusters take eight sinks at most (the kit's fanout limit), and the
+  skew bound is 0.25 ns, as in the lane.
+- The constraints are read again once the tree is built, since the port
+  budgets count from the mean arrival at the registers. Setup and hold are
+  then repaired at both corners.
+- The tree builder left one net behind a clock gate with no buffer. The
+  clock tree hook gives every register clock net that is still driven
+  straight from a gate or a port one buffer of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - buffers
+     - levels
+     - latency (ps)
+     - skew of the tree (ps)
+   * - ``clk``
+     - 10,711 (strip registers, lane clock pins, SRAMs, clock gates)
+     - 2,402
+     - 5 to 16
+     - 566 to 1,956
+     - 260
+   * - ``hclk``
+     - 118
+     - 20
+     - 3
+     - 360 to 376
+     - 16
+
+The latency of ``clk`` runs up to 1.96 ns because it counts the lanes' own
+registers behind their pins. With the routed wires the arrivals are as
+follows (the flow's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - slow (ns)
+     - fast (ns)
+   * - strip registers, mean
+     - 1.853
+     - 0.802
+   * - lane clock pins
+     - 0.557 to 0.739
+     - 0.228 to 0.331
+   * - lane registers, pin plus the view's insertion delay
+     - 1.44 to 1.89
+     - 0.61 to 0.83
+   * - SRAM clock pins
+     - 1.720 to 1.793
+     - 0.736 to 0.775
+
+SRAM clock branches
+~~~~~~~~~~~~~~~~~~~
+
+An SRAM's read data leaves 5.15 to 5.43 ns after its clock, and its enables
+need 0.3 to 1.0 ns of setup. The SRAMs' clock pins arrive 0.06 to 0.13 ns
+before the strip's mean, which helps the read path and costs the enables as
+much. The flow reports both for every SRAM after the tree's repair
+(``4_sram_paths.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - read to capture (ns)
+     - into enables (ns)
+     - into address and data (ns)
+     - hold, slow (ns)
+     - hold, fast (ns)
+   * - ``u_delay_fifo.u_dfifo_hi``
+     - +1.186
+     - +2.016
+     - +5.269
+     - +0.327
+     - +0.153
+   * - ``u_delay_fifo.u_dfifo_lo``
+     - +1.237
+     - +2.221
+     - +5.446
+     - +0.291
+     - +0.150
+   * - ``u_grid_buffer.u_grid0``
+     - +1.228
+     - +4.340
+     - +2.394
+     - +0.266
+     - +0.153
+   * - ``u_grid_buffer.u_grid1``
+     - +1.303
+     - +4.451
+     - +4.030
+     - +0.347
+     - +0.154
+
+The read path binds, by about 1.2 ns, and the enables keep 2.0 ns or more,
+so no SRAM needs a branch of its own.
+
+Antennas at the lane pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's abstract has no antenna values, so the router can't see what a
+net gathers across the lane's edge. Before global routing a diode
+(``sg13g2_antennanp``) is placed in the strip just above every lane input
+pin and beside every gate that a lane output drives: 700 and 56 diodes. The
+flow's own repair then adds diodes and jumpers where its check finds a
+fault, after global and after detailed routing.
+
+Routing
+~~~~~~~
+
+Signals route on Metal2 to TopMetal1, and TopMetal2 carries only chip power.
+Global routing keeps back 0.65 of Metal2, 0.5 of Metal3 and 0.15 of Metal4,
+Metal5 and TopMetal1, as in the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup, slow (ns)
+     - hold (ns)
+     - overflow or violations
+   * - clock tree, after repair
+     - +0.84 (placement estimate)
+     - +0.15, both corners
+     -
+   * - global route
+     - +1.13
+     - +0.15
+     - 211 tracks on 197 gcell edges over the adjusted capacity, none short of tracks
+   * - detailed route
+     - +0.97
+     -
+     - 0 violations, 0 antenna violations
+   * - sign-off parasitics, both modes
+     - +0.517
+     - +0.065
+     -
+
+The routed top holds 67,349 cells in 1,293,404 um2, fill aside, of them 776
+diodes and 3,817 hold buffers. Signal wires run 4.84 m, two thirds of it on
+Metal3 and Metal5.
+
+Bump plan and drop
+~~~~~~~~~~~~~~~~~~
+
+The engine takes chip power on its TopMetal2 straps. The chip's bumps over
+the engine stand on a square grid of 200 um centred on the die, VDD and VSS
+in a checkerboard: 20 columns by 7 rows, 70 VDD bumps and 70 VSS bumps. Each
+lands on the nearest TopMetal2 strap of its own net, at most 30 um from the
+bump's centre, since the straps of the two nets alternate every 30 um.
+``flow/warp_top/bump_plan.tcl`` writes these feed points into the sign-off
+configuration from the routed DEF.
+
+Fed at those points, sign-off measures a static drop of 0.97 mV on VDD and
+0.97 mV on VSS, 0.08 % of 1.2 V each, against the top's share of 1.5 %
+(run warp_top-13). The power behind it is 55.0 mW at typical, and the
+lanes' part of it is an estimate from their timing view, since the lane's
+own sign-off run had no power figure.
+
+Top layout flow
+~~~~~~~~~~~~~~~
+
+The top's flow runs with ``make -f tools/flow_top.mk`` (targets
+``top-place``, ``top-cts``, ``top-grt``, ``top-route``, ``top-final``,
+``top-routed-picture`` and ``top-quick``). Like the lane's, every stage
+leaves its database and a DEF and is redone only when the content of its
+scripts or of its part of ``flow/warp_top/config.mk`` changes, and then
+every stage after it too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - settings
+     - reason
+   * - floorplan
+     - rows split around every macro after the row cutter
+     - the cutter left rows whole under the delay FIFO SRAMs, and their rails shorted the SRAMs (run warp_top-09)
+   * - clock tree
+     - clusters of 8, skew bound 0.25 ns, the constraints read again with the tree built
+     - the kit's fanout limit, and port budgets that count from the mean arrival
+   * - clock tree
+     - hold aimed 0.15 ns and setup 0.2 ns past every check, at both corners
+     - with 0.1 ns of hold margin an SRAM address missed hold by 13 ps at sign-off, and sign-off read the tag unit's lookup 0.44 ns slower than the flow (run warp_top-11)
+   * - global route
+     - diodes at the lane pins, then the layer adjustments above
+     - the lane's abstract carries no antenna values
+   * - detailed route
+     - Metal2 to TopMetal1, the flow's antenna repair after it
+     - the specification's layers for the top
+   * - fill
+     - ``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells
+     - the kit's decap cells break rule M1.b beside some cells
+   * - final
+     - the GDS merged with the lane's and the SRAMs' own, no metal fill
+     - sign-off runs no density rules here
+
+What is still open at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The whole sign-off of the top (run warp_top-13) ran on the RTL of commit
+  49fd983. The layout of the pipelined tag unit (run warp_top-14) has had
+  only the timing and electrical checks, and its RTL takes the top over the
+  size bar.
+- The lane's hand-off views are not fit to time the top (run warp_top-10):
+  their slow SPEF comes from the kit's maximum rules for the extractor, which
+  give 2.8 times the wire capacitance of the nominal rules. Sign-off takes
+  the kit's nominal rules and scales capacitance by 1.12 at slow and 0.88 at
+  fast. The top's own views use the nominal rules at every corner, so they
+  read the lane's tree 0.2 to 0.45 ns shorter at slow than the lane's
+  sign-off does.
+- Sign-off reads the top's worst setup path about 0.45 ns slower than the
+  flow's own final report (runs warp_top-11 and warp_top-12). Repair aims
+  0.2 ns past every setup check for that reason; the rest of the gap is
+  not explained.
 
 Bus plan
 --------

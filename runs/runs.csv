@@ -30,3 +30,25 @@ warp_lane-08,lane,global route,0.699,0,,2,,,,banks upright; flow's estimate at t
 warp_lane-08,lane,detailed route,0.75,0,,,0,231467,15256,flow's final report; cells and area without fill and banks
 warp_lane-08,lane,sign-off slack,0.361,0,0.048,,0,231467,15256,signoff --only slack electrical; both modes and corners
 warp_lane-09,lane,whole sign-off,0.361,0,0.048,,0,231467,15256,SIGNOFF FAIL: bench checks lacked the top's memories (pass again with --only); record open
+warp_top-08,top,global placement,0.159,0,-0.654,0.0992,,1299120,62811,tag unit pipelined: queue of four before the resolve stage; key copies per quarter; pos_ready from a register; flow of warp_top-07; tag unit worst 1.411 ns
+warp_top-08,top,detailed placement,0.253,0,-0.654,,,1301570,63150,flow of warp_top-07; worst path in the spline evaluator; tag unit worst 1.501 ns; hold not yet repaired
+warp_top-08,top,global placement,0.546,0,-0.694,0.0985,,1299120,62857,same netlist with rows split around every macro and a 0.2 ns setup margin; tag unit worst 1.401 ns
+warp_top-08,top,detailed placement,0.714,0,-0.678,,,1301910,63247,rows split and 0.2 ns margin; worst path in the spline evaluator; tag unit worst 1.451 ns; rows 63.6 % full
+warp_top-09,top,clock tree,0.72,0,0.10,,,,,hand-off lane views; RTL 49fd983; flow estimate after repair; 2443 clk buffers; 356 hold buffers
+warp_top-09,top,global route,0.61,0,0.10,274,,,,none of the 245 edges short of tracks; 700 lane input and 56 lane output diodes
+warp_top-09,top,detailed route,0.30,0,,,6,,,6 Metal1 shorts: two rows left whole under the delay FIFO SRAMs
+warp_top-10,top,detailed route,0.47,0,,444,0,,,rows split around every macro; flow final report
+warp_top-10,top,sign-off slack,0.116,0,0.038,,0,,,signoff --only slack electrical; lane clk min_period -8.05 ns from the hand-off views
+warp_top-11,top,clock tree,0.92,0,0.10,,,,,top's own views of the routed lane; 776 hold buffers
+warp_top-11,top,global route,0.99,0,0.10,225,,,,none of the 208 edges short of tracks
+warp_top-11,top,detailed route,0.53,0,,,0,,,flow final report
+warp_top-11,top,sign-off slack,0.090,0,-0.013,,0,,,hold miss into u_dfifo_hi A_ADDR[4] at fast; setup on the tag lookup
+warp_top-12,top,clock tree,0.84,0,0.15,,,,,hold margin 0.15 and setup margin 0.2 ns; 3138 hold buffers
+warp_top-12,top,global route,1.13,0,0.15,211,,,,none of the 197 edges short of tracks; 679 hold buffers
+warp_top-12,top,detailed route,0.97,0,,,0,1293404,67349,flow final report; cells without fill; lanes and SRAMs aside
+warp_top-12,top,sign-off slack,0.517,0,0.065,,0,1293404,67349,signoff --only slack electrical; both modes and corners
+warp_top-13,top,whole sign-off,0.517,0,0.065,,0,1293404,67349,SIGNOFF FAIL: mutants; rtl (hresetn sync); structure (unread AHB inputs; passes listed); levels; record; rtl at 49fd983
+warp_top-14,top,clock tree,1.11,0,0.15,,,,,pipelined tag unit (RTL 8f65c71); 55587 cells and 11773 flops synthesized; 3612 hold buffers
+warp_top-14,top,global route,1.00,0,0.15,215,,,,none of the 202 edges short of tracks; 573 hold buffers
+warp_top-14,top,detailed route,1.09,0,,,0,1378051,70534,flow final report; cells without fill; lanes and SRAMs aside
+warp_top-14,top,sign-off slack,0.614,0,0.055,,0,1378051,70534,signoff --only slack electrical pass; --only size fails at 53384 cells against 51000

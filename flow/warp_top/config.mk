@@ -7,8 +7,9 @@ PROJECT_DIR := $(realpath $(FLOW_DIR)/..)
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# The lane's LEF and timing views, written from its own layout.
+# The lane's LEF and timing views, written from its routed layout, and its GDS.
 LANE_VIEWS ?= $(PROJECT_DIR)/build/flow_top/lane_views
+LANE_GDS ?= $(PROJECT_DIR)/build/flow_lane/results/ihp-sg13g2/warp_lane/base/6_final.gds
 
 # DESIGN
 
@@ -87,3 +88,59 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # The cells fill 52 % of the strip's rows; 0.60 spreads them over the strip and
 # leaves room for the repair buffers.
 export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+
+# One clk tree drives the strip's registers, the four lane clock pins and the
+# SRAMs, and hclk gets its own. The tree builder takes each lane's insertion
+# delay from its timing view. The kit's fanout limit of 8 binds clock nets too,
+# so a leaf cluster takes eight sinks at most; CTS_ARGS replaces every argument
+# that the flow would build from CTS_CLUSTER_SIZE, so the size is given there.
+# The skew bound keeps the tree builder from spending skew on timing, since
+# sign-off holds every port register within 0.5 ns of the mean arrival.
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
+
+# Port budgets follow the tree, so the flow's repair after the tree is left
+# out and the hook reads the constraints again before it repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/warp_top/post_cts.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# The SRAMs need 0.85 to 1.05 ns of hold on their inputs at the slow corner
+# and 0.34 to 0.41 ns at the fast one. Repair covers both corners and aims
+# 0.15 ns past every hold check: with 0.1 an SRAM address missed hold by
+# 13 ps at sign-off (run warp_top-11).
+export HOLD_SLACK_MARGIN = 0.15
+
+# Sign-off's extraction read the tag unit's lookup 0.44 ns slower than the
+# flow's own final report (run warp_top-11), so repair aims 0.2 ns past every
+# setup check.
+export SETUP_SLACK_MARGIN = 0.2
+
+# GLOBAL ROUTE
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/warp_top/global_route.tcl
+
+# The buses run up to 4 mm along the strip, so antennas are repaired with
+# diodes on the global routes, before detailed routing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE
+
+# The router cures what antennas it can itself; the flow's repair then runs
+# again on the detailed routes, with a new route after each round.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FILL
+
+# Fill cells alone: the kit's decap cells break rule M1.b beside some cells.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# FINAL
+
+# The GDS is merged with the lanes' and the SRAMs' own.
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(LANE_GDS)
+
+# No metal fill yet: the kit's density rules are not part of this sign-off.
+export USE_FILL = 0

@@ -1,0 +1,68 @@
+# CLOCKS WITHOUT A TREE
+
+# The tree builder may leave a clock net of a few registers, behind a clock
+# gate or at a port, with no buffer of its own, and sign-off wants a built tree
+# on every register. Each net that still reaches a register's clock pin
+# straight from a gate or a port gets one buffer after its driver.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+
+set bare {}
+foreach pin [all_registers -clock_pins] {
+  set net [get_nets -of_objects $pin]
+  if {$net eq "" || [dict exists $bare [get_full_name $net]]} continue
+  set driver_cell ""
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set driver_cell [get_property [get_cells -of_objects $driver] ref_name]
+  }
+  if {$driver_cell eq "" || ![string match {sg13g2_buf_*} $driver_cell] && ![string match {sg13g2_inv_*} $driver_cell]} {
+    dict set bare [get_full_name $net] $driver_cell
+  }
+}
+set index 0
+dict for {net driver} $bare {
+  puts "clock net $net is driven by [expr {$driver eq {} ? {a port} : $driver}] with no tree buffer"
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name clock_leaf_$index -net_name clock_leaf_net_$index
+  incr index
+}
+puts "Clock nets given a buffer: $index"
+
+# TIMING AFTER THE TREE
+
+# The lane's hook reads the constraints again with the tree built, repairs
+# setup and hold at both corners and legalizes.
+set scripts [file dirname [info script]]
+source $scripts/../common/post_cts.tcl
+
+# SRAM PATHS
+
+# An SRAM's read data leaves 5.15 to 5.43 ns after its clock, while its
+# enables need 0.3 to 1.0 ns of setup, so its clock arrival is judged against
+# both: the read path to the capture register and the paths into its enables,
+# address and data, at both corners.
+set report [open $::env(REPORTS_DIR)/4_sram_paths.txt w]
+file delete $::env(REPORTS_DIR)/4_sram_paths.full
+puts $report [format "%-34s %9s %9s %9s %9s %9s" sram read_setup enable_setup input_setup hold_slow hold_fast]
+foreach inst [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] {
+  set name [get_full_name $inst]
+  set row [list $name]
+  set groups [list \
+    max slow -from [get_pins $name/*_CLK] \
+    max slow -to [get_pins "$name/*_MEN $name/*_WEN $name/*_REN"] \
+    max slow -to [get_pins "$name/*_ADDR* $name/*_DIN* $name/*_BM*"] \
+    min slow -to [get_pins -of_objects $inst -filter "direction == input"] \
+    min fast -to [get_pins -of_objects $inst -filter "direction == input"]]
+  foreach {delay corner option pins} $groups {
+    set paths [find_timing_paths -path_delay $delay -corner $corner $option $pins -group_path_count 1]
+    if {[llength $paths]} {
+      lappend row [format %.3f [get_property [lindex $paths 0] slack]]
+    } else {
+      lappend row -
+    }
+  }
+  puts $report [format "%-34s %9s %9s %9s %9s %9s" {*}$row]
+  report_checks -corner slow -path_delay max -from [get_pins $name/*_CLK] -format full_clock_expanded -digits 3 >> $::env(REPORTS_DIR)/4_sram_paths.full
+  report_checks -corner slow -path_delay max -to [get_pins "$name/*_MEN $name/*_WEN"] -format full_clock_expanded -digits 3 >> $::env(REPORTS_DIR)/4_sram_paths.full
+}
+close $report
