@@ -11,24 +11,30 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 TOP_BUILD ?= build/flow_top
+TOP_CONFIG := flow/warp_top/config.mk
 TOP_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/warp_top/base
 TOP_REPORTS := $(TOP_BUILD)/reports/ihp-sg13g2/warp_top/base
+TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # LANE VIEWS
 
-# The lane's LEF and timing views come from its own database, the routed one
-# with its parasitics where the lane has been routed, else the placed one.
-# The flow's abstract step writes them here, one corner to a session: with
-# several corners loaded every view takes the slow clock to output. The
-# constraints lose their driving cell first, which the timing model would
-# otherwise count into every arc.
+# The lane's LEF and timing views come from its routed database and the
+# parasitics that its flow extracted there. The flow's abstract step writes
+# them here, one corner at a time: with several corners loaded every view
+# takes the slow clock to output. The constraints lose their driving cell
+# first, which the timing model would otherwise count into every arc. The
+# lane's hand-off views in build/flow_lane/views/ are not used: their slow
+# SPEF, from the kit's maximum rules, puts the lane's own worst path at
+# 16.1 ns, where sign-off's extraction of the same layout gives 7.4 ns (run
+# warp_top-10). The GDS is the one that the lane's sign-off checked.
 LANE_WORK ?= build/flow_lane
 LANE_SOURCE := $(LANE_WORK)/results/ihp-sg13g2/warp_lane/base
-LANE_STAGE ?= $(if $(wildcard $(LANE_SOURCE)/6_final.odb),6_final,3_place)
+LANE_STAGE := 6_final
 LANE_ABSTRACT := $(TOP_BUILD)/lane_abstract
 LANE_ABSTRACT_RESULTS := $(LANE_ABSTRACT)/results/ihp-sg13g2/warp_lane/base
 LANE_VIEWS := $(TOP_BUILD)/lane_views
+LANE_GDS := $(LANE_SOURCE)/6_final.gds
 LANE_VIEW_FILES := $(LANE_VIEWS)/warp_lane.lef $(foreach corner,slow fast typ,$(LANE_VIEWS)/warp_lane_$(corner).lib)
 
 LANE_ABSTRACT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -38,31 +44,46 @@ LANE_ABSTRACT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	ABSTRACT_SOURCE=$(LANE_STAGE)
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-timing top-picture top-early
+.PHONY: top-lane-views
 
 top-lane-views: $(LANE_VIEW_FILES)
 
-# A stamp names the stage that the views come from, so that they are written
-# again when the lane reaches another stage.
-LANE_VIEW_STAMP := $(LANE_VIEWS)/from_$(LANE_STAGE)
-
-$(LANE_VIEW_STAMP):
-	mkdir -p $(@D)
-	rm -f $(LANE_VIEWS)/from_*
-	touch $@
-
-$(LANE_VIEW_FILES) &: $(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_SOURCE)/$(LANE_STAGE).sdc $(LANE_VIEW_STAMP)
+$(LANE_VIEW_FILES) &: $(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_SOURCE)/$(LANE_STAGE).sdc $(LANE_SOURCE)/$(LANE_STAGE).spef
 	rm -rf $(LANE_ABSTRACT)
 	mkdir -p $(LANE_ABSTRACT_RESULTS) $(LANE_VIEWS)
-	cp $(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_ABSTRACT_RESULTS)/
-	if [ -f $(LANE_SOURCE)/$(LANE_STAGE).spef ]; then cp $(LANE_SOURCE)/$(LANE_STAGE).spef $(LANE_ABSTRACT_RESULTS)/; fi
+	cp $(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_SOURCE)/$(LANE_STAGE).spef $(LANE_ABSTRACT_RESULTS)/
 	sed '/set_driving_cell/d' $(LANE_SOURCE)/$(LANE_STAGE).sdc > $(LANE_ABSTRACT_RESULTS)/$(LANE_STAGE).sdc
 	for corner in fast typ slow; do \
 	  $(LANE_ABSTRACT_FLOW) CORNERS=$$corner do-generate_abstract > $(LANE_ABSTRACT)/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_ABSTRACT)/abstract_$$corner.log; exit 1; }; \
+	  grep -q "read_spef" $(LANE_ABSTRACT)/abstract_$$corner.log \
+	    || { echo "the $$corner view was written without parasitics"; exit 1; }; \
 	  cp $(LANE_ABSTRACT_RESULTS)/warp_lane_$$corner.lib $(LANE_VIEWS)/; \
 	done
 	cp $(LANE_ABSTRACT_RESULTS)/warp_lane.lef $(LANE_VIEWS)/
+
+# CONTENT STAMPS
+
+# As in the lane's flow, each stage has a stamp holding the settings of its
+# sections of the configuration (comment lines left out) and a sha256 of each
+# of its scripts and inputs. A changed stamp removes the stage's first
+# database, and the flow redoes that stage and every one after it.
+top_settings = awk -v wanted='$(1)' 'BEGIN {split(wanted, names, "|"); for (i in names) keep[names[i]] = 1; section = "DESIGN"} \
+	/^\# [A-Z][A-Z ]*$$/ {section = substr($$0, 3); next} keep[section] && NF && !/^[[:space:]]*\#/' $(TOP_CONFIG)
+
+# $(1) stage, $(2) configuration sections joined by |, $(3) files hashed, $(4) files removed on a change
+define top_stamp
+$(TOP_STAMPS)/$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ $$(call top_settings,$(2)); $(if $(3),sha256sum $(3);) } > $$@.new
+	@if cmp -s $$@.new $$@; then \
+	  rm $$@.new; \
+	else \
+	  echo "top $(1): inputs changed, the stage is redone"; \
+	  rm -f $(4); \
+	  mv $$@.new $$@; \
+	fi
+endef
 
 # SYNTHESIS
 
@@ -76,6 +97,8 @@ TOP_NETLIST := $(TOP_BUILD)/synth/warp_top.v
 SYNTH_KIT := $(TOP_BUILD)/synth_kit
 SYNTH_MACRO_DIR := $(SYNTH_KIT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
+$(eval $(call top_stamp,synth,NONE,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,))
+
 $(SYNTH_MACRO_DIR)/lib/warp_lane_slow_1p08V_125C.lib: $(LANE_VIEW_FILES)
 	rm -rf $(SYNTH_KIT)
 	mkdir -p $(SYNTH_MACRO_DIR)/lib $(SYNTH_MACRO_DIR)/lef
@@ -86,9 +109,14 @@ $(SYNTH_MACRO_DIR)/lib/warp_lane_slow_1p08V_125C.lib: $(LANE_VIEW_FILES)
 	ln -s $(abspath $(LANE_VIEWS))/warp_lane.lef $(SYNTH_MACRO_DIR)/lef/
 	ln -s $(abspath $(LANE_VIEWS))/warp_lane_slow.lib $@
 
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-picture \
+	top-routed-picture top-early top-quick FORCE
+
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SYNTH_MACRO_DIR)/lib/warp_lane_slow_1p08V_125C.lib
+# The RTL that a netlist was made from is kept beside it (its commit and the
+# sha256 of each file), so that every run can name it.
+$(TOP_NETLIST): $(TOP_STAMPS)/synth $(SYNTH_MACRO_DIR)/lib/warp_lane_slow_1p08V_125C.lib
 	mkdir -p $(@D)
 	SYNTH_TOP=warp_top \
 	SYNTH_RTL="$(TOP_RTL)" \
@@ -101,21 +129,30 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SYNTH_MACRO_DIR)/lib/war
 	NUM_CORES=$(NUM_CORES) \
 	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-046|Warning" $(@D)/synth.log || true
+	{ git log -1 --format='commit %H %cd' --date=iso; git status --short -- rtl; sha256sum $(TOP_RTL); } > $(@D)/rtl.txt
 
 # LAYOUT
 
-# The flow's own synthesis step copies the netlist again on every call and so
-# redoes every stage after it; -o keeps it out, and the rule for 1_synth.odb
-# below hands over a new netlist instead.
+# Scripts that the flow names as prerequisites of its own stages. It would
+# redo a stage whenever one of them is touched, so it is told to take them as
+# old (-o), and the content stamps decide instead. The flow's own synthesis
+# step copies the netlist again on every call, so -o keeps it out too, and the
+# rule for 1_synth.odb hands over a new netlist instead. The GDS merge hangs on
+# a phony check for KLayout, which would stream the GDS again on every call.
+TOP_HOOKS := flow/warp_top/floorplan.tcl flow/warp_top/rows.tcl flow/warp_top/pdn.tcl \
+	flow/common/fastroute.tcl flow/warp_top/global_route.tcl
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/warp_top/config.mk) \
+	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
 	WORK_HOME=$(abspath $(TOP_BUILD)) \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(NUM_CORES) \
 	LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
+	LANE_GDS=$(abspath $(LANE_GDS)) \
 	SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
 	-o $(abspath $(TOP_RESULTS))/1_2_yosys.v \
-	-o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
+	-o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc \
+	-o check-klayout \
+	$(foreach hook,$(TOP_HOOKS),-o $(abspath $(hook)))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC)
 	mkdir -p $(@D)
@@ -123,36 +160,57 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC)
 	cp -p $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth
 
-# A changed script, setting or lane view removes the stage that uses it, so
-# that the flow redoes that stage and every stage after it.
-TOP_FLOORPLAN_INPUTS := flow/warp_top/config.mk flow/warp_top/floorplan.tcl flow/warp_top/rows.tcl \
+$(eval $(call top_stamp,floorplan,DESIGN|FLOORPLAN,flow/warp_top/floorplan.tcl flow/warp_top/rows.tcl \
 	flow/warp_top/pdn.tcl flow/warp_top/post_floorplan.tcl flow/common/tracks.tcl flow/common/fastroute.tcl \
-	flow/common/scan_swap.tcl \
-	$(LANE_VIEW_FILES)
-TOP_PLACE_INPUTS := flow/warp_top/first_placement.tcl flow/warp_top/scan_stitch.tcl flow/warp_top/reset_tree.tcl \
-	flow/common/fanout_trees.tcl
+	flow/common/scan_swap.tcl $(LANE_VIEW_FILES),\
+	$(TOP_RESULTS)/2_1_floorplan.odb))
+$(eval $(call top_stamp,place,PLACEMENT,flow/warp_top/first_placement.tcl flow/warp_top/scan_stitch.tcl \
+	flow/warp_top/reset_tree.tcl flow/common/fanout_trees.tcl,\
+	$(TOP_RESULTS)/3_1_place_gp_skip_io.odb))
+$(eval $(call top_stamp,cts,CLOCK TREE,flow/warp_top/post_cts.tcl flow/common/post_cts.tcl,$(TOP_RESULTS)/4_1_cts.odb))
+$(eval $(call top_stamp,grt,GLOBAL ROUTE,flow/warp_top/global_route.tcl flow/warp_top/lane_antennas.tcl,\
+	$(TOP_RESULTS)/5_1_grt.odb))
+$(eval $(call top_stamp,route,DETAILED ROUTE,,$(TOP_RESULTS)/5_2_route.odb))
+$(eval $(call top_stamp,fill,FILL,,$(TOP_RESULTS)/5_3_fillcell.odb))
+$(eval $(call top_stamp,final,FINAL,$(LANE_GDS),$(TOP_RESULTS)/6_1_fill.odb))
 
-$(TOP_BUILD)/stamps/floorplan: $(TOP_FLOORPLAN_INPUTS)
-	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
-	mkdir -p $(@D)
-	touch $@
-
-$(TOP_BUILD)/stamps/place: $(TOP_PLACE_INPUTS)
-	rm -f $(TOP_RESULTS)/3_1_place_gp_skip_io.odb $(TOP_RESULTS)/3_3_place_gp.odb
-	mkdir -p $(@D)
-	touch $@
-
-top-floorplan: $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/stamps/floorplan
+# One target a stage. Each writes a DEF beside its databases, for the programs
+# that can't read them.
+top-floorplan: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan
 	$(TOP_FLOW) floorplan
 	$(MAKE) -f tools/flow_top.mk $(TOP_RESULTS)/2_floorplan.def
 
-top-place: top-floorplan $(TOP_BUILD)/stamps/place
+top-place: top-floorplan $(TOP_STAMPS)/place
 	$(TOP_FLOW) place
 	$(MAKE) -f tools/flow_top.mk $(TOP_RESULTS)/3_3_place_gp.def $(TOP_RESULTS)/3_place.def
 
+top-cts: top-place $(TOP_STAMPS)/cts
+	$(TOP_FLOW) cts
+	$(MAKE) -f tools/flow_top.mk $(TOP_RESULTS)/4_cts.def
+
+top-grt: top-cts $(TOP_STAMPS)/grt
+	$(TOP_FLOW) grt
+	$(MAKE) -f tools/flow_top.mk $(TOP_RESULTS)/5_1_grt.def
+
+top-route: top-grt $(TOP_STAMPS)/route $(TOP_STAMPS)/fill
+	$(TOP_FLOW) route
+	$(MAKE) -f tools/flow_top.mk $(TOP_RESULTS)/5_2_route.def $(TOP_RESULTS)/5_route.def
+
+# The final step writes 6_final.def itself, before extraction, with the
+# router's patches still in it; the GDS is merged from that DEF with the
+# lanes' and the SRAMs' GDS.
+top-final: top-route $(TOP_STAMPS)/final
+	$(TOP_FLOW) finish
+
 # A DEF beside each stage's database, for the programs that can't read it.
+# The final DEF is the flow's own, written before extraction drops the
+# router's patches, and is never written again from the database.
+$(TOP_RESULTS)/6_final.def: ;
+
 $(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
 	DATABASE=$< DEF=$@ $(LAYPNR) -exit flow/common/write_def.tcl > $@.log 2>&1
+
+# REPORTS
 
 # Slack at both corners after global and after detailed placement.
 TOP_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -170,7 +228,7 @@ top-timing: top-place
 	  grep -E "^(setup|hold|tns)" $(TOP_REPORTS)/$$stage.timing.txt; \
 	done
 
-# PICTURE
+# PICTURES
 
 TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(abspath $(LANE_VIEWS))/warp_lane.lef
@@ -184,8 +242,19 @@ top-picture: $(TOP_RESULTS)/3_place.def
 	pngquant 16 --force --output runs/warp_top_placed.png $(TOP_REPORTS)/warp_top_placed_full.png
 	ls -l runs/warp_top_placed.png
 
+top-routed-picture: $(TOP_RESULTS)/6_final.def
+	LEFS="$(TOP_LEFS)" DEF=$< IMAGE=$(TOP_REPORTS)/warp_top_routed_full.png \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/warp_top/picture.tcl > $(TOP_REPORTS)/routed_picture.log 2>&1 \
+	  || { tail -20 $(TOP_REPORTS)/routed_picture.log; exit 1; }
+	pngquant 16 --force --output runs/warp_top_routed.png $(TOP_REPORTS)/warp_top_routed_full.png
+	ls -l runs/warp_top_routed.png
+
 # SIGN-OFF
 
 # The constraints and the layout's own checks on the placed top.
 top-early: $(TOP_RESULTS)/3_place.def
 	signoff run signoff/warp_top.toml --early $< --out $(TOP_BUILD)/signoff_early -j $(NUM_CORES)
+
+# Slack and the electrical limits of the routed top, between layouts.
+top-quick: $(TOP_RESULTS)/6_final.def
+	signoff run signoff/warp_top.toml --only slack,electrical --out build/signoff_top_quick -j $(NUM_CORES)
