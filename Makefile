@@ -7,5 +7,6 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: all
 
-# Every result of this stage of the design, rebuilt from committed files.
-all: lane-place lane-timing lane-picture top-place top-timing top-picture
+# Every result of the design, rebuilt from committed files: both levels to
+# GDS with the lane's hand-off views, the pictures and the timing reports.
+all: lane-final lane-views lane-routed-picture top-final top-timing top-picture
