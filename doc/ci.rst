@@ -20,7 +20,7 @@ Steps
    * - ``ci-lock``
      - ``signoff lock``, which compares the locked limits with the project's copy
    * - ``ci-bench``
-     - ``signoff run signoff/warp_top.toml --only lock,design,bench``, the top-level testbench in Verilator
+     - ``signoff run signoff/warp_top.toml --only lock,design,bench,mutants``, the top-level testbench in Verilator and the mutants
    * - ``ci-lane-flow``
      - synthesis, floorplan and placement of the lane (``lane-place``) on ``CI_NUM_CORES`` cores (8)
    * - ``ci-equiv``
@@ -34,8 +34,11 @@ Steps
    * - ``ci-layout-check``
      - the floorplan and scan target script on the lane's floorplan and placed databases
 
-The checks of ``ci-bench`` come from the make variable ``CI_BENCH_CHECKS``.
-Mutants join them once the bench passes, and coverage from RTL freeze on.
+The checks of ``ci-bench`` come from the make variable ``CI_BENCH_CHECKS``:
+lock, design, bench and mutants, since the bench passes. Coverage joins
+them at RTL freeze. An item that fails and stands in ``signoff/pending``
+leaves the run ``SIGNOFF OPEN``, which passes CI; any other failure stops
+it.
 
 We place only the lane in CI. It is the partition that is hardened once and
 placed four times, and its placement is where scan stitching, the banks and

@@ -3,8 +3,8 @@
 CI_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 CI_DIR ?= build/ci
 
-# Mutants join these checks once the bench passes, and coverage at RTL freeze.
-CI_BENCH_CHECKS ?= lock,design,bench
+# Mutants join since the bench passes; coverage joins at RTL freeze.
+CI_BENCH_CHECKS ?= lock,design,bench,mutants
 CI_NUM_CORES ?= 8
 CI_SYNTH_CORES ?= 4
 CI_SIGNOFF_CORES ?= 4
