@@ -18,8 +18,8 @@ Testbench
    * - module
      - job
    * - ``warp_tb``
-     - clocks (``clk`` from ``+period_ns``, ``hclk`` at 20 ns with a random phase), resets, case
-       loading, the runs and the watchdog
+     - clocks (``clk`` from ``+period_ns``, ``hclk`` at 20 ns with a random phase, 20.09 ns in
+       the two reset runs), resets, case loading, the runs and the watchdog
    * - ``ahb_master``
      - single non-pipelined transfers, wait-state count, the two-cycle ERROR response, abandons a
        transfer when ``hresetn`` falls
@@ -64,6 +64,11 @@ On every request the model checks that:
 - ``fs_req_valid`` is low while ``fs_req_flush`` is high, and neither is
   unknown.
 
+The model also counts requests for a tile that was already requested in the
+same field, which means the tile was evicted in between, and the ``RESULT``
+line prints the count. It is not judged, because it depends on the field
+store's timing as much as on the victim choice.
+
 A request sampled at or after the edge that samples ``rt_field_start`` is
 answered with the new field's texel seed. Requests made before the field
 start edge F belong to the old field, whose pixels are discarded, so their
@@ -95,12 +100,16 @@ Runs
    * - ``random_warp``
      - random_warp
      - every pixel under compression up to 2x and magnification, with random field store
-       latency and gaps, ``DROP_COUNT`` stays 0
+       latency and gaps, ``DROP_COUNT`` stays 0. The field is interlaced with PH = 34 and
+       parity 1, so row 33 of a patch and the next patch row are rendered and every vertical
+       scale code occurs
      - R3, R4, R11
    * - ``steep``
      - steep
-     - every pixel at a slope of 0.3 rows a pixel. The rate is printed, not judged
-     - R2
+     - every pixel at a slope of 0.3 rows a pixel, then a field on a grid that climbs 3 rows a
+       pixel, started with every beat held back: a request on every one of the 64 slots (see
+       below), then every pixel. The rate is printed, not judged
+     - R2, R4
    * - ``backpressure``
      - small
      - random ``pix_ready``, long stalls that fill the output FIFO, a stall at the start of a
@@ -119,13 +128,15 @@ Runs
    * - ``zoom``
      - zoom
      - fields with different texel seeds on the same grid each show their own pixels, and the
-       run fails if the case's two fields are equal
+       run fails if the case's two fields are equal. Interlaced with PH = 17, so both parities
+       wrap into three patch rows at different rows
      - S1, R4
    * - ``overrun``
      - overrun
      - a field start in mid-field: a prefix of the old field, then pixel 0 of the new field
        first and all of it, ``OVERRUN`` and ``OVERRUN_COUNT``, the clearing write, a second
-       overrun before any pixel, field active in ``CORE_STATUS``
+       overrun before any pixel, field active in ``CORE_STATUS``. PH is 36, so rows 32 to 35 of
+       a patch and the next patch row are rendered
      - S2, Field start and overrun in the interface note
    * - ``edges``
      - edges
@@ -140,8 +151,9 @@ Runs
        long core reset, ``CORE_RESET`` timing and the first access after it, a core reset at
        each ``hclk`` edge of a grid write, reprogramming and a full field, then an AHB reset at
        each ``hclk`` edge of a grid write while fields render, with the first access in the
-       first cycle after it, the staged registers and grid unchanged and a full field from that
-       grid
+       first cycle after it, then AHB resets asserted at random points of the write's first
+       cycles, the staged registers and grid unchanged and a full field from that grid, and last
+       a core reset after a random number of pixels of a field and a full field after it
      - R6, R7, R8, S3, Resets in the interface note
    * - ``both_resets``
      - small
@@ -183,6 +195,25 @@ the head still waits for a later tile. The run fails if no mid-line pixel
 was timed, and the bench checks first that the case's pixels are the source
 texels at (x + 8, y + 8).
 
+Every slot in use
+-----------------
+
+After a complete field every slot is free. The commands have released their
+references at their bank reads, and the window rows give theirs up at the
+field start. If the field store then holds back every beat, each miss takes
+a free slot and no slot becomes free again, so the engine must send
+requests until all 64 slots are pending, provided the field looks up more
+than 64 tiles before the delay FIFO fills.
+
+Field 1 of the steep case is built for that. The generator checks that it
+reads more than 64 different tiles within its first 200 commands and marks
+it in the case file. The ``steep`` run renders field 0 in full, starts
+field 1 with every beat held back, waits until no request has come for 400
+cycles, and expects exactly 64 requests sent and outstanding. It then lets
+the beats go and checks every pixel. A reference that is lost, or taken or
+released twice, leaves a slot counted as referenced, so fewer than 64
+requests go out.
+
 Resets
 ------
 
@@ -199,6 +230,22 @@ and assert the reset at each ``hclk`` edge from the address phase to five
 edges past the end of the undisturbed transfer, which covers the
 acknowledge's return. Afterwards the point must hold its old value or the
 written one, and the point's other coordinate must be unchanged.
+
+At exactly 20 ns the two clocks line up again every 80 ns (11 ``clk``
+cycles), so a sweep meets only four phases of ``clk`` against ``hclk``. The
+``resets`` and ``both_resets`` runs therefore take ``hclk`` at 20.09 ns, and
+the phase moves on by about 5.54 ns of the 7.27 ns ``clk`` cycle at every
+``hclk`` cycle. After the AHB reset sweep, the ``resets`` run makes 12
+further writes to point 255, each after a random number of ``hclk`` cycles,
+and asserts ``hresetn`` at a random point of the second, third or fourth
+``hclk`` cycle after the address phase, as AHB allows an asynchronous
+assertion. It is released 1 ns after an ``hclk`` edge as before. The point
+must then hold the last value it held or the written one.
+
+The run ends with a core reset during a field of the small case, 0 to 30
+cycles after a random number of its pixels has been taken. Both grid buffers
+hold the same grid by then, so the registers are written and committed
+again and the next field is checked in full.
 
 Edges after ``rst_n`` rises are counted from the first ``clk`` edge after
 it. The bench expects ``fs_req_flush`` high at edges 1 to 18 and low at 19
@@ -236,6 +283,75 @@ Not checked
 - The output FIFO depth of 25 pixels as a number; the back-pressure run only fills it.
 - ``workload`` renders 6 lines of the 540-line field, so its figure is the rate of the field's
   first lines.
+- Which free slot a miss takes, and so the number of requests. The ``RESULT`` line prints the
+  requests for tiles already requested in the same field, but they are not judged (see
+  `Mutants not caught`_).
+
+Mutants not caught
+------------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic. In a sign-off run of the bench and mutant checks
+(``signoff run signoff/warp_top.toml --only bench,mutants``) on the RTL
+with the pipelined tag unit, the runs above catch 26 of the 30 (the bar is
+26) and 17 of the 20 (the bar is 14). The survivors below change nothing
+that the ports can show, or only what the specification leaves open. We
+list them as weaknesses of the bench as it stands.
+
+The margin on the 30 is nil. The check sets a lost reset aside, and draws
+another mutant, only when its analysis finishes in time, and it did so for
+different ones of the lost resets below in different runs. A run that sets
+none of them aside counts 25 of 30.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - mutant
+     - why the ports do not show it
+   * - ``operand_valid`` of the spline evaluator's multiply-accumulate unit is never reset
+     - The register is loaded from ``issue_valid`` at every ``clk`` edge, and ``issue_valid`` is
+       0 throughout a core reset, which lasts at least 8 edges. The register is therefore 0 from
+       the first edge of the reset on, as if it were reset.
+   * - ``read_pixel`` of a lane is never reset
+     - The same holds. It is loaded at every edge from the lane's command register, which is reset.
+   * - Column 1 of place 3 of the spline evaluator's column window is never reset
+     - Every line starts by writing four columns into each set before the patch set-up reads any of
+       them, so the old value is shifted out unread.
+   * - ``entry1`` of the position FIFO is never reset
+     - The entry is read only after the second push since the last reset or field start, and the
+       tag unit takes a position only while it is valid.
+   * - The age of slot 28 is not cleared by a lookup on the tag unit's second read port, and (in
+       the control draw) the age of slot 15 counts up in steps of two
+     - Both change only which free slot a miss takes. A slot with a reference or a pending fill is
+       never taken, so every pixel stays right. The only trace at the ports is a tile that is
+       requested again later in the same field, and the bench cannot judge that count (see
+       below).
+   * - (control) Bit 5 of the upper part of a reference count stuck at 0
+     - It matters only once a slot holds 256 references. A command reads at most one word of each
+       window row, and a jump, which reads two words of every row, takes at least four commands
+       of two banks. At most about half of the 263 commands in flight can therefore read one
+       tile, and a count stays near 132 at most.
+   * - (control) The core half of the bridge takes a request at the first edge of its
+       confirmation instead of the third
+     - A bus reset clears the request, the write flag, the address and the data together, so a
+       request taken early carries either the host's transfer or a read of word 0, which changes
+       nothing. A difference would need a capture that sees some of these bits cleared and others
+       not, which an RTL simulation does not produce. Otherwise the mutant only saves two wait
+       states, whose number the interface note leaves open.
+
+The specification gives the victim as the least recently used free slot,
+lowest index on a tie. The tag unit's search departs from that order in two
+ways that show at ``fs_req_slot``. Ages stop at 63 lookup edges, so slots
+idle for longer tie and go by index. The search result is also four edges
+old, and the slots allocated since then are taken out at its last stage, so
+misses close together take the best slot of another quarter of the array.
+After a reset the first two requests go to slots 0 and 16, not 0 and 1.
+Requests for a tile already requested in the same field then depend on that
+search and on the field store's timing. The ``random_warp`` run on the
+present RTL makes one such request. The bench therefore checks neither the
+slot order nor the number of requests, and these two mutants stay uncaught
+until the specification states the search as built.
 
 Running
 -------

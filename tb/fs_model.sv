@@ -5,6 +5,7 @@ module fs_model (
   input  int unsigned  cycle,
   input  logic         enable,
   input  logic [15:0]  seed,
+  input  int           field_number,
   input  int           source_width,
   input  int           source_height,
   input  logic         fs_req_valid,
@@ -57,9 +58,15 @@ module fs_model (
   int bursts_done = 0;
   int max_outstanding = 0;
   int unsigned last_event_cycle = 0;
+  int repeats = 0;             // requests for a tile already requested in the same field
   int unsigned burst_end_cycle = 0;
   int injected_flush_high = 0;
   int injected_flush_low = 0;
+
+  // TILES OF THE FIELD
+  bit requested [string];
+  int seen_number = 0;
+  int unsigned field_edge = 0;
 
   function automatic logic [11:0] texel(input int x, input int y, input int comp, input logic [15:0] field_seed);
     logic [31:0] value;
@@ -121,11 +128,13 @@ module fs_model (
     outstanding = 0;
     beat = 0;
     gap = 0;
+    requested.delete();
   endtask
 
   always @(posedge clk) begin
     request_t request;
     bit send;
+    string tile;
 
     if (!enable) begin
       drop_all();
@@ -149,6 +158,13 @@ module fs_model (
         end else begin
           injected_flush_low++;
         end
+      end
+
+      // Requests up to F belong to the old field
+      if (field_number != seen_number) begin
+        seen_number = field_number;
+        field_edge = cycle;
+        requested.delete();
       end
 
       // REQUEST CHECKS
@@ -187,6 +203,15 @@ module fs_model (
           max_outstanding = outstanding;
         end
         queue.push_back(request);
+
+        // A tile requested again in the same field was evicted in between
+        if (cycle > field_edge + 1) begin
+          tile = $sformatf("%0d,%0d", request.y, request.x);
+          if (requested.exists(tile)) begin
+            repeats++;
+          end
+          requested[tile] = 1;
+        end
       end
 
       // LAST BEAT OF A REQUEST TAKEN

@@ -8,7 +8,8 @@ module raster_gen (
   output logic        rt_line_start,
   output int          field_index,
   output logic [15:0] field_seed,
-  output bit          field_pixels
+  output bit          field_pixels,
+  output int          field_number     // field starts so far, changes with rt_field_start
 );
 
   bit start_pending = 0;
@@ -26,6 +27,7 @@ module raster_gen (
   int drive_index = -1;
   logic [15:0] drive_seed = 16'd0;
   bit drive_pixels = 0;
+  int drive_number = 0;
   int lines_left = 0;
   int line_timer = 0;
   int line_period = 0;
@@ -37,6 +39,7 @@ module raster_gen (
     field_index = -1;
     field_seed = 16'd0;
     field_pixels = 0;
+    field_number = 0;
   end
 
   always @(posedge clk) begin
@@ -51,6 +54,7 @@ module raster_gen (
       drive_index = pending_index;
       drive_seed = pending_seed;
       drive_pixels = pending_pixels;
+      drive_number++;
       lines_left = pending_lines - 1;
       line_period = pending_period;
       line_timer = pending_period;
@@ -74,6 +78,7 @@ module raster_gen (
     field_index = drive_index;
     field_seed = drive_seed;
     field_pixels = drive_pixels;
+    field_number = drive_number;
   end
 
   // Returns at the edge before the one that samples the pulse

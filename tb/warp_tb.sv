@@ -111,6 +111,7 @@ module warp_tb;
   int          field_index;
   logic [15:0] field_seed;
   bit          field_pixels;
+  int          field_number;
   int          width = 1;
   int          source_width = 0;
   int          source_height = 0;
@@ -138,7 +139,8 @@ module warp_tb;
     .rt_line_start   (rt_line_start),
     .field_index     (field_index),
     .field_seed      (field_seed),
-    .field_pixels    (field_pixels)
+    .field_pixels    (field_pixels),
+    .field_number    (field_number)
   );
 
   fs_model u_store (
@@ -146,6 +148,7 @@ module warp_tb;
     .cycle         (cycle),
     .enable        (armed),
     .seed          (field_seed),
+    .field_number  (field_number),
     .source_width  (source_width),
     .source_height (source_height),
     .fs_req_valid  (fs_req_valid),
@@ -184,6 +187,7 @@ module warp_tb;
   int interlace;
   int fields;
   logic [31:0] field_word [0:3];
+  logic [3:0]  held_mask;              // fields that read more than 64 tiles before the delay FIFO fills
   logic [23:0] grid_x [0:1][0:227];
   logic [23:0] grid_y [0:1][0:227];
   int line_period = 48;
@@ -203,8 +207,9 @@ module warp_tb;
   task automatic finish_run();
     int total;
     total = errors + u_host.errors + u_store.errors + u_score.errors;
-    $display("RESULT %s: %0d pixels checked, %0d requests, %0d beats, at most %0d outstanding, %0d misses",
-             test, u_score.transfers, u_store.requests, u_store.beats, u_store.max_outstanding, total);
+    $write("RESULT %s: %0d pixels checked, %0d requests (%0d repeated in a field), ", test, u_score.transfers,
+           u_store.requests, u_store.repeats);
+    $display("%0d beats, at most %0d outstanding, %0d misses", u_store.beats, u_store.max_outstanding, total);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -239,6 +244,7 @@ module warp_tb;
     for (int f = 0; f < 4; f++) begin
       field_word[f] = config_word[10 + f][31:0];
     end
+    held_mask = config_word[14][3:0];
     for (int g = 0; g < 2; g++) begin
       for (int n = 0; n < 228; n++) begin
         grid_x[g][n] = config_word[16 + 456 * g + 2 * n][23:0];
@@ -638,6 +644,7 @@ module warp_tb;
 
   task automatic run_random(input string name);
     real rate;
+    int grid;
     load_case(name);
     start_up();
     if (name == "steep") begin
@@ -647,15 +654,47 @@ module warp_tb;
       ready_percent = 90;
     end
     program_registers();
-    write_grid(0);
+    grid = field_word[0][1];
+    write_grid(grid);
     commit();
     for (int f = 0; f < fields; f++) begin
-      start_field(f);
+      // a field on the other grid is written into the back buffer and committed for its start
+      if (f > 0 && field_word[f][1] != grid) begin
+        grid = field_word[f][1];
+        write_grid(grid);
+        commit();
+      end
+      if (held_mask[f]) begin
+        check_all_slots(f);
+      end else begin
+        start_field(f);
+      end
       wait_field_done(200000);
     end
     rate = real'(u_score.count) / real'(u_score.last_transfer - u_score.start_edge);
     $display("%s: %.4f pixels a cycle in the last field", name, rate);
     u_host.read_check(DROP_COUNT, 32'd0, 32'h0000_FFFF, "DROP_COUNT");
+  endtask
+
+  // After a complete field every slot is free: the commands have released their references and the window
+  // rows give theirs up at F. A field that reads more than 64 tiles before the delay FIFO fills must then
+  // have a request outstanding on every slot while the field store holds back every beat. A reference
+  // that is lost or taken twice keeps a slot out of use and leaves fewer.
+  task automatic check_all_slots(input int f);
+    int requests;
+    requests = u_store.requests;
+    u_store.hold = 1;
+    u_store.release_budget = 0;
+    start_field(f);
+    while (cycle - u_store.last_event_cycle < 400 || u_store.requests == requests) begin
+      @(posedge clk);
+    end
+    $display("%s: %0d requests outstanding at rest with every beat held back", test, u_store.outstanding);
+    if (u_store.outstanding != 64 || u_store.requests - requests != 64) begin
+      fail($sformatf("field %0d: %0d requests outstanding and %0d sent with every beat held back, expected 64",
+                     f, u_store.outstanding, u_store.requests - requests));
+    end
+    u_store.hold = 0;
   endtask
 
   task automatic run_backpressure();
@@ -943,6 +982,42 @@ module warp_tb;
     end
   endtask
 
+  // Bus resets in the first cycles of a grid write, each asserted at a random point of the hclk cycle, as AHB
+  // allows, and after a random number of hclk cycles. With hclk off 20 ns the phase against clk then differs in
+  // every trial. The point keeps its last value or takes the new one.
+  task automatic bus_reset_trials(input int n, input int trials);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] current;
+    bit error;
+    int k;
+    u_host.read(12'h800 + 12'(8 * n), current);
+    for (int t = 0; t < trials; t++) begin
+      k = t % 3;
+      value = {8'd0, 24'($urandom)};
+      repeat ($urandom_range(1, 40)) @(posedge hclk);
+      fork
+        u_host.transfer(1'b1, 12'h800 + 12'(8 * n), value, 3'd2, data, error);
+      join_none
+      repeat (2 + k) @(posedge hclk);
+      #($urandom_range(100, 19900) / 1000.0);
+      hresetn = 1'b0;
+      repeat (4) @(posedge hclk);
+      u_host.sync();
+      hresetn = 1'b1;
+      bus_reset_release = u_host.edge_count;
+      first_access_after_bus_reset();
+      u_host.read(12'h800 + 12'(8 * n), data);
+      if (data !== current && data !== value) begin
+        fail($sformatf("GRID_X[%0d] holds %08h after a bus reset in cycle %0d of its write of %08h over %08h", n,
+                       data, k, value, current));
+      end
+      current = data;
+      u_host.read_check(12'h804 + 12'(8 * n), {8'd0, sweep_old_y(n)}, 32'hFFFF_FFFF,
+                        $sformatf("GRID_Y[%0d] after a bus reset in the write of its x", n));
+    end
+  endtask
+
   function automatic logic [23:0] sweep_old_x(input int n);
     return 24'h0A0000 + 24'(n);
   endfunction
@@ -966,6 +1041,7 @@ module warp_tb;
     bit flush_seen [0:24];
     bit sweep_done;
     int next;
+    int cut;
 
     // The steep case's commands touch many tiles, so 40 or more are outstanding when the delay FIFO is full
     load_case("steep");
@@ -1096,6 +1172,7 @@ module warp_tb;
       end
       begin
         sweep_grid_write(1, 228);
+        bus_reset_trials(255, 12);
         sweep_done = 1;
       end
     join
@@ -1108,6 +1185,23 @@ module warp_tb;
     if (u_score.fields_cut != 0) begin
       fail("a field was cut short");
     end
+
+    // CORE RESET WHILE PIXELS FLOW
+    // Both grid buffers now hold the small case's grid, so only the registers are written again.
+    start_field(1);
+    cut = $urandom_range(1, width * lines - 1);
+    while (u_score.count < cut) begin
+      @(posedge clk);
+    end
+    repeat ($urandom_range(0, 30)) @(posedge clk);
+    pulse_core_reset(rise);
+    $display("resets: core reset after %0d of %0d pixels", u_score.count, width * lines);
+    wait_core_ready();
+    program_registers();
+    commit();
+    start_field(1);
+    wait_field_done(60000);
+    u_host.read_check(DROP_COUNT, 32'd0, 32'h0000_FFFF, "DROP_COUNT after the core reset while pixels flowed");
   endtask
 
   task automatic run_both_resets();
@@ -1162,7 +1256,11 @@ module warp_tb;
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "tests/cases";
     end
-    $display("RUN %s, clk period %.4f ns", test, clk_period);
+    // The reset runs take hclk 0.45% slow, so that its phase against clk keeps moving
+    if (test == "resets" || test == "both_resets") begin
+      hclk_half = 10.045;
+    end
+    $display("RUN %s, clk period %.4f ns, hclk period %.3f ns", test, clk_period, 2.0 * hclk_half);
     case (test)
       "identity":     run_identity();
       "workload":     run_workload();

@@ -58,6 +58,11 @@ def mild(x0, y0, xu, yv):
                          y0 + yv * v + 2 * math.sin(2 * math.pi * u / 96))
 
 
+def steep_start(x0, y0, slope, length):
+    """Unity scale, with a slope of slope rows a pixel over the first length pixels of a line."""
+    return lambda u, v: (x0 + u, y0 + v + slope * min(max(u, 0), length))
+
+
 # CASES
 def case(config, grids, fields):
     return {"config": config, "grids": grids, "fields": fields}
@@ -73,12 +78,17 @@ def cases():
     config = wm.Config(1920, 6, 120, 120, 1, 1920, 540)
     result["workload"] = case(config, [wm.workload_grid()], [(0, 0, 2)])
 
-    config = wm.Config(256, 8, 64, 64, 0, 512, 64)
-    result["random_warp"] = case(config, [random_grid(3, 64, 64)], [(0, 0, 3)])
+    # PH = 34 has bits 1 and 5 set, and row 33 of a patch is rendered. Interlace doubles the
+    # vertical scale, so every vertical scale code occurs.
+    config = wm.Config(128, 20, 64, 34, 1, 512, 192)
+    result["random_warp"] = case(config, [random_grid(3, 64, 34)], [(1, 0, 3)])
 
-    config = wm.Config(128, 4, 32, 32, 0, 192, 64)
-    grid = wm.grid_from_mapping(rotation(24, 6, 0.3), 32, 32)
-    result["steep"] = case(config, [grid], [(0, 0, 4)])
+    # Field 1 climbs 3 rows a pixel at the start of each line, so it looks up more than 64
+    # different tiles before the delay FIFO fills.
+    config = wm.Config(128, 4, 32, 32, 0, 192, 160)
+    first = wm.grid_from_mapping(rotation(24, 6, 0.3), 32, 32)
+    second = wm.grid_from_mapping(steep_start(24, 6, 3.0, 32), 32, 32)
+    result["steep"] = case(config, [first, second], [(0, 0, 4), (0, 1, 14)])
 
     config = wm.Config(96, 4, 32, 32, 1, 128, 32)
     grid = wm.grid_from_mapping(mild(10, 5, 1.1, 0.5), 32, 32)
@@ -90,18 +100,57 @@ def cases():
     second = wm.grid_from_mapping(affine(90, 10, -1.2, 0.0, -0.1, 1.2), 32, 32)
     result["swap"] = case(config, [first, second], [(0, 0, 7), (0, 1, 8)])
 
-    config = wm.Config(64, 4, 32, 32, 0, 128, 32)
-    grid = wm.grid_from_mapping(affine(40.3, 12.6, 1 / 64, 0, 0, 1 / 64), 32, 32)
-    result["zoom"] = case(config, [grid], [(0, 0, 9), (0, 0, 10)])
+    # Interlaced with an odd PH, so that both parities wrap into patch rows 1 and 2 at
+    # different rows.
+    config = wm.Config(64, 24, 32, 17, 1, 128, 32)
+    grid = wm.grid_from_mapping(affine(40.3, 12.6, 1 / 64, 0, 0, 1 / 64), 32, 17)
+    result["zoom"] = case(config, [grid], [(0, 0, 9), (1, 0, 10)])
 
-    config = wm.Config(256, 16, 32, 32, 0, 320, 32)
-    grid = wm.grid_from_mapping(mild(6, 4, 1.05, 1.0), 32, 32)
+    # PH = 36 has bit 1 clear, and rows 32 to 35 of a patch are rendered.
+    config = wm.Config(128, 40, 32, 36, 0, 320, 64)
+    grid = wm.grid_from_mapping(mild(6, 4, 1.05, 1.0), 32, 36)
     result["overrun"] = case(config, [grid], [(0, 0, 11), (0, 0, 12)])
 
     config = wm.Config(128, 8, 32, 32, 0, 64, 16)
     grid = wm.grid_from_mapping(affine(-40, -4, 1.3, 0, 0, 3), 32, 32)
     result["edges"] = case(config, [grid], [(0, 0, 13)])
     return result
+
+
+# PREMISES
+HELD_COMMANDS = 200
+
+
+def tiles_looked_up(config, field, commands):
+    """Different tiles that the first commands of a field read, with no beat ever returned."""
+    engine = rate.Engine(config)
+    rows = [None] * 4
+    tiles = set()
+    written = 0
+    h = wm.field_constants(config.ustep)
+    for line in range(config.lines):
+        for index, position in enumerate(wm.line_positions(config, field.grid, line, field.parity, h)):
+            # Nothing is read or filled, so every slot stays free for the count
+            engine.pending = [False] * rate.SLOTS
+            engine.references = [0] * rate.SLOTS
+            planned = engine.commit(rows, engine.plan(rows, position, index == 0))
+            for row_reads in planned:
+                for read in row_reads:
+                    row_y, word = read[4]
+                    tiles.add((row_y, word >> 4))
+            written += len(engine.pack(planned))
+            if written >= commands:
+                return len(tiles)
+    return len(tiles)
+
+
+def held_fields(config, grids, fields):
+    """Bit f is set when field f reads more than 64 tiles within its first HELD_COMMANDS commands."""
+    mask = 0
+    for f, (parity, index, seed) in enumerate(fields):
+        if tiles_looked_up(config, wm.Field(parity, grids[index], seed), HELD_COMMANDS) > rate.SLOTS:
+            mask |= 1 << f
+    return mask
 
 
 # FILES
@@ -114,7 +163,7 @@ def config_words(config, grids, fields):
             words.append(parity | (index << 1) | (seed << 16))
         else:
             words.append(0)
-    words += [0, 0]
+    words += [held_fields(config, grids, fields), 0]
     for index in range(2):
         grid = grids[min(index, len(grids) - 1)]
         for n in range(wm.GRID_POINTS):
@@ -160,6 +209,9 @@ def main():
             check_identity(config, pixels[0])
         if name == "zoom":
             assert pixels[0] != pixels[1], "zoom fields do not differ"
+        if name == "steep":
+            assert held_fields(config, spec["grids"], spec["fields"]) == 2, \
+                "steep field 1 does not read more than 64 tiles before the delay FIFO fills"
 
         write_hex(HERE / (name + ".cfg.hex"), config_words(config, spec["grids"], spec["fields"]), 8)
         write_hex(HERE / (name + ".pix.hex"), [p for field in pixels for p in field], 12)
