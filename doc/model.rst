@@ -165,3 +165,13 @@ port register, and at a slope of 0.05 the rate was 0.35 pixels per cycle.
 Commands now read two banks at most, which raised it to 0.53, close to the
 0.53 that the fill port alone allows (1 / 1.87). The rate of warps with
 slope is a limit of the engine, not a target.
+
+Known fault
+-----------
+
+The rate model can approve a pixel whose earlier allocation then evicts a
+slot that a later lookup of the same pixel expected to hit, and it then
+stops with "no victim". It was seen with a random grid on a 128 x 40 field
+with PW = 32 and PH = 34; the test cases avoid that geometry. The pixel
+model is not affected.
+

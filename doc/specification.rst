@@ -209,8 +209,11 @@ A word of a row that lies in the row's current tile uses the row's current
 slot with no lookup. A word in another tile is looked up by (y, k):
 
 - Hit: the slot is taken, pending or not.
-- Miss: the victim is the slot with no reference and no pending flag that was used least
-  recently (lowest index on a tie). Its tag is rewritten at once and marked pending, and a
+- Miss: the victim is a slot with no reference and no pending flag, the least recently used
+  by an approximate measure. Each slot's age counts lookup edges since its last use and stops
+  at 63, and the search over the 64 slots is pipelined, so its candidate can be up to four
+  edges old (it is checked again when taken). Ties, and slots older than 63, go by the
+  search's fixed order, which the specification leaves open. Its tag is rewritten at once and marked pending, and a
   request goes out with the slot, y and the tile's origin 64 k + 17 (y mod 4). A later lookup of
   the same tile hits the pending slot and sends nothing.
 - No victim: the tag unit stalls until a reference is released. The head command's tiles are
