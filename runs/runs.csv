@@ -53,3 +53,4 @@ warp_top-14,top,global route,1.00,0,0.15,215,,,,none of the 202 edges short of t
 warp_top-14,top,detailed route,1.09,0,,,0,1378051,70534,flow final report; cells without fill; lanes and SRAMs aside
 warp_top-14,top,sign-off slack,0.614,0,0.055,,0,1378051,70534,signoff --only slack electrical pass; --only size fails at 53384 cells against 51000
 warp_lane-10,lane,whole sign-off,0.361,0,0.048,,0,231467,15256,SIGNOFF PASS with --record
+warp_top-15,top,whole sign-off,0.614,0,0.055,,0,1378100,70534,27 checks pass; size open (53384 cells); record written
