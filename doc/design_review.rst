@@ -156,3 +156,26 @@ the plan.
        changes nothing. Commit pending is readable, and the order at the field start is
        specified.
      - bench run ``swap``
+   * - C1
+     - serious
+     - The lane's banks, stacked flat in the south with a 200 um corridor, left 815 nets to
+       cross the stack against 484 tracks (13,607 tracks of overflow at global route).
+     - The banks stand upright in pairs from the west edge with 60 um channels, and the
+       logic has its own block east of them. Every lane pin moved east (x = 622 to 989 um).
+     - runs warp_lane-07 and warp_lane-08; the lane's whole sign-off (warp_lane-10)
+   * - C2
+     - serious
+     - The tag unit's resolve-to-lookup loop and 64-entry compare missed setup by 0.46 ns
+       once placed across the strip (27 cells, 2.7 mm).
+     - A lookup request register, key copies per quarter of the array, and a queue of up
+       to four reads with forwarding of allocations. The protocol models do not contain the
+       queue.
+     - run warp_top-08; the tag unit's testbench (28 faults); the top-level testbench
+   * - C3
+     - moderate
+     - The victim search picks an approximately least recently used slot (ages stop at 63,
+       candidate up to four edges old), not the exact one the plan named.
+     - The specification describes the search as built. Victim choice moves only the rate,
+       not pixel values.
+     - top-level testbench (every pixel); no port check of the slot order
+
