@@ -10,9 +10,9 @@ on a synchronizer's first stage, and holds at most 1,500 flops. Its last flop
 drives the ``scan_out`` port through a buffer.
 
 - The lane has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``.
-- The top has four ``clk`` chains on bits 0 to 3 and one ``hclk`` chain on
-  bit 4. Bits 5 to 12 are wired in the RTL to the lanes' own ports, so lane
-  ``i``'s chains 0 and 1 are top chains 5 + 2i and 6 + 2i.
+- The top has nine ``clk`` chains on bits 0 to 8 and one ``hclk`` chain on
+  bit 9. Bits 10 to 17 are wired in the RTL to the lanes' own ports, so lane
+  ``i``'s chains 0 and 1 are top chains 10 + 2i and 11 + 2i.
 - ``scan_en`` selects the scan input of every flop and is the test enable of
   every clock gate, so gated registers shift too.
 - ``test_mode`` takes ``rst_n`` past the reset synchronizer and past the lane
@@ -67,51 +67,38 @@ A fault is reported per chain, and the last line is ``SCAN SHIFT PASS`` or
 Results
 -------
 
-Lane: ``make scan-shift-lane`` on the lane's database after the clock tree
-(``4_cts``), 15,321 instances, 825 shifts. The simulation took under 1 s and
-the whole target about 3 s. It passes.
+Both runs are on the routed databases (``6_final``) of the layouts that
+passed sign-off (runs warp_lane-10 and warp_top-15).
 
-Top: ``make scan-shift-top`` on the top's placed database (``3_place``),
-60,876 instances of its own and the four lanes from the same ``4_cts`` lane
-netlist, 2,789 shifts. The simulation took about 6 s and the whole target
-about 17 s. Every chain shifts at exactly its stitched length, and the lane
-reset pins stay high while the lane reset register holds 0 for 2,074 of the
-2,789 shifts. The target fails, because the four ``clk`` chains are over the
-1,500-flop limit.
+Lane: ``make scan-shift-lane``, 825 shifts, simulation 1.1 s. It passes.
+
+Top: ``make scan-shift-top``, with the routed lane netlist under each of
+``u_lane0`` to ``u_lane3``, 1,423 shifts, simulation 5.1 s. It passes. Every
+chain shifts at exactly its stitched length, and the lane reset pins stay
+high in every shift while the lane reset register holds 0 for 1,138 of the
+1,423 shifts (R5).
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - stitched
-     - traced
-     - seen in the simulation
+     - stitched, traced and seen in the simulation
    * - lane 0, 1
      - ``clk``
      - 697, 696
-     - 697, 696
-     - 697, 696
-   * - top 0 to 3
+   * - top 0 to 8
      - ``clk``
-     - 2,661, 2,661, 2,661, 2,659
-     - the same
-     - the same
-   * - top 4
+     - 1,295 each
+   * - top 9
      - ``hclk``
      - 118
-     - 118
-     - 118
-   * - top 5 to 12
+   * - top 10 to 17
      - ``clk``, through the lanes
      - 697, 696 for each lane
-     - the same
-     - the same
 
-The top holds 10,642 ``clk`` flops of its own. Four chains of at most 1,500
-hold only 6,000, so the top needs at least eight ``clk`` chains, which the
-interface's 13 scan ports do not have. The flop count is 2.5 times the
-3,800 to 4,200 of the design review's inventory (R9, R10).
+The first top netlist had four ``clk`` chains of about 2,660 flops, over
+the 1,500-flop limit, which this check failed; the top now has nine (R10).
 
 The check was seen to fail on each of these damaged inputs:
 
@@ -132,7 +119,7 @@ The check was seen to fail on each of these damaged inputs:
    * - lane reset pins driven by the lane reset register, with no test-mode
        bypass
      - ``make scan-shift-top SCAN_DAMAGE=lane-reset``
-     - the lane reset pins are low in 8,296 samples, and chains 5 to 12
+     - the lane reset pins are low in 8,296 samples, and the lanes' chains
        never show the pattern
 
 Four-state simulation
