@@ -76,7 +76,7 @@ scan-shift-top:
 	$(call scan_netlist,$(SCAN_TOP_DATABASE),$(SCAN_DIR)/top/stitched/warp_top.v)
 	$(PYTHON) scripts/scan_shift.py --top warp_top --netlist $(SCAN_DIR)/top/stitched/warp_top.v \
 	  --stitched $(SCAN_TOP_REPORTS)/scan_chains.txt \
-	  --block $(SCAN_DIR)/top/stitched/warp_lane.v:$(SCAN_LANE_REPORTS)/scan_chains.txt --block-offset 5 \
+	  --block $(SCAN_DIR)/top/stitched/warp_lane.v:$(SCAN_LANE_REPORTS)/scan_chains.txt --block-offset 10 \
 	  --bypassed-register 'lane_reset_q' --out $(SCAN_DIR)/top \
 	  $(if $(SCAN_DAMAGE),--damage $(SCAN_DAMAGE))
 	$(call scan_simulate,$(SCAN_DIR)/top,stitched/warp_lane.v warp_top.v)
