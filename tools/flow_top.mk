@@ -30,7 +30,9 @@ TOP_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 # warp_top-10). The GDS is the one that the lane's sign-off checked.
 LANE_WORK ?= build/flow_lane
 LANE_SOURCE := $(LANE_WORK)/results/ihp-sg13g2/warp_lane/base
-LANE_STAGE := 6_final
+LANE_STAGE ?= 6_final
+# CI synthesizes the top against the placed lane, which has no parasitics yet.
+LANE_VIEW_SPEF := $(if $(filter 6_final,$(LANE_STAGE)),$(LANE_SOURCE)/$(LANE_STAGE).spef)
 LANE_ABSTRACT := $(TOP_BUILD)/lane_abstract
 LANE_ABSTRACT_RESULTS := $(LANE_ABSTRACT)/results/ihp-sg13g2/warp_lane/base
 LANE_VIEWS := $(TOP_BUILD)/lane_views
@@ -48,16 +50,16 @@ LANE_ABSTRACT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 top-lane-views: $(LANE_VIEW_FILES)
 
-$(LANE_VIEW_FILES) &: $(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_SOURCE)/$(LANE_STAGE).sdc $(LANE_SOURCE)/$(LANE_STAGE).spef
+$(LANE_VIEW_FILES) &: $(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_SOURCE)/$(LANE_STAGE).sdc $(LANE_VIEW_SPEF)
 	rm -rf $(LANE_ABSTRACT)
 	mkdir -p $(LANE_ABSTRACT_RESULTS) $(LANE_VIEWS)
-	cp $(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_SOURCE)/$(LANE_STAGE).spef $(LANE_ABSTRACT_RESULTS)/
+	cp $(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_VIEW_SPEF) $(LANE_ABSTRACT_RESULTS)/
 	sed '/set_driving_cell/d' $(LANE_SOURCE)/$(LANE_STAGE).sdc > $(LANE_ABSTRACT_RESULTS)/$(LANE_STAGE).sdc
 	for corner in fast typ slow; do \
 	  $(LANE_ABSTRACT_FLOW) CORNERS=$$corner do-generate_abstract > $(LANE_ABSTRACT)/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_ABSTRACT)/abstract_$$corner.log; exit 1; }; \
-	  grep -q "read_spef" $(LANE_ABSTRACT)/abstract_$$corner.log \
-	    || { echo "the $$corner view was written without parasitics"; exit 1; }; \
+	  $(if $(LANE_VIEW_SPEF),grep -q "read_spef" $(LANE_ABSTRACT)/abstract_$$corner.log \
+	    || { echo "the $$corner view was written without parasitics"; exit 1; };) \
 	  cp $(LANE_ABSTRACT_RESULTS)/warp_lane_$$corner.lib $(LANE_VIEWS)/; \
 	done
 	cp $(LANE_ABSTRACT_RESULTS)/warp_lane.lef $(LANE_VIEWS)/
