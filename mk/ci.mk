@@ -7,7 +7,7 @@ CI_DIR ?= build/ci
 CI_BENCH_CHECKS ?= lock,design,bench,mutants
 CI_NUM_CORES ?= 8
 CI_SYNTH_CORES ?= 4
-CI_SIGNOFF_CORES ?= 4
+CI_SIGNOFF_CORES ?= 8
 
 CI_LANE_DEF := build/flow_lane/results/ihp-sg13g2/warp_lane/base/3_place.def
 CI_TOP_NETLIST := build/flow_top/synth/warp_top.v
@@ -53,7 +53,7 @@ ci-lane-early:
 # The top is not placed in CI, so its synthesized netlist stands for it. The
 # lane's views for that synthesis are written from the lane just placed.
 ci-top-synth:
-	$(MAKE) -f tools/flow_top.mk top-synth NUM_CORES=$(CI_SYNTH_CORES)
+	$(MAKE) -f tools/flow_top.mk top-synth NUM_CORES=$(CI_SYNTH_CORES) LANE_STAGE=3_place
 
 ci-top-early:
 	signoff run signoff/warp_top.toml -j $(CI_SIGNOFF_CORES) --early $(CI_TOP_NETLIST) --out $(CI_DIR)/top-early
