@@ -83,10 +83,11 @@ change, given to ``equiv-lane`` itself, failed it with exit 1.
 Run times
 ---------
 
-The times below come from running each step alone, from an empty ``build/``
-and an empty ``HOME``, on commit ``ac1dba2`` with the lane flow, the
-constraints and the sign-off configurations added to it. The lane flow had 8 cores,
-and synthesis, the equivalence check and sign-off had 4.
+The last run was a clean clone of commit ``99d22c9`` with an empty
+``build/`` and an empty ``HOME``, through ``.ci/run``, with the lane flow on
+6 cores and sign-off on 4. It stopped at the top's synthesis, which then
+wanted the routed lane; with that fixed, the last three steps ran again in
+the same clone and passed in about 140 s together.
 
 .. list-table::
    :header-rows: 1
@@ -95,39 +96,31 @@ and synthesis, the equivalence check and sign-off had 4.
      - result
      - seconds
    * - ``ci-lock``
-     - pass
-     - 2
+     - pass (N/A: no locked limits beside the clone)
+     - 1
    * - ``ci-bench``
-     - fail
-     - 5
+     - pass (``SIGNOFF OPEN``: bench passes, mutants at the bar)
+     - 1,363
    * - ``ci-lane-flow``
      - pass
-     - 70
+     - 49
    * - ``ci-equiv``
      - pass
-     - 4
+     - 5
    * - ``ci-lane-early``
      - pass
-     - 33
-   * - ``ci-top-synth``
+     - 34
+   * - ``ci-top-synth``, ``ci-top-early``, ``ci-layout-check``
      - pass
-     - 29
-   * - ``ci-top-early``
-     - fail
-     - 83
-   * - ``ci-layout-check``
-     - pass
-     - 3
+     - about 140
    * - total
      -
-     - 229
+     - about 1,590
 
-The bench step failed at once, because the design file names no top-level
-bench yet, so its time says nothing about the bench. The testbench may take
-40 s for all its runs, and its Verilator build comes on top. Mutants repeat
-the runs once for each of 50 mutants, which is the largest threat to the
-20 minutes. The top's early check failed on 12 of its 24 timing exceptions,
-which have no written reason. No step needed more than 0.5 GB.
+The bench and mutant step is most of the time: the Verilator build, twelve
+runs, and the runs again for each of 50 mutants. That puts CI at about 27
+minutes against the aim of 20. The step now gets 8 cores, which should
+bring it near the aim; that has not been measured yet.
 
 Where no locked limits lie beside the checkout, ``signoff lock`` reports
 N/A and passes, so CI's checkout must have them.
