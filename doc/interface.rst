@@ -467,7 +467,9 @@ Resets
      - everything
 
 ``rst_n`` is released through a two-flop synchronizer, whose output rises
-just after the second rising ``clk`` edge after ``rst_n`` rises. The third
+just after the second rising ``clk`` edge after ``rst_n`` rises. In test mode
+the synchronizer is bypassed and ``rst_n`` reaches every core and lane
+register directly, so a pulse resets the engine even with ``clk`` stopped. The third
 edge is then the first at which core registers leave reset, and the lanes
 leave it one edge later. ``fs_req_flush`` falls at the 18th edge after
 ``rst_n`` rises.

@@ -26,9 +26,17 @@ module warp_tb;
   logic hresetn;
   int unsigned cycle = 0;
 
+  // clk_run low stops clk at its next falling edge
+  logic clk_run = 1'b1;
+
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0);
+      if (clk_run || clk) begin
+        clk = ~clk;
+      end
+    end
   end
 
   // hclk starts at a random phase, as the two clocks are asynchronous
@@ -68,8 +76,8 @@ module warp_tb;
   logic         pix_ready = 1'b1;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [12:0]  scan_in = 13'd0;
-  logic [12:0]  scan_out;
+  logic [17:0]  scan_in = 18'd0;
+  logic [17:0]  scan_out;
 
   warp_top dut (
     .clk             (clk),
@@ -484,6 +492,29 @@ module warp_tb;
     hresetn = 1'b1;
     rst_n = 1'b1;
     bus_reset_release = u_host.edge_count;
+  endtask
+
+  // In test mode rst_n reaches every core and lane register directly, so a pulse with clk stopped must clear
+  // the engine in mid-field. The bench components are cleared at the last edge before the stop.
+  task automatic test_mode_reset();
+    armed = 1'b0;
+    @(posedge clk);
+    #1;
+    clk_run = 1'b0;
+    wait (clk == 1'b0);
+    #(clk_period);
+    test_mode = 1'b1;
+    #(clk_period);
+    rst_n = 1'b0;
+    #(clk_period);
+    if (pix_valid !== 1'b0 || fs_req_valid !== 1'b0 || fs_req_flush !== 1'b1) begin
+      fail("test mode: rst_n with clk stopped did not clear pix_valid and fs_req_valid and raise fs_req_flush");
+    end
+    rst_n = 1'b1;
+    #(clk_period);
+    armed = 1'b1;
+    clk_run = 1'b1;
+    core_rise_edge = u_host.edge_count;
   endtask
 
   // The first transfer after hresetn has its address phase at the first edge with hresetn high
@@ -1228,6 +1259,21 @@ module warp_tb;
     wait_field_done(60000);
     start_field(1);
     wait_field_done(60000);
+
+    // TEST MODE
+    // rst_n pulsed with clk stopped while pixels flow, then a full field in test mode
+    start_field(0);
+    wait (u_score.count > 100);
+    test_mode_reset();
+    repeat (200) @(posedge clk);
+    wait_core_ready();
+    check_reset_state();
+    program_registers();
+    write_grid(0);
+    commit();
+    start_field(1);
+    wait_field_done(60000);
+    test_mode = 1'b0;
   endtask
 
   // WATCHDOG
