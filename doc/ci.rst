@@ -4,9 +4,11 @@ Continuous integration
 CI runs on every landing. It starts from a clean checkout with an empty
 ``build/`` folder, so every step builds what it needs from committed files
 and the installed tools. ``.ci/run`` installs the few system packages that the
-steps use, sets up the environment and runs ``make ci``. The steps run in
-the order below, and CI stops at the first one that fails. We aim at 20
-minutes for the whole run.
+steps use, sets up the environment and runs ``make ci``. After the lock
+check, the bench step and the flow's steps run side by side, since they
+share no files. The flow's steps run in the order below and stop at the
+first one that fails; CI fails if either side fails. We aim at 20 minutes
+for the whole run.
 
 Steps
 -----
@@ -20,9 +22,11 @@ Steps
    * - ``ci-lock``
      - ``signoff lock``, which compares the locked limits with the project's copy
    * - ``ci-bench``
-     - ``signoff run signoff/warp_top.toml --only lock,design,bench,mutants``, the top-level testbench in Verilator and the mutants
+     - two sign-off runs side by side: ``signoff run signoff/warp_top.toml --only
+       lock,design,bench,coverage`` on 3 cores, the top-level testbench in Verilator and its
+       coverage, and ``--only lock,mutants`` on 5 cores
    * - ``ci-lane-flow``
-     - synthesis, floorplan and placement of the lane (``lane-place``) on ``CI_NUM_CORES`` cores (8)
+     - synthesis, floorplan and placement of the lane (``lane-place``) on ``CI_NUM_CORES`` cores (6)
    * - ``ci-equiv``
      - the equivalence check of the placed lane netlist against the lane RTL (``equiv-lane``)
    * - ``ci-lane-early``
@@ -34,9 +38,13 @@ Steps
    * - ``ci-layout-check``
      - the floorplan and scan target script on the lane's floorplan and placed databases
 
-The checks of ``ci-bench`` come from the make variable ``CI_BENCH_CHECKS``:
-lock, design, bench and mutants, since the bench passes. Coverage joins
-them at RTL freeze. An item that fails and stands in ``signoff/pending``
+The checks of ``ci-bench`` come from the make variables ``CI_BENCH_CHECKS``
+(lock, design, bench and coverage) and the mutant run. Mutants joined once
+the bench passed, and coverage at RTL freeze. The mutant check sets a
+surviving mutant aside only when its analysis ends within a CPU-time limit,
+and one clean run at eight jobs lost a set-aside that way and failed (see
+the verification notes, Mutants not caught), so the mutants get five jobs
+and not more. An item that fails and stands in ``signoff/pending``
 leaves the run ``SIGNOFF OPEN``, which passes CI; any other failure stops
 it.
 
@@ -118,9 +126,11 @@ the same clone and passed in about 140 s together.
      - about 1,590
 
 The bench and mutant step is most of the time: the Verilator build, twelve
-runs, and the runs again for each of 50 mutants. That puts CI at about 27
-minutes against the aim of 20. The step now gets 8 cores, which should
-bring it near the aim; that has not been measured yet.
+runs, and the runs again for each of 50 mutants. That put CI at about 27
+minutes against the aim of 20. A later clean run with the mutants on 8
+cores took 725 s up to the mutant check's failure. The step now runs beside
+the flow, with the mutants in a sign-off run of their own; its time is
+measured in the next clean run.
 
 Where no locked limits lie beside the checkout, ``signoff lock`` reports
 N/A and passes, so CI's checkout must have them.

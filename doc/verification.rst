@@ -158,7 +158,9 @@ Runs
    * - ``both_resets``
      - small
      - both resets together at their minimum length from a random start state, the state after
-       reset, both resets at each ``hclk`` edge of a grid write, then two full fields
+       reset, both resets at each ``hclk`` edge of a grid write, then two full fields. Last, in
+       test mode, ``rst_n`` pulsed with ``clk`` stopped in the middle of a field, the state after
+       it, and a full field in test mode
      - Resets in the interface note
 
 Every run also checks the hold rule, that no pixel arrives beyond the end of
@@ -274,7 +276,8 @@ Where the specification leaves a reading open, we take the one below.
 Not checked
 -----------
 
-- Scan shift and ``test_mode``; ``scan_en`` and ``test_mode`` are held at 0.
+- Scan shift; ``scan_en`` is held at 0. ``test_mode`` is 0 in every run but the end of
+  ``both_resets``.
 - Whether a beat sampled at the first edge after ``fs_req_flush`` falls is taken, because with
   no request outstanding it is dropped and counted as it would be during the flush.
 - The outcomes that need an AHB access at exactly the field start edge F, because F cannot
@@ -299,9 +302,22 @@ that the ports can show, or only what the specification leaves open. We
 list them as weaknesses of the bench as it stands.
 
 The margin on the 30 is nil. The check sets a lost reset aside, and draws
-another mutant, only when its analysis finishes in time, and it did so for
-different ones of the lost resets below in different runs. A run that sets
-none of them aside counts 25 of 30.
+another mutant, only when its analysis finishes within a CPU-time limit of
+43 s. For the first mutant below that analysis took 24 and 29 s in two local
+runs, and it did not finish in one clean CI
+run at eight jobs, which then counted 25 of 30 and failed. CI now runs the
+bench and mutant checks at four jobs. The latest run at eight jobs
+(``signoff run signoff/warp_top.toml -j 8 --only
+lock,design,bench,mutants``, with the test-mode part of ``both_resets``)
+set it aside and caught 26 of 30 and 17 of 20.
+
+The test-mode part of ``both_resets`` was written against the lost resets.
+A reset pulse with ``clk`` stopped leaves a register without a reset at its
+value from the middle of a field. None of the four below is seen even so:
+a lane's result port has no valid bit and the top ignores a result that its
+own pixel pipeline does not expect, the spline window and the position FIFO
+are written before they are read, and the multiply-accumulate unit adds a
+product of the reset operands, which is zero.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +330,9 @@ none of them aside counts 25 of 30.
        0 throughout a core reset, which lasts at least 8 edges. The register is therefore 0 from
        the first edge of the reset on, as if it were reset.
    * - ``read_pixel`` of a lane is never reset
-     - The same holds. It is loaded at every edge from the lane's command register, which is reset.
+     - The same holds in functional mode. It is loaded at every edge from the lane's command
+       register, which is reset. In test mode a stale value makes one extra pass through the
+       filter, whose result the top does not take.
    * - Column 1 of place 3 of the spline evaluator's column window is never reset
      - Every line starts by writing four columns into each set before the patch set-up reads any of
        them, so the old value is shifted out unread.
@@ -350,8 +368,14 @@ After a reset the first two requests go to slots 0 and 16, not 0 and 1.
 Requests for a tile already requested in the same field then depend on that
 search and on the field store's timing. The ``random_warp`` run on the
 present RTL makes one such request. The bench therefore checks neither the
-slot order nor the number of requests, and these two mutants stay uncaught
-until the specification states the search as built.
+slot order nor the number of requests, and these two mutants stay uncaught.
+Narrow fields of 12 to 48 pixels and up to 200 lines, with the source rows
+swinging up and down so that tiles are used again after a gap, gave the
+same requests with and without either mutant: with so few tiles in use,
+free slots are always older than any tile that is needed again. The
+``edges`` run makes one repeated request with the slot-15 mutant and none
+without it, but the specification does not exclude such a request there, so
+it is not judged.
 
 Running
 -------

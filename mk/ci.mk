@@ -3,35 +3,61 @@
 CI_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 CI_DIR ?= build/ci
 
-# Mutants join since the bench passes; coverage joins at RTL freeze.
-CI_BENCH_CHECKS ?= lock,design,bench,mutants
-CI_NUM_CORES ?= 8
+# Mutants joined once the bench passed, and coverage at RTL freeze. The
+# mutant check runs as a sign-off run of its own beside the other checks.
+CI_BENCH_CHECKS ?= lock,design,bench,coverage
+CI_NUM_CORES ?= 6
 CI_SYNTH_CORES ?= 4
-CI_SIGNOFF_CORES ?= 8
+CI_SIGNOFF_CORES ?= 6
+CI_BENCH_CORES ?= 3
+
+# The mutant check sets a survivor aside only when its analysis ends within a
+# CPU-time limit. Mutant 5 of the draw needs 24 to 29 of its 43 s, and one
+# clean run at eight parallel jobs missed the limit, so it gets five.
+CI_MUTANT_CORES ?= 5
 
 CI_LANE_DEF := build/flow_lane/results/ihp-sg13g2/warp_lane/base/3_place.def
 CI_TOP_NETLIST := build/flow_top/synth/warp_top.v
 CI_LAYOUT_SCRIPT := scripts/check_lane_layout.tcl
 
-CI_STEPS := ci-lock ci-bench ci-lane-flow ci-equiv ci-lane-early ci-top-synth ci-top-early ci-layout-check
+CI_FLOW_STEPS := ci-lane-flow ci-equiv ci-lane-early ci-top-synth ci-top-early ci-layout-check
+CI_STEPS := ci-lock ci-bench $(CI_FLOW_STEPS)
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-flow ci-bench-checks ci-mutants $(CI_STEPS)
 
-# Steps run in order and stop at the first failure. Each step's time goes to
-# $(CI_DIR)/times.txt.
+# The bench step and the flow's steps share no files, so they run side by
+# side: the bench's checks and the mutants on CI_BENCH_CORES and
+# CI_MUTANT_CORES, the flow on CI_NUM_CORES. The flow's
+# steps run in order and stop at the first failure. Each step's time goes to
+# $(CI_DIR)/times.txt, and the bench step's output is shown when it ends.
 ci:
 	mkdir -p $(CI_DIR)
 	: > $(CI_DIR)/times.txt
-	@for step in $(CI_STEPS); do \
+	@echo "CI STEP ci-lock"
+	@$(MAKE) --no-print-directory -f $(CI_MAKEFILE) ci-lock || { echo "CI FAIL at ci-lock"; exit 1; }
+	@echo "CI STEP ci-bench, beside the flow; its output is in $(CI_DIR)/bench.log"
+	@{ start=$$(date +%s); \
+	   if $(MAKE) --no-print-directory -f $(CI_MAKEFILE) ci-bench > $(CI_DIR)/bench.log 2>&1; \
+	   then echo "ci-bench pass $$(( $$(date +%s) - start ))" > $(CI_DIR)/bench.time; \
+	   else echo "ci-bench FAIL $$(( $$(date +%s) - start ))" > $(CI_DIR)/bench.time; fi; } & \
+	  bench=$$!; \
+	  $(MAKE) --no-print-directory -f $(CI_MAKEFILE) ci-flow; flow=$$?; \
+	  wait $$bench; \
+	  echo "CI STEP ci-bench output"; cat $(CI_DIR)/bench.log; \
+	  cat $(CI_DIR)/bench.time >> $(CI_DIR)/times.txt; \
+	  cat $(CI_DIR)/times.txt; \
+	  if [ $$flow -ne 0 ] || ! grep -q "^ci-bench pass" $(CI_DIR)/bench.time; then echo "CI FAIL"; exit 1; fi
+	@echo "CI PASS"
+
+ci-flow:
+	@for step in $(CI_FLOW_STEPS); do \
 	  echo "CI STEP $$step"; \
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory -f $(CI_MAKEFILE) $$step \
 	    || { echo "$$step FAIL $$(( $$(date +%s) - start ))" >> $(CI_DIR)/times.txt; \
-	         cat $(CI_DIR)/times.txt; echo "CI FAIL at $$step"; exit 1; }; \
+	         echo "CI FAIL at $$step"; exit 1; }; \
 	  echo "$$step pass $$(( $$(date +%s) - start ))" >> $(CI_DIR)/times.txt; \
 	done
-	@cat $(CI_DIR)/times.txt
-	@echo "CI PASS"
 
 # STEPS
 
@@ -39,7 +65,13 @@ ci-lock:
 	signoff lock
 
 ci-bench:
-	signoff run signoff/warp_top.toml -j $(CI_SIGNOFF_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/top-bench
+	$(MAKE) --no-print-directory -j 2 -f $(CI_MAKEFILE) ci-bench-checks ci-mutants
+
+ci-bench-checks:
+	signoff run signoff/warp_top.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/top-bench
+
+ci-mutants:
+	signoff run signoff/warp_top.toml -j $(CI_MUTANT_CORES) --only lock,mutants --out $(CI_DIR)/top-mutants
 
 ci-lane-flow:
 	$(MAKE) -f tools/flow.mk lane-place NUM_CORES=$(CI_NUM_CORES)
