@@ -177,5 +177,6 @@ the plan.
        candidate up to four edges old), not the exact one the plan named.
      - The specification describes the search as built. Victim choice moves only the rate,
        not pixel values.
-     - top-level testbench (every pixel); no port check of the slot order
+     - top-level testbench (every pixel); bench run ``zoom``, whose ``wide`` field must request
+       no tile twice. The slot order itself is not checked at the ports
 

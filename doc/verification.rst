@@ -129,8 +129,9 @@ Runs
      - zoom
      - fields with different texel seeds on the same grid each show their own pixels, and the
        run fails if the case's two fields are equal. Interlaced with PH = 17, so both parities
-       wrap into three patch rows at different rows
-     - S1, R4
+       wrap into three patch rows at different rows. Last, a field of the ``wide`` case (384 x
+       48 at unity scale) in which no tile may be requested twice (see `Victim order`_)
+     - S1, R4, C3
    * - ``overrun``
      - overrun
      - a field start in mid-field: a prefix of the old field, then pixel 0 of the new field
@@ -286,9 +287,26 @@ Not checked
 - The output FIFO depth of 25 pixels as a number; the back-pressure run only fills it.
 - ``workload`` renders 6 lines of the 540-line field, so its figure is the rate of the field's
   first lines.
-- Which free slot a miss takes, and so the number of requests. The ``RESULT`` line prints the
-  requests for tiles already requested in the same field, but they are not judged (see
-  `Mutants not caught`_).
+- Which free slot a miss takes. The number of requests is judged only on the ``wide`` field;
+  elsewhere the ``RESULT`` line prints the requests for tiles already requested in the same
+  field, but they are not judged (see `Victim order`_).
+
+Victim order
+------------
+
+The specification gives the victim as the least recently used free slot,
+by ages that count lookup edges and stop at 63, lowest index on a tie. The
+bench cannot follow the lookups, so it judges the order through one case in
+which the rule leaves no choice that shows at the ports. The ``wide`` case
+renders 48 lines of 384 pixels at unity scale. A line looks up about 7
+tiles in each of its 4 window rows, about 28 lookups, and the next line
+looks up 3 of those rows again. A tile that is needed again is therefore
+at most about 28 lookup edges old, while in any 63 edges at most about 44
+different tiles are looked up (6.25 rows of 7), so at least 20 slots are
+older than any tile still to be used and one of them is always the victim.
+No tile may be requested twice in that field, and the ``zoom`` run fails if
+one is. With the slot-28 age mutant below the field makes two such
+requests, at three seeds of the simulator.
 
 Mutants not caught
 ------------------
@@ -339,12 +357,12 @@ product of the reset operands, which is zero.
    * - ``entry1`` of the position FIFO is never reset
      - The entry is read only after the second push since the last reset or field start, and the
        tag unit takes a position only while it is valid.
-   * - The age of slot 28 is not cleared by a lookup on the tag unit's second read port, and (in
-       the control draw) the age of slot 15 counts up in steps of two
-     - Both change only which free slot a miss takes. A slot with a reference or a pending fill is
+   * - (control) The age of slot 15 counts up in steps of two
+     - It changes only which free slot a miss takes. A slot with a reference or a pending fill is
        never taken, so every pixel stays right. The only trace at the ports is a tile that is
-       requested again later in the same field, and the bench cannot judge that count (see
-       below).
+       requested again later in the same field. On the ``wide`` field it makes none; on
+       ``edges`` and ``random_warp`` it makes one and three more than the design, but the
+       specification allows such requests there, so they are not judged.
    * - (control) Bit 5 of the upper part of a reference count stuck at 0
      - It matters only once a slot holds 256 references. A command reads at most one word of each
        window row, and a jump, which reads two words of every row, takes at least four commands
@@ -367,15 +385,12 @@ misses close together take the best slot of another quarter of the array.
 After a reset the first two requests go to slots 0 and 16, not 0 and 1.
 Requests for a tile already requested in the same field then depend on that
 search and on the field store's timing. The ``random_warp`` run on the
-present RTL makes one such request. The bench therefore checks neither the
-slot order nor the number of requests, and these two mutants stay uncaught.
-Narrow fields of 12 to 48 pixels and up to 200 lines, with the source rows
-swinging up and down so that tiles are used again after a gap, gave the
-same requests with and without either mutant: with so few tiles in use,
-free slots are always older than any tile that is needed again. The
-``edges`` run makes one repeated request with the slot-15 mutant and none
-without it, but the specification does not exclude such a request there, so
-it is not judged.
+present RTL makes one such request. The bench therefore judges the number
+of requests only on the ``wide`` field (see `Victim order`_), which catches
+the mutant that keeps slot 28's age on its second read port. Narrow fields
+of 12 to 48 pixels, and wide fields that started 8 or 20 pixels into the
+source, showed neither mutant, because slot 28 then never held a tile that
+was looked up only on the second port.
 
 Running
 -------

@@ -70,6 +70,14 @@ module scoreboard (
     end
   endtask
 
+  // Before a new case is loaded, so that its size is not held against the field just ended
+  task automatic close_field();
+    if (current >= 0 && current_pixels && count < field_size) begin
+      report($sformatf("field %0d closed after %0d of %0d pixels", current, count, field_size));
+    end
+    current = -1;
+  endtask
+
   function automatic logic [47:0] pixel(input int field, input int index);
     return expected[field * field_size + index][47:0];
   endfunction

@@ -897,6 +897,7 @@ module warp_tb;
 
   task automatic run_zoom();
     int differ;
+    int repeats;
     load_case("zoom");
     differ = 0;
     for (int i = 0; i < width * lines; i++) begin
@@ -918,6 +919,22 @@ module warp_tb;
     wait_field_done(60000);
     start_field(0);
     wait_field_done(60000);
+
+    // VICTIM ORDER
+    // On the wide case every tile is looked up again within about 28 lookup edges, and at most about
+    // 44 tiles are looked up within 63 edges, so older free slots always remain and no tile may be
+    // requested twice in the field.
+    u_score.close_field();
+    load_case("wide");
+    program_registers();
+    write_grid(0);
+    commit();
+    repeats = u_store.repeats;
+    start_field(0);
+    wait_field_done(60000);
+    if (u_store.repeats != repeats) begin
+      fail($sformatf("wide case: %0d tiles requested twice in one field", u_store.repeats - repeats));
+    end
   endtask
 
   task automatic run_overrun();
@@ -1283,7 +1300,7 @@ module warp_tb;
       test = "identity";
     end
     limit_us = 400;
-    if (test == "workload" || test == "overrun" || test == "both_resets" || test == "swap") begin
+    if (test == "workload" || test == "overrun" || test == "both_resets" || test == "swap" || test == "zoom") begin
       limit_us = 1000;
     end else if (test == "resets") begin
       limit_us = 2000;

@@ -114,6 +114,12 @@ def cases():
     config = wm.Config(128, 8, 32, 32, 0, 64, 16)
     grid = wm.grid_from_mapping(affine(-40, -4, 1.3, 0, 0, 3), 32, 32)
     result["edges"] = case(config, [grid], [(0, 0, 13)])
+
+    # Unity scale on lines of 384 pixels, so that every tile is looked up again on the next
+    # line while no more than about 44 tiles are looked up within 63 lookup edges.
+    config = wm.Config(384, 48, 64, 32, 0, 512, 96)
+    grid = wm.grid_from_mapping(translation(3, 8), 64, 32)
+    result["wide"] = case(config, [grid], [(0, 0, 15)])
     return result
 
 
