@@ -312,22 +312,19 @@ Mutants not caught
 ------------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic. In a sign-off run of the bench and mutant checks
-(``signoff run signoff/warp_top.toml --only bench,mutants``) on the RTL
-with the pipelined tag unit, the runs above catch 26 of the 30 (the bar is
-26) and 17 of the 20 (the bar is 14). The survivors below change nothing
-that the ports can show, or only what the specification leaves open. We
-list them as weaknesses of the bench as it stands.
+control logic. In a sign-off run of the mutant check alone on 5 cores
+(``signoff run signoff/warp_top.toml -j 5 --only lock,mutants``), with the
+``wide`` field in the ``zoom`` run, the runs above catch 27 of the 30 (the
+bar is 26) and 17 of the 20 (the bar is 14). The survivors below change
+nothing that the ports can show, or only what the specification leaves
+open. We list them as weaknesses of the bench as it stands.
 
-The margin on the 30 is nil. The check sets a lost reset aside, and draws
-another mutant, only when its analysis finishes within a CPU-time limit of
-43 s. For the first mutant below that analysis took 24 and 29 s in two local
-runs, and it did not finish in one clean CI
-run at eight jobs, which then counted 25 of 30 and failed. CI now runs the
-bench and mutant checks at four jobs. The latest run at eight jobs
-(``signoff run signoff/warp_top.toml -j 8 --only
-lock,design,bench,mutants``, with the test-mode part of ``both_resets``)
-set it aside and caught 26 of 30 and 17 of 20.
+The check sets a lost reset aside, and draws another mutant, only when its
+analysis finishes within a CPU-time limit of 43 s. For the first mutant
+below that analysis took 24 and 29 s in two local runs, and it did not
+finish in one clean CI run at eight jobs, which then counted 25 of 30 and
+failed (before the ``wide`` field caught the slot-28 mutant). A run that
+sets it aside now counts 27 of 30, and one that does not, 26.
 
 The test-mode part of ``both_resets`` was written against the lost resets.
 A reset pulse with ``clk`` stopped leaves a register without a reset at its
