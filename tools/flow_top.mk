@@ -46,24 +46,6 @@ LANE_ABSTRACT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	ABSTRACT_SOURCE=$(LANE_STAGE)
 
-.PHONY: top-lane-views
-
-top-lane-views: $(LANE_VIEW_FILES)
-
-$(LANE_VIEW_FILES) &: $(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_SOURCE)/$(LANE_STAGE).sdc $(LANE_VIEW_SPEF)
-	rm -rf $(LANE_ABSTRACT)
-	mkdir -p $(LANE_ABSTRACT_RESULTS) $(LANE_VIEWS)
-	cp $(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_VIEW_SPEF) $(LANE_ABSTRACT_RESULTS)/
-	sed '/set_driving_cell/d' $(LANE_SOURCE)/$(LANE_STAGE).sdc > $(LANE_ABSTRACT_RESULTS)/$(LANE_STAGE).sdc
-	for corner in fast typ slow; do \
-	  $(LANE_ABSTRACT_FLOW) CORNERS=$$corner do-generate_abstract > $(LANE_ABSTRACT)/abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(LANE_ABSTRACT)/abstract_$$corner.log; exit 1; }; \
-	  $(if $(LANE_VIEW_SPEF),grep -q "read_spef" $(LANE_ABSTRACT)/abstract_$$corner.log \
-	    || { echo "the $$corner view was written without parasitics"; exit 1; };) \
-	  cp $(LANE_ABSTRACT_RESULTS)/warp_lane_$$corner.lib $(LANE_VIEWS)/; \
-	done
-	cp $(LANE_ABSTRACT_RESULTS)/warp_lane.lef $(LANE_VIEWS)/
-
 # CONTENT STAMPS
 
 # As in the lane's flow, each stage has a stamp holding the settings of its
@@ -87,6 +69,31 @@ $(TOP_STAMPS)/$(1): FORCE
 	fi
 endef
 
+# WRITING THE LANE VIEWS
+
+.PHONY: top-lane-views
+
+top-lane-views: $(LANE_VIEW_FILES)
+
+# The views follow the content of the lane's stage and its name, not the
+# files' times: views written later from the placed lane would otherwise
+# stand in for the routed one.
+$(eval $(call top_stamp,lane_views,NONE,$(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_SOURCE)/$(LANE_STAGE).sdc $(LANE_VIEW_SPEF),))
+
+$(LANE_VIEW_FILES) &: $(TOP_STAMPS)/lane_views
+	rm -rf $(LANE_ABSTRACT)
+	mkdir -p $(LANE_ABSTRACT_RESULTS) $(LANE_VIEWS)
+	cp $(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_VIEW_SPEF) $(LANE_ABSTRACT_RESULTS)/
+	sed '/set_driving_cell/d' $(LANE_SOURCE)/$(LANE_STAGE).sdc > $(LANE_ABSTRACT_RESULTS)/$(LANE_STAGE).sdc
+	for corner in fast typ slow; do \
+	  $(LANE_ABSTRACT_FLOW) CORNERS=$$corner do-generate_abstract > $(LANE_ABSTRACT)/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(LANE_ABSTRACT)/abstract_$$corner.log; exit 1; }; \
+	  $(if $(LANE_VIEW_SPEF),grep -q "read_spef" $(LANE_ABSTRACT)/abstract_$$corner.log \
+	    || { echo "the $$corner view was written without parasitics"; exit 1; };) \
+	  cp $(LANE_ABSTRACT_RESULTS)/warp_lane_$$corner.lib $(LANE_VIEWS)/; \
+	done
+	cp $(LANE_ABSTRACT_RESULTS)/warp_lane.lef $(LANE_VIEWS)/
+
 # SYNTHESIS
 
 # The lane is a hardened block: synthesis sees it only as a cell of its slow
@@ -96,10 +103,15 @@ endef
 TOP_RTL ?= $(filter-out rtl/warp_lane.v rtl/lane_%.v rtl/sram_256x64.v,$(sort $(wildcard rtl/*.v)))
 TOP_SDC ?= constraints/warp_top_func.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/warp_top.v
+
+# High effort for area took the top from 53,384 to 51,959 cells with the same
+# area and a setup estimate 0.07 ns tighter (run warp_top-16).
+TOP_SYNTH_EFFORT := high
+TOP_SYNTH_GOAL := area
 SYNTH_KIT := $(TOP_BUILD)/synth_kit
 SYNTH_MACRO_DIR := $(SYNTH_KIT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-$(eval $(call top_stamp,synth,NONE,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,))
+$(eval $(call top_stamp,synth,NONE,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/flow_top.mk,))
 
 $(SYNTH_MACRO_DIR)/lib/warp_lane_slow_1p08V_125C.lib: $(LANE_VIEW_FILES)
 	rm -rf $(SYNTH_KIT)
@@ -124,6 +136,8 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth $(SYNTH_MACRO_DIR)/lib/warp_lane_slow_1p08V_
 	SYNTH_RTL="$(TOP_RTL)" \
 	SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_MACROS="$(TOP_SRAMS) warp_lane" \
+	SYNTH_EFFORT=$(TOP_SYNTH_EFFORT) \
+	SYNTH_GOAL=$(TOP_SYNTH_GOAL) \
 	SYNTH_NETLIST=$@ \
 	SYNTH_REPORTS=$(@D) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -162,7 +176,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC)
 	cp -p $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth
 
-$(eval $(call top_stamp,floorplan,DESIGN|FLOORPLAN,flow/warp_top/floorplan.tcl flow/warp_top/rows.tcl \
+$(eval $(call top_stamp,floorplan,DESIGN|FLOORPLAN,flow/warp_top/strip_rows.tcl flow/warp_top/floorplan.tcl flow/warp_top/rows.tcl \
 	flow/warp_top/pdn.tcl flow/warp_top/post_floorplan.tcl flow/common/tracks.tcl flow/common/fastroute.tcl \
 	flow/common/scan_swap.tcl $(LANE_VIEW_FILES),\
 	$(TOP_RESULTS)/2_1_floorplan.odb))

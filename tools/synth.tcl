@@ -44,7 +44,17 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # SYNTHESIS
 
-synthesize -effort medium
+# The top builds at high effort for area, since its cell count is bound by the
+# specification's size limit and its logic has setup margin; the lane keeps medium.
+set effort medium
+set goal balanced
+if {[info exists ::env(SYNTH_EFFORT)]} {
+  set effort $::env(SYNTH_EFFORT)
+}
+if {[info exists ::env(SYNTH_GOAL)]} {
+  set goal $::env(SYNTH_GOAL)
+}
+synthesize -effort $effort -goal $goal
 
 # REPORTS
 
