@@ -47,7 +47,7 @@ if {$stage eq "floorplan"} {
 
 # BANKS
 
-# Upright, side by side from the west edge, each the full height of the core.
+# Upright, side by side from the west edge, on the south edge of the core.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $bank_master} {
@@ -95,9 +95,19 @@ verdict [expr {$intruders == 0}] "cells inside the banks' keep-outs: $intruders"
 
 # PINS
 
+# A pin must have rows straight below it, so that its net can drop to the
+# cells. Over a bank that holds only where the band of rows above it exists.
+set top_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] == [$core yMax]} {
+    lappend top_rows [list [$box xMin] [$box xMax]]
+  }
+}
+
 set off_edge 0
 set high_pins 0
-set over_banks 0
+set over_no_rows 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach pin [$bterm getBPins] {
@@ -108,18 +118,23 @@ foreach bterm [$block getBTerms] {
       if {[[$box getTechLayer] getRoutingLevel] > $top_signal_layer} {
         incr high_pins
       }
-      foreach bank $banks {
-        set keep [$bank getBBox]
-        if {[$box xMax] > [$keep xMin] && [$box xMin] < [$keep xMax]} {
-          incr over_banks
+      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+      set covered 0
+      foreach span $top_rows {
+        lassign $span x0 x1
+        if {$middle >= $x0 && $middle <= $x1} {
+          set covered 1
         }
+      }
+      if {!$covered} {
+        incr over_no_rows
       }
     }
   }
 }
 verdict [expr {$off_edge == 0}] "signal pins off the north edge: $off_edge"
 verdict [expr {$high_pins == 0}] "signal pins above Metal5: $high_pins"
-verdict [expr {$over_banks == 0}] "signal pins above a bank: $over_banks"
+verdict [expr {$over_no_rows == 0}] "signal pins with no row below them: $over_no_rows"
 
 # SCAN CHAINS
 

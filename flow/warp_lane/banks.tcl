@@ -20,11 +20,12 @@ if {[llength $banks] != 4} {
   error "expected four banks, found [llength $banks]: $banks"
 }
 
-# The banks stand upright side by side from the west edge, each the full
-# height of the core. Lying flat they would leave the logic a corridor of
-# 200 um beside them for every north-south wire, which global routing found
-# 815 nets wide against 484 tracks. Upright, the logic has a block of its own
-# east of the banks, and the channels reach it over the banks on Metal5.
+# The banks stand upright side by side from the west edge, on the south edge
+# of the core, with a band of rows above them. Lying flat they would leave the
+# logic a corridor of 200 um beside them for every north-south wire, which
+# global routing found 815 nets wide against 484 tracks. Upright, the logic
+# has a block of its own east of the banks, and the channels reach it over
+# the banks on Metal5 and through the band.
 # In R90 the pins face east and in MXR90 west, in the same order from the
 # south, so bank 0 and bank 1 face each other across channel A and bank 2 and
 # bank 3 across channel B. Bank 1 and bank 2 stand back to back, their

@@ -32,10 +32,12 @@ export LOAD_ADDITIONAL_FILES = 0
 
 # FLOORPLAN
 
-# Core of 2061 sites by 208 rows, 52 % of the free area taken by the scan
-# netlist. An upright bank takes 207.5 rows. The physical design notes derive it.
-export DIE_AREA = 0 0 998.88 793.80
-export CORE_AREA = 4.80 3.78 994.08 790.02
+# Core of 1933 sites by 221 rows: the scan netlist takes 51.9 % of the area
+# left by the banks, and four lanes under the top's strip give the engine
+# 2.5 : 1. The banks take 207.5 rows from the south edge, which leaves a band
+# of rows above them. The physical design notes derive it.
+export DIE_AREA = 0 0 937.44 842.94
+export CORE_AREA = 4.80 3.78 932.64 839.16
 
 # The platform's tracks miss the cell grid, which slowed the router threefold.
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
