@@ -3,7 +3,7 @@ Physical design of the warp engine
 
 The engine is laid out as one top level (``warp_top``) and four copies of one
 hardened lane (``warp_lane``). The top's own logic and its four SRAMs fill a
-strip along the north edge of the die, about 0.35 mm tall and the full width.
+strip along the north edge of the die, about 0.69 mm tall and the full width.
 The lanes stand below it side by side, ``u_lane0`` to ``u_lane3`` from west to
 east, 40 um apart. Every bus runs east-west inside the strip and drops into
 its lane from the north, so no bus crosses a lane and the lanes carry no
@@ -11,15 +11,16 @@ feedthroughs.
 
 Figures below name the run that made them (see ``runs/``). All timing is at
 the slow corner (1.08 V, 125 C) with 5 % derates unless it says otherwise.
-Both levels are routed (runs warp_lane-08 and warp_top-14).
+Both levels are routed (runs warp_lane-08 and warp_top-19).
 
 .. image:: ../runs/warp_lane_routed.png
    :width: 480
 
-The routed lane (run warp_lane-08): the four banks standing upright from the
-west edge, the two channels between them, the logic east of the banks, and
-the pins on the north edge above that logic. TopMetal1 straps run
-north-south. Metal5 wires cross the banks east-west.
+The routed lane (run warp_lane-13): the four banks standing upright from the
+west edge, the two channels between them, the band of rows above the banks,
+the logic east of the banks, and the pins on the north edge over the two
+middle banks and over the logic. TopMetal1 straps run north-south. Metal5
+wires cross the banks east-west.
 
 Lane floorplan
 --------------
@@ -28,7 +29,8 @@ Size
 ~~~~
 
 We size the lane from its first synthesis (run warp_lane-01), not from the
-plan's estimate of 16,000 cells.
+plan's estimate of 16,000 cells, and shape it so that four lanes under the
+top's strip give the engine the specification's outline.
 
 - The netlist holds 12,530 cells, 1,393 of them flops. After the flow's tie
   repair the standard cells take 185,922 um2.
@@ -38,10 +40,35 @@ plan's estimate of 16,000 cells.
 - Utilization is the standard-cell area over the core area less the area of
   the four banks. At 52 % the free area is 401,290 um2, and with the banks'
   372,722 um2 the core is 774,010 um2.
-- The width of 2,061 sites of 0.48 um (989.28 um) is kept from the first
-  floorplan, whose banks lay flat. An upright bank is 784.48 um tall, so the
-  core takes 208 rows of 3.78 um (786.24 um). The starting utilization is
-  then 51.5 %.
+
+The core's area is thus fixed, and its shape follows from the engine's
+outline. The top is four lanes wide, with three channels of 39.84 um and a
+site of margin at each side, and as tall as a lane plus the top's strip and
+a row of margin at the bottom and top. The strip needs 2,704,894 um2 of rows
+for the top's cells at 52 % with its SRAMs and their keep-outs (run
+warp_top-18), over the top's core width. For a lane of width w and height h:
+
+- top width W = 2 x 4.80 + 4 w + 3 x 39.84
+- strip height s = 2,704,894 / (W - 9.60), rounded up to whole rows
+- top height H = 2 x 3.78 + h + s
+
+The first lane (998.88 x 793.80 um) made the engine 2.89:1 at the strip of
+that time. Since the top is four lanes wide and one lane tall, a narrower
+and taller lane of the same area brings the ratio down. On the site and row
+grid, a core of 1,933 sites (927.84 um) by 221 rows (835.38 um) leaves
+402,377 um2 free, so the starting utilization is 51.9 %. The lane is then
+937.44 x 842.94 um, and:
+
+- W = 9.60 + 4 x 937.44 + 119.52 = 3,878.88 um
+- s = 2,704,894 / 3,869.28 = 699.1 um, so 185 rows (699.30 um), and the
+  strip starts at 52.0 %
+- H = 7.56 + 842.94 + 699.30 = 1,549.80 um, and W / H = 2.503
+
+One row more or less in the strip moves the ratio by 0.006, and the strip
+grows with the top's netlist. A core of 220 rows by 1,931 sites would give
+52.4 % and 2.500:1 with a strip of 186 rows, at 51.7 %. Run warp_lane-11
+shaped the lane for the strip of run warp_top-05 (2,567,153 um2), which the
+top has since outgrown.
 
 .. list-table::
    :header-rows: 1
@@ -49,27 +76,28 @@ plan's estimate of 16,000 cells.
    * - item
      - value
    * - die
-     - 998.88 x 793.80 um
+     - 937.44 x 842.94 um
    * - core
-     - 989.28 x 786.24 um, inset 4.80 um at the sides and 3.78 um at the bottom and top
+     - 927.84 x 835.38 um, inset 4.80 um at the sides and 3.78 um at the bottom and top
    * - banks
      - 4 x 118.78 x 784.48 um, 372,722 um2
+   * - band above the banks
+     - 12 rows, 45.36 um, the full width of the core
    * - standard cells at the start
-     - 208,669 um2, 51.5 % of the free area
-   * - standard cells when routed (run warp_lane-08)
-     - 231,467 um2 in 15,256 cells, fill, banks and antenna diodes aside
+     - 208,669 um2 in 13,158 cells, 51.9 % of the free area
+   * - standard cells when routed (run warp_lane-13)
+     - 232,475 um2 in 15,321 cells, fill, banks and antenna diodes aside
 
 The plan's lane of about 1.02 x 1.31 mm assumed 20 um2 a cell. The lane
-synthesizes to 14.5 um2 a cell, and so it is 0.79 mm tall, not 1.31 mm. See
-`Open points`_ for what that does to the outline.
+synthesizes to 14.5 um2 a cell, and so it is 0.84 mm tall, not 1.31 mm.
 
 Banks
 ~~~~~
 
 The banks (``u_bank0`` to ``u_bank3``, ``RM_IHPSG13_1P_256x64_c2_bm_bist``)
-stand upright side by side from the west edge of the core, each the full
-height of the core. A bank's pins lie along one long edge (its bottom edge in
-R0), so we pair them across common channels.
+stand upright side by side from the west edge of the core, on its south
+edge. A bank's pins lie along one long edge (its bottom edge in R0), so we
+pair them across common channels.
 
 .. list-table::
    :header-rows: 1
@@ -110,8 +138,8 @@ R0), so we pair them across common channels.
   the clock tree could not buffer the capture registers from inside the
   channels and ran a skew of 0.91 ns (run warp_lane-06). The placer fills the
   rest of the channels with the banks' tie cells, the hold buffers of their
-  inputs, part of the command and fill registers, and about a third of the
-  window's A and B words with their select logic (run warp_lane-08).
+  inputs, part of the command registers, and about a quarter of the window's
+  cells, mostly the A and B words with their select logic (run warp_lane-13).
 - The banks' Liberty and LEF are taken from the PDK. The flow platform's copy
   of the Liberty gives the read data's capacitance limit as 6.4e-14 in a
   picofarad library, which no wire can meet (run warp_lane-03).
@@ -129,27 +157,44 @@ straddle the line whatever the placer does. No split of the datapath
 between the two sides gave a cut under about 400 nets with both sides below
 75 % full.
 
-Upright, the banks leave the logic one block of 374 um by 786 um east of
-them, with all four routing layers (Metal2 to Metal5) free. The channels reach that block over the
-banks on Metal5, which has 1,870 tracks along the banks' length. Global
-routing then ended with 2 tracks of overflow (run warp_lane-08).
+Upright, the banks leave the logic a block of its own east of them, with all
+four routing layers (Metal2 to Metal5) free. The channels reach that block
+over the banks on Metal5, which has 1,870 tracks along the banks' length.
+Global routing of the first upright lane ended with 2 tracks of overflow
+(run warp_lane-08).
+
+Band above the banks
+~~~~~~~~~~~~~~~~~~~~
+
+The core is 47.1 um taller than a bank and its keep-out, so 12 rows
+(45.4 um) run the full width of the core above the banks. They join the
+tops of both channels and the logic block, and the placer uses them for the
+registers that serve both channels. In run warp_lane-13 the band holds 42 of
+the 48 fill registers and 44 of the vertical filter's 81 registers, among
+16,700 um2 of cells. Most of the command address registers stand in
+channel A.
 
 Logic block
 ~~~~~~~~~~~
 
-Most of the fill, command and weight registers and of the window, both
-filter passes and the result register are placed east of the banks, from
-x = 615 um to the east edge of the core. Placement is timing and routability
-driven, with a target density of 0.60.
+The weight registers, most of the window, both filter passes and the result
+register are placed east of the banks, from x = 615 um to the east edge of
+the core (933 um), over the core's full height. Placement is timing and
+routability driven, with a target density of 0.60, a little above the 56.0 %
+of the rows that the cells take at the start.
 
 Pins
 ~~~~
 
 Every port is on the north edge, on Metal4, where the top's buses drop in.
-The upright banks reach from the core's south edge to its north edge, so a
-pin above them could not reach down, and every pin stands over the logic
-block. The groups are placed by ``flow/warp_lane/pins.tcl`` over the logic
-that they feed.
+The groups are placed by ``flow/warp_lane/pins.tcl`` over the logic that
+they feed. The bank command and the fill slice stand over the band above the
+two middle banks, between the channels, since their registers drive the
+banks in both channels. With those pins over the logic block, the placer
+still put the registers in the band, and about 110 port nets ran up to
+600 um west along the north edge, where global routing found 114 tracks of
+overflow (run warp_lane-11). The other groups stand over the logic
+block. Every pin has rows straight below it, which the layout check tests.
 
 .. list-table::
    :header-rows: 1
@@ -157,36 +202,38 @@ that they feed.
    * - group
      - ports
      - x (um)
-   * - scan
-     - ``scan_in[1:0]``, ``scan_en``, ``scan_out[1:0]``
-     - 622 to 639
-   * - result
-     - ``res_data[11:0]``
-     - 650 to 684
-   * - weights
-     - ``cmd_weight[63:0]``
-     - 694 to 804
-   * - clock and reset
-     - ``clk``, ``rst_n``
-     - 816 to 823
    * - command
-     - ``cmd_pixel``, ``cmd_offset``, ``cmd_bank_en``, ``cmd_bank_row``, ``cmd_bank_addr``
-     - 835 to 907
+     - ``cmd_bank_en``, ``cmd_bank_row``, ``cmd_bank_addr``
+     - 190 to 292
    * - fill
      - ``fill_valid``, ``fill_bank``, ``fill_addr``, ``fill_data``
-     - 916 to 989
+     - 303 to 425
+   * - scan
+     - ``scan_in[1:0]``, ``scan_en``, ``scan_out[1:0]``
+     - 621 to 636
+   * - result
+     - ``res_data[11:0]``
+     - 646 to 686
+   * - weights
+     - ``cmd_weight[63:0]``
+     - 697 to 850
+   * - clock and reset
+     - ``clk``, ``rst_n``
+     - 864 to 872
+   * - pixel flag and offset
+     - ``cmd_pixel``, ``cmd_offset``
+     - 887 to 900
 
 Top floorplan
 -------------
 
 The strip holds, from west to east:
 
-- the field-store port registers, the tag unit and the fill queue, under the
-  west pins
+- the field-store port registers, the fill queue and the tag unit, under the
+  west pins and the delay FIFO
 - the two delay FIFO SRAMs (``u_dfifo_lo``, ``u_dfifo_hi``, 702.83 x
   136.97 um) side by side
-- the footprint unit and the head register near the middle, at about
-  x = 2.1 mm
+- the footprint unit near the middle, at about x = 2.1 mm
 - the grid SRAMs (``u_grid0``, ``u_grid1``, 596.48 x 118.78 um) with the
   spline evaluator and the sequencer
 - the AHB slave and bridge under their pins
@@ -195,67 +242,84 @@ The strip holds, from west to east:
 The SRAMs sit on the strip's north edge in R0, so their pins (Metal2, bottom
 edge) face the logic below them. The north-edge pins (AHB, raster timing,
 test, clocks) stand where no SRAM lies below them. The four SRAMs take
-2.6 mm of the 4.1 mm edge.
+2.6 mm of the 3.9 mm edge.
 
-With lanes of 998.88 um and channels of 40 um the die is 4,115.5 um wide.
-Each lane's west edge lies at x = 1,038.88 i um for lane i. The 40 um
+With lanes of 937.44 um and channels of 39.84 um the core is 3,869.28 um
+wide. Each lane's west edge lies at x = 4.80 + 977.28 i um for lane i. The
 channels between the lanes hold no cells.
 
 Top level as placed
 -------------------
 
 We size the top from its synthesized netlist and the lane's LEF. The flow
-reads the lane's size from that LEF, so the die follows the lane. Figures
-here are from run warp_top-05, which placed the lanes' views from the lane's
-placed layout. Once the lane is routed the flow takes its views from the
-routed layout instead (run warp_top-07).
+reads the lane's size from that LEF and the strip's rows from
+``flow/warp_top/strip_rows.tcl``, which reads the netlist and the LEFs, so
+the die follows both levels. The floorplan prints the die's size and aspect,
+and the layout check fails a die more than 1 % off 2.5:1 or a strip whose
+starting utilization is more than 2 points off 52 %. Figures here are from
+run warp_top-19, on the views of the routed lane of 937.44 x 842.94 um.
 
 .. image:: ../runs/warp_top_placed.png
    :width: 600
 
-The top after detailed placement (run warp_top-07): the strip with its four
+The top after detailed placement (run warp_top-19): the strip with its four
 SRAMs along the north edge, the four lanes below it, and the pins on the
 west, north and east edges.
 
-The width holds four lanes of 998.88 um, three channels of 39.84 um (83
-sites, the widest on the site grid under 40 um) and a margin of one site on
-each side: 2 x 4.80 + 4 x 998.88 + 3 x 39.84 = 4,124.64 um.
+The width holds four lanes, three channels of 39.84 um (83 sites, the widest
+on the site grid under 40 um) and a margin of one site on each side:
+2 x 4.80 + 4 x 937.44 + 3 x 39.84 = 3,878.88 um.
 
 The strip is sized for 52 % of its free rows:
 
-- Synthesis gives 52,709 cells, 10,819 of them flops, and 970,880 um2.
-- The scan swap adds 16.33 um2 to each flop, 176,670 um2, so the cells need
-  1,147,549 / 0.52 = 2,206,826 um2 of rows.
-- The SRAMs with their keep-outs and the row cut above the lanes take
-  360,327 um2 of the strip.
-- (2,206,826 + 360,327) / 4,115.04 = 623.8 um, so the strip gets 166 rows of
-  3.78 um, 627.48 um. The floorplan counts 1,132,305 um2 of cells on
-  2,221,778 um2 of rows (51.0 %), after it has removed the synthesis buffers.
+- Synthesis gives 54,267 standard cells, 11,773 of them flops. Without its
+  2,322 buffers, which the floorplan removes, they take 1,014,772 um2.
+- The scan swap adds 16.33 um2 to each flop (192,248 um2), and the floorplan
+  gives each of the 810 loads of a tie cell a tie of its own (5,879 um2).
+  The cells then take 1,212,899 um2, so they need 2,332,498 um2 of rows at
+  52 %.
+- The SRAMs with their keep-outs (4.8 um at the sides, one row below) and
+  the row above the lanes, which is the lanes' keep-out, take 370,155 um2 of
+  the strip.
+- (2,332,498 + 370,155) / 3,869.28 = 698.5 um, so the strip gets 185 rows of
+  3.78 um, 699.30 um. The floorplan counts 1,212,899 um2 of cells on
+  2,335,615 um2 of rows, 51.9 %.
 
-The height is then 2 x 3.78 + 793.80 + 627.48 = 1,428.84 um, and the die
-4.12 x 1.43 mm (5.89 mm2), 2.89:1.
+The height is then 2 x 3.78 + 842.94 + 699.30 = 1,549.80 um, and the die
+3.88 x 1.55 mm (6.01 mm2), 2.503:1.
+
+The outline also decides where the engine fits in its row of the chip. Where
+the rows at 52 % would put the die more than 1 % off 2.5:1, the script gives
+the strip the nearest row count within 1 %, as long as the utilization then
+stays within 2 points of 52 %. With the lane of 926.88 x 854.28 um that
+happened: 52 % needed 187 rows and a die of 2.45:1, so the strip took 182
+rows at 53.7 % and the die was 2.476:1 (run warp_top-18). The lane was
+then widened to its present shape, where 52 % and 2.5:1 meet.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - plan
-     - warp_top-05
+     - warp_top-19
    * - top cells
      - 17,000, 0.43 mm2
-     - 52,709, 0.97 mm2 (1.15 mm2 with scan)
+     - 54,267, 1.01 mm2 (1.21 mm2 with scan)
    * - top flops
      - about 3,800
-     - 10,819
+     - 11,773
    * - lane
      - 1.02 x 1.31 mm
-     - 0.999 x 0.794 mm
+     - 0.937 x 0.843 mm
    * - strip height
      - 0.35 mm
-     - 0.627 mm
+     - 0.699 mm
+   * - starting utilization of the strip
+     - 52 %
+     - 51.9 %
    * - die
      - 4.20 x 1.68 mm, 2.5:1
-     - 4.12 x 1.43 mm, 2.89:1
+     - 3.88 x 1.55 mm, 2.503:1
 
 Macros
 ~~~~~~
@@ -264,10 +328,9 @@ The floorplan script finds every macro by its cell and places it fixed. The
 lanes stand on the core's south edge. The delay FIFO pair ends 150 um west of
 the die's middle and the grid pair starts 150 um east of it, each pair 9.6 um
 apart, with their tops on the core's top edge and their bottoms on the row
-grid. The 300 um gap between the pairs takes the footprint unit, the issue
-registers and the core clock's pin. The placer kept the head register under
-the delay FIFO (x = 0.8 to 2.0 mm) and put the sequencer with the spline
-evaluator (x = 2.5 to 3.2 mm).
+grid. The 300 um gap between the pairs takes the footprint unit and the core
+clock's pin. The placer spread the tag unit under the delay FIFO (x = 0.4 to
+2.0 mm) and put the sequencer with the spline evaluator (x = 2.3 to 3.4 mm).
 
 .. list-table::
    :header-rows: 1
@@ -276,13 +339,13 @@ evaluator (x = 2.5 to 3.2 mm).
      - place (um)
      - orientation
    * - ``u_lane0`` to ``u_lane3``
-     - x = 4.80, 1043.52, 2082.24 and 3120.96, y = 3.78
+     - x = 4.80, 982.08, 1959.36 and 2936.64, y = 3.78
      - R0
    * - ``u_delay_fifo.u_dfifo_lo``, ``u_dfifo_hi``
-     - x = 496.80 and 1209.12, y = 1285.20
+     - x = 373.92 and 1086.24, y = 1406.16
      - R0, pins south
    * - ``u_grid_buffer.u_grid0``, ``u_grid1``
-     - x = 2212.32 and 2818.08, y = 1304.10
+     - x = 2089.44 and 2695.20, y = 1425.06
      - R0, pins south
 
 Rows beside and between the lanes are removed, so the channels stay plain
@@ -360,7 +423,7 @@ Scan and trees
 
 - The stitch takes the top's chains from the scan ports that the RTL leaves
   free: all but the last carry ``clk`` chains, the last the ``hclk`` chain.
-  In warp_top-05 that is nine chains of 1,189 ``clk`` flops on bits 0 to 8
+  In warp_top-19 that is nine chains of 1,295 ``clk`` flops on bits 0 to 8
   and 118 ``hclk`` flops on bit 9. A chain that would pass 1,500 flops stops
   the flow.
 - The core reset gets its own tree after the first placement, groups of
@@ -383,7 +446,7 @@ Placement settings
      - above the strip's 52 %, so that the placer spreads the cells over it
    * - timing and routability driven
      - on
-     - the strip's buses run up to 4 mm
+     - the strip's buses run up to 3.9 mm
    * - synthesis buffers
      - removed at the floorplan
      - they were sized on wire estimates, and placement builds them again
@@ -394,37 +457,31 @@ Placement settings
      - none
      - a region for the sequencer made timing worse (run warp_top-02)
 
-After detailed placement the rows are 60.2 % full, and setup has 0.29 ns to
-spare at the slow corner with ideal clocks, on the tag unit's lookup (run
-warp_top-05). With the routed lane's views it misses by 0.46 ns, on the tag
-unit's loop from its resolve stage back to the lookup key (run warp_top-07).
-The tag unit is the worst in every run, and its margin moves by about 0.5 ns
-from one placement to the next.
-
-The outline is the open point: at 52 % and with lanes of 0.79 mm the die is
-2.89:1, and 2.5:1 at this width needs a die 1.65 mm tall, so the strip
-would be only 37 % full. The lane's shape or the outline has to move.
+After detailed placement the rows are 55.5 % full, and setup has 0.95 ns to
+spare at the slow corner with ideal clocks, in the spline evaluator's
+multiply-accumulate operand (run warp_top-19). Before the tag unit was
+pipelined it was the worst in every run, and its margin moved by about
+0.5 ns from one placement to the next (runs warp_top-05 and warp_top-07).
 
 Top level as routed
 -------------------
 
-The top was first routed and signed off on the RTL of commit 49fd983 (runs
-warp_top-12 and warp_top-13), and then routed again on the pipelined tag unit
-of commit efb5ccb (run warp_top-14), which has only had sign-off's timing and
-electrical checks. Figures in this section are from run warp_top-12 unless
-they say otherwise. Run warp_top-14 differs from it as follows:
+The top is routed on the outline of 3.88 x 1.55 mm, with the lane of
+937.44 x 842.94 um and the pipelined tag unit synthesized at high effort for
+area (run warp_top-19). Figures in this section are from that run unless
+they say otherwise. Earlier layouts on the lane of 998.88 x 793.80 um were
+routed and signed off in runs warp_top-12 to warp_top-15, and one on the
+lane of 926.88 x 854.28 um in run warp_top-18.
 
-- 55,587 cells and 11,773 flops from synthesis, nine ``clk`` chains of 1,295
-  flops, 70,534 cells in 1,378,051 um2 when routed
-- setup +0.614 ns and hold +0.055 ns at sign-off, and the tag unit's worst
-  path at +1.01 ns
-- 53,384 cells against the size bar of 51,000, which the RTL of warp_top-12
-  met with 50,058
+- 54,267 cells and 11,773 flops from synthesis, 51,943 of them logic cells
+  by sign-off's count, nine ``clk`` chains of 1,295 flops
+- 69,538 cells in 1,379,960 um2 when routed, fill aside
+- setup +0.653 ns and hold +0.088 ns at sign-off's quick checks
 
 .. image:: ../runs/warp_top_routed.png
    :width: 600
 
-The routed top (run warp_top-14): the strip's routing along the north edge,
+The routed top (run warp_top-19): the strip's routing along the north edge,
 with the four SRAMs on its north edge and the pins on the west, north and
 east edges, and the four lanes below it as their abstracts, whose TopMetal1
 supply straps run north-south.
@@ -439,6 +496,11 @@ kit's maximum rules, puts the lane's worst internal path at 16.1 ns, against
 7.4 ns by sign-off's extraction of the same layout, and gives the lane a
 minimum period of 15.32 ns (run warp_top-10). The GDS is the lane flow's
 own, on which the lane's sign-off ran its DRC and LVS.
+
+The table compares the views of the earlier lane of 998.88 x 793.80 um
+(runs warp_top-10 and warp_top-11). For the lane of run warp_top-19,
+sign-off's minimum period check on the top's own slow view leaves 0.51 ns
+of the period.
 
 .. list-table::
    :header-rows: 1
@@ -493,21 +555,21 @@ separate tree is built for them. ``hclk`` has its own tree.
      - latency (ps)
      - skew of the tree (ps)
    * - ``clk``
-     - 10,711 (strip registers, lane clock pins, SRAMs, clock gates)
-     - 2,402
-     - 5 to 16
-     - 566 to 1,956
-     - 260
+     - 11,665 (strip registers, lane clock pins, SRAMs, clock gates)
+     - 2,506
+     - up to 16
+     - 571 to 1,993
+     - 197 among the strip's registers
    * - ``hclk``
      - 118
-     - 20
+     - 19
      - 3
-     - 360 to 376
-     - 16
+     - 351 to 355
+     - 4
 
-The latency of ``clk`` runs up to 1.96 ns because it counts the lanes' own
-registers behind their pins. With the routed wires the arrivals are as
-follows (the flow's extraction):
+The latency of ``clk`` starts at 0.57 ns at the lane clock pins, which the
+tree brings early by the lanes' insertion delay. With the routed wires the
+arrivals are as follows (the flow's extraction, run warp_top-19):
 
 .. list-table::
    :header-rows: 1
@@ -515,24 +577,21 @@ follows (the flow's extraction):
    * - clock pins
      - slow (ns)
      - fast (ns)
-   * - strip registers, mean
-     - 1.853
-     - 0.802
+   * - strip registers
+     - 1.796 to 1.993, mean 1.888
+     - 0.724 to 0.797, mean 0.757
    * - lane clock pins
-     - 0.557 to 0.739
-     - 0.228 to 0.331
-   * - lane registers, pin plus the view's insertion delay
-     - 1.44 to 1.89
-     - 0.61 to 0.83
+     - 0.571 to 0.759
+     - 0.242 to 0.325
    * - SRAM clock pins
-     - 1.720 to 1.793
-     - 0.736 to 0.775
+     - 1.629 to 1.729
+     - 0.656 to 0.698
 
 SRAM clock branches
 ~~~~~~~~~~~~~~~~~~~
 
 An SRAM's read data leaves 5.15 to 5.43 ns after its clock, and its enables
-need 0.3 to 1.0 ns of setup. The SRAMs' clock pins arrive 0.06 to 0.13 ns
+need 0.3 to 1.0 ns of setup. The SRAMs' clock pins arrive 0.16 to 0.26 ns
 before the strip's mean, which helps the read path and costs the enables as
 much. The flow reports both for every SRAM after the tree's repair
 (``4_sram_paths.txt``):
@@ -547,31 +606,31 @@ much. The flow reports both for every SRAM after the tree's repair
      - hold, slow (ns)
      - hold, fast (ns)
    * - ``u_delay_fifo.u_dfifo_hi``
-     - +1.186
-     - +2.016
-     - +5.269
-     - +0.327
-     - +0.153
-   * - ``u_delay_fifo.u_dfifo_lo``
-     - +1.237
-     - +2.221
-     - +5.446
-     - +0.291
+     - +1.124
+     - +2.757
+     - +5.250
+     - +0.349
      - +0.150
+   * - ``u_delay_fifo.u_dfifo_lo``
+     - +1.251
+     - +2.798
+     - +5.924
+     - +0.329
+     - +0.151
    * - ``u_grid_buffer.u_grid0``
-     - +1.228
-     - +4.340
-     - +2.394
-     - +0.266
-     - +0.153
+     - +1.305
+     - +4.137
+     - +3.149
+     - +0.466
+     - +0.151
    * - ``u_grid_buffer.u_grid1``
-     - +1.303
-     - +4.451
-     - +4.030
-     - +0.347
-     - +0.154
+     - +1.199
+     - +5.337
+     - +4.757
+     - +0.335
+     - +0.150
 
-The read path binds, by about 1.2 ns, and the enables keep 2.0 ns or more,
+The read path binds, by about 1.1 ns, and the enables keep 2.7 ns or more,
 so no SRAM needs a branch of its own.
 
 Antennas at the lane pins
@@ -582,7 +641,8 @@ net gathers across the lane's edge. Before global routing a diode
 (``sg13g2_antennanp``) is placed in the strip just above every lane input
 pin and beside every gate that a lane output drives: 700 and 56 diodes. The
 flow's own repair then adds diodes and jumpers where its check finds a
-fault, after global and after detailed routing.
+fault, after global and after detailed routing (6 diodes in run
+warp_top-19).
 
 Routing
 ~~~~~~~
@@ -599,32 +659,36 @@ Metal5 and TopMetal1, as in the lane.
      - hold (ns)
      - overflow or violations
    * - clock tree, after repair
-     - +0.84 (placement estimate)
+     - +1.02 (placement estimate)
      - +0.15, both corners
      -
    * - global route
-     - +1.13
+     - +1.08
      - +0.15
-     - 211 tracks on 197 gcell edges over the adjusted capacity, none short of tracks
+     - 129 tracks on 120 gcell edges over the adjusted capacity, none short of tracks
    * - detailed route
-     - +0.97
+     - +1.08
      -
      - 0 violations, 0 antenna violations
    * - sign-off parasitics, both modes
-     - +0.517
-     - +0.065
+     - +0.653
+     - +0.088
      -
 
-The routed top holds 67,349 cells in 1,293,404 um2, fill aside, of them 776
-diodes and 3,817 hold buffers. Signal wires run 4.84 m, two thirds of it on
-Metal3 and Metal5.
+The routed top holds 69,538 cells in 1,379,960 um2, fill aside, of them 762
+diodes and 4,645 hold buffers (3,994 after the tree, 651 at global routing).
+The router counts 4.78 m of signal wire. The global router's fullest gcells
+lie in the strip's lowest 200 um between x = 1.2 and 2.0 mm, where the
+command bus drops from the delay FIFO into lanes 1 and 2, at 98 % of what
+detailed routing can fill.
 
 Bump plan and drop
 ~~~~~~~~~~~~~~~~~~
 
 The engine takes chip power on its TopMetal2 straps. The chip's bumps over
 the engine stand on a square grid of 200 um centred on the die, VDD and VSS
-in a checkerboard: 20 columns by 7 rows, 70 VDD bumps and 70 VSS bumps. Each
+in a checkerboard: 19 columns by 7 rows over the die of run warp_top-19, 67
+VDD bumps and 66 VSS bumps. Each
 lands on the nearest TopMetal2 strap of its own net, at most 30 um from the
 bump's centre, since the straps of the two nets alternate every 30 um.
 ``flow/warp_top/bump_plan.tcl`` writes these feed points into the sign-off
@@ -652,6 +716,12 @@ every stage after it too.
    * - stage
      - settings
      - reason
+   * - lane views
+     - written again whenever the content of the lane's database, constraints or parasitics changes, or the stage that they are taken from
+     - views from the placed lane, written later, would otherwise stand in for the routed lane's
+   * - floorplan
+     - the strip's rows from the synthesized netlist and the LEFs, at every reading of the configuration
+     - the outline and the starting utilization follow both levels (run warp_top-17)
    * - floorplan
      - rows split around every macro after the row cutter
      - the cutter left rows whole under the delay FIFO SRAMs, and their rails shorted the SRAMs (run warp_top-09)
@@ -830,9 +900,9 @@ Clock structure
 - The lane's tree is built with a skew bound of 0.25 ns. Sign-off holds every
   port register within 0.5 ns of the mean arrival (3 % of the period, or
   0.5 ns with macros), and half of that is left for routing and the fast
-  corner. The tree step built 244 buffers, with an insertion delay of 1.11 to
-  1.38 ns, a skew of 0.27 ns and a largest slew at a register of 102 ps at
-  the slow corner (run warp_lane-08).
+  corner. The tree step built 318 buffers, with an insertion delay of 1.06 to
+  1.32 ns, a skew of 0.26 ns and a largest slew at a register of 84 ps at
+  the slow corner (run warp_lane-13).
 - At the top, one ``clk`` tree drives the strip's registers, the four lane
   clock pins and the top's SRAMs, and is balanced against each lane's
   insertion delay from the lane's timing view. ``hclk`` has its own tree.
@@ -850,9 +920,9 @@ asynchronous ``rst_n`` of the engine is bounded the same way.
 Power grid
 ----------
 
-The upright banks cut the lane's rows into three parts (channel A, channel B
-and the logic block), and they leave no rows of their own, so the lane's grid
-is joined across the banks on Metal5.
+The upright banks cut the lane's rows below the band into three parts
+(channel A, channel B and the logic block). Only the band's rows run the
+full width, so the lane's grid is also joined across the banks on Metal5.
 
 .. list-table::
    :header-rows: 1
@@ -888,17 +958,17 @@ is joined across the banks on Metal5.
   over the banks, which would otherwise reach only their bank. Each lies on a
   rail of its own net, where only that net's vias stand, and is 1.2 um wide,
   under the 1.4 um at which the kit wants two cuts in a via. A link that would
-  pass a via of the banks' grid is left out. Twelve links are drawn
-  (``flow/warp_lane/supply_links.tcl``), after the grid generator, which
-  takes Metal5 straps along the rails for a layer that the rails need and
-  stops (runs warp_lane-02 and warp_lane-08).
+  pass a via of the banks' grid is left out. Fourteen links are drawn in run
+  warp_lane-13 (``flow/warp_lane/supply_links.tcl``), after the grid
+  generator, which takes Metal5 straps along the rails for a layer that the
+  rails need and stops (runs warp_lane-02 and warp_lane-08).
 
 The static drop is limited to 3 % of the supply a rail, split as 1.5 % in
 the lane and 1.5 % at the top, since their drops add. The flow's own
-estimate on the routed lane, fed at every TopMetal1 strap, is 8.5 mV on VDD
-and 10.8 mV on VSS (0.7 % and 0.9 % of 1.2 V, run warp_lane-08). Sign-off,
-with the engine's workload and ideal supplies on every TopMetal1 strap,
-measures 0.060 % on VDD and 0.062 % on VSS (run warp_lane-09).
+estimate on the routed lane, fed at every TopMetal1 strap, is 11.2 mV on VDD
+and 10.5 mV on VSS (0.9 % of 1.2 V each, run warp_lane-13). Sign-off, with
+the engine's workload (15.3 mW) and ideal supplies on every TopMetal1 strap,
+measures 0.061 % on VDD and 0.053 % on VSS (run warp_lane-13).
 
 Scan
 ----
@@ -957,26 +1027,32 @@ of ``flow/warp_lane/config.mk`` changes, and then every stage after it too.
 .. list-table::
    :header-rows: 1
 
-   * - stage (run warp_lane-08)
+   * - stage (run warp_lane-13)
      - setup, slow (ns)
      - hold (ns)
      - overflow or violations
    * - clock tree, after repair
-     - +0.75 (placement estimate)
+     - +0.78 (placement estimate)
      - +0.10, both corners
      -
    * - global route
-     - +0.70
+     - +0.62
      -
-     - 2 tracks on 2 gcell edges
+     - 92 tracks on 84 gcell edges over the adjusted capacity, none short of tracks
    * - detailed route
-     -
+     - +0.52 (the flow's extraction)
      -
      - 0 violations, 0 antenna violations
    * - sign-off parasitics, both modes
-     - +0.36
-     - +0.05
+     - +0.229
+     - +0.044
      -
+
+Sign-off reads setup 0.29 ns worse than the flow's final report. The worst
+path runs from a capture register's shift stage through the window's select
+logic, which stands in both channels, to a tap register in the logic block,
+and its last gate drives 530 um of wire. Its slack moves with each placement
+(+0.361 ns in run warp_lane-08, +0.716 ns in run warp_lane-11).
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -987,21 +1063,47 @@ slow, typical and fast. Each Liberty view is written in a session of its
 own, from the corner's own SPEF and from constraints without the
 ``set_driving_cell`` lines: with several corners loaded the fast view takes
 the slow clock to output, and the driving cell would be counted into every
-arc. The SPEF files come from the kit's maximum, nominal and minimum
-extraction rules. The clock to output of ``res_data[0]`` reads 0.82 ns at
-fast, 1.31 ns at typical and 2.15 ns at slow in these views.
+arc. The SPEF files are extracted as sign-off extracts: the technology LEF's
+cut resistances, which the database holds at a tenth, the kit's pattern
+rules, and the capacitance scaled by 1.12 at slow and 0.88 at fast (run
+warp_lane-12). The kit's maximum rules, used before, read 2.8 times the
+capacitance and gave the slow view a minimum period of 13.16 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run warp_lane-13
+     - slow
+     - typical
+     - fast
+   * - net capacitance against sign-off's
+     - +2.0 %
+     - +2.0 %
+     - +2.0 %
+   * - minimum period of the view (ns)
+     - 7.137
+     - 4.247
+     - 2.825
+   * - clock to output of ``res_data[0]``, least load (ns)
+     - 1.91
+     - 1.19
+     - 0.77
+
+Sign-off's own minimum period at slow is 7.2727 - 0.229 = 7.043 ns, so the
+slow view is 94 ps pessimistic on the worst path, whose last net has a slew
+of 1.87 ns at sign-off.
 
 Open points
 -----------
 
-- With the lane at 0.79 mm the engine's outline misses 2.5:1 (see the top
-  floorplan). Keeping 52 % in the lane, the outline can only be met by a
-  taller strip or by lanes of another shape. The upright banks would allow a
-  narrower, taller lane. The outline is fixed from both levels' measured
-  areas at RTL freeze.
-- The lane's pins moved east, over the logic block, when the banks were
-  stood upright (run warp_lane-07). The bus plan's drops into each lane
-  follow the new pin table above.
+- The die is 2.503:1 with both levels at 52 % (run warp_top-19). The strip
+  grows with the top's netlist, and one row moves the ratio by 0.006, so a
+  new netlist of the top can take the die off 2.5:1 again. The floorplan
+  script then trades up to 2 points of utilization for the outline, and the
+  layout check fails if that is not enough.
+- The bank command and fill pins stand over the two middle banks since run
+  warp_lane-11, about 500 um west of where they stood in run warp_lane-08.
+  The bus plan's drops into each lane must follow the pin table above.
 - Repair warns that neighbours' switching could upset six nets of the
   lane's reset tree and push eight bank input pins over their slew limit.
   Sign-off does not judge crosstalk, and nothing here measures it.

@@ -54,3 +54,32 @@ warp_top-14,top,detailed route,1.09,0,,,0,1378051,70534,flow final report; cells
 warp_top-14,top,sign-off slack,0.614,0,0.055,,0,1378051,70534,signoff --only slack electrical pass; --only size fails at 53384 cells against 51000
 warp_lane-10,lane,whole sign-off,0.361,0,0.048,,0,231467,15256,SIGNOFF PASS with --record
 warp_top-15,top,whole sign-off,0.614,0,0.055,,0,1378100,70534,27 checks pass; size open (53384 cells); record written
+warp_top-16,top,synthesis,0.02,,,,,,54201,high effort for area: 51959 logic cells against 53392 at medium; same area; size still open
+warp_top-17,top,floorplan,,,,,,,,strip of 182 rows from the netlist (187 at 52 %); die 3836.64 x 1549.80 um 2.476:1; 53.6 % at the start; placed lane views
+warp_top-17,top,detailed placement,0.335,0,-0.725,,,,,placed lane views; ideal clocks; core_regs flush bit into the tag unit through 3.1 mm
+warp_top-18,top,detailed placement,0.423,0,-0.719,,,,,routed lane views; ideal clocks; spline evaluator operand
+warp_top-18,top,clock tree,0.66,0,0.15,,,1334110,64515,flow estimate after repair; 2521 clk buffers; 3917 hold buffers
+warp_top-18,top,global route,0.77,0,0.15,113,,1385680,70366,none of the 107 edges short of tracks; 889 hold buffers
+warp_top-18,top,detailed route,0.75,0,0.089,,0,1385700,70369,flow final report; cells without fill
+warp_top-18,top,sign-off slack,0.604,0,0.063,,0,1385700,70369,signoff --only slack electrical pass; size 52235 logic cells against 51000
+warp_top-19,top,floorplan,,,,,,,,lane 937.44 x 842.94 um; strip of 185 rows at 51.9 %; die 3878.88 x 1549.80 um 2.503:1
+warp_top-19,top,detailed placement,0.945,0,-0.672,,,,,ideal clocks; spline evaluator operand
+warp_top-19,top,clock tree,1.02,0,0.15,,,1333510,64272,flow estimate after repair; 2506 clk buffers; 3994 hold buffers
+warp_top-19,top,global route,1.08,0,0.15,129,,1379950,69537,none of the 120 edges short of tracks; 651 hold buffers
+warp_top-19,top,detailed route,1.08,0,0.120,,0,1379960,69538,flow final report; cells without fill
+warp_top-19,top,sign-off slack,0.653,0,0.088,,0,1379960,69538,signoff --only slack electrical pass; size 51943 logic cells against 51000
+warp_lane-11,lane,detailed placement,0.677,0,-0.369,,,224570,14729,lane 926.88 x 854.28 um; every pin over the logic block; ideal clocks; hold not yet repaired
+warp_lane-11,lane,global route,1.044,0,0.10,284,,,,every pin over the logic block; 114 tracks horizontal along the north edge on port nets; none short of tracks
+warp_lane-11,lane,global route,0.748,0,0.10,137,,,,command and fill pins over the band above the middle banks; overflow vertical in channel A; none short of tracks
+warp_lane-11,lane,detailed route,0.83,0,,,0,232837,15276,flow's final report; cells and area without fill banks and diodes
+warp_lane-11,lane,sign-off slack,0.716,0,0.068,,0,232837,15276,signoff --only slack electrical; both modes and corners
+warp_lane-11,lane,whole sign-off,0.716,0,0.068,,0,232837,15276,SIGNOFF FAIL on record only (figures moved); lane shaped again for the strip of warp_top-18
+warp_lane-12,lane,hand-off views,,,,,,,,SPEF as sign-off extracts it; slow view minimum period 13.164 ns with the kit's max rules and 6.557 ns now; sign-off 6.557 ns
+warp_lane-13,lane,detailed placement,0.868,0,-0.380,,,,,lane 937.44 x 842.94 um; ideal clocks; hold not yet repaired
+warp_lane-13,lane,clock tree,0.78,0,0.10,,,,,318 clock buffers; skew 0.26 ns; 206 hold buffers
+warp_lane-13,lane,global route,0.618,0,0.10,92,,,,overflow vertical in both channels; none short of tracks
+warp_lane-13,lane,detailed route,0.52,0,,,0,232475,15321,flow's final report; cells and area without fill banks and diodes
+warp_lane-13,lane,sign-off slack,0.229,0,0.044,,0,232475,15321,signoff --only slack electrical; capture_shift to window taps through both channels
+warp_lane-13,lane,sign-off slack,0.132,0,0.026,150,0,,,SLEW_MARGIN 50 tried and taken out
+warp_lane-13,lane,whole sign-off,0.229,0,0.044,,0,232475,15321,28 checks pass; record fails on moved figures; run again with --record
+warp_lane-13,lane,whole sign-off,0.229,0,0.044,,0,232475,15321,SIGNOFF PASS with --record

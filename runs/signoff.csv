@@ -1,17 +1,17 @@
 name,figure,value
 warp_lane,bench_pixels_per_cycle,0.8016
-warp_lane,cell_area_um2,231467
-warp_lane,core_area_um2,680444
-warp_lane,die_area_um2,792911
+warp_lane,cell_area_um2,232661
+warp_lane,core_area_um2,775099
+warp_lane,die_area_um2,790206
 warp_lane,excepted_endpoints,0
 warp_lane,exceptions,2
-warp_lane,hold_slack_ns,0.047744
+warp_lane,hold_slack_ns,0.04361
 warp_lane,period_ns,7.2727
-warp_lane,power_mw,15.1216
-warp_lane,setup_slack_ns,0.360521
+warp_lane,power_mw,15.3322
+warp_lane,setup_slack_ns,0.22944
 warp_lane,synth_cells,12526
 warp_lane,timed_endpoints,8888
-warp_lane,wire_length_um,943865
+warp_lane,wire_length_um,972242
 warp_top,bench_pixels_per_cycle,0.8016
 warp_top,cell_area_um2,1.37805e+06
 warp_top,core_area_um2,2.58211e+06

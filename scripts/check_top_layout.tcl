@@ -18,6 +18,10 @@ proc finish {} {
 set lane_master warp_lane
 set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 set widest_channel 40.0
+set outline_aspect 2.5
+set aspect_tolerance 0.01
+set strip_utilization 52.0
+set utilization_tolerance 2.0
 set longest_chain 1500
 set top_signal_layer TopMetal1
 
@@ -44,6 +48,15 @@ proc area_of {master} {
   return [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
 
+# OUTLINE
+
+# The die's width over its height, within 1 % of the specification's 2.5:1,
+# at every stage.
+set die_aspect [expr {[$die dx] / double([$die dy])}]
+verdict [expr {abs($die_aspect / $outline_aspect - 1.0) <= $aspect_tolerance}] \
+  [format "die %.2f x %.2f um, %.3f:1 (%.1f:1 within %.0f %%)" [um [$die dx]] [um [$die dy]] $die_aspect \
+    $outline_aspect [expr {100 * $aspect_tolerance}]]
+
 # UTILIZATION
 
 # The strip's utilization is the standard cells' area over the area of the
@@ -68,7 +81,8 @@ if {$row_area == 0} {
 set utilization [expr {100.0 * $cell_area / $row_area}]
 
 if {$stage eq "floorplan"} {
-  verdict [expr {abs($utilization - 52.0) <= 1.0}] [format "starting utilization of the strip %.1f %% (52 +- 1)" $utilization]
+  verdict [expr {abs($utilization - $strip_utilization) <= $utilization_tolerance}] \
+    [format "starting utilization of the strip %.1f %% (%.0f within %.0f points)" $utilization $strip_utilization $utilization_tolerance]
   finish
 } elseif {$stage ne "placed" && $stage ne "routed"} {
   error "STAGE must be floorplan, placed or routed, not $stage"

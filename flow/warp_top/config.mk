@@ -36,11 +36,19 @@ export LOAD_ADDITIONAL_FILES = 0
 
 # Four lanes side by side, Y, Cb, Cr and key, with three channels of 39.84 um
 # (83 sites), under a strip for the top's own cells and SRAMs, inside one site
-# and one row of margin. The lane's size is read from its LEF. The strip's 166
-# rows put the top's cells at 52 % of its free rows; the physical design notes
-# derive it.
-STRIP_ROWS = 166
+# and one row of margin. The lane's size is read from its LEF, and the strip's
+# rows from the synthesized netlist: the rows that put the top's cells at 52 %
+# of the strip's free rows, or the most that keep the die within 1 % of 2.5:1
+# where those are fewer. The physical design notes derive it.
 CHANNEL = 39.84
+UTILIZATION = 0.52
+ASPECT = 2.5
+STRIP_ROWS := $(shell tclsh $(FLOW_DIR)/warp_top/strip_rows.tcl $(SYNTH_NETLIST_FILES) $(LANE_VIEWS)/warp_lane.lef \
+  $(CHANNEL) $(UTILIZATION) $(ASPECT) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef))
+ifeq ($(STRIP_ROWS),)
+$(error the strip's rows could not be derived from '$(SYNTH_NETLIST_FILES)' and $(LANE_VIEWS)/warp_lane.lef)
+endif
 LANE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(LANE_VIEWS)/warp_lane.lef)
 export DIE_AREA := $(shell echo $(LANE_SIZE) | \
   awk '{printf "0 0 %.2f %.2f", 2 * 4.80 + 4 * $$1 + 3 * $(CHANNEL), 2 * 3.78 + $$2 + $(STRIP_ROWS) * 3.78}')

@@ -58,6 +58,10 @@ foreach lane $lanes {
 set strip_bottom [expr {$core_bottom + $lane_height}]
 puts [format "lanes %.2f x %.2f um, channels %.2f um, strip from y = %.2f to %.2f um" \
   $lane_width $lane_height $channel $strip_bottom $core_top]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+puts [format "die %.2f x %.2f um, %.3f:1, strip of %d rows" $die_width $die_height [expr {$die_width / $die_height}] \
+  [expr {round(($core_top - $strip_bottom) / $row_height)}]]
 
 # The four SRAMs stand on the north edge of the strip in R0, so that their pins
 # (Metal2, bottom edge) face the logic below. The delay FIFO pair ends west of
