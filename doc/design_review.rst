@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in
 the plan and the test or run that covers it. Rows R1 to R13 come from the
 first review of the architecture, rows S1 to S5 from a second review of
-the plan.
+the plan. Rows C1 to C4 are changes that the layout forced on the plan;
+they have had no second review.
 
 .. list-table::
    :header-rows: 1
@@ -179,4 +180,14 @@ the plan.
        not pixel values.
      - top-level testbench (every pixel); bench run ``zoom``, whose ``wide`` field must request
        no tile twice. The slot order itself is not checked at the ports
+   * - C4
+     - serious
+     - With the lane at 998.88 x 793.80 um and both levels at 52 %, the die came to 4.12 x 1.43
+       mm, 2.89:1 against the specification's 2.5:1. Keeping the lane's outline, 2.5:1 would
+       have left the strip 37 % full.
+     - The lane keeps its netlist and its 52 % and becomes narrower and taller (937.44 x 842.94
+       um), and the strip's rows are derived from the top's netlist at 52 %. The die is 3,878.88
+       x 1,549.80 um, 2.503:1.
+     - runs warp_lane-13 and warp_top-19; the top's layout check (2.5:1 within 1 %, 52 % within
+       2 points)
 
