@@ -694,11 +694,10 @@ bump's centre, since the straps of the two nets alternate every 30 um.
 ``flow/warp_top/bump_plan.tcl`` writes these feed points into the sign-off
 configuration from the routed DEF.
 
-Fed at those points, sign-off measures a static drop of 0.97 mV on VDD and
-0.97 mV on VSS, 0.08 % of 1.2 V each, against the top's share of 1.5 %
-(run warp_top-13). The power behind it is 55.0 mW at typical, and the
-lanes' part of it is an estimate from their timing view, since the lane's
-own sign-off run had no power figure.
+Fed at those points, sign-off measures a static drop of 0.98 mV on VDD and
+1.10 mV on VSS, 0.082 % and 0.092 % of 1.2 V, against the top's share of
+1.5 % (run warp_top-20). The power behind it is 124.2 mW at typical on the
+workload run, 64.3 mW of it in the SRAMs and lanes.
 
 Top layout flow
 ~~~~~~~~~~~~~~~

@@ -83,3 +83,4 @@ warp_lane-13,lane,sign-off slack,0.229,0,0.044,,0,232475,15321,signoff --only sl
 warp_lane-13,lane,sign-off slack,0.132,0,0.026,150,0,,,SLEW_MARGIN 50 tried and taken out
 warp_lane-13,lane,whole sign-off,0.229,0,0.044,,0,232475,15321,28 checks pass; record fails on moved figures; run again with --record
 warp_lane-13,lane,whole sign-off,0.229,0,0.044,,0,232475,15321,SIGNOFF PASS with --record
+warp_top-20,top,whole sign-off,0.653,0,0.088,,0,1379960,69538,SIGNOFF OPEN with --record: 29 pass; size open (51943 cells); own flat timing fails shift slow -0.467 ns (rst_n into lane 2 and 3 resets)
