@@ -113,7 +113,13 @@ SYNTH_MACRO_DIR := $(SYNTH_KIT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 $(eval $(call top_stamp,synth,NONE,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/flow_top.mk,))
 
-$(SYNTH_MACRO_DIR)/lib/warp_lane_slow_1p08V_125C.lib: $(LANE_VIEW_FILES)
+# The kit's stand-in is made again when the lane's views change content. Its
+# own file marks when: a link would take the time of the slow view, which the
+# LEF, copied after it, always overtakes, and every call would then
+# synthesize the top again and redo its layout from the floorplan.
+SYNTH_KIT_MADE := $(SYNTH_KIT)/made
+
+$(SYNTH_KIT_MADE): $(TOP_STAMPS)/lane_views | $(LANE_VIEW_FILES)
 	rm -rf $(SYNTH_KIT)
 	mkdir -p $(SYNTH_MACRO_DIR)/lib $(SYNTH_MACRO_DIR)/lef
 	for sram in $(TOP_SRAMS); do \
@@ -121,7 +127,8 @@ $(SYNTH_MACRO_DIR)/lib/warp_lane_slow_1p08V_125C.lib: $(LANE_VIEW_FILES)
 	  ln -s $(SRAM_DIR)/lef/$$sram.lef $(SYNTH_MACRO_DIR)/lef/; \
 	done
 	ln -s $(abspath $(LANE_VIEWS))/warp_lane.lef $(SYNTH_MACRO_DIR)/lef/
-	ln -s $(abspath $(LANE_VIEWS))/warp_lane_slow.lib $@
+	ln -s $(abspath $(LANE_VIEWS))/warp_lane_slow.lib $(SYNTH_MACRO_DIR)/lib/warp_lane_slow_1p08V_125C.lib
+	touch $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-picture \
 	top-routed-picture top-early top-quick FORCE
@@ -130,7 +137,7 @@ top-synth: $(TOP_NETLIST)
 
 # The RTL that a netlist was made from is kept beside it (its commit and the
 # sha256 of each file), so that every run can name it.
-$(TOP_NETLIST): $(TOP_STAMPS)/synth $(SYNTH_MACRO_DIR)/lib/warp_lane_slow_1p08V_125C.lib
+$(TOP_NETLIST): $(TOP_STAMPS)/synth $(SYNTH_KIT_MADE)
 	mkdir -p $(@D)
 	SYNTH_TOP=warp_top \
 	SYNTH_RTL="$(TOP_RTL)" \
@@ -183,7 +190,8 @@ $(eval $(call top_stamp,floorplan,DESIGN|FLOORPLAN,flow/warp_top/strip_rows.tcl 
 $(eval $(call top_stamp,place,PLACEMENT,flow/warp_top/first_placement.tcl flow/warp_top/scan_stitch.tcl \
 	flow/warp_top/reset_tree.tcl flow/common/fanout_trees.tcl,\
 	$(TOP_RESULTS)/3_1_place_gp_skip_io.odb))
-$(eval $(call top_stamp,cts,CLOCK TREE,flow/warp_top/post_cts.tcl flow/common/post_cts.tcl,$(TOP_RESULTS)/4_1_cts.odb))
+$(eval $(call top_stamp,cts,CLOCK TREE,flow/warp_top/post_cts.tcl flow/common/post_cts.tcl constraints/warp_top_shift.sdc,\
+	$(TOP_RESULTS)/4_1_cts.odb))
 $(eval $(call top_stamp,grt,GLOBAL ROUTE,flow/warp_top/global_route.tcl flow/warp_top/lane_antennas.tcl,\
 	$(TOP_RESULTS)/5_1_grt.odb))
 $(eval $(call top_stamp,route,DETAILED ROUTE,,$(TOP_RESULTS)/5_2_route.odb))
