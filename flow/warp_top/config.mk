@@ -114,6 +114,8 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/warp_top/post_cts.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
+# The shift constraints, for the repair of the test-mode reset after the tree.
+export SHIFT_CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/warp_top_shift.sdc
 
 # The SRAMs need 0.85 to 1.05 ns of hold on their inputs at the slow corner
 # and 0.34 to 0.41 ns at the fast one. Repair covers both corners and aims

@@ -35,6 +35,45 @@ puts "Clock nets given a buffer: $index"
 set scripts [file dirname [info script]]
 source $scripts/../common/post_cts.tcl
 
+# THE TEST-MODE RESET
+
+# In test mode rst_n reaches the reset pin of every lane flop through the
+# top's bypass mux; in functional mode the mux takes the reset register, so
+# the repair above never sees this path. The shift constraints bound it by
+# 7.0 ns from the port, clock latency ignored. The lanes' timing views check
+# rst_n at their pins against their clock pin, so their own clock insertion
+# delay (about 1.5 ns at slow) is taken off the check, and ignoring latency
+# at the top then gives it away: flat timing across both levels read the
+# worst lane flop at -0.467 ns where the top's own timing passed (run
+# warp_top-20). The bound to the lanes' pins is therefore tightened by 1.6 ns
+# for this repair alone, and setup is repaired in shift mode with the usual
+# 0.2 ns of margin. Every other shift path has a 40 ns clock.
+read_sdc $::env(SHIFT_CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+set lane_resets [get_pins u_lane*/rst_n]
+if {[llength $lane_resets] != 4} {
+  error "expected the rst_n pins of four lanes, found [llength $lane_resets]"
+}
+set_max_delay 5.4 -ignore_clock_latency -from [get_ports rst_n] -to $lane_resets
+estimate_parasitics -placement
+puts "Test-mode reset to the lanes before repair:"
+report_checks -path_delay max -corner slow -from [get_ports rst_n] -to $lane_resets -format end -group_path_count 4
+# On a 40 ns clock every other path has slack to give away, and repair would
+# spend it: a first try sized 1,053 cells down and took out 357 buffers, and
+# functional setup fell from +1.02 to -0.78 ns. Only sizing up and new
+# buffers are allowed, and no cell moves.
+repair_timing -setup -setup_margin 0.2 -sequence {size buffer} -skip_size_down -skip_buffer_removal -verbose
+puts "Test-mode reset to the lanes after repair:"
+report_checks -path_delay max -corner slow -from [get_ports rst_n] -to $lane_resets -format end -group_path_count 4
+
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
 # SRAM PATHS
 
 # An SRAM's read data leaves 5.15 to 5.43 ns after its clock, while its
