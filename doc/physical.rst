@@ -11,7 +11,7 @@ feedthroughs.
 
 Figures below name the run that made them (see ``runs/``). All timing is at
 the slow corner (1.08 V, 125 C) with 5 % derates unless it says otherwise.
-Both levels are routed (runs warp_lane-08 and warp_top-19).
+Both levels are routed (runs warp_lane-13 and warp_top-21).
 
 .. image:: ../runs/warp_lane_routed.png
    :width: 480
@@ -730,6 +730,9 @@ every stage after it too.
    * - clock tree
      - hold aimed 0.15 ns and setup 0.2 ns past every check, at both corners
      - with 0.1 ns of hold margin an SRAM address missed hold by 13 ps at sign-off, and sign-off read the tag unit's lookup 0.44 ns slower than the flow (run warp_top-11)
+   * - clock tree
+     - then setup in shift mode, with the bound from ``rst_n`` to the lanes' ``rst_n`` pins tightened from 7.0 to 5.4 ns, by sizing up and new buffers only
+     - the lanes' views check that pin net of their own clock insertion, about 1.5 ns at slow, so the test-mode reset missed by 0.467 ns in flat timing while the top's own timing passed (run warp_top-20); with every move allowed, repair on the 40 ns shift clock sized 1,053 cells down and left functional setup at -0.78 ns
    * - global route
      - diodes at the lane pins, then the layer adjustments above
      - the lane's abstract carries no antenna values
@@ -746,21 +749,19 @@ every stage after it too.
 What is still open at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The whole sign-off of the top (run warp_top-13) ran on the RTL of commit
-  49fd983. The layout of the pipelined tag unit (run warp_top-14) has had
-  only the timing and electrical checks, and its RTL takes the top over the
-  size bar.
-- The lane's hand-off views are not fit to time the top (run warp_top-10):
-  their slow SPEF comes from the kit's maximum rules for the extractor, which
-  give 2.8 times the wire capacitance of the nominal rules. Sign-off takes
-  the kit's nominal rules and scales capacitance by 1.12 at slow and 0.88 at
-  fast. The top's own views use the nominal rules at every corner, so they
-  read the lane's tree 0.2 to 0.45 ns shorter at slow than the lane's
-  sign-off does.
+- The top's logic is 51,943 cells against the specification's size limit of
+  51,000 (run warp_top-20). Synthesis at higher effort and without the kept
+  registers does not close it (runs warp_top-16 and warp_top-21); it needs a
+  change of the RTL or of the plan.
 - Sign-off reads the top's worst setup path about 0.45 ns slower than the
   flow's own final report (runs warp_top-11 and warp_top-12). Repair aims
   0.2 ns past every setup check for that reason; the rest of the gap is
   not explained.
+- The lanes' timing views check ``rst_n`` and the bus inputs at the lane
+  pins, net of the lane's own clock insertion. Where the top's constraints
+  ignore clock latency, as on the test-mode reset, only flat timing across
+  both levels shows the real margin; the flow makes up the difference on
+  that path alone (see the table above).
 
 Bus plan
 --------
@@ -814,10 +815,13 @@ them unused.
      - none
      - 0.45 mm
 
-The fill path to lane 3 is the longest: 4.1 mm from the west port register
-to fill pins at x = 3.92 to 4.10 mm. Its station stands 1.8 mm from the pins,
-a little east of the midpoint, which leaves 2.3 mm (1.7 ns with clock to
-output and setup) on the top's side.
+The fill path to lane 3 is the longest. Its fill pins stand at x = 3.24 to
+3.36 mm, over the lane's two middle banks. In the layout of run warp_top-21
+the west port registers lie at a mean x of 0.26 mm, and the placer spreads
+lane 3's station over x = 2.24 to 3.31 mm (mean 2.45 mm). That leaves about
+2.2 mm on the port register's side of the station and 0.9 mm on the lane's.
+The stations of lanes 0 to 2 are spread the same way, between the port
+registers and their lanes' pins.
 
 Budgets
 ~~~~~~~
@@ -1102,7 +1106,9 @@ Open points
   layout check fails if that is not enough.
 - The bank command and fill pins stand over the two middle banks since run
   warp_lane-11, about 500 um west of where they stood in run warp_lane-08.
-  The bus plan's drops into each lane must follow the pin table above.
+  The bus plan's fill path above is measured on that pin table (run
+  warp_top-21); its wire lengths for the command and weight buses are still
+  those of the plan.
 - Repair warns that neighbours' switching could upset six nets of the
   lane's reset tree and push eight bank input pins over their slew limit.
   Sign-off does not judge crosstalk, and nothing here measures it.

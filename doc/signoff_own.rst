@@ -108,11 +108,11 @@ placement, for use before the top is routed.
 Results
 ~~~~~~~
 
-Run flat-timing-2 took both levels from their sign-off runs: the top's
-netlist ``eff57663db7f`` with SPEF ``773e19c6d630`` at slow and
-``33da42eae2b2`` at fast, and the lane's netlist ``995adc0f2dd5`` with SPEF
-``3707f68422c1`` at slow and ``695580277ac9`` at fast. Each of the four
-corner and mode runs took about 7 s and under 1 GB. It passed.
+Run flat-timing-3 took both levels from their whole sign-off runs, the top's
+of run warp_top-21 and the lane's of run warp_lane-13: the top's netlist
+``80ca462a9cd4`` with SPEF ``96c35989e6ee`` at slow and ``03f22283a78d`` at
+fast, and the lane's netlist ``b5751cc6c9a1`` with SPEF ``09731f2e29e8`` at
+slow and ``18543939bcd3`` at fast (``make signoff-own``). It passed.
 
 .. list-table::
    :header-rows: 1
@@ -127,31 +127,31 @@ corner and mode runs took about 7 s and under 1 GB. It passed.
    * - func
      - slow
      - 6,316
-     - +0.439 (command, lane 2)
+     - +1.244 (weights, lane 3)
      - 0
      - 6,316
-     - +0.503 (result, lane 3)
+     - +0.554
    * - func
      - fast
      - 6,316
-     - +2.770 (scan in, lane 2)
+     - +2.727
      - 0
      - 6,316
-     - +0.167 (result, lane 3)
+     - +0.175 (scan in, lane 3)
    * - shift
      - slow
      - 6,316
-     - +0.357 (reset, lane 3)
+     - +2.108 (reset, lane 3)
      - 0
      - 744
-     - +0.503 (result, lane 3)
+     - +0.554
    * - shift
      - fast
      - 6,316
-     - +4.417 (reset, lane 3)
+     - +4.734
      - 0
      - 744
-     - +0.167 (result, lane 3)
+     - +0.175 (scan in, lane 3)
 
 .. list-table::
    :header-rows: 1
@@ -160,39 +160,41 @@ corner and mode runs took about 7 s and under 1 GB. It passed.
      - worst setup at slow (ns)
      - worst hold at fast (ns)
    * - fill
-     - +1.688 (lane 1)
-     - +0.294 (lane 3)
+     - +2.171 (lane 2)
+     - +0.324 (lane 3)
    * - command
-     - +0.439 (lane 2)
-     - +0.445 (lane 0)
+     - +1.675 (lane 3)
+     - +0.475 (lane 0)
    * - weights
-     - +0.698 (lane 3)
-     - +0.439 (lane 0)
+     - +1.244 (lane 3)
+     - +0.446 (lane 0)
    * - reset
-     - +1.528 (lane 3)
-     - +0.597 (lane 0)
+     - +3.282 (lane 2)
+     - +0.690 (lane 0)
    * - result
-     - +2.270 (lane 1)
-     - +0.167 (lane 3)
+     - +1.815 (lane 0)
+     - +0.289 (lane 3)
    * - scan
-     - +1.667 (out, lane 2)
-     - +0.210 (in, lane 3)
+     - +1.386 (out, lane 2)
+     - +0.175 (in, lane 3)
 
-The worst crossing path runs from the issue register's ``cmd_bank_en[1]`` to
-lane 2's command register. It takes 6.0 ns from the register's clock pin,
-through four inverters that repair placed. Three of them are
-``sg13g2_inv_1`` driving 0.16 to 0.20 pF with slews of 1.0 to 1.3 ns, and
-that is where the margin goes. In shift mode the worst is the test-mode path from ``rst_n``
-through the lane reset bypass and each lane's reset tree, against its bound
-of 7.0 ns. That path has no hold check by the constraints, so shift mode
-has 744 hold endpoints.
+In shift mode the worst crossing is the test-mode path from ``rst_n``
+through the lane reset bypass and lane 3's reset tree, against its bound of
+7.0 ns. That path has no hold check by the constraints, so shift mode has
+744 hold endpoints. The same check on the layout of run warp_top-20 failed
+there by 0.467 ns (TNS -413.8 ns, 2,437 endpoints in lanes 2 and 3): the
+top brought ``rst_n`` to lane 3's pin at 5.63 ns through weak repeaters,
+while the lanes' timing views let the top's own timing pass the path with
++0.653 ns, since they check the pin net of the lane's clock insertion. The
+top flow now repairs that path in shift mode against the pins with the
+insertion put back (the physical design notes, top layout flow), and the
+top's sign-off reads it at +3.229 ns where flat timing reads +2.108 ns.
 
-Run flat-timing-1 timed the same lane with the top's own flow outputs
-(netlist ``8c62aea1bf9b``, SPEF ``29eef51c910a``), before the top's sign-off
-run had written its own. It also passed, with +1.237 ns of setup in func at
-slow and +0.186 ns of hold at fast. The flow's single extraction is thus
-about 0.8 ns kinder on the command bus than sign-off's, and its netlist
-leaves out the 776 antenna diodes that its SPEF joins (1,777 warnings).
+Earlier runs: flat-timing-2 (the layout of run warp_top-15) passed with
++0.439 ns of setup in func at slow; flat-timing-1 timed the same layout
+with the top flow's own extraction, which read the command bus about 0.8 ns
+kinder than sign-off's, and the flow's netlist leaves out the antenna
+diodes that its SPEF joins.
 
 The check was seen to fail on three bad inputs:
 
@@ -211,7 +213,7 @@ The check was seen to fail on three bad inputs:
 Not checked here
 ~~~~~~~~~~~~~~~~
 
-- Paths inside either level, which sign-off judges. The whole design's worst is printed in each report for comparison (+0.360 ns of setup and +0.042 ns of hold in flat-timing-2).
+- Paths inside either level, which sign-off judges. The whole design's worst is printed in each report for comparison (printed in each run's report).
 - Crosstalk. Couplings are counted as capacitance to ground.
 - With the flow's outputs as fallback, the top's single SPEF serves both corners.
 - The ``hclk`` domain, which has no path into a lane.

@@ -84,3 +84,6 @@ warp_lane-13,lane,sign-off slack,0.132,0,0.026,150,0,,,SLEW_MARGIN 50 tried and 
 warp_lane-13,lane,whole sign-off,0.229,0,0.044,,0,232475,15321,28 checks pass; record fails on moved figures; run again with --record
 warp_lane-13,lane,whole sign-off,0.229,0,0.044,,0,232475,15321,SIGNOFF PASS with --record
 warp_top-20,top,whole sign-off,0.653,0,0.088,,0,1379960,69538,SIGNOFF OPEN with --record: 29 pass; size open (51943 cells); own flat timing fails shift slow -0.467 ns (rst_n into lane 2 and 3 resets)
+warp_top-21,top,clock tree,1.02,0,0.15,,,,,shift-mode repair of rst_n to the lane pins after the tree: lane 3 pin 5.62 to 3.53 ns; first try with every move left func setup at -0.78 and was dropped
+warp_top-21,top,sign-off slack,0.911,0,0.083,,0,,,signoff --only slack electrical
+warp_top-21,top,whole sign-off,0.911,0,0.083,,0,1380150,69542,SIGNOFF OPEN with --record: 29 pass; size open (51943 cells); own flat timing passes (shift slow +2.108 ns)

@@ -13,16 +13,16 @@ warp_lane,synth_cells,12526
 warp_lane,timed_endpoints,8888
 warp_lane,wire_length_um,972242
 warp_top,bench_pixels_per_cycle,0.8016
-warp_top,cell_area_um2,1.37996e+06
+warp_top,cell_area_um2,1.38015e+06
 warp_top,core_area_um2,2.70579e+06
 warp_top,die_area_um2,6.01149e+06
 warp_top,excepted_endpoints,23638
 warp_top,exceptions,24
-warp_top,hold_slack_ns,0.088106
+warp_top,hold_slack_ns,0.082915
 warp_top,max_delays_ns,7
 warp_top,period_ns,7.2727
-warp_top,power_mw,124.178
-warp_top,setup_slack_ns,0.653095
+warp_top,power_mw,124.146
+warp_top,setup_slack_ns,0.911429
 warp_top,synth_cells,54267
 warp_top,timed_endpoints,73068
-warp_top,wire_length_um,4.78052e+06
+warp_top,wire_length_um,4.77592e+06

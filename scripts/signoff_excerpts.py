@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Write a short excerpt of a sign-off run's report for runs/.
+
+Usage: signoff_excerpts.py REPORT_JSON TITLE COMMAND > runs/LEVEL-signoff-excerpts.txt
+
+Takes the verdict, the figures and a fixed choice of items from the run's
+report.json: every item that did not pass, and the items of the timing,
+clock, electrical, drop, routing, antenna, DRC, LVS and level checks. Fails
+if the report lacks a verdict or one of those checks.
+"""
+
+import json
+import sys
+
+CHECKS = {
+    "size": None,
+    "slack": ["recovery/func/slow", "setup/func/slow", "output_setup/func/slow",
+              "removal/func/slow", "hold/func/fast", "setup/shift/slow", "hold/shift/fast"],
+    "clocks": ["tree/func", "port_skew/func/slow", "slew/func/typ"],
+    "electrical": ["slew/func/slow", "capacitance/func/slow", "fanout/func/slow"],
+    "ir": None,
+    "routing": None,
+    "antenna": None,
+    "drc": None,
+    "lvs": None,
+    "levels": None,
+}
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit(__doc__)
+    path, title, command = sys.argv[1:]
+    with open(path) as handle:
+        report = json.load(handle)
+    if "verdict" not in report or "checks" not in report:
+        sys.exit(f"{path}: no verdict or no checks")
+    out = [f"{title}", f"{command}", f"(written by scripts/signoff_excerpts.py from {path})", ""]
+    figures = " ".join(f"{k}={v:.5g}" if isinstance(v, float) else f"{k}={v}"
+                       for k, v in report.get("figures", {}).items())
+    verdict = report["verdict"]
+    out += ["summary", f"  figures: {figures}", f"  verdict: {json.dumps(verdict)}", ""]
+    for name, wanted in CHECKS.items():
+        check = report["checks"].get(name)
+        if check is None:
+            sys.exit(f"{path}: no check '{name}'")
+        out.append(name)
+        for item in check.get("items", []):
+            keep = wanted is None or item["status"] != "pass" or any(
+                item["name"].startswith(prefix) for prefix in wanted)
+            if keep:
+                out.append(f"  {item['status']:5s} {item['name']}: {item['text']}")
+        out.append("")
+    failed = [name for name, check in report["checks"].items()
+              if check.get("status") not in ("pass", "n/a", "na", "skip") and name not in CHECKS]
+    for name in failed:
+        out.append(f"{name} ({report['checks'][name].get('status')})")
+        for item in report["checks"][name].get("items", []):
+            if item["status"] != "pass":
+                out.append(f"  {item['status']:5s} {item['name']}: {item['text']}")
+        out.append("")
+    sys.stdout.write("\n".join(out))
+
+
+if __name__ == "__main__":
+    main()
