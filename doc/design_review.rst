@@ -6,7 +6,10 @@ through it. Each row gives the failing case, its severity, the fix now in
 the plan and the test or run that covers it. Rows R1 to R13 come from the
 first review of the architecture, rows S1 to S5 from a second review of
 the plan. Rows C1 to C4 are changes that the layout forced on the plan;
-they have had no second review.
+they have had no second review. Each hazard of S1 to S5 was also brought
+back in a copy of the RTL, and its covering run was seen to fail there
+(``make review-faults``; the verification notes, Second review cases, seen
+to fail).
 
 .. list-table::
    :header-rows: 1

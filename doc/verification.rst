@@ -389,6 +389,66 @@ of 12 to 48 pixels, and wide fields that started 8 or 20 pixels into the
 source, showed neither mutant, because slot 28 then never held a tile that
 was looked up only on the second port.
 
+Second review cases, seen to fail
+---------------------------------
+
+Each of the design review's rows S1 to S5 is covered by one run. To show
+that the run sees the hazard, we applied a small fault that brings the
+hazard back to a copy of the RTL, built the bench on that copy and ran the
+covering run alone. The faults are patches in ``tests/cases/review_faults``, and
+``make -f mk/review.mk review-faults`` applies them in ``build/review``. The
+target passes only if the five runs pass on the unchanged RTL and each run
+fails on its fault. It fails when a patch does not apply or changes nothing
+in ``rtl/``, when a build fails, and when a log does not end in a
+``BENCH`` line. We saw it fail on a patch with no hunk, on a patch outside
+``rtl/``, on a patch that changes only a comment (reported as a fault not
+caught) and on a patch that breaks the build.
+
+The table gives the run of 2026-12-23 at seed 1. In that run all five runs
+passed on the unchanged RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 11 43 40
+
+   * - case
+     - run
+     - fault
+     - result on the fault
+   * - S1
+     - ``zoom``
+     - the tag array keeps its valid flags at the field start
+     - ``BENCH FAIL``, field 1 wrong from line 0 pixel 0 (field 0's texels shown again)
+   * - S2
+     - ``overrun``
+     - the output FIFO no longer loads its discard count at the field start
+     - ``BENCH FAIL``, field 1 wrong from line 0 pixel 0 (old pixels from the pipeline presented)
+   * - S3
+     - ``resets``
+     - the active registers are also cleared by ``hresetn``
+     - ``BENCH FAIL``, field 1 of the small case wrong from line 0 pixel 1 after an AHB reset
+   * - S4
+     - ``edges``
+     - the request origin loses its sign bit
+     - ``BENCH FAIL``, field 0 line 2 pixel 30 black, because a tile that starts left of column 0
+       and reaches into the picture was requested at a large positive column
+   * - S5
+     - ``swap``
+     - grid writes are accepted while a commit is pending
+     - ``BENCH FAIL``, the refused grid write to point 7 answered OKAY and read back changed
+
+The copies are built with the C++ compiled at ``-O0``, which takes about a
+minute a build instead of five, and the runs then take about four times
+longer. The whole target took 7.5 minutes on 4 threads. The script repeats
+the Verilator options of ``mk/bench.mk`` rather than using its rule, so the
+two must be kept in step.
+
+Not covered by this demonstration: one fault was tried for each case, so
+other ways back to a hazard (active registers taken straight from the
+staged ones, a sequencer that keeps rendering the old field) are untried.
+In the ``swap`` run the refused write to ``GRID_X[240]`` is not read back,
+and ``PATCH`` and ``VSTEP`` are not written while a commit is pending.
+
 Running
 -------
 
