@@ -1,6 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000
+# Planned size from the frozen RTL at TAPS = 4, the largest accepted.
+cells = 12500
 
 [[timing.clock]]
 name = ["clk"]

@@ -1,6 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000
+# Planned size from the frozen RTL at TAPS = 4; the first estimate of
+# 17,000 did not allow for the tag unit and the spline evaluator as specified.
+cells = 52000
 
 [timing]
 max_delay_ns = 7.0
@@ -80,3 +82,15 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 0.6
+
+# Outline at RTL freeze: four lanes and the top's strip at 52 % utilization,
+# 3,878.88 x 1,549.80 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6012000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 2.475
+max = 2.525
