@@ -25,7 +25,7 @@ LANE_BANK_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(LANE_BANK).le
 # Scripts that the flow names as prerequisites of its own stages. It would
 # redo a stage whenever one of them is touched, so it is told to take them as
 # old (-o), and the content stamps below decide instead.
-LANE_HOOKS := flow/warp_lane/pins.tcl flow/warp_lane/banks.tcl flow/common/rows.tcl flow/warp_lane/pdn.tcl \
+LANE_HOOKS := flow/warp_lane/pins.tcl flow/warp_lane/banks.tcl flow/warp_lane/window_region.tcl flow/common/rows.tcl flow/warp_lane/pdn.tcl \
 	flow/common/fastroute.tcl flow/warp_lane/global_route.tcl
 
 # The flow's own synthesis step copies the netlist again on every call and so
@@ -72,7 +72,7 @@ endef
 
 $(eval $(call lane_stamp,synth,NONE,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl,))
 $(eval $(call lane_stamp,floorplan,DESIGN|FLOORPLAN,flow/common/tracks.tcl flow/common/fastroute.tcl \
-	flow/common/scan_swap.tcl flow/warp_lane/pins.tcl flow/warp_lane/banks.tcl flow/common/rows.tcl flow/warp_lane/pdn.tcl \
+	flow/common/scan_swap.tcl flow/warp_lane/pins.tcl flow/warp_lane/banks.tcl flow/warp_lane/window_region.tcl flow/common/rows.tcl flow/warp_lane/pdn.tcl \
 	flow/warp_lane/supply_links.tcl,\
 	$(LANE_RESULTS)/2_1_floorplan.odb))
 $(eval $(call lane_stamp,place,PLACEMENT,flow/common/first_placement.tcl flow/common/scan_stitch.tcl flow/common/fanout_trees.tcl,\
