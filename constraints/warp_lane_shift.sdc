@@ -21,7 +21,15 @@ set_case_analysis 1 [get_ports scan_en]
 # The kit's fanout limit, which sign-off applies to every net.
 set_max_fanout 8 [current_design]
 
+# Data transitions are held to 1.0 ns at every corner (physical design notes,
+# "Transition limit"), below the kit's 2.5 ns, which leaves no room for crosstalk.
+set_max_transition 1.0 [current_design]
+
+# Lane port budgets (physical design notes, "Budgets"): a transition of at
+# most 0.5 ns at every input but the clock and at most 20 fF on every output.
+# The lane's timing views carry both as pin limits, which hold the top to them.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_max_transition 0.5 [get_ports {rst_n scan_en scan_in[*] fill_* cmd_*}]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS

@@ -9,6 +9,11 @@ sdc = ["constraints/warp_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/warp_lane_shift.sdc"]
 
+# The constraints hold data transitions to 1.0 ns (physical design notes,
+# "Transition limit").
+[timing]
+max_slew_ns = 1.0
+
 # Port budgets of the bus plan (physical design notes), which the SDCs must keep.
 [[timing.port]]
 name = ["fill_*"]

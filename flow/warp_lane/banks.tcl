@@ -142,3 +142,5 @@ foreach index {0 1 2 3} {
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $gate setPlacementStatus PLACED
 }
+
+source [file join [file dirname [info script]] window_region.tcl]
