@@ -7,6 +7,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 PYTHON ?= python3
+YOSYS ?= yosys
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 900
 
@@ -96,3 +97,123 @@ equiv-lane-fault:
 	  echo "FAULT NOT SHOWN warp_lane nand2 to nor2 (exit $$status)"; exit 1; \
 	fi; \
 	echo "FAULT SHOWN warp_lane nand2 to nor2 ($$(cat $(EQUIV_LANE_FAULT_DIR)/seconds))"
+
+# FULL PROOF OF THE LANE
+
+# Register by register, on the synthesized netlist and on the final one. Each
+# is proved against two readings of the RTL, the reference that gatesyn writes
+# and one that Yosys writes from read_slang, so that no proof rests on the
+# synthesis tool's reading alone. Outside CI, because CI stops before routing.
+EQUIV_FULL_DIR ?= build/equiv/lane_full
+EQUIV_FULL_FAULT_DIR ?= build/equiv/lane_full_fault
+EQUIV_FULL_SYNTH ?= $(LANE_BUILD)/synth/warp_lane.v
+EQUIV_FULL_DATABASE ?= $(LANE_BUILD)/results/ihp-sg13g2/warp_lane/base/6_final.odb
+EQUIV_FULL_WALL_S ?= 600
+EQUIV_FULL_CASES := synth_gatesyn synth_yosys final_gatesyn final_yosys
+EQUIV_FULL_FAULT_REGISTER := u_hfilter.g_row[0].partial_high[12]
+
+.PHONY: equiv-lane-full equiv-lane-full-fault
+
+# References and netlists in folder $(1)
+define equiv_full_prepare
+	test -f $(EQUIV_FULL_SYNTH) \
+	  || { echo "EQUIV FAIL warp_lane: no synthesized netlist $(EQUIV_FULL_SYNTH); run lane-synth first"; exit 1; }
+	test -f $(EQUIV_FULL_DATABASE) \
+	  || { echo "EQUIV FAIL warp_lane: no database $(EQUIV_FULL_DATABASE); run the lane flow to its final stage first"; exit 1; }
+	rm -rf $(1)
+	mkdir -p $(1)/reference_gatesyn $(1)/reference_yosys $(1)/netlists
+
+	liberty="$$(realpath -e $(EQUIV_LANE_LIBERTY))" || exit 1; \
+	rtl="$$($(PYTHON) tools/equiv/design.py $(EQUIV_LANE_DESIGN) files)" || exit 1; \
+	$(GATESYN) ref --top warp_lane $$(printf -- '--lib %s ' $$liberty) \
+	  $(addprefix --remove-port ,$(EQUIV_LANE_SCAN_OUTPUTS)) \
+	  --findings $(1)/reference_gatesyn/findings.txt -o $(1)/reference_gatesyn/warp_lane.v $$rtl \
+	  > $(1)/reference_gatesyn.log 2>&1 || { tail -20 $(1)/reference_gatesyn.log; exit 1; }
+	grep -E '^(x|z|undriven|latch|full_case|parallel_case|stop) ' $(1)/reference_gatesyn/findings.txt || true
+
+	liberty="$$(realpath -e $(EQUIV_LANE_LIBERTY))" || exit 1; \
+	rtl="$$($(PYTHON) tools/equiv/design.py $(EQUIV_LANE_DESIGN) files)" || exit 1; \
+	REFERENCE_TOP=warp_lane REFERENCE_LIBERTY="$$liberty" REFERENCE_RTL="$$rtl" \
+	REFERENCE_REMOVE_PORTS="$(EQUIV_LANE_SCAN_OUTPUTS)" REFERENCE_OUTPUT=$(1)/reference_yosys/warp_lane.v \
+	  $(YOSYS) -q -c tools/equiv/reference.tcl > $(1)/reference_yosys.log 2>&1 \
+	  || { tail -20 $(1)/reference_yosys.log; exit 1; }
+	: > $(1)/reference_yosys/warp_lane.v.boxes
+
+	$(PYTHON) tools/equiv/remove_ports.py $(EQUIV_FULL_SYNTH) $(1)/netlists/synth.v \
+	  --top warp_lane $(addprefix --remove-port ,$(EQUIV_LANE_SCAN_OUTPUTS))
+	DATABASE=$(EQUIV_FULL_DATABASE) NETLIST=$(1)/netlists/final_written.v \
+	  $(LAYPNR) -exit flow/common/write_netlist.tcl > $(1)/write_netlist.log 2>&1 \
+	  || { tail -20 $(1)/write_netlist.log; exit 1; }
+	$(PYTHON) tools/equiv/remove_ports.py $(1)/netlists/final_written.v $(1)/netlists/final.v \
+	  --top warp_lane $(addprefix --remove-port ,$(EQUIV_LANE_SCAN_OUTPUTS))
+endef
+
+# Job in folder $(1) on reference folder $(2) and netlist $(3), from template
+# $(4) with the control rule $(5). Its exit code is left in $(1)/exit, and a
+# run past the budget is stopped and leaves 124.
+define equiv_full_case
+	mkdir -p $(1)/ref $(1)/net
+	cp $(2)/warp_lane.v $(2)/warp_lane.v.boxes $(1)/ref/
+	cp $(3) $(1)/net/warp_lane.v
+	liberty="$$(realpath -e $(EQUIV_LANE_LIBERTY) | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')" || exit 1; \
+	clocks="$$($(PYTHON) tools/equiv/design.py $(EQUIV_LANE_DESIGN) clocks | tr ' ' '\n' | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')" || exit 1; \
+	sed -e "s|@TOP@|warp_lane|g" -e "s|@LIBERTY@|$$liberty|" -e "s|@CLOCKS@|$$clocks|" \
+	  -e "s|@CONSTANTS@|scan_en: 0|" -e "s|@CONTROL_RULE@|$(5)|" \
+	  -e "s|@WALL_S@|$(EQUIV_FULL_WALL_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  $(4) > $(1)/job.yaml
+	cd "$$(realpath $(1))" && { start=$$(date +%s); \
+	  timeout $$(( $(EQUIV_FULL_WALL_S) + 120 )) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; echo $$? > exit; \
+	  echo "$$(( $$(date +%s) - start )) s" > seconds; }
+endef
+
+# The strict jobs prove every register's next state, the outputs and the bank
+# pins. On the final netlist they run with the control rule off, because the
+# rule takes the scan data pin of each flop as a reader that the RTL lacks
+# (capture_weight[63] into u_window.weight_out[59], a flop on another gated
+# clock). The replace job on the final netlist keeps the rule on.
+equiv-lane-full:
+	$(call equiv_full_prepare,$(EQUIV_FULL_DIR))
+	$(call equiv_full_case,$(EQUIV_FULL_DIR)/synth_gatesyn,$(EQUIV_FULL_DIR)/reference_gatesyn,$(EQUIV_FULL_DIR)/netlists/synth.v,tools/equiv/job_strict.yaml.in,on)
+	$(call equiv_full_case,$(EQUIV_FULL_DIR)/synth_yosys,$(EQUIV_FULL_DIR)/reference_yosys,$(EQUIV_FULL_DIR)/netlists/synth.v,tools/equiv/job_strict.yaml.in,on)
+	$(call equiv_full_case,$(EQUIV_FULL_DIR)/final_gatesyn,$(EQUIV_FULL_DIR)/reference_gatesyn,$(EQUIV_FULL_DIR)/netlists/final.v,tools/equiv/job_strict.yaml.in,off)
+	$(call equiv_full_case,$(EQUIV_FULL_DIR)/final_yosys,$(EQUIV_FULL_DIR)/reference_yosys,$(EQUIV_FULL_DIR)/netlists/final.v,tools/equiv/job_strict.yaml.in,off)
+	$(call equiv_full_case,$(EQUIV_FULL_DIR)/final_guard,$(EQUIV_FULL_DIR)/reference_gatesyn,$(EQUIV_FULL_DIR)/netlists/final.v,tools/equiv/job.yaml.in,on)
+	for case in $(EQUIV_FULL_CASES) final_guard; do \
+	  status=$$(cat $(EQUIV_FULL_DIR)/$$case/exit); \
+	  verdict="$$(grep -h -m1 'Verdict' $(EQUIV_FULL_DIR)/$$case/eqcheck.out | sed 's/.*Verdict: //')"; \
+	  case $$case in final_guard) claim='of mode replace' ;; *) claim='of mode strict, register by register' ;; esac; \
+	  result=FAIL; \
+	  if [ "$$status" = 0 ] && echo "$$verdict" | grep -q "^EQUIVALENT (exit 0): the Lean checker accepted the certificate $$claim"; then \
+	    result=PASS; \
+	  fi; \
+	  echo "$$result $$case: exit $$status, $$(cat $(EQUIV_FULL_DIR)/$$case/seconds), $${verdict:-no verdict}"; \
+	done > $(EQUIV_FULL_DIR)/summary.txt
+	cat $(EQUIV_FULL_DIR)/summary.txt
+	test "$$(grep -c '^PASS ' $(EQUIV_FULL_DIR)/summary.txt)" -eq 5 \
+	  || { echo "EQUIV FAIL warp_lane: the full proof is not complete"; exit 1; }
+	@echo "EQUIV PASS warp_lane: synthesized and final netlists proved register by register"
+
+# The same strict jobs on copies of both netlists in which two inputs of one
+# a22oi gate, eight gates or more before u_hfilter.g_row[0].partial_high[12],
+# are swapped. The target passes only when every job finds the difference (exit 1).
+equiv-lane-full-fault:
+	$(call equiv_full_prepare,$(EQUIV_FULL_FAULT_DIR))
+	for netlist in synth final; do \
+	  $(PYTHON) tools/equiv/fault.py $(EQUIV_FULL_FAULT_DIR)/netlists/$$netlist.v $(EQUIV_FULL_FAULT_DIR)/netlists/$${netlist}_fault.v \
+	    --register '$(EQUIV_FULL_FAULT_REGISTER)' $(addprefix --lib ,$(EQUIV_LANE_LIBERTY)) || exit 1; \
+	  ! cmp -s $(EQUIV_FULL_FAULT_DIR)/netlists/$$netlist.v $(EQUIV_FULL_FAULT_DIR)/netlists/$${netlist}_fault.v || exit 1; \
+	done
+	$(call equiv_full_case,$(EQUIV_FULL_FAULT_DIR)/synth_gatesyn,$(EQUIV_FULL_FAULT_DIR)/reference_gatesyn,$(EQUIV_FULL_FAULT_DIR)/netlists/synth_fault.v,tools/equiv/job_strict.yaml.in,on)
+	$(call equiv_full_case,$(EQUIV_FULL_FAULT_DIR)/synth_yosys,$(EQUIV_FULL_FAULT_DIR)/reference_yosys,$(EQUIV_FULL_FAULT_DIR)/netlists/synth_fault.v,tools/equiv/job_strict.yaml.in,on)
+	$(call equiv_full_case,$(EQUIV_FULL_FAULT_DIR)/final_gatesyn,$(EQUIV_FULL_FAULT_DIR)/reference_gatesyn,$(EQUIV_FULL_FAULT_DIR)/netlists/final_fault.v,tools/equiv/job_strict.yaml.in,off)
+	$(call equiv_full_case,$(EQUIV_FULL_FAULT_DIR)/final_yosys,$(EQUIV_FULL_FAULT_DIR)/reference_yosys,$(EQUIV_FULL_FAULT_DIR)/netlists/final_fault.v,tools/equiv/job_strict.yaml.in,off)
+	for case in $(EQUIV_FULL_CASES); do \
+	  status=$$(cat $(EQUIV_FULL_FAULT_DIR)/$$case/exit); \
+	  result=MISSED; \
+	  if [ "$$status" = 1 ]; then result=SHOWN; fi; \
+	  echo "$$result $$case: exit $$status, $$(cat $(EQUIV_FULL_FAULT_DIR)/$$case/seconds), $$(grep -h -m1 'suspect' $(EQUIV_FULL_FAULT_DIR)/$$case/eqcheck.out | sed 's/.*diagnosis: //')"; \
+	done > $(EQUIV_FULL_FAULT_DIR)/summary.txt
+	cat $(EQUIV_FULL_FAULT_DIR)/summary.txt
+	test "$$(grep -c '^SHOWN ' $(EQUIV_FULL_FAULT_DIR)/summary.txt)" -eq 4 \
+	  || { echo "FAULT NOT SHOWN warp_lane: a strict job passed a netlist with a swapped gate input"; exit 1; }
+	@echo "FAULT SHOWN warp_lane: every strict job found the swapped gate input"
