@@ -456,3 +456,115 @@ Running
 initial values and runs every run, failing on any miss. The same runs in
 the simulator are in the tool notes. Either rule reads the last line of
 each run, after the simulator's own closing lines.
+
+Equivalence of the lane
+-----------------------
+
+The sign-off's equivalence check of the lane proves 1,224 of its 1,393
+registers against the RTL and leaves 169 of its 5,319 compare points to
+20,000 random cycles (run warp_lane-13). These points are bits 3 to 18 of
+the horizontal filter's eight partial sums (bits 4 to 18 of
+``u_hfilter.g_row[0].partial_high``) and bits 3 to 23 of the vertical
+filter's two (``u_vfilter.partial_low`` and ``u_vfilter.partial_high``).
+
+Each of these registers holds a sum of two products, 8 by 12 bits in the
+horizontal filter and 8 by 15 bits in the vertical one. Synthesis builds
+each such sum whole, as one adder tree over both products with the
+products in radix-4 digits. Its operator estimate, taken once by hand from
+a synthesis run that gave the same netlist, lists exactly these ten
+operators. The RTL reading of the sign-off check makes rows of AND gates
+instead. The two trees share almost no internal signal, so a sweep has
+little to merge inside them and every middle bit is left to the SAT solver
+as a whole multiplier. No register was retimed or merged: synthesis keeps
+every register by name, and the strict jobs below pair all of them.
+
+We measured this on one word. A miter of ``u_hfilter.g_row[0].partial_high``
+alone, cut from the synthesized netlist of run warp_lane-13 (40 inputs,
+3,104 AND nodes), was given to ABC. ``dsat`` with no conflict limit proved
+bits 0 to 4, bit 4 in 4.5 s, and had no answer for each of bits 5 to 18
+after 300 s. Sweeping first (``&fraig -x``, then ``&sat`` with a limit of
+10,000,000 conflicts) gave no answer in 600 s. This probe was run once by
+hand, and its scripts are not kept.
+
+``make -f tools/equiv.mk equiv-lane-full`` gives the full proof with the
+equivalence checker. It proves the synthesized netlist and the final
+netlist (written from ``6_final.odb``) register by register. Every flop and
+clock gate is paired by name with its RTL register, and each of its pins is
+proved, as are the lane's outputs and the bank pins. Each netlist is proved
+against two references. One is written by synthesis from the RTL, and the
+other by Yosys from its own reading of the RTL (``read_slang``), so that no
+proof rests on the synthesis tool's reading alone. The Yosys reference only
+turns the asynchronous loads of constants that ``read_slang`` gives into
+reset flip-flops before it is flattened. As in CI, ``scan_en`` is held at 0
+and ``scan_out`` is taken off both sides. Fill cells and antenna diodes of
+the final netlist are dropped.
+
+On the final netlist the strict jobs run without the control rule, because
+the rule takes the scan data pin of a flop as a reader that the RTL lacks
+(``capture_weight[63]`` feeds the scan data pin of
+``u_window.weight_out[59]``, which is on another gated clock). A fifth job
+therefore repeats the CI job, with registers free and the rule on, on the
+final netlist. Each job has a budget of 600 s and is stopped 120 s after
+it. The target passes only when all five end in a proof.
+
+On the databases of run warp_lane-13, on 4 threads, over three runs of the
+target (each job took at most 150 MB):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 22 14 14
+
+   * - netlist
+     - reference
+     - registers
+     - result
+     - wall time
+   * - synthesized
+     - written by synthesis
+     - paired, 1,393 flops and 15 clock gates
+     - proof
+     - 2 to 3 s
+   * - synthesized
+     - written by Yosys
+     - paired
+     - proof
+     - 1 to 2 s
+   * - final
+     - written by synthesis
+     - paired
+     - proof
+     - 2 s
+   * - final
+     - written by Yosys
+     - paired
+     - proof
+     - 2 s
+   * - final
+     - written by synthesis
+     - free, control rule on
+     - proof
+     - 2 to 3 s
+
+The whole target took 14 s in each of the two runs that were timed.
+``make -f tools/equiv.mk equiv-lane-full-fault`` swaps inputs A2 and B1 of
+one ``a22oi`` gate (``_17536_``, eight gates before
+``u_hfilter.g_row[0].partial_high[12]``) in copies of both netlists and
+runs the four strict jobs on them. All four failed with exit code 1 in 4
+to 5 s, found bits 11 to 18 of that register different, and named the
+changed gate as the first suspect. The same changed copy of the synthesized
+netlist, given to ``equiv-lane-full`` in place of the real one, failed the
+target on its two synthesized-netlist jobs. A missing database fails it too.
+
+Not covered:
+
+- The scan path (``scan_en`` high), which is left to the scan shift simulation.
+- The target runs with the project's own checks in ``make signoff``, not in
+  CI, which stops at placement. The sign-off command's own check is
+  unchanged and keeps its note on the 169 points.
+- The control rule on the final netlist comes only from the job with free
+  registers, and it is a guard against pulses, not a check of clock
+  crossings.
+- Every proof comes from the same equivalence checker. The second reference
+  makes the reading of the RTL independent, but the open-tool probe above
+  did not reach a proof of the products.
+- One fault of one kind was tried.
