@@ -9,6 +9,7 @@ OPENROAD ?= openroad
 NUM_CORES ?= 6
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PYTHON ?= python3
 
 TOP_BUILD ?= build/flow_top
 TOP_CONFIG := flow/warp_top/config.mk
@@ -23,7 +24,8 @@ TOP_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 # parasitics that its flow extracted there. The flow's abstract step writes
 # them here, one corner at a time: with several corners loaded every view
 # takes the slow clock to output. The constraints lose their driving cell
-# first, which the timing model would otherwise count into every arc. The
+# first, which the timing model would otherwise count into every arc. Each
+# view then takes the lane's port budgets as its pins' limits. The
 # lane's hand-off views in build/flow_lane/views/ are not used: their slow
 # SPEF, from the kit's maximum rules, puts the lane's own worst path at
 # 16.1 ns, where sign-off's extraction of the same layout gives 7.4 ns (run
@@ -78,7 +80,8 @@ top-lane-views: $(LANE_VIEW_FILES)
 # The views follow the content of the lane's stage and its name, not the
 # files' times: views written later from the placed lane would otherwise
 # stand in for the routed one.
-$(eval $(call top_stamp,lane_views,NONE,$(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_SOURCE)/$(LANE_STAGE).sdc $(LANE_VIEW_SPEF),))
+$(eval $(call top_stamp,lane_views,NONE,$(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_SOURCE)/$(LANE_STAGE).sdc $(LANE_VIEW_SPEF) \
+	scripts/lane_view_budgets.py constraints/warp_lane_func.sdc,))
 
 $(LANE_VIEW_FILES) &: $(TOP_STAMPS)/lane_views
 	rm -rf $(LANE_ABSTRACT)
@@ -92,6 +95,7 @@ $(LANE_VIEW_FILES) &: $(TOP_STAMPS)/lane_views
 	    || { echo "the $$corner view was written without parasitics"; exit 1; };) \
 	  cp $(LANE_ABSTRACT_RESULTS)/warp_lane_$$corner.lib $(LANE_VIEWS)/; \
 	done
+	$(PYTHON) scripts/lane_view_budgets.py constraints/warp_lane_func.sdc $(foreach corner,fast typ slow,$(LANE_VIEWS)/warp_lane_$(corner).lib)
 	cp $(LANE_ABSTRACT_RESULTS)/warp_lane.lef $(LANE_VIEWS)/
 
 # SYNTHESIS
@@ -184,7 +188,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC)
 	$(TOP_FLOW) do-1_synth
 
 $(eval $(call top_stamp,floorplan,DESIGN|FLOORPLAN,flow/warp_top/strip_rows.tcl flow/warp_top/floorplan.tcl flow/warp_top/rows.tcl \
-	flow/warp_top/pdn.tcl flow/warp_top/post_floorplan.tcl flow/common/tracks.tcl flow/common/fastroute.tcl \
+	flow/warp_top/pdn.tcl flow/warp_top/post_floorplan.tcl flow/warp_top/station_regions.tcl flow/common/tracks.tcl flow/common/fastroute.tcl \
 	flow/common/scan_swap.tcl $(LANE_VIEW_FILES),\
 	$(TOP_RESULTS)/2_1_floorplan.odb))
 $(eval $(call top_stamp,place,PLACEMENT,flow/warp_top/first_placement.tcl flow/warp_top/scan_stitch.tcl \
@@ -282,3 +286,40 @@ top-early: $(TOP_RESULTS)/3_place.def
 # Slack and the electrical limits of the routed top, between layouts.
 top-quick: $(TOP_RESULTS)/6_final.def
 	signoff run signoff/warp_top.toml --only slack,electrical --out build/signoff_top_quick -j $(NUM_CORES)
+
+# FLOW AGAINST SIGN-OFF
+
+# The routed top's slack on the worst 20 setup and hold endpoints of each mode
+# in a sign-off run (CORRELATION_SIGNOFF), timed by laypnr on parasitics that
+# openroad extracts from the DEF as sign-off does: laypnr's own extractor read
+# the same layout up to 75 ps apart from sign-off's (run warp_top-22). Each
+# must agree within 50 ps. The placement estimate, which the repair after the
+# tree works on, is timed on the same endpoints and only reported.
+CORRELATION_SIGNOFF ?= build/signoff_top
+CORRELATION_DIR := $(TOP_BUILD)/correlation
+
+.PHONY: top-correlation
+
+top-correlation: $(TOP_RESULTS)/6_final.def
+	rm -rf $(CORRELATION_DIR)
+	mkdir -p $(CORRELATION_DIR)
+	DEF=$< LEFS="$(TOP_LEFS)" SPEF=$(CORRELATION_DIR)/extracted PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/common/write_spef.tcl > $(CORRELATION_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(CORRELATION_DIR)/extract.log; exit 1; }
+	for mode in func shift; do \
+	  $(PYTHON) scripts/timing_correlation.py select $(CORRELATION_SIGNOFF) $$mode $(CORRELATION_DIR)/endpoints_$$mode.txt || exit 1; \
+	  for parasitics in extracted placement; do \
+	    DATABASE=$(TOP_RESULTS)/6_final.odb PARASITICS=$$parasitics SPEF=$(CORRELATION_DIR)/extracted \
+	    SDC=constraints/warp_top_$$mode.sdc ENDPOINTS=$(CORRELATION_DIR)/endpoints_$$mode.txt \
+	    REPORT=$(CORRELATION_DIR)/$${parasitics}_$$mode.tsv \
+	    SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	      $(LAYPNR) -threads $(NUM_CORES) -exit flow/warp_top/endpoint_timing.tcl > $(CORRELATION_DIR)/$${parasitics}_$$mode.log 2>&1 \
+	      || { tail -20 $(CORRELATION_DIR)/$${parasitics}_$$mode.log; exit 1; }; \
+	  done; \
+	  $(PYTHON) scripts/timing_correlation.py compare $(CORRELATION_SIGNOFF) $$mode $(CORRELATION_DIR)/placement_$$mode.tsv \
+	    > $(CORRELATION_DIR)/placement_$$mode.txt || exit 1; \
+	  tail -1 $(CORRELATION_DIR)/placement_$$mode.txt | sed 's/^/placement estimate: /'; \
+	  $(PYTHON) scripts/timing_correlation.py compare $(CORRELATION_SIGNOFF) $$mode $(CORRELATION_DIR)/extracted_$$mode.tsv \
+	    --tolerance 0.05 > $(CORRELATION_DIR)/extracted_$$mode.txt; status=$$?; \
+	  tail -1 $(CORRELATION_DIR)/extracted_$$mode.txt; test $$status -eq 0 || exit 1; \
+	done

@@ -146,6 +146,85 @@ endif
 	done; done; \
 	if [ $$failed -eq 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL ($$failed of 4 corner and mode runs)"; exit 1; fi
 
+# BUS PLAN
+
+# Every bus across a lane boundary, lane by lane: its cells and wires from the
+# top's routed DEF, the way from each lane port to its first register from
+# the lane's, and the slack of its paths by flat timing on each level's
+# netlist and parasitics, setup at slow and hold at fast in both modes. The
+# DEFs come from the same runs as the netlists. BUS_PLAN_DAMAGE = lane takes
+# u_lane2 out of the copy of the top's DEF, and the run must fail.
+.PHONY: bus-plan
+BUS_PLAN_DIR := $(OWN_DIR)/bus_plan
+BUS_PLAN_INPUTS := $(BUS_PLAN_DIR)/inputs
+BUS_PLAN_REPORT ?= $(BUS_PLAN_DIR)/bus_plan.rpt
+BUS_PLAN_DAMAGE ?=
+BUS_PLAN_LANE_LEF ?= build/flow_top/lane_views/warp_lane.lef
+OWN_LANE_RESULTS ?= build/flow_lane/results/ihp-sg13g2/warp_lane/base
+
+ifneq ($(wildcard $(OWN_TOP_SIGNOFF)/layout/final.v),)
+BUS_PLAN_TOP_DEF := $(OWN_TOP_SIGNOFF)/layout/final.def
+else
+BUS_PLAN_TOP_DEF := $(OWN_TOP_RESULTS)/6_final.def
+endif
+ifneq ($(wildcard $(OWN_LANE_SIGNOFF)/layout/final.v),)
+BUS_PLAN_LANE_DEF := $(OWN_LANE_SIGNOFF)/layout/final.def
+else
+BUS_PLAN_LANE_DEF := $(OWN_LANE_RESULTS)/6_final.def
+endif
+
+# $(1) file, $(2) its copy
+bus_plan_copy = if [ -f "$(1)" ]; then cp -p $(1) $(2); else echo "BUS PLAN FAIL: no file '$(1)'"; exit 1; fi
+
+# $(1) step, $(2) log, then the step's settings
+bus_plan_step = STEP=$(1) $(3) $(LAYPNR) -threads $(OWN_THREADS) -exit scripts/bus_plan.tcl > $(BUS_PLAN_DIR)/$(2).log 2>&1 \
+	  || { grep -E "BUS PLAN FAIL|Error" $(BUS_PLAN_DIR)/$(2).log || tail -5 $(BUS_PLAN_DIR)/$(2).log; exit 1; }
+
+# $(1) mode, $(2) corner
+define bus_plan_timing
+	@echo "timing $(1) at $(2)"
+	@$(call bus_plan_step,timing,$(1)_$(2),MODE=$(1) CORNER=$(2) LEFS="$(FLAT_LEFS)" LIBS="$(call flat_libs,$(2))" \
+	  SDC=constraints/warp_top_$(1).sdc TOP_NETLIST=$(BUS_PLAN_INPUTS)/warp_top.v TOP_SPEF=$(BUS_PLAN_INPUTS)/warp_top_$(2).spef \
+	  LANE_NETLIST=$(BUS_PLAN_INPUTS)/warp_lane.v LANE_SPEF=$(BUS_PLAN_INPUTS)/warp_lane_$(2).spef \
+	  TOP_DATA=$(BUS_PLAN_DIR)/top.data OUT=$(BUS_PLAN_DIR)/$(1)_$(2).data)
+
+endef
+
+bus-plan:
+	rm -rf $(BUS_PLAN_DIR)
+	mkdir -p $(BUS_PLAN_INPUTS)
+	@echo "top:  $(OWN_TOP_FROM), $(BUS_PLAN_TOP_DEF)"
+	@echo "lane: $(OWN_LANE_FROM), $(BUS_PLAN_LANE_DEF)"
+	@test "$(OWN_TOP_FROM)" != none || { echo "BUS PLAN FAIL: the top is not routed"; exit 1; }
+	@$(call bus_plan_copy,$(BUS_PLAN_TOP_DEF),$(BUS_PLAN_INPUTS)/warp_top.def)
+	@$(call bus_plan_copy,$(BUS_PLAN_LANE_DEF),$(BUS_PLAN_INPUTS)/warp_lane.def)
+	@$(call bus_plan_copy,$(OWN_TOP_NETLIST),$(BUS_PLAN_INPUTS)/warp_top.v)
+	@$(call bus_plan_copy,$(OWN_LANE_NETLIST),$(BUS_PLAN_INPUTS)/warp_lane.v)
+	@$(foreach corner,$(FLAT_CORNERS),$(call bus_plan_copy,$(call own_top_spef,$(corner)),$(BUS_PLAN_INPUTS)/warp_top_$(corner).spef);)
+	@$(foreach corner,$(FLAT_CORNERS),$(call bus_plan_copy,$(call own_lane_spef,$(corner)),$(BUS_PLAN_INPUTS)/warp_lane_$(corner).spef);)
+ifeq ($(BUS_PLAN_DAMAGE),lane)
+	awk '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS", $$2 - 1, ";"; next } /^ *- u_lane2 / { next } \
+	  { gsub(/ \( u_lane2 [^)]*\)/, ""); print }' $(BUS_PLAN_INPUTS)/warp_top.def > $(BUS_PLAN_INPUTS)/damaged.def
+	mv $(BUS_PLAN_INPUTS)/damaged.def $(BUS_PLAN_INPUTS)/warp_top.def
+else ifneq ($(BUS_PLAN_DAMAGE),)
+	@echo "BUS PLAN FAIL: unknown BUS_PLAN_DAMAGE '$(BUS_PLAN_DAMAGE)'"; exit 1
+endif
+	@echo "top layout"
+	@$(call bus_plan_step,top,top,LEFS="$(FLAT_LEFS) $(BUS_PLAN_LANE_LEF)" LIBS="$(call flat_libs,slow)" \
+	  DEF=$(BUS_PLAN_INPUTS)/warp_top.def OUT=$(BUS_PLAN_DIR)/top.data)
+	@echo "lane layout"
+	@$(call bus_plan_step,lane,lane,LEFS="$(FLAT_LEFS)" LIBS="$(call flat_libs,slow)" \
+	  DEF=$(BUS_PLAN_INPUTS)/warp_lane.def OUT=$(BUS_PLAN_DIR)/lane.data)
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call bus_plan_timing,$(mode),$(corner))))
+	@$(call bus_plan_step,report,report,TOP_DATA=$(BUS_PLAN_DIR)/top.data LANE_DATA=$(BUS_PLAN_DIR)/lane.data \
+	  TIMING_DATA="$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(BUS_PLAN_DIR)/$(mode)_$(corner).data))" \
+	  REPORT=$(BUS_PLAN_REPORT))
+	@{ echo ""; echo "INPUTS"; echo "top:  $(OWN_TOP_FROM)"; echo "lane: $(OWN_LANE_FROM)"; \
+	   sha256sum $(foreach mode,$(FLAT_MODES),constraints/warp_top_$(mode).sdc) | awk '{print "  " substr($$1, 1, 12), $$2}'; \
+	   cd $(BUS_PLAN_INPUTS) && sha256sum * | awk '{print "  " substr($$1, 1, 12), $$2}'; } >> $(BUS_PLAN_REPORT)
+	@sed -n '/^SLACK/,/^worst paths/p' $(BUS_PLAN_REPORT) | head -n -1
+	@tail -1 $(BUS_PLAN_DIR)/report.log
+
 # LATENCIES ON THE NETLISTS
 
 # The routed top with the routed lanes bound under its lane instances; until
