@@ -27,6 +27,10 @@ set_case_analysis 0 [get_ports test_mode]
 # The kit's fanout limit, which sign-off applies to every net.
 set_max_fanout 8 [current_design]
 
+# Data transitions are held to 1.0 ns at every corner (physical design notes,
+# "Transition limit"). The lanes' pins carry their own tighter budgets.
+set_max_transition 1.0 [current_design]
+
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 

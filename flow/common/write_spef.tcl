@@ -3,7 +3,14 @@
 # and the capacitance then scaled by 1.12 at slow and 0.88 at fast. The kit's
 # min, nom and max rules for the extractor read about 2.8 times the wire
 # capacitance of the pattern rules, so they are not used here.
-read_db $::env(DATABASE)
+if {[info exists ::env(DEF)]} {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(DEF)
+} else {
+  read_db $::env(DATABASE)
+}
 
 # CUT RESISTANCE
 

@@ -123,9 +123,12 @@ export SHIFT_CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/warp_top_shift.sdc
 # 13 ps at sign-off (run warp_top-11).
 export HOLD_SLACK_MARGIN = 0.15
 
-# Sign-off's extraction read the tag unit's lookup 0.44 ns slower than the
-# flow's own final report (run warp_top-11), so repair aims 0.2 ns past every
-# setup check.
+# Repair after the tree works on wires estimated from the placement. On the
+# routed netlist of run warp_top-22 that estimate read the 20 worst setup
+# endpoints from 0.29 ns slower to 1.54 ns faster than sign-off, and half of
+# them within 0.1 ns, so repair aims 0.2 ns past every setup check. The long
+# weight bus to lane 3, where the estimate is furthest off, is repaired again
+# on the global routes.
 export SETUP_SLACK_MARGIN = 0.2
 
 # GLOBAL ROUTE

@@ -28,6 +28,46 @@ dict for {net driver} $bare {
 }
 puts "Clock nets given a buffer: $index"
 
+# RESET AND SCAN ENABLE TREES AFTER PLACEMENT
+
+# The trees of the core reset and of scan_en are built from the first
+# placement and kept from repair through placement, so that repair strings
+# no buffer chains on these nets. Placement then spreads some groups: with
+# the transition limit of 1.0 ns, sign-off read up to 2.9 ns and 607 fF at
+# the output FIFO's reset pins and 2.1 ns at its scan enables, and repair
+# warned that neighbours could move the reset nets by 0.8 of the supply
+# (run warp_top-22). The trees are released here, at the sinks' final
+# places, and repaired for transition and capacitance like any net.
+set block [ord::get_db_block]
+set released 0
+foreach inst [$block getInsts] {
+  if {![string match reset_tree_* [$inst getName]] && ![string match scan_en_tree_* [$inst getName]]} continue
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+    }
+  }
+  incr released
+}
+if {$released == 0} {
+  error "no reset or scan enable tree buffers found"
+}
+puts "Reset and scan enable tree buffers released for repair: $released"
+
+# Both modes hold scan_en constant, and repair skips a constant net, while
+# sign-off still judges its transitions: the scan enables of the output FIFO
+# kept 1.5 ns after a first repair (run warp_top-22). The case analysis is
+# lifted for this repair alone.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -verbose
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+detailed_placement
+
 # TIMING AFTER THE TREE
 
 # The lane's hook reads the constraints again with the tree built, repairs
@@ -42,19 +82,54 @@ source $scripts/../common/post_cts.tcl
 # the repair above never sees this path. The shift constraints bound it by
 # 7.0 ns from the port, clock latency ignored. The lanes' timing views check
 # rst_n at their pins against their clock pin, so their own clock insertion
-# delay (about 1.5 ns at slow) is taken off the check, and ignoring latency
-# at the top then gives it away: flat timing across both levels read the
-# worst lane flop at -0.467 ns where the top's own timing passed (run
-# warp_top-20). The bound to the lanes' pins is therefore tightened by 1.6 ns
-# for this repair alone, and setup is repaired in shift mode with the usual
-# 0.2 ns of margin. Every other shift path has a 40 ns clock.
+# delay is taken off the check, and ignoring latency at the top then gives it
+# away: flat timing across both levels read the worst lane flop at -0.467 ns
+# where the top's own timing passed (run warp_top-20). For this repair alone
+# the bound to the lanes' pins is tightened by the lane's largest clock
+# insertion, read from the clock tree path table of its slow timing view, and
+# setup is repaired in shift mode with the usual 0.2 ns of margin. Every
+# other shift path has a 40 ns clock.
+proc view_clock_insertion {view} {
+  set file [open $view r]
+  set text [read $file]
+  close $file
+  set start [string first "timing_type : max_clock_tree_path" $text]
+  if {$start < 0} {
+    error "$view has no max_clock_tree_path arc"
+  }
+  set end [string first "timing()" $text $start]
+  set next_pin [string first "pin(" $text $start]
+  if {$end < 0 || ($next_pin >= 0 && $next_pin < $end)} {
+    set end $next_pin
+  }
+  set largest 0.0
+  foreach {match values} [regexp -all -inline {values\("([^"]*)"\)} [string range $text $start $end]] {
+    foreach value [split $values ","] {
+      set largest [expr {max($largest, [string trim $value])}]
+    }
+  }
+  if {$largest <= 0.0} {
+    error "no clock insertion values in the max_clock_tree_path arc of $view"
+  }
+  return $largest
+}
+
+set lane_view [lsearch -inline -glob $::env(ADDITIONAL_SLOW_LIBS) *warp_lane_slow.lib]
+if {$lane_view eq ""} {
+  error "no slow timing view of the lane among ADDITIONAL_SLOW_LIBS"
+}
+set lane_insertion [view_clock_insertion $lane_view]
+set reset_bound [expr {7.0 - $lane_insertion}]
+puts [format "lane clock insertion %.3f ns at most (%s), test-mode reset bound to the lane pins %.3f ns" \
+  $lane_insertion [file tail $lane_view] $reset_bound]
+
 read_sdc $::env(SHIFT_CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 set lane_resets [get_pins u_lane*/rst_n]
 if {[llength $lane_resets] != 4} {
   error "expected the rst_n pins of four lanes, found [llength $lane_resets]"
 }
-set_max_delay 5.4 -ignore_clock_latency -from [get_ports rst_n] -to $lane_resets
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n] -to $lane_resets
 estimate_parasitics -placement
 puts "Test-mode reset to the lanes before repair:"
 report_checks -path_delay max -corner slow -from [get_ports rst_n] -to $lane_resets -format end -group_path_count 4

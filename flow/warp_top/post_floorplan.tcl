@@ -94,3 +94,5 @@ foreach inst $srams next [lrange $srams 1 end] {
   }
   puts [format "%s: %d capture registers fixed in the rows at %.2f and %.2f" [$inst getName] [llength $pins] {*}$rows]
 }
+
+source $scripts/station_regions.tcl

@@ -6,12 +6,15 @@
 # with a tree. Each net that reaches more than 64 reset pins therefore gets a
 # tree built from the placed sinks, as the scan enable does: groups of eight
 # neighbours with a buffer at each group's centre, level by level, up to one
-# buffer beside the driver. The trees are kept from later repair.
+# buffer beside the driver. The trees are kept from repair until the clock
+# tree is built. Leaves are sg13g2_buf_4 and the levels above sg13g2_buf_8:
+# with sg13g2_buf_2 leaves, repair warned that neighbours could flip reset
+# nets, and called for stronger drivers (run warp_top-22).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set fanout 8
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_2]
-set upper_master [[ord::get_db] findMaster sg13g2_buf_4]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set upper_master [[ord::get_db] findMaster sg13g2_buf_8]
 
 proc reset_tree_group {block master sinks name} {
   set dbu [$block getDbUnitsPerMicron]
