@@ -1,5 +1,5 @@
 # Top-level testbench in Poppy: every run from one file list, failing on any miss.
-# The both_resets run starts the design from random two-state values, the others from X.
+# The resets and both_resets runs start the design from random two-state values, the others from X.
 
 POPPY_DIR := build/bench/poppy
 POPPY_SEED ?= 1
@@ -18,7 +18,7 @@ bench: $(POPPY_DIR)/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  start=""; \
-	  if [ $$run = both_resets ]; then start="--two-state=random:$(POPPY_SEED) --two-state-module warp_top"; fi; \
+	  if [ $$run = resets ] || [ $$run = both_resets ]; then start="--two-state=random:$(POPPY_SEED) --two-state-module warp_top"; fi; \
 	  poppy sim -f $(POPPY_DIR)/files.f --top warp_tb --seed $(POPPY_SEED) --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) $$start \
 	    +test=$$run +period_ns=$(BENCH_PERIOD) > $(POPPY_DIR)/$$run.log 2>&1; \
 	  status=$$?; \
