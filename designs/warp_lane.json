@@ -74,8 +74,8 @@
       "+test=zoom",
       "+test=overrun",
       "+test=edges",
-      "+test=resets",
-      "+test=both_resets"
+      "+test=resets +verilator+rand+reset+2",
+      "+test=both_resets +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },

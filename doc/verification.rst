@@ -123,14 +123,18 @@ Runs
      - swap
      - ERROR and no change for grid and staged writes between commit and swap, reads answered,
        a second commit while pending has no further effect, swap at F, front index, back buffer
-       holding the old front, writes to the back buffer during a field, no swap without a commit
-     - S5, Staged registers and the commit in the interface note
+       holding the old front, writes to the back buffer during a field, no swap without a commit.
+       Last, 24 commit writes, each with a field start one ``clk`` cycle later into the write
+       than the one before, and exactly one swap for each (see below)
+     - S5, Staged registers and the commit in the interface note, the two commit rows at F in
+       Where requests meet
    * - ``zoom``
      - zoom
      - fields with different texel seeds on the same grid each show their own pixels, and the
        run fails if the case's two fields are equal. Interlaced with PH = 17, so both parities
        wrap into three patch rows at different rows. Last, a field of the ``wide`` case (384 x
-       48 at unity scale) in which no tile may be requested twice (see `Victim order`_)
+       48 at unity scale) and one of the ``wider`` case (640 x 8), in each of which no tile may
+       be requested twice (see `Victim order`_ and `Mutants not caught`_)
      - S1, R4, C3
    * - ``overrun``
      - overrun
@@ -146,7 +150,10 @@ Runs
      - S4
    * - ``resets``
      - steep, small
-     - a core reset in a fill burst with 40 or more tiles outstanding, ``pix_valid`` and
+     - from a random start state, ``hresetn`` alone while the core has had no reset, then
+       ``rst_n`` alone, each at its minimum length, the first access after each, the state after
+       reset and a full field (see Resets_). Then a core reset in a fill burst with 40
+       or more tiles outstanding, ``pix_valid`` and
        ``fs_req_valid`` low in reset, ``fs_req_flush`` timing, stale beats during the flush
        dropped and counted, ``rt_*`` taken at the first edge out of reset, accesses during a
        long core reset, ``CORE_RESET`` timing and the first access after it, a core reset at
@@ -168,6 +175,20 @@ Every run also checks the hold rule, that no pixel arrives beyond the end of
 a field or outside one, and the field store's request checks. A watchdog
 ends each run with ``BENCH FAIL`` (400 µs, or 1 ms for ``workload``,
 ``overrun``, ``swap`` and ``both_resets`` and 2 ms for ``resets``).
+
+The host cannot place a field start within one ``hclk`` cycle, but the bench
+can place it on any ``clk`` edge. At the end of the ``swap`` run the fields
+have ``ENABLE`` = 0, and each of 24 trials starts a ``COMMIT`` write and
+samples ``rt_field_start`` 2 to 25 ``clk`` cycles after the write's first
+drive point. The field starts therefore fall before, on and after the edge
+at which the core takes the write, whatever the phase of the two clocks.
+After every trial ``CORE_STATUS`` must show either the swap done and no
+commit pending, or no swap and the commit still pending, and in the second
+case the next field start must swap. A write that the core took more than
+once, one before F and one at or after it, would swap at both field starts.
+The run fails unless both outcomes occur. In the run of 2026-12-23 at seed 1
+(``make bench-verilator``), 14 commits were taken at the field start within
+their write and 10 at the next one.
 
 Latency rule at the ports
 -------------------------
@@ -255,6 +276,50 @@ it. The bench expects ``fs_req_flush`` high at edges 1 to 18 and low at 19
 to 24, and a field start with a line start at edge 3 to be counted in
 ``LINE_COUNT``.
 
+Random start
+~~~~~~~~~~~~
+
+The ``resets`` and ``both_resets`` runs start every register and memory of
+the design, and the bench's own variables, from random values. In
+Verilator their plusargs add ``+verilator+rand+reset+2``, which overrides
+the start that the sign-off bench and mutant checks give (zeros and all
+ones), while the seed still comes from the check. The other runs keep that
+start. In the simulator the same two runs use its two-state random start
+(see the tool notes). For the gate-level runs of the sign-off command this
+means that these two runs get a random start where it asks for all ones.
+
+From a random start the core's reset synchronizer and the lanes' reset
+register start low in at least three starts of four, and then reset the core by
+themselves at the first ``clk`` edges, before the bench applies any reset.
+Both runs therefore hold ``test_mode`` at 1 for the first four ``clk``
+edges, which takes the synchronizer out of the reset path until it has
+loaded 1, so that the core keeps its random state until the bench resets
+it. A simulation of a copy of the RTL that prints every fall of the core
+and lane resets showed none before the bench's own ``rst_n`` in 16 runs
+(both runs, seeds 1 to 8).
+
+Nothing of a domain is judged before its own reset has acted. The
+``both_resets`` run applies both resets together at their minimum length.
+The ``resets`` run starts with the two resets alone:
+
+- ``hresetn`` alone, while the core has had no reset and runs from its random state. The first
+  access (``ID``) must be taken in the first cycle after it with no wait state, and
+  ``STATUS.CORE_RESET`` must read 0.
+- ``rst_n`` alone, with the AHB side now out of reset. ``pix_valid`` and ``fs_req_valid`` must
+  be low and ``fs_req_flush`` high from the first ``clk`` edge of the reset, and the flush must
+  end as given above. Then the first access after ``CORE_RESET`` clears, the state
+  after reset as in the ``identity`` run, and a full field of the steep case with
+  ``CORE_STATUS``, ``OVERRUN_COUNT`` and ``DROP_COUNT`` after it.
+
+A random start before a reset with ``clk`` running cannot show a register
+that the reset leaves alone but that its domain loads again during the
+reset, or writes before it reads. The four lost resets in `Mutants not
+caught`_ are of that kind, and the reason for each is given there. We
+checked that this part of the run does fail on a lost reset that does
+matter. With the reset of ``DROP_COUNT`` removed in a copy of the RTL, the
+``resets`` run fails from a random start (``DROP_COUNT after reset read
+0000bffe``, seed 1) and passes from a start of zeros.
+
 Assumptions
 -----------
 
@@ -277,13 +342,19 @@ Where the specification leaves a reading open, we take the one below.
 Not checked
 -----------
 
-- Scan shift; ``scan_en`` is held at 0. ``test_mode`` is 0 in every run but the end of
+- Scan shift; ``scan_en`` is held at 0. ``test_mode`` is 0 in every run but the first four
+  ``clk`` edges of ``resets`` and ``both_resets`` (see `Random start`_) and the end of
   ``both_resets``.
 - Whether a beat sampled at the first edge after ``fs_req_flush`` falls is taken, because with
   no request outstanding it is dropped and counted as it would be during the flush.
 - The outcomes that need an AHB access at exactly the field start edge F, because F cannot
-  be placed within one ``hclk`` cycle from the host. Those rows of the interface note are
-  covered only where the host's access falls by chance.
+  be placed within one ``hclk`` cycle from the host. The commit rows are covered by the
+  ``swap`` run's sweep of 24 commits, one ``clk`` cycle apart from their field starts; the
+  other rows at that edge only where the host's access falls by chance. The sweep's guard
+  that commits land on both sides of the field start was not seen to fail.
+- The start of ``resets`` and ``both_resets`` in sign-off's gate-level runs. Their entries ask
+  for random values, and that check also asks for a start of all ones; which of the two the
+  simulator takes was not checked.
 - The output FIFO depth of 25 pixels as a number; the back-pressure run only fills it.
 - ``workload`` renders 6 lines of the 540-line field, so its figure is the rate of the field's
   first lines.
@@ -312,27 +383,60 @@ Mutants not caught
 ------------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic. In a sign-off run of the mutant check alone on 5 cores
-(``signoff run signoff/warp_top.toml -j 5 --only lock,mutants``), with the
-``wide`` field in the ``zoom`` run, the runs above catch 27 of the 30 (the
-bar is 26) and 17 of the 20 (the bar is 14). The survivors below change
-nothing that the ports can show, or only what the specification leaves
-open. We list them as weaknesses of the bench as it stands.
+control logic. In a sign-off run of the mutant check alone on 4 cores on
+2026-12-23 (``signoff run signoff/warp_top.toml -j 4 --only
+lock,mutants``), the runs above catch 26 of the 30 (the bar is 26) and 19
+of the 20 (the bar is 14). The run before the ``wider`` field and the
+commit sweep of the ``swap`` run caught 26 and 17. Those two additions catch
+the two control mutants below, which had survived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - mutant
+     - run
+     - failure
+   * - the age of slot 15 counts up in steps of two
+     - ``zoom``
+     - ``wider case: 6 tiles requested twice in one field``
+   * - the core half of the bridge asserts its request at each of its three confirmation edges,
+       not only at the third
+     - ``swap``
+     - ``a commit with a field start 8 cycles into it left CORE_STATUS 00000001, front was 1``:
+       the commit was taken before F and again at F, so the buffers swapped at F and commit
+       pending was set again
+
+The slot-15 mutant ages its slot to 63 after 32 lookup edges. On the
+``wider`` field a tile is looked up again about 44 lookup edges after its
+last use, so slot 15 reads as the oldest while its tile is still needed,
+and it is taken before slots of rows that have left the window. On the
+``wide`` field a tile is needed again within about 28 edges, which the
+mutant shows as 55 at most, so the field made no repeated request. The
+bridge mutant takes one write up to three times. The core registers absorb
+that in every case that the other runs make, but not a field start between
+two of them.
+
+Five mutants survive. None of them changes what the ports can show, for
+the reasons below. We list them as weaknesses of the bench as it stands.
 
 The check sets a lost reset aside, and draws another mutant, only when its
 analysis finishes within a CPU-time limit of 43 s. For the first mutant
 below that analysis took 24 and 29 s in two local runs, and it did not
-finish in one clean CI run at eight jobs, which then counted 25 of 30 and
-failed (before the ``wide`` field caught the slot-28 mutant). A run that
-sets it aside now counts 27 of 30, and one that does not, 26.
+finish in either of the runs above, which counted it as a survivor. A run
+that sets it aside counts 27 of 30.
 
-The test-mode part of ``both_resets`` was written against the lost resets.
-A reset pulse with ``clk`` stopped leaves a register without a reset at its
-value from the middle of a field. None of the four below is seen even so:
-a lane's result port has no valid bit and the top ignores a result that its
-own pixel pipeline does not expect, the spline window and the position FIFO
-are written before they are read, and the multiply-accumulate unit adds a
-product of the reset operands, which is zero.
+The four lost resets are masked by the reset itself, so no start state
+shows them, and the random start of the ``resets`` and ``both_resets`` runs
+(see Resets_) does not either. With ``clk`` running, a core reset at its
+minimum length holds the core in reset for at least 10 edges (8 with
+``rst_n`` low and two in the synchronizer) and the lanes for one more.
+Each register below is either loaded at every edge from registers that the
+reset clears, or written before it is read. We applied all four by hand in
+two copies of the RTL, once as a register that keeps its value through the
+reset and once as one that loads at every edge, reset or not. Both copies
+passed every run, and the ``resets`` and ``both_resets`` runs from a random
+start at seeds 1 to 3.
 
 .. list-table::
    :header-rows: 1
@@ -341,37 +445,33 @@ product of the reset operands, which is zero.
    * - mutant
      - why the ports do not show it
    * - ``operand_valid`` of the spline evaluator's multiply-accumulate unit is never reset
-     - The register is loaded from ``issue_valid`` at every ``clk`` edge, and ``issue_valid`` is
-       0 throughout a core reset, which lasts at least 8 edges. The register is therefore 0 from
-       the first edge of the reset on, as if it were reset.
+     - It is loaded from ``issue_valid`` at every edge, and ``issue_valid`` is 0 throughout a
+       core reset, so it is 0 from the first edge of the reset. Should it keep its value through
+       the reset instead, it makes one pass through the product stage with the operands, flags
+       and sum that the reset cleared, and the sum stays 0.
    * - ``read_pixel`` of a lane is never reset
-     - The same holds in functional mode. It is loaded at every edge from the lane's command
-       register, which is reset. In test mode a stale value makes one extra pass through the
-       filter, whose result the top does not take.
+     - It is loaded at every edge from the lane's command register, which the reset clears.
+       Should it keep its value, it makes one pass through the lane's filter stages at the first
+       edge after the reset. The lane's result has no valid bit, the top reads it only for the
+       pixels that it issued, and the next real pixel loads every stage register again before it
+       is read.
    * - Column 1 of place 3 of the spline evaluator's column window is never reset
-     - Every line starts by writing four columns into each set before the patch set-up reads any of
-       them, so the old value is shifted out unread.
+     - Its clock is gated, so it keeps any value through a reset. Every line, also the first
+       after a reset or a field start, begins by writing four columns into each place before the
+       patch set-up reads any of them, so the old value is shifted out unread.
    * - ``entry1`` of the position FIFO is never reset
-     - The entry is read only after the second push since the last reset or field start, and the
-       tag unit takes a position only while it is valid.
-   * - (control) The age of slot 15 counts up in steps of two
-     - It changes only which free slot a miss takes. A slot with a reference or a pending fill is
-       never taken, so every pixel stays right. The only trace at the ports is a tile that is
-       requested again later in the same field. On the ``wide`` field it makes none; on
-       ``edges`` and ``random_warp`` it makes one and three more than the design, but the
-       specification allows such requests there, so they are not judged.
-   * - (control) Bit 5 of the upper part of a reference count stuck at 0
-     - It matters only once a slot holds 256 references. A command reads at most one word of each
-       window row, and a jump, which reads two words of every row, takes at least four commands
-       of two banks. At most about half of the 263 commands in flight can therefore read one
-       tile, and a count stays near 132 at most.
-   * - (control) The core half of the bridge takes a request at the first edge of its
-       confirmation instead of the third
-     - A bus reset clears the request, the write flag, the address and the data together, so a
-       request taken early carries either the host's transfer or a read of word 0, which changes
-       nothing. A difference would need a capture that sees some of these bits cleared and others
-       not, which an RTL simulation does not produce. Otherwise the mutant only saves two wait
-       states, whose number the interface note leaves open.
+     - It keeps any value through a reset. The pointers and the count are reset and cleared at
+       every field start, so the entry is read only after the second push since then, and the tag
+       unit takes a position only while it is valid.
+   * - (control) Bit 5 of the upper part of a slot's reference count stuck at 0
+     - It matters only once a count reaches 256. A slot's count is the number of commands in
+       flight that read its tile plus the window rows on it. A command reads at most one word of
+       each window row and at most two banks. Between two reads of one tile without a jump, the
+       window moves on by a whole word, so every other row is read once as well, and a jump reads
+       two words of every row in at least four commands. No more than about half of the 263
+       commands that can hold references therefore read one tile, and a count stays below about
+       140. In a copy of the RTL that records the highest count after the first reset, the runs
+       reached 46 at most (``latency``).
 
 The specification gives the victim as the least recently used free slot,
 lowest index on a tie. The tag unit's search departs from that order in two
@@ -383,11 +483,19 @@ After a reset the first two requests go to slots 0 and 16, not 0 and 1.
 Requests for a tile already requested in the same field then depend on that
 search and on the field store's timing. The ``random_warp`` run on the
 present RTL makes one such request. The bench therefore judges the number
-of requests only on the ``wide`` field (see `Victim order`_), which catches
-the mutant that keeps slot 28's age on its second read port. Narrow fields
-of 12 to 48 pixels, and wide fields that started 8 or 20 pixels into the
-source, showed neither mutant, because slot 28 then never held a tile that
-was looked up only on the second port.
+of requests only on the ``wide`` and ``wider`` fields (see `Victim
+order`_). The ``wide`` field catches the mutant that keeps slot 28's age on
+its second read port, and the ``wider`` field the slot-15 mutant. Narrow
+fields of 12 to 48 pixels, and wide fields that started 8 or 20 pixels into
+the source, showed neither mutant, because slot 28 then never held a tile
+that was looked up only on the second port.
+
+The interface note leaves the number of wait states of a bridge access
+open, and we keep it so. It depends on the phase of ``clk`` against
+``hclk``, and the host waits on ``hreadyout`` in any case. The rule that a
+reset can see, that the core takes a request only after three edges, is
+stated there already, and the commit sweep checks the outcome that matters,
+one write taken once.
 
 Second review cases, seen to fail
 ---------------------------------

@@ -39,7 +39,7 @@ $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SRAM_MODEL
 bench-verilator: $(BENCH_BINARY)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  ./$(BENCH_BINARY) +test=$$run +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) \
+	  $(abspath $(BENCH_BINARY)) +test=$$run +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) \
 	    +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
 	  status=$$?; \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1); \

@@ -517,6 +517,19 @@ module warp_tb;
     core_rise_edge = u_host.edge_count;
   endtask
 
+  // From a random start the core's reset synchronizer and the lanes' reset register can start low and
+  // reset the core by themselves at the first edges. Test mode keeps them off the reset path until they
+  // have loaded 1, so that the core keeps its random state until the bench resets it.
+  task automatic random_start();
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    #1;
+    test_mode = 1'b0;
+    repeat ($urandom_range(2, 9)) @(posedge clk);
+  endtask
+
   // The first transfer after hresetn has its address phase at the first edge with hresetn high
   task automatic first_access_after_bus_reset();
     logic [31:0] data;
@@ -893,6 +906,61 @@ module warp_tb;
     if (front != front_before) begin
       fail("the front grid buffer changed at a field start without a commit");
     end
+
+    commit_against_field_start();
+  endtask
+
+  // One commit write swaps the buffers exactly once, at F if the write was taken before F and at the next
+  // field start otherwise. The field start moves by one clk cycle a trial across the whole write, so it
+  // meets every edge at which the core could take the write. The fields have ENABLE = 0 and render nothing.
+  task automatic commit_against_field_start();
+    logic [31:0] data;
+    bit front;
+    bit front_before;
+    int unsigned base;
+    int taken_before;
+    int taken_after;
+
+    u_host.write(CONTROL, 32'd0);
+    commit();
+    start_field(0, 0, -1, 1);
+    wait_commit_taken();
+    read_front(front_before);
+    taken_before = 0;
+    taken_after = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      u_host.sync();
+      base = cycle;
+      fork
+        u_host.write(COMMIT, 32'd1);
+        start_field(0, 0, base + 2 + offset, 1);
+      join
+      repeat (20) @(posedge clk);
+      u_host.read(CORE_STATUS, data);
+      front = data[2];
+      if (data[0] === 1'b0 && front != front_before) begin
+        taken_before++;
+      end else if (data[0] === 1'b1 && front == front_before) begin
+        taken_after++;
+        start_field(0, 0, -1, 1);
+        repeat (20) @(posedge clk);
+        u_host.read(CORE_STATUS, data);
+        front = data[2];
+        if (data[0] !== 1'b0 || front == front_before) begin
+          fail($sformatf("commit after a field start %0d cycles into its write: CORE_STATUS %08h after the next",
+                         offset, data));
+        end
+      end else begin
+        fail($sformatf("a commit with a field start %0d cycles into it left CORE_STATUS %08h, front was %0d",
+                       offset, data, front_before));
+      end
+      front_before = front;
+    end
+    $display("swap: %0d commits taken at the field start in their write, %0d at the next one", taken_before,
+             taken_after);
+    if (taken_before == 0 || taken_after == 0) begin
+      fail("the field starts did not fall on both sides of the edge that takes the commit");
+    end
   endtask
 
   task automatic run_zoom();
@@ -934,6 +1002,21 @@ module warp_tb;
     wait_field_done(60000);
     if (u_store.repeats != repeats) begin
       fail($sformatf("wide case: %0d tiles requested twice in one field", u_store.repeats - repeats));
+    end
+
+    // Lines of 640 pixels look a tile up again only after about 44 lookup edges, so a slot whose age
+    // runs ahead reaches 63 while its tile is still in use. Slots of rows that left the window are
+    // older than that and must go first.
+    u_score.close_field();
+    load_case("wider");
+    program_registers();
+    write_grid(0);
+    commit();
+    repeats = u_store.repeats;
+    start_field(0);
+    wait_field_done(60000);
+    if (u_store.repeats != repeats) begin
+      fail($sformatf("wider case: %0d tiles requested twice in one field", u_store.repeats - repeats));
     end
   endtask
 
@@ -1081,8 +1164,62 @@ module warp_tb;
     end
   endtask
 
+  // The run starts every register of the design from a random value. hresetn comes first, alone, while the core
+  // has had no reset, then rst_n alone, so that each domain leaves its own reset from a random state. Nothing of
+  // a domain is judged before its reset has acted.
+  task automatic random_start_resets();
+    int unsigned rise;
+    bit flush_seen [1:24];
+
+    random_start();
+
+    // AHB RESET ALONE
+    pulse_bus_reset();
+    first_access_after_bus_reset();
+    check_core_ready_after(bus_reset_release, ID, ID_VALUE, "ID");
+
+    // CORE RESET ALONE
+    fork
+      pulse_core_reset(rise);
+      begin
+        wait (rst_n === 1'b0);
+        @(posedge clk);
+        armed = 1'b1;
+        #1;
+        if (pix_valid !== 1'b0 || fs_req_valid !== 1'b0 || fs_req_flush !== 1'b1) begin
+          fail("rst_n alone from a random start did not clear pix_valid and fs_req_valid and raise fs_req_flush");
+        end
+      end
+    join
+    for (int e = 1; e <= 24; e++) begin
+      @(posedge clk);
+      flush_seen[e] = fs_req_flush;
+    end
+    for (int e = 1; e <= 24; e++) begin
+      if (flush_seen[e] !== (e <= 18)) begin
+        fail($sformatf("random start: fs_req_flush is %b at the edge %0d after rst_n rose, expected %b",
+                       flush_seen[e], e, e <= 18));
+      end
+    end
+    check_core_ready_after(core_rise_edge, STATUS, 32'd0, "STATUS");
+    check_reset_state();
+
+    // FIRST FIELD
+    program_registers();
+    write_grid(0);
+    write_sweep_points();
+    commit();
+    start_field(0);
+    wait_field_done(60000);
+    repeat (100) @(posedge clk);
+    u_host.read_check(CORE_STATUS, 32'd0, 32'h0000_000B, "CORE_STATUS after the first field from a random start");
+    u_host.read_check(OVERRUN_COUNT, 32'd0, 32'h0000_FFFF, "OVERRUN_COUNT after the first field from a random start");
+    u_host.read_check(DROP_COUNT, 32'd0, 32'h0000_FFFF, "DROP_COUNT after the first field from a random start");
+  endtask
+
   task automatic run_resets();
     int unsigned rise;
+    int requests;
     int outstanding;
     int burst;
     logic [31:0] data;
@@ -1093,7 +1230,11 @@ module warp_tb;
 
     // The steep case's commands touch many tiles, so 40 or more are outstanding when the delay FIFO is full
     load_case("steep");
-    start_up();
+
+    // RANDOM START, EACH RESET ALONE
+    // The first field leaves the steep grid and the sweep points in the buffer that a core reset makes the back
+    // buffer again, so both buffers hold them from the next commit on.
+    random_start_resets();
 
     // CORE RESET WITH TILES OUTSTANDING
     program_registers();
@@ -1102,8 +1243,9 @@ module warp_tb;
     commit();
     u_store.hold = 1;
     u_store.release_budget = 0;
+    requests = u_store.requests;
     start_field(0);
-    while (cycle - u_store.last_event_cycle < 300 || u_store.requests == 0) begin
+    while (cycle - u_store.last_event_cycle < 300 || u_store.requests == requests) begin
       @(posedge clk);
       if (cycle > 200000) begin
         break;
@@ -1256,9 +1398,7 @@ module warp_tb;
     load_case("small");
 
     // random start state: no reset yet, nothing judged
-    rst_n = 1'b1;
-    hresetn = 1'b1;
-    repeat ($urandom_range(2, 9)) @(posedge clk);
+    random_start();
     @(posedge hclk);
     armed = 1'b1;
     pulse_both_resets();

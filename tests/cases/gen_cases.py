@@ -120,6 +120,12 @@ def cases():
     config = wm.Config(384, 48, 64, 32, 0, 512, 96)
     grid = wm.grid_from_mapping(translation(3, 8), 64, 32)
     result["wide"] = case(config, [grid], [(0, 0, 15)])
+
+    # Lines of 640 pixels, so that a tile is looked up again only after about 44 lookup edges,
+    # between half of 63 and 63.
+    config = wm.Config(640, 8, 64, 32, 0, 768, 64)
+    grid = wm.grid_from_mapping(translation(3, 8), 64, 32)
+    result["wider"] = case(config, [grid], [(0, 0, 16)])
     return result
 
 
