@@ -281,7 +281,8 @@ if {$stage eq "routed"} {
 
 # Each chain is followed from its scan input through the scan data pins, and
 # through the buffers and inverters that repair puts on the way. Each load is
-# listed with the number of inverters in front of it.
+# listed with 1 where an odd number of inverters stands in front of it, else
+# 0: repair may drive a long scan net through a pair of inverters.
 proc scan_loads {net inversions} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -296,7 +297,7 @@ proc scan_loads {net inversions} {
     } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
       lappend found {*}[scan_loads [[$inst findITerm X] getNet] $inversions]
     } elseif {[regexp {^sg13g2_inv} $master]} {
-      lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
+      lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {($inversions + 1) % 2}]]
     }
   }
   foreach bterm [$net getBTerms] {
