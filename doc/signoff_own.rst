@@ -1,10 +1,13 @@
 Own sign-off checks
 ===================
 
-The sign-off command judges each level on its own. Three targets of the
+The sign-off command judges each level on its own. Some targets of the
 engine are left to us: timing across the boundary between the top and its
-four lanes, the two fixed latencies on the routed netlists, and the top's
-floorplan and scan targets. Each has a make target in
+four lanes and the bus plan, the two fixed latencies on the routed netlists,
+and the top's floorplan and scan targets. Two more checks stand beside
+sign-off's own: the flow's timing against sign-off's, and a full
+equivalence proof of the lane where sign-off's rests some points on random
+cycles. Each has a make target in
 ``tools/signoff_own.mk``, writes into ``build/own/`` and ends with a line
 that says PASS or FAIL. A check that cannot find or read its input fails.
 
@@ -23,6 +26,18 @@ that says PASS or FAIL. A check that cannot find or read its input fails.
    * - ``top-check-own``
      - ``scripts/check_top_layout.tcl``
      - the top's floorplan, pins, macros, keep-outs, layers and chains meet their targets
+   * - ``bus-plan``
+     - ``scripts/bus_plan.tcl``
+     - every bus across a lane boundary is found on both routed levels and timed flat in both modes
+       (physical design notes, "Bus plan")
+   * - ``top-correlation``
+     - ``flow/warp_top/endpoint_timing.tcl``, ``scripts/timing_correlation.py``
+     - the flow's timer reads the top's 20 worst setup and hold endpoints of each mode within
+       50 ps of sign-off (physical design notes, "Flow timing against sign-off")
+   * - ``equiv-lane-full``
+     - ``tools/equiv.mk``
+     - the lane's synthesized and final netlists are proved equal to the RTL in full
+       (verification notes, "Equivalence of the lane")
 
 Each level's netlist and parasitics are taken from its whole sign-off run
 (``build/signoff_top/``, ``build/signoff_lane/``: ``layout/final.v`` and
@@ -108,11 +123,12 @@ placement, for use before the top is routed.
 Results
 ~~~~~~~
 
-Run flat-timing-3 took both levels from their whole sign-off runs, the top's
-of run warp_top-21 and the lane's of run warp_lane-13: the top's netlist
-``80ca462a9cd4`` with SPEF ``96c35989e6ee`` at slow and ``03f22283a78d`` at
-fast, and the lane's netlist ``b5751cc6c9a1`` with SPEF ``09731f2e29e8`` at
-slow and ``18543939bcd3`` at fast (``make signoff-own``). It passed.
+Run flat-timing-4 took both levels from their whole sign-off runs from a
+clean checkout of commit 4289a08, the top's of run warp_top-22 and the
+lane's of run warp_lane-14: the top's netlist ``d62a7486548d`` with SPEF
+``23e8050a43c7`` at slow and ``ba784ab0d13e`` at fast, and the lane's netlist
+``1b58e38c1595`` with SPEF ``775e52dca012`` at slow and ``c93066a9be65`` at
+fast (``make signoff-own``). It passed.
 
 .. list-table::
    :header-rows: 1
@@ -127,31 +143,31 @@ slow and ``18543939bcd3`` at fast (``make signoff-own``). It passed.
    * - func
      - slow
      - 6,316
-     - +1.244 (weights, lane 3)
+     - +0.801 (weights, lane 3)
      - 0
      - 6,316
-     - +0.554
+     - +0.569
    * - func
      - fast
      - 6,316
-     - +2.727
+     - +2.736
      - 0
      - 6,316
-     - +0.175 (scan in, lane 3)
+     - +0.162 (result, lane 1)
    * - shift
      - slow
      - 6,316
-     - +2.108 (reset, lane 3)
+     - +2.773 (reset, lane 3)
      - 0
      - 744
-     - +0.554
+     - +0.569
    * - shift
      - fast
      - 6,316
-     - +4.734
+     - +5.133
      - 0
      - 744
-     - +0.175 (scan in, lane 3)
+     - +0.162 (result, lane 1)
 
 .. list-table::
    :header-rows: 1
@@ -160,23 +176,33 @@ slow and ``18543939bcd3`` at fast (``make signoff-own``). It passed.
      - worst setup at slow (ns)
      - worst hold at fast (ns)
    * - fill
-     - +2.171 (lane 2)
-     - +0.324 (lane 3)
+     - +2.759 (lane 2)
+     - +0.279 (lane 0)
    * - command
-     - +1.675 (lane 3)
-     - +0.475 (lane 0)
+     - +1.439 (lane 3)
+     - +0.384 (lane 1)
    * - weights
-     - +1.244 (lane 3)
-     - +0.446 (lane 0)
+     - +0.801 (lane 3)
+     - +0.340 (lane 0)
    * - reset
-     - +3.282 (lane 2)
-     - +0.690 (lane 0)
+     - +2.953 (lane 3)
+     - +0.606 (lane 0)
    * - result
-     - +1.815 (lane 0)
-     - +0.289 (lane 3)
+     - +5.417 (lane 3)
+     - +0.162 (lane 1)
    * - scan
-     - +1.386 (out, lane 2)
-     - +0.175 (in, lane 3)
+     - +1.363 (lane 0)
+     - +0.269 (lane 3)
+
+The result group gained most: its stations now stand right above the lanes'
+pins, so the lane's result register reaches its station in a short wire
+(+5.417 ns, against +1.815 ns in run flat-timing-3 with the stations at the
+east end), and the long way east is the station's, inside the top. The
+weights to lane 3 are now the worst crossing (+0.801 ns, against +1.244 ns).
+
+Run flat-timing-3 (layouts of runs warp_top-21 and warp_lane-13) passed
+with +1.244 ns of setup in func at slow, +0.175 ns of hold at fast and
++2.108 ns of setup in shift at slow.
 
 In shift mode the worst crossing is the test-mode path from ``rst_n``
 through the lane reset bypass and lane 3's reset tree, against its bound of
@@ -187,8 +213,9 @@ top brought ``rst_n`` to lane 3's pin at 5.63 ns through weak repeaters,
 while the lanes' timing views let the top's own timing pass the path with
 +0.653 ns, since they check the pin net of the lane's clock insertion. The
 top flow now repairs that path in shift mode against the pins with the
-insertion put back (the physical design notes, top layout flow), and the
-top's sign-off reads it at +3.229 ns where flat timing reads +2.108 ns.
+insertion put back (the physical design notes, top layout flow). In run
+flat-timing-4 it has +2.773 ns; the top's own sign-off does not report it
+among its worst shift paths, which start at +3.700 ns.
 
 Earlier runs: flat-timing-2 (the layout of run warp_top-15) passed with
 +0.439 ns of setup in func at slow; flat-timing-1 timed the same layout
@@ -251,11 +278,12 @@ top's newest placed database and says so.
 Results
 ~~~~~~~
 
-Run latency-2 took the top's routed netlist from its sign-off run
-(``eff57663db7f``) and the lane's netlist from the lane's sign-off run
-(``995adc0f2dd5``). It passed
-in 3.4 s of simulation. Run latency-1, on the top flow's netlist
-``8c62aea1bf9b``, gave the same figures.
+Run latency-4 took the top's routed netlist from its sign-off run of run
+warp_top-22 (``d62a7486548d``) and the lane's netlist from the lane's
+sign-off run of run warp_lane-14 (``1b58e38c1595``), from a clean checkout
+of commit 4289a08. It passed in 4.1 s of simulation, with 224 beats and 256
+pixels checked. Runs latency-1 to latency-3, on earlier layouts, gave the
+same figures.
 
 .. list-table::
    :header-rows: 1

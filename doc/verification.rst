@@ -653,7 +653,9 @@ target (each job took at most 150 MB):
      - proof
      - 2 to 3 s
 
-The whole target took 14 s in each of the two runs that were timed.
+The whole target took 14 s in each of the two runs that were timed. On the
+databases of run warp_lane-14, in ``make signoff-own`` from a clean checkout
+of commit 4289a08, all five jobs passed again.
 ``make -f tools/equiv.mk equiv-lane-full-fault`` swaps inputs A2 and B1 of
 one ``a22oi`` gate (``_17536_``, eight gates before
 ``u_hfilter.g_row[0].partial_high[12]``) in copies of both netlists and
@@ -668,7 +670,7 @@ Not covered:
 - The scan path (``scan_en`` high), which is left to the scan shift simulation.
 - The target runs with the project's own checks in ``make signoff``, not in
   CI, which stops at placement. The sign-off command's own check is
-  unchanged and keeps its note on the 169 points.
+  unchanged and keeps its note on these points.
 - The control rule on the final netlist comes only from the job with free
   registers, and it is a guard against pulses, not a check of clock
   crossings.
@@ -676,3 +678,8 @@ Not covered:
   makes the reading of the RTL independent, but the open-tool probe above
   did not reach a proof of the products.
 - One fault of one kind was tried.
+- The top. Its sign-off run of run warp_top-22 rests 98 of 37,198 compare
+  points on random cycles, in the spline evaluator's multiply-accumulate
+  unit (``u_spline_eval.u_mac.high_q``), and no proof of our own covers them.
+  The same run of the lane counts 180 such points of 5,319 (169 in run
+  warp_lane-13), all of which the target above proves.

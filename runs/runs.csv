@@ -87,3 +87,13 @@ warp_top-20,top,whole sign-off,0.653,0,0.088,,0,1379960,69538,SIGNOFF OPEN with 
 warp_top-21,top,clock tree,1.02,0,0.15,,,,,shift-mode repair of rst_n to the lane pins after the tree: lane 3 pin 5.62 to 3.53 ns; first try with every move left func setup at -0.78 and was dropped
 warp_top-21,top,sign-off slack,0.911,0,0.083,,0,,,signoff --only slack electrical
 warp_top-21,top,whole sign-off,0.911,0,0.083,,0,1380150,69542,SIGNOFF OPEN with --record: 29 pass; size open (51943 cells); own flat timing passes (shift slow +2.108 ns)
+warp_lane-14,lane,global route,0.80,0,,99,,,,window region beside channel B; transitions held to 1.0 ns
+warp_lane-14,lane,detailed route,0.61,0,,,0,,,flow's final report
+warp_lane-14,lane,sign-off slack,0.398,0,0.010,,0,,,signoff --only slack electrical sdc clocks; worst tap path +0.858 (was +0.229); worst data transition 0.920 ns (was 1.870)
+warp_top-22,top,sign-off slack,,,,,,,,first layout: 52 lane pins over their 20 fF budget (limit must add the lane's own pin wire)
+warp_top-22,top,sign-off slack,,,,,,,,second layout: reset tree pins up to 2.904 ns and 606.8 fF against 1.0 ns and 600 fF
+warp_top-22,top,sign-off slack,,,,,,,,third and fourth layouts: scan enable pins at 2.136 and 1.499 ns
+warp_top-22,top,global route,0.99,0,,179,,,,result stations above their lanes; trees released after the clock tree
+warp_top-22,top,sign-off slack,0.751,0,0.082,,0,,,fifth layout: slack electrical sdc clocks constrained pass; worst data transition 0.880 ns; flow against sign-off within 0.001 ns
+warp_lane-14,lane,whole sign-off,0.398,0,0.010,,0,238049,15838,SIGNOFF PASS with --record; clean checkout of 4289a08
+warp_top-22,top,whole sign-off,0.751,0,0.082,,0,1427310,75417,SIGNOFF PASS with --record; clean checkout of 4289a08; own floorplan check failed on the parity of inverters on a scan net and was mended
