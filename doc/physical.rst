@@ -11,7 +11,7 @@ feedthroughs.
 
 Figures below name the run that made them (see ``runs/``). All timing is at
 the slow corner (1.08 V, 125 C) with 5 % derates unless it says otherwise.
-Both levels are routed (runs warp_lane-13 and warp_top-21).
+Both levels are routed and signed off (runs warp_lane-14 and warp_top-22).
 
 .. image:: ../runs/warp_lane_routed.png
    :width: 480
@@ -172,16 +172,36 @@ tops of both channels and the logic block, and the placer uses them for the
 registers that serve both channels. In run warp_lane-13 the band holds 42 of
 the 48 fill registers and 44 of the vertical filter's 81 registers, among
 16,700 um2 of cells. Most of the command address registers stand in
-channel A.
+channel A. In run warp_lane-14, with the window in its region, the fill
+registers of data bits 0 to 31 moved to the south end of channel A, up to
+1.03 mm from their pins; the fill crossing still has +2.759 ns in flat
+timing (run flat-timing-4). Why the placer moved them was not established.
 
 Logic block
 ~~~~~~~~~~~
 
-The weight registers, most of the window, both filter passes and the result
+The weight registers, the window, both filter passes and the result
 register are placed east of the banks, from x = 615 um to the east edge of
 the core (933 um), over the core's full height. Placement is timing and
 routability driven, with a target density of 0.60, a little above the 56.0 %
 of the rows that the cells take at the start.
+
+The window's rows take one word from each bank's capture registers, two of
+them in channel A and two in channel B, and hand their taps to the filter.
+Placed freely (run warp_lane-13), a quarter of the rows' registers and their
+select logic stood in the two channels, and the capture stage's shift and
+row registers stood in channel A. The worst path then ran from
+``capture_shift[2]`` in channel A through eleven buffers to bank 2's select
+gates in channel B, back to channel A, and from a ``sg13g2_nand3_1`` over
+530 um to a tap register, with a transition of 1.87 ns. The floorplan
+therefore gives the window a region along the west side of the logic block
+(``flow/warp_lane/window_region.tcl``). It holds the rows' registers, the
+capture stage's control registers and every gate that feeds them back to the
+nearest register, 661 registers and 1,646 gates (61,528 um2), and is as wide
+as these need at 60 %, x = 615 to 738 um. Only the bank words cross the banks
+now. In run warp_lane-14 the worst tap path has +0.858 ns at sign-off
+instead of +0.229 ns, and the lane's worst path is the vertical filter's
+sum (+0.398 ns).
 
 Pins
 ~~~~
@@ -731,8 +751,13 @@ every stage after it too.
      - hold aimed 0.15 ns and setup 0.2 ns past every check, at both corners
      - with 0.1 ns of hold margin an SRAM address missed hold by 13 ps at sign-off, and sign-off read the tag unit's lookup 0.44 ns slower than the flow (run warp_top-11)
    * - clock tree
-     - then setup in shift mode, with the bound from ``rst_n`` to the lanes' ``rst_n`` pins tightened from 7.0 to 5.4 ns, by sizing up and new buffers only
+     - then setup in shift mode, with the bound from ``rst_n`` to the lanes' ``rst_n`` pins tightened by the lane's largest clock insertion, read from its slow view (7.0 ns less 1.415 ns), by sizing up and new buffers only
      - the lanes' views check that pin net of their own clock insertion, about 1.5 ns at slow, so the test-mode reset missed by 0.467 ns in flat timing while the top's own timing passed (run warp_top-20); with every move allowed, repair on the 40 ns shift clock sized 1,053 cells down and left functional setup at -0.78 ns
+   * - clock tree
+     - first, the reset and scan enable trees released and repaired for transition and capacitance,
+       with the case analysis on ``scan_en`` and ``test_mode`` lifted for that repair
+     - placement spreads the trees' groups, and sign-off read 2.9 ns at reset pins and 1.5 ns at scan
+       enables against the limit of 1.0 ns (run warp_top-22)
    * - global route
      - diodes at the lane pins, then the layer adjustments above
      - the lane's abstract carries no antenna values
@@ -746,82 +771,394 @@ every stage after it too.
      - the GDS merged with the lane's and the SRAMs' own, no metal fill
      - sign-off runs no density rules here
 
-What is still open at the top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Flow timing against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The top's logic is 51,943 cells against the specification's size limit of
-  51,000 (run warp_top-20). Synthesis at higher effort and without the kept
-  registers does not close it (runs warp_top-16 and warp_top-21); it needs a
-  change of the RTL or of the plan.
-- Sign-off reads the top's worst setup path about 0.45 ns slower than the
-  flow's own final report (runs warp_top-11 and warp_top-12). Repair aims
-  0.2 ns past every setup check for that reason; the rest of the gap is
-  not explained.
-- The lanes' timing views check ``rst_n`` and the bus inputs at the lane
-  pins, net of the lane's own clock insertion. Where the top's constraints
-  ignore clock latency, as on the test-mode reset, only flat timing across
-  both levels shows the real margin; the flow makes up the difference on
-  that path alone (see the table above).
+The flow's own final report read the top's worst setup paths up to 0.45 ns
+faster than sign-off (runs warp_top-11, warp_top-12). ``make -f
+tools/flow_top.mk top-correlation`` times the 20 worst setup endpoints (slow
+corner) and the 20 worst hold endpoints (fast corner) of each mode of a
+sign-off run on the routed top, and compares them endpoint by endpoint. On
+the layout of run warp_top-21 (run warp_top-22 of the records) the causes
+came apart one at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics read by the flow's timer
+     - func, setup
+     - func, hold
+     - shift, setup
+     - shift, hold
+   * - the flow's final extraction, one file for both corners
+     - 0.291
+     - 0.068
+     - 0.452
+     - 0.068
+   * - the layout tool's extractor, sign-off's rules, cut resistance and corner scaling
+     - 0.075
+     - 0.012
+     - 0.029
+     - 0.012
+   * - openroad's extractor, as sign-off runs it
+     - 0.001
+     - 0.000
+     - 0.008
+     - 0.000
+   * - sign-off's own SPEF
+     - 0.001
+     - 0.000
+     - not run
+     - not run
+
+The figures are the largest difference over the 20 endpoints, in ns. The
+flow's final report scaled no capacitance for the slow and fast corners and
+kept a tenth of the vias' resistance, which made up most of the gap. The
+rest is the extractor: the layout tool's own reads some wires differently
+from openroad's, up to 75 ps on the spline evaluator's multiply-accumulate
+paths. With sign-off's own parasitics the timer agrees to 1 ps, so the lane
+views, the derates and the clock latencies are the same on both sides. The
+correlation target therefore extracts with openroad (``flow/common/write_spef.tcl``
+from the DEF) and fails beyond 50 ps. On the layout of run warp_top-22,
+against its own sign-off timing, it reads 1 ps at most in both modes. With
+one slack of the flow's report raised by 0.1 ns the comparison failed ("mode
+func differs by more than 0.05 ns"), and with an endpoint missing from the
+report it failed on that endpoint.
+
+Repair after the clock tree works on wires estimated from the placement.
+That estimate was timed on the same endpoints of the routed netlists. On the
+layout of run warp_top-21 it read them from 0.37 ns slower to 0.42 ns faster
+than sign-off, 0.07 ns faster at the median, and on that of run warp_top-22
+from 0.29 ns slower to 1.54 ns faster, the largest errors on the weights to
+lane 3, 2.7 mm of repeated wire. Half of the endpoints lie within 0.1 ns.
+That spread is why repair still aims 0.2 ns past every setup check, and why
+it runs again on the global routes, which see the long wires as they are.
+
+The test-mode reset bound to the lanes' ``rst_n`` pins is no longer typed in.
+The top's clock tree hook reads the lane's largest clock insertion from the
+``max_clock_tree_path`` table of its slow timing view and takes it off the
+7.0 ns of the shift constraints: 1.596 ns and 5.404 ns on the lane of run
+warp_lane-13, 1.415 ns and 5.585 ns on that of run warp_lane-14.
 
 Bus plan
 --------
 
-Every bus that crosses a partition runs east-west in the strip on Metal5 over
-its whole height and on Metal3 in its logic, and drops into the lane on
-Metal4. The lane pins of a bus sit above the register that takes it. The
-top's timing repair places the repeaters, and we count a repeated Metal5 wire
-at 0.4 ns/mm at the slow corner.
+Every bus that crosses a partition runs east-west in the strip and drops
+into its lane from the north, to lane pins on Metal4. No lane has a
+feedthrough pin. Every bus reaches its lane from the strip above, and a
+feedthrough would stand in all four copies of the lane, three of them unused.
+The top's timing repair places the repeaters, and we count a repeated Metal5
+wire at 0.4 ns/mm at the slow corner.
 
-No lane has a feedthrough pin. Every bus reaches its lane from the strip
-above, and a feedthrough would stand in all four copies of the lane, three of
-them unused.
+The measured figures below come from the routed layouts of runs warp_top-22
+and warp_lane-14, with the netlists and parasitics of their sign-off runs
+from a clean checkout of commit 4289a08 (``make -f tools/signoff_own.mk
+bus-plan``, run bus-plan-2). The script ``scripts/bus_plan.tcl`` finds each
+bus by the pins of ``u_lane0`` to ``u_lane3``. From every input pin it walks
+back through buffers and
+inverters to the register that launches the bit, and on through any register
+that takes the bit straight from another register. We call such a register a
+station. From every output pin it walks forward in the same way to the
+registers that capture the bit. It adds up the routed wire of every net on
+the way by layer, and times the same paths flat across both levels. Its
+crossing slacks are those of run flat-timing-4.
 
 .. list-table::
    :header-rows: 1
 
    * - bus
-     - bits a lane
-     - path
-     - stations
-     - longest wire to the lane pins
+     - lane pins
+     - path as routed
+     - stations, plan
+     - stations, measured
+     - repeaters on a bit
    * - fill slice, bank and address
      - 59
      - west port register, fill station, lane fill register, bank
-     - one for each lane, at most 1.8 mm from its lane's pins
-     - 1.8 mm
+     - one for each lane
+     - one on 56 bits (``fill_valid`` and ``fill_bank`` are computed in the fill queue, so the station is their first register)
+     - 1 to 9
    * - command (bank enables, rows, addresses, offset, pixel flag)
-     - 49
+     - 47 (plan 49)
      - head register, lane command register, bank
      - none
-     - 2.2 mm (lane 3)
+     - none
+     - 1 to 9
    * - weights
      - 64
-     - footprint unit, lane weight register
+     - footprint unit's output register, lane weight register
      - none
-     - 2.2 mm (lane 0)
+     - none
+     - 1 to 10
    * - result
      - 12
      - lane result register, result station, output FIFO
-     - one for each lane, above it in the strip
-     - 0.45 mm
+     - one for each lane
+     - one for each lane
+     - 0 or 1
    * - lane reset
      - 1
-     - lane reset register and its test bypass, every lane flop
+     - test bypass mux, every lane flop
      - none
-     - 2.2 mm
+     - none
+     - 3, 5, 7 or 9 (lanes 0 to 3)
    * - scan
      - 2 in, 2 out
-     - engine scan ports on the north edge, lane chains
+     - engine scan ports, lane chains
      - none
-     - 0.45 mm
+     - none
+     - 2 to 5
 
-The fill path to lane 3 is the longest. Its fill pins stand at x = 3.24 to
-3.36 mm, over the lane's two middle banks. In the layout of run warp_top-21
-the west port registers lie at a mean x of 0.26 mm, and the placer spreads
-lane 3's station over x = 2.24 to 3.31 mm (mean 2.45 mm). That leaves about
-2.2 mm on the port register's side of the station and 0.9 mm on the lane's.
-The stations of lanes 0 to 2 are spread the same way, between the port
-registers and their lanes' pins.
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - wire over the four lanes (mm)
+     - on Metal3, Metal4, Metal5 (%)
+     - longest net (mm)
+     - farthest register from its lane pins, plan (mm)
+     - measured (mm)
+   * - fill
+     - 326
+     - 25, 16, 56
+     - 1.36
+     - 1.8
+     - 2.44, lane 2's station
+   * - command
+     - 174
+     - 27, 18, 53
+     - 1.79
+     - 2.2 (lane 3)
+     - 2.94 (lane 3)
+   * - weights
+     - 236
+     - 28, 17, 53
+     - 1.45
+     - 2.2 (lane 0)
+     - 2.74 (lane 3)
+   * - result
+     - 2.5
+     - 25, 42, 16
+     - 0.10
+     - 0.45
+     - 0.07, lane 2's station
+   * - lane reset
+     - 4.5
+     - 22, 31, 44
+     - 1.11
+     - 2.2
+     - 3.45 (lane 3)
+   * - scan
+     - 17.4
+     - 12, 58, 22
+     - 1.05
+     - 0.45
+     - 1.26 (lane 2)
+
+A net that feeds several lanes counts once in the wire. Metal2 carries the
+rest, 2 to 5 % of each bus but 16 % of the short result wires, and
+TopMetal1 only 0.64 mm of the scan wires. Distances are Manhattan, from the
+register's pin (or the port or the mux) to the lane pin.
+
+The top's repair in run warp_top-22 holds every transition to 1.0 ns (see
+Transition limit below) and puts more and smaller repeaters on the long
+buses than in run warp_top-21, most of them inverters. Over the four
+lanes the fill bus carries 702 distinct repeaters (214 in run bus-plan-1),
+the weights 598 (213) and the command 487 (158). The weights to lane 3 pass
+6 to 10 of them on a bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run bus-plan-2, worst slack (ns)
+     - func, setup at slow
+     - func, hold at fast
+     - shift, setup at slow
+     - shift, hold at fast
+   * - fill
+     - +2.759 (lane 2)
+     - +0.279 (lane 0)
+     - +35.486
+     - +0.279
+   * - into the fill stations
+     - +3.326 (lane 3)
+     - +0.153 (lane 1)
+     - +36.053
+     - +0.153
+   * - command
+     - +1.439 (lane 3)
+     - +0.384 (lane 1)
+     - +34.166
+     - +0.384
+   * - weights
+     - +0.801 (lane 3)
+     - +0.340 (lane 0)
+     - +33.529
+     - +0.340
+   * - result
+     - +5.417 (lane 3)
+     - +0.162 (lane 1)
+     - +38.144
+     - +0.162
+   * - lane reset
+     - +2.953 (lane 3)
+     - +0.606 (lane 0)
+     - +2.773 (lane 3)
+     - no hold check
+   * - scan in
+     - +1.626 (lane 2)
+     - +0.269 (lane 3)
+     - +29.953
+     - +0.269
+   * - scan out
+     - +1.363 (lane 0)
+     - +0.355 (lane 3)
+     - +28.991
+     - +0.355
+
+In the layout of run warp_top-22 the registers stand as follows:
+
+- The result stations stand where the plan puts them. Each lane's 12 station
+  registers are kept in a region of eight rows by 96 um right above its
+  result pins (``flow/warp_top/station_regions.tcl``), and they stand at
+  x = 0.66 to 0.71, 1.65 to 1.69, 2.62 to 2.66 and 3.60 to 3.64 mm, 55 to
+  73 um from the pins. The long way east to the output FIFO (x = 3.54 to
+  3.86 mm) is now the station's, inside the top. In run warp_top-21 all four
+  stations stood beside the FIFO (x = 3.32 to 3.66 mm), and lane 0's result
+  pins drove the wire across the die.
+- Five of the FIFO's 24 registers of bit 47, which lane 0's station feeds,
+  were pulled west beside that station (x = 0.73 to 0.76 mm), about 2.8 mm
+  from the rest of the FIFO.
+- The plan put each fill station midway along its own path. Lanes 0 to 2
+  keep their port registers at the west edge (x = 0.03 to 0.14 mm) and the
+  48 data bits of their station beside them (x = 0.06 to 0.34 mm), so nearly
+  the whole way to the lane runs after the station. The address bits of
+  these stations come from the fill queue, not from the port registers, and
+  stand over the west end of the lane's fill pins. Lane 3's port registers
+  were pulled east to x = 2.18 to 2.32 mm, 2.67 mm from the west pins
+  through six repeaters, and its station stands at x = 2.27 to 3.03 mm.
+- The head register (x = 0.91 to 1.16 mm) and the footprint unit's output
+  register (x = 0.96 to 1.20 mm) stand about 1 mm from the west edge, not
+  near the middle of the strip. Lane 3 is therefore the farthest for the
+  command and the weights, and its weights are the worst crossing of the
+  engine.
+- The footprint unit's output register copies its tap registers for taps 0
+  to 2 (48 of the 64 weight bits) from about 50 um away. The script reports
+  it as a station on those bits, but it belongs to the footprint unit and is
+  left out of the tables above.
+- The lane reset leaves the test bypass mux (x = 0.90 mm, near the north
+  edge of the strip) through two ``sg13g2_inv_4`` down to the strip's south
+  edge. Lane 0 takes it there through one ``sg13g2_buf_1``, and a chain of
+  ``sg13g2_buf_8``, ``sg13g2_inv_8`` and ``sg13g2_inv_4`` runs east along
+  the edge to lanes 1, 2 and 3, which take it after 5, 7 and 9 cells. The
+  chain is repair's, since the top's flow now repairs the reset tree after
+  the clock tree (see Transition limit below). In run warp_top-21 one
+  ``sg13g2_buf_16`` fed all four lanes, with two ``sg13g2_inv_16`` more for
+  lanes 2 and 3.
+
+Every measured distance but the result's is longer than the plan's, and
+flat timing meets every crossing with it. The budgets below still derive
+from the plan's lengths.
+
+Inside the lane (run warp_lane-14) each bus input passes one to three
+buffers and hold delay cells to its register, which stands up to 1.03 mm
+(fill), 0.27 mm (weights) and 0.30 mm (command) from the pin. The registers
+of fill data bits 0 to 31 stand at the south end of channel A, 0.8 to
+1.0 mm from their pins, and the worst fill crossing ends on one of them
+(``fill_data_q[24]`` in lane 2). In run warp_lane-13 every fill register
+stood within 0.44 mm of its pin. Each ``res_data`` bit leaves the result
+register through one buffer, up to 0.44 mm from the pin. ``rst_n`` and
+``scan_en`` feed trees of 201 and 202 buffers.
+
+The two fixed latencies were measured again on the same routed netlists
+(``make -f tools/signoff_own.mk latency-netlist``, run latency-4, top netlist
+``d62a7486548d``, lane netlist ``1b58e38c1595``). Both equal their RTL values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency
+     - RTL
+     - routed netlists (run latency-4)
+     - specification's limit
+   * - fill beat at the west port to its bank write in every lane
+     - E + 3
+     - E + 3 on 224 beats (896 writes)
+     - 4 cycles
+   * - pixel command leaving the head register to ``pix_valid``
+     - p + 11
+     - p + 11 on 256 pixels
+     - 14 cycles
+
+The script fails when a lane instance, a bus's pins, a routed net, a
+netlist, a parasitics file or one of its own timing runs is missing, or when
+a bus has no timed path in a mode that needs one. With
+``BUS_PLAN_DAMAGE=lane`` the target takes ``u_lane2`` out of its copy of the
+top's DEF, and the run stops with ``BUS PLAN FAIL: the layout holds no lane
+instance u_lane2``. A report left without the shift run at fast stopped with
+``BUS PLAN FAIL: the measures have no section shift,fast,inputs``.
+
+Not measured here:
+
+- The spline evaluator's bus to the tag unit, which stays inside the top
+  and crosses no lane pin.
+- Crosstalk. Coupling counts as capacitance to ground.
+- ``scan_en``, which is constant in both modes and carries no timed path.
+  Its tree reaches lane 3's pin 4.24 mm from the port through 11 buffers.
+- The way from each result station to the output FIFO, which stays inside
+  the top. The top's own sign-off of run warp_top-22 gives it +2.257 ns of
+  setup at slow (from lane 0's station) and +0.161 ns of hold at fast (from
+  lane 3's), in func mode.
+
+Transition limit
+~~~~~~~~~~~~~~~~
+
+The kit's cells allow transitions up to 2.5 ns, and the lane's worst path of
+run warp_lane-13 ended on a transition of 1.87 ns. Both levels' constraints
+now hold every net to 1.0 ns at every corner, and sign-off checks that bound
+(``max_slew_ns`` in both configurations). We chose it for three reasons:
+
+- The SRAMs' Liberty tables end at an input transition of 1.0 ns, and their
+  address, data and enable pins allow 0.595 ns. A slower edge inside the
+  logic would be extrapolated, and the pins' own limit stays in force.
+- 1.0 ns is 14 % of the 7.27 ns period. A transition of 2 ns takes a quarter
+  of the cycle from every stage that it crosses and is slow to recover from
+  a disturbance.
+- Crosstalk is not analysed here, and a slow edge is the one that a
+  neighbour moves most. About 1 ns at the slow corner is the usual bound
+  for this clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst data transition at slow
+     - before
+     - after
+   * - lane
+     - 1.870 ns, the tap path above (warp_lane-13)
+     - 0.920 ns (warp_lane-14)
+   * - top
+     - 1.630 ns on ``u_lane0/res_data[11]`` (warp_top-21); 2.904 ns at the output FIFO's reset pins
+       on the first layout with the limit (warp_top-22)
+     - 0.880 ns (warp_top-22)
+
+The lane met the limit at the first try. At the top the reset trees and the
+scan enable tree, which are kept from repair so that it strings no buffer
+chains on them, broke it after placement had spread their groups, and repair
+warned that switching neighbours could move four of those reset nets by
+0.74 to 0.80 of the supply. The top's flow now releases both trees after the
+clock tree is built and repairs them as any net, and the reset tree's
+buffers are one size stronger (``sg13g2_buf_4`` leaves, ``sg13g2_buf_8``
+above). The transitions are those of ``flow/common/worst_slew.tcl`` on each
+sign-off run's parasitics.
+
+The repair's warnings were read again on the final layouts. The lane's, a
+reset net that switching neighbours could move by 0.63 of the supply (run
+warp_lane-13), are gone in run warp_lane-14, and no bank input pin is
+reported. At the top, repair still warns at placement that 13 reset nets
+could move by up to 0.78 of the supply and that five tree drivers miss the
+limit; after the trees are released and repaired there is no warning left.
+Crosstalk itself is still not analysed.
 
 Budgets
 ~~~~~~~
@@ -887,6 +1224,49 @@ budget. The lane registers every input straight at its pin and drives
 delays are 0 throughout. In shift mode every lane port has 8 ns. The top is
 held to the same numbers from its side: each lane input must arrive by the
 budget, and ``res_data`` leaves the top 0.9 ns for the way to its station.
+
+Each lane port also has a driver and a load budget. The lane is timed with
+an ``sg13g2_buf_4`` driving every input and 20 fF on every output. The top
+owes the lane a transition of at most 0.5 ns at every input but the clock,
+and may add at most 20 fF to each output, beyond the lane's own wire from
+its driver to the pin. The lane's constraints state both figures
+(``set_max_transition`` on the inputs, ``set_load`` on the outputs), and
+``scripts/lane_view_budgets.py`` writes them into the lane's timing views as
+the pins' ``max_transition`` and ``max_capacitance``. The top's repair and its
+sign-off then hold the top to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane ports
+     - driver in the lane's constraints
+     - transition at the pin, top's limit
+     - load the top may add
+   * - ``fill_*``, ``cmd_*``, ``rst_n``, ``scan_en``, ``scan_in`` in
+     - ``sg13g2_buf_4``
+     - 0.5 ns
+     - (input)
+   * - ``clk`` in
+     - ``sg13g2_buf_4``
+     - the clock tree's own (at most 0.15 ns at typical at every register)
+     - (input)
+   * - ``res_data``, ``scan_out`` out
+     - (output)
+     - (output)
+     - 20 fF
+
+In run warp_top-21 the four result stations stood beside the output FIFO at
+the east end, and lane 0's ``res_data[11]`` carried 259.8 fF. Of that, about
+50 fF was the lane's own wire from its result buffer to the pin, which the
+lane's view counts as the pin's capacitance, and the rest was the top's wire
+across the die. The top's floorplan now keeps each lane's 12 station
+registers in a region of eight rows by 96 um right above the lane's result
+pins (``flow/warp_top/station_regions.tcl``), and the way east to the FIFO is
+the station's. In run warp_top-22 sign-off's capacitance and transition
+checks pass on every lane pin in both modes. The tightest pin of the whole
+top is ``u_lane1/res_data[8]``: 76.0 fF against its limit of 80.1 fF, of
+which 60.1 fF is the lane's own wire, so the top adds 15.9 fF. Flat timing with both levels' real drivers and loads
+meets every crossing path (see the bus plan above).
 
 The engine's own port budgets are the specification's and are not repeated
 here.
@@ -1099,16 +1479,27 @@ of 1.87 ns at sign-off.
 Open points
 -----------
 
-- The die is 2.503:1 with both levels at 52 % (run warp_top-19). The strip
-  grows with the top's netlist, and one row moves the ratio by 0.006, so a
-  new netlist of the top can take the die off 2.5:1 again. The floorplan
-  script then trades up to 2 points of utilization for the outline, and the
-  layout check fails if that is not enough.
-- The bank command and fill pins stand over the two middle banks since run
-  warp_lane-11, about 500 um west of where they stood in run warp_lane-08.
-  The bus plan's fill path above is measured on that pin table (run
-  warp_top-21); its wire lengths for the command and weight buses are still
-  those of the plan.
-- Repair warns that neighbours' switching could upset six nets of the
-  lane's reset tree and push eight bank input pins over their slew limit.
-  Sign-off does not judge crosstalk, and nothing here measures it.
+- The die is 2.503:1 with both levels at 52 % (run warp_top-19), and the
+  locked limits now hold it between 2.475 and 2.525 and at most 6,012,000
+  um2 (run warp_top-22: 6,011,488 um2). The strip grows with the top's
+  netlist, and one row moves the ratio by 0.006, so a new netlist of the top
+  can take the die off its outline. The floorplan script then trades up to
+  2 points of utilization for the outline, and the layout check fails if
+  that is not enough.
+- The lane's hold at the fast corner is +0.010 ns, on a bank address pin
+  (run warp_lane-14). It is positive at every corner but has the least
+  margin of any check.
+- The placement estimate that repair works on after the clock tree reads
+  the weights to lane 3 up to 1.5 ns faster than sign-off. Repair on the
+  global routes catches them; a better estimate of long repeated wires
+  would let the margin shrink.
+- Crosstalk is not analysed. The transition limit of 1.0 ns and the
+  stronger reset tree answer the repair's warnings, and none is left on the
+  routed layouts, but no noise or delta-delay analysis was run.
+- Five of the output FIFO's 24 registers of bit 47, which lane 0's station
+  feeds, stand beside that station, about 2.8 mm west of the rest of the
+  FIFO (run warp_top-22). Sign-off passes with them, but the placement
+  follows the fan-out of one station bit rather than the FIFO.
+- The budgets' input and output delays still derive from the plan's wire
+  lengths, which every bus now exceeds (see the bus plan). Flat timing meets
+  every crossing with the real lengths.
