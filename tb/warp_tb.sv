@@ -1397,11 +1397,17 @@ module warp_tb;
   task automatic run_both_resets();
     load_case("small");
 
-    // random start state: no reset yet, nothing judged
+    // random start state: no reset yet, nothing judged until rst_n is low
     random_start();
     @(posedge hclk);
-    armed = 1'b1;
-    pulse_both_resets();
+    fork
+      pulse_both_resets();
+      begin
+        wait (rst_n === 1'b0);
+        @(posedge clk);
+        armed = 1'b1;
+      end
+    join
     first_access_after_bus_reset();
     check_core_ready_after(bus_reset_release, COMMIT, 32'd0, "COMMIT");
     check_reset_state();
