@@ -714,10 +714,10 @@ bump's centre, since the straps of the two nets alternate every 30 um.
 ``flow/warp_top/bump_plan.tcl`` writes these feed points into the sign-off
 configuration from the routed DEF.
 
-Fed at those points, sign-off measures a static drop of 0.98 mV on VDD and
-1.10 mV on VSS, 0.082 % and 0.092 % of 1.2 V, against the top's share of
-1.5 % (run warp_top-20). The power behind it is 124.2 mW at typical on the
-workload run, 64.3 mW of it in the SRAMs and lanes.
+Fed at those points, sign-off measures a static drop of 1.02 mV on VDD and
+1.06 mV on VSS, 0.085 % and 0.088 % of 1.2 V, against the top's share of
+1.5 % (run warp_top-22). The power behind it is 125.1 mW on the workload
+run, 64.8 mW of it in the SRAMs and lanes.
 
 Top layout flow
 ~~~~~~~~~~~~~~~
@@ -1368,7 +1368,7 @@ Scan
   the root just inside the pin), which later repair leaves alone (run
   warp_lane-04).
 - The top has at least three ``clk`` chains and one ``hclk`` chain, and takes
-  the lanes' eight chains to its ``scan_in`` and ``scan_out`` bits 5 to 12.
+  the lanes' eight chains to its ``scan_in`` and ``scan_out`` bits 10 to 17.
 
 Lane layout flow
 ----------------

@@ -152,6 +152,5 @@ What is not checked
 - Capture mode and test patterns. The shift checks only the chains.
 - Shift timing. Zero-delay simulation shows connectivity only, and shift
   timing is judged by sign-off's shift mode with extracted parasitics.
-- Routed netlists. Neither level has been routed yet. The lane's result is
-  on the netlist with its clock tree and hold buffers, so the zero-delay
-  models have been seen to shift without races through a clock tree.
+- Delays. The routed netlists shift with zero-delay models, so the runs
+  show the chains' connections and order, not their timing.

@@ -1,0 +1,765 @@
+Integration of the warp engine
+==============================
+
+The warp engine is handed to the chip as one hard block, ``warp_top``, which
+holds the strip of common units and its four lanes. The chip carries two
+engines, one in the row of each effects channel, so the integrator places
+the same block twice. Each copy has its field-store controller to the west,
+its keyer to the east, and the AHB-Lite fabric and raster timing to the
+north.
+
+These notes give what the chip must provide and what it must leave alone.
+Figures name the run or the document section that they come from. The
+layout figures are read from the routed top of run warp_top-22, the one
+that passed sign-off, and its DEF (``6_final.def`` of the top flow) was
+read with a short script for the pin places and the straps. Where the
+project's documents do not settle a point, we say that it is not specified.
+
+Outline and placement
+---------------------
+
+The die is 3,878.88 x 1,549.80 um (6,011,488 um2, 2.503 : 1), long side west
+to east (README, "Targets and results", run warp_top-22). Its sizes are
+derived in the physical design notes ("Top level as placed").
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+   * - die
+     - 0 to 3,878.88
+     - 0 to 1,549.80
+   * - strip (185 rows of 3.78 um)
+     - 4.80 to 3,874.08
+     - 846.72 to 1,546.02
+   * - ``u_lane0`` to ``u_lane3`` (937.44 x 842.94 um each)
+     - 4.80, 982.08, 1,959.36 and 2,936.64 at their west edges
+     - 3.78 to 846.72
+   * - channels between the lanes (39.84 um each)
+     - 942.24, 1,919.52 and 2,896.80 at their west edges
+     - 3.78 to 846.72
+
+The block is placed in R0 in both rows. The pin sides follow the neighbours,
+and the power grid was measured only in that orientation, so a mirrored or
+rotated copy is not covered by any run.
+
+The keep-outs inside the block are set by its own floorplan. The channels
+between the lanes hold no rows and no cells, and the SRAMs keep 9.6 um
+beside and 7.56 um below them (physical design notes, "Placement
+settings"). The block asks nothing of the chip around its outline beyond
+access to its pins. A halo or a spacing to the neighbouring blocks is not
+specified.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+Inside its outline the block uses every layer from Metal1 to TopMetal1.
+The strip routes signals up to TopMetal1, and the lanes route up to Metal5
+with their grid on Metal5 and TopMetal1. The TopMetal2 straps cover the die
+from west to east every 30 um. The chip must therefore route no signal over
+the block. TopMetal2 over the
+block carries chip power only, and the chip joins it on the straps
+described under `Power`_. Sign-off's routing check found no net above
+TopMetal1 and no supply above TopMetal2 (run warp_top-22).
+
+Pins
+----
+
+Every signal pin is a 0.20 x 0.72 um shape at the die edge, on Metal3 on the
+west and east edges and on Metal4 on the north edge. The south edge has no
+pins. Positions are the pin centres, measured along the edge from the die's
+south-west corner. Bit 0 of every bus lies at the low end of its range. The
+block has 424 signal pins and the two supply pins.
+
+Budgets count from the mean clock arrival at the engine's registers, as
+given in the constraints of each mode. The "inside" column is what the
+engine keeps of the cycle: the period, less the setup uncertainty of
+0.22 ns and the budget. Every input is timed with an ``sg13g2_buf_4``
+driving it and every output with a load of 20 fF, and every transition is
+held to 1.0 ns. Minimum delays are 0 ns throughout.
+
+West edge, field-store controller
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin or bus
+     - dir
+     - layer
+     - y (um)
+     - clock
+     - budget (ns)
+     - inside (ns)
+   * - ``fs_fill_data[191:0]``
+     - in
+     - Metal3
+     - 882.84 to 1,352.82
+     - ``clk``
+     - 3.3 input delay
+     - 3.75
+   * - ``fs_fill_slot[5:0]``
+     - in
+     - Metal3
+     - 1,354.92 to 1,367.52
+     - ``clk``
+     - 3.3 input delay
+     - 3.75
+   * - ``fs_fill_valid``
+     - in
+     - Metal3
+     - 1,370.04
+     - ``clk``
+     - 3.3 input delay
+     - 3.75
+   * - ``fs_req_flush``
+     - out
+     - Metal3
+     - 1,386.84
+     - ``clk``
+     - 2.9 output delay
+     - 4.15
+   * - ``fs_req_slot[5:0]``
+     - out
+     - Metal3
+     - 1,390.20 to 1,405.74
+     - ``clk``
+     - 2.9 output delay
+     - 4.15
+   * - ``fs_req_valid``
+     - out
+     - Metal3
+     - 1,408.68
+     - ``clk``
+     - 2.9 output delay
+     - 4.15
+   * - ``fs_req_x[17:0]``
+     - out
+     - Metal3
+     - 1,412.04 to 1,466.22
+     - ``clk``
+     - 2.9 output delay
+     - 4.15
+   * - ``fs_req_y[17:0]``
+     - out
+     - Metal3
+     - 1,469.16 to 1,523.34
+     - ``clk``
+     - 2.9 output delay
+     - 4.15
+
+East edge, keyer
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin or bus
+     - dir
+     - layer
+     - y (um)
+     - clock
+     - budget (ns)
+     - inside (ns)
+   * - ``pix_data[47:0]``
+     - out
+     - Metal3
+     - 990.78 to 1,385.16
+     - ``clk``
+     - 2.9 output delay
+     - 4.15
+   * - ``pix_ready``
+     - in
+     - Metal3
+     - 1,393.56
+     - ``clk``
+     - 3.6 input delay
+     - 3.45
+   * - ``pix_valid``
+     - out
+     - Metal3
+     - 1,401.96
+     - ``clk``
+     - 2.9 output delay
+     - 4.15
+
+North edge, test, clocks, raster timing and AHB-Lite
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The north pins stand only where no SRAM lies below them: test at the west
+end, the core clock, reset and raster timing in the gap between the SRAM
+pairs, and AHB-Lite at the east end (physical design notes, "Pins"). The
+scan ports are listed under `Test mode and scan`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin or bus
+     - dir
+     - layer
+     - x (um)
+     - clock
+     - budget (ns)
+     - inside (ns)
+   * - ``scan_en``
+     - in
+     - Metal4
+     - 19.68
+     - static in each mode
+     - none, held constant
+     -
+   * - ``test_mode``
+     - in
+     - Metal4
+     - 49.92
+     - static
+     - none, held constant
+     -
+   * - ``clk``
+     - in
+     - Metal4
+     - 1,895.04
+     - clock, 137.5 MHz
+     -
+     -
+   * - ``rst_n``
+     - in
+     - Metal4
+     - 1,909.92
+     - asynchronous
+     - 7.0 maximum delay to the synchronizer, no hold check
+     -
+   * - ``rt_field_parity``, ``rt_field_start``, ``rt_line_start``
+     - in
+     - Metal4
+     - 1,924.32, 1,939.20, 1,954.08
+     - ``clk``
+     - 2.6 input delay
+     - 4.45
+   * - ``haddr[11:0]``
+     - in
+     - Metal4
+     - 3,350.40 to 3,413.28
+     - ``hclk``
+     - 9.0 input delay
+     - 10.78
+   * - ``hclk``
+     - in
+     - Metal4
+     - 3,419.04
+     - clock, 50 MHz
+     -
+     -
+   * - ``hrdata[31:0]``
+     - out
+     - Metal4
+     - 3,424.80 to 3,602.40
+     - ``hclk``
+     - 9.0 output delay
+     - 10.78
+   * - ``hready``
+     - in
+     - Metal4
+     - 3,607.68
+     - ``hclk``
+     - 9.0 input delay
+     - 10.78
+   * - ``hreadyout``
+     - out
+     - Metal4
+     - 3,613.44
+     - ``hclk``
+     - 9.0 output delay
+     - 10.78
+   * - ``hresetn``
+     - in
+     - Metal4
+     - 3,619.20
+     - ``hclk``, released by the fabric
+     - 9.0 input delay
+     - 10.78
+   * - ``hresp``
+     - out
+     - Metal4
+     - 3,624.96
+     - ``hclk``
+     - 9.0 output delay
+     - 10.78
+   * - ``hsel``
+     - in
+     - Metal4
+     - 3,630.72
+     - ``hclk``
+     - 9.0 input delay
+     - 10.78
+   * - ``hsize[2:0]``
+     - in
+     - Metal4
+     - 3,636.48 to 3,648.00
+     - ``hclk``
+     - 9.0 input delay
+     - 10.78
+   * - ``htrans[1:0]``
+     - in
+     - Metal4
+     - 3,653.76 to 3,659.52
+     - ``hclk``
+     - 9.0 input delay
+     - 10.78
+   * - ``hwdata[31:0]``
+     - in
+     - Metal4
+     - 3,665.28 to 3,842.40
+     - ``hclk``
+     - 9.0 input delay
+     - 10.78
+   * - ``hwrite``
+     - in
+     - Metal4
+     - 3,848.16
+     - ``hclk``
+     - 9.0 input delay
+     - 10.78
+
+The slave decodes word addresses and takes a transfer on ``htrans[1]``
+alone, so it does not read ``haddr[1:0]`` or ``htrans[0]``. No register has
+a writable field above bit 26, so ``hwdata[31:27]`` are ignored too
+(interface note, "Registers"). These pins must still be driven.
+
+Power
+-----
+
+The engine has one supply, VDD and VSS at 1.2 V nominal, timed at 1.08 V
+(slow) and 1.32 V (fast). The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins join VDD
+inside the block. The block's supply pins are its TopMetal2 straps, which
+run the full width of the die and land on the strip's TopMetal1 straps and
+on the lanes' TopMetal1 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width (um)
+     - y of the centre lines (um)
+     - x (um)
+   * - VDD
+     - 25
+     - 6.0
+     - 53.78 to 1,493.78, every 60
+     - 4.80 to 3,874.08
+   * - VSS
+     - 26
+     - 6.0
+     - 23.78 to 1,523.78, every 60
+     - 4.80 to 3,874.08
+
+The straps of the two nets alternate every 30 um.
+
+The chip's grid must join every strap of both nets, from bumps or a chip
+grid at least as dense as the one that the drop was measured with. In run
+warp_top-22 the drop was measured from bumps on a square grid of 200 um,
+centred on the die, VDD and VSS in a checkerboard: 19 columns by 7 rows, 67
+VDD and 66 VSS feed points, each on the nearest strap of its own net and at
+most 30 um from the bump's centre (physical design notes, "Bump plan and
+drop"). The feed points in the sign-off configuration are written by
+``flow/warp_top/bump_plan.tcl`` from the routed DEF, and the script gives
+the same 133 points again on the DEF of that run. A chip that feeds the
+straps more sparsely than this has no measured drop.
+
+The specification limits the static drop to 3 % a rail, split as 1.5 % in
+the lane and 1.5 % at the top, since the two levels' drops add (physical
+design notes, "Power grid").
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - top, run warp_top-22
+     - lane, run warp_lane-14
+     - both levels added
+   * - VDD
+     - 0.085 % (1.02 mV), 5.7 % of its 1.5 %
+     - 0.057 % (0.68 mV), 3.8 % of its 1.5 %
+     - 0.142 %, 4.7 % of 3 %
+   * - VSS
+     - 0.088 % (1.06 mV), 5.9 % of its 1.5 %
+     - 0.045 % (0.54 mV), 3.0 % of its 1.5 %
+     - 0.133 %, 4.4 % of 3 %
+
+The sum takes each level's worst point, which need not lie in the same
+place, so it is an upper bound. The lane's figure is measured with ideal
+supplies on every one of its TopMetal1 straps (physical design notes,
+"Power grid"), and the top's with ideal supplies at the feed points above. The power behind both is that of the
+workload run: 125.2 mW for the whole engine, 64.8 mW of it in the SRAMs and
+lanes (run warp_top-22), and 15.4 mW in one lane (run warp_lane-14).
+
+The drop of the chip's own grid and package up to the feed points is not
+part of either figure. The specification sets aside no share of the 3 % for
+it, so how the chip's drop and the engine's add is not specified.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - shift
+     - mean arrival at the registers, slow / typical / fast (ns)
+     - skew at the port registers (ns)
+   * - ``clk``
+     - 137.5 MHz (7.2727 ns)
+     - 25 MHz (40 ns)
+     - 1.915 / 1.237 / 0.855
+     - 0.107, limit 0.5
+   * - ``hclk``
+     - 50 MHz (20 ns)
+     - 25 MHz (40 ns)
+     - 0.345 / 0.226 / 0.160
+     - 0.004, limit 0.6
+
+Arrivals and skews are sign-off's figures of run warp_top-22. ``clk`` and
+``hclk`` are asynchronous to each other, and the engine holds its own
+crossings between them: the bridge, its two-flop synchronizers and the
+reset state, bounded to 7.0 ns each and without hold checks (physical
+design notes, "Clock structure"). Setup uncertainty is 0.22 ns and hold
+uncertainty 0.05 ns on both clocks.
+
+Because the budgets count from the mean arrival at the registers, the chip
+must time its side of each port against that arrival and not against the
+clock pin. At the slow corner the engine's ``clk`` registers see the edge
+1.915 ns after the pin.
+
+Resets
+------
+
+The engine has one reset a clock domain. Both are active low. The sequence
+and the first transfers after each reset are given in the interface note
+("Resets"), and we repeat here what the chip's reset controller must do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - asserted
+     - released
+     - minimum length
+   * - ``rst_n``
+     - asynchronously, at any time
+     - at any time, through the engine's two-flop synchronizer on ``clk``
+     - 8 ``clk`` cycles and 3 ``hclk`` cycles (60 ns at the specified clocks)
+   * - ``hresetn``
+     - by the fabric
+     - synchronously to ``hclk`` by the fabric
+     - 4 ``hclk`` cycles
+   * - both
+     -
+     -
+     - the longer of the two
+
+After ``rst_n`` rises, the core registers leave reset at the third ``clk``
+edge and the lanes one edge later. ``fs_req_flush`` is high while ``rst_n``
+is low and falls at the 18th edge after ``rst_n`` rises.
+
+Each reset can be applied alone:
+
+- ``rst_n`` alone clears the whole ``clk`` domain and the lanes. The AHB side
+  keeps answering its own registers, and every access to the ``clk`` domain
+  is answered ERROR while the core is in reset.
+- ``hresetn`` alone clears the AHB slave and its half of the bridge. The core
+  keeps rendering from its front grid and active registers.
+- A bridge write that either reset cuts short writes either nothing or the
+  data sent. The host must write the register again after an ERROR or a
+  reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - first transfer after its reset ends
+   * - AHB-Lite
+     - the address phase at the first ``hclk`` edge at which ``hresetn`` is high. Accesses to the
+       ``clk`` domain are answered ERROR until ``STATUS.CORE_RESET`` reads 0, at most 4 ``hclk``
+       edges after both resets have ended
+   * - ``fs_fill_*``
+     - the first edge after ``fs_req_flush`` falls
+   * - ``rt_*``
+     - the first edge at which the core is out of reset
+   * - ``pix_ready``
+     - ignored while the core is in reset, when ``pix_valid`` is low
+   * - ``fs_req_valid``
+     - low while ``fs_req_flush`` is high
+
+The field-store controller must drop every request it holds and stop their
+beats while ``fs_req_flush`` is high, since a stale beat whose slot matches
+the oldest request after the reset would be taken (specification, "Window
+and commands"). The testbench applies every reset at these minimum lengths,
+alone and together, from a random start state (verification notes,
+"Resets").
+
+Test mode and scan
+------------------
+
+``test_mode`` is static and must be 0 in functional mode. Set to 1, it takes
+``rst_n`` past the reset synchronizer and past the lane reset register to
+every core and lane reset pin, so that a low ``rst_n`` clears the engine
+even with ``clk`` stopped. ``scan_en`` selects the scan input of every flop
+and is the test enable of every clock gate. It must be 0 in functional
+mode.
+
+For shift the tester holds ``test_mode`` and ``scan_en`` at 1 and runs
+``clk`` and ``hclk`` at 40 ns (25 MHz). It pulses ``rst_n`` and ``hresetn``
+low to clear every flop and then holds both high while it shifts, because
+a low ``rst_n`` in test mode clears every chain at once (scan chains note,
+"Shift mode").
+
+Every flop is a scan flop. A chain holds flops of one clock and at most
+1,500 of them. Bits 10 to 17 are the lanes' own chains, wired through the
+top. The lengths are those of the scan chains note ("Results"), and the
+stitch of the routed top of run warp_top-22 gives the same. The shift
+simulation through all 18 chains is one of the project's own checks that
+passed on that layout (run warp_top-22, "Sign-off").
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - clock
+     - flops a chain
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+   * - 0, 1, 2
+     - ``clk``
+     - 1,295
+     - 79.68, 259.20, 319.20
+     - 109.44, 288.96, 348.96
+   * - 3, 4, 5
+     - ``clk``
+     - 1,295
+     - 1,806.24, 1,968.96, 1,998.24
+     - 1,821.12, 1,983.36, 2,013.12
+   * - 6, 7, 8
+     - ``clk``
+     - 1,295
+     - 3,304.32, 3,315.84, 3,865.44
+     - 3,310.08, 3,321.60, 3,871.20
+   * - 9
+     - ``hclk``
+     - 118
+     - 3,853.92
+     - 3,859.68
+   * - 10, 11 (``u_lane0``)
+     - ``clk``
+     - 697, 696
+     - 139.68, 169.44
+     - 199.20, 229.44
+   * - 12, 13 (``u_lane1``)
+     - ``clk``
+     - 697, 696
+     - 1,836.00, 1,850.88
+     - 1,865.28, 1,880.16
+   * - 14, 15 (``u_lane2``)
+     - ``clk``
+     - 697, 696
+     - 2,028.00, 2,042.40
+     - 2,057.28, 2,072.16
+   * - 16, 17 (``u_lane3``)
+     - ``clk``
+     - 697, 696
+     - 3,327.36, 3,333.12
+     - 3,338.88, 3,344.64
+
+All scan ports are on Metal4 on the north edge. In shift mode every port
+has a budget of 8.0 ns in and out of the 40 ns cycle. In functional mode the
+``scan_in`` bits carry a 3.6 ns input delay and the ``scan_out`` bits a
+2.9 ns output delay, on ``hclk`` for bit 9 and on ``clk`` for the others.
+The longest chain, 1,295 flops, takes 51.8 us to load at 25 MHz. Capture
+mode and test patterns are not checked by the project.
+
+Timing
+------
+
+Sign-off times each level in two modes at three corners, with the
+project's constraints, extracted parasitics and derates of 5 % early and
+late. The top's sign-off reads each lane through timing views that the top
+flow writes from the routed lane, one corner at a time, so the top's own
+figures rest on those views of the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - supply, temperature
+     - func setup (ns)
+     - func hold (ns)
+   * - ``slow_1p08V_125C``
+     - 1.08 V, 125 C
+     - +0.751
+     - +0.301
+   * - ``typ_1p20V_25C``
+     - 1.20 V, 25 C
+     - +2.013
+     - +0.180
+   * - ``fast_1p32V_m40C``
+     - 1.32 V, -40 C
+     - +2.512
+     - +0.082
+
+These are the top's sign-off figures of run warp_top-22. Setup binds at the
+slow corner and hold at the fast one, and the table below quotes those. For
+shift setup at slow, sign-off's summary gives +2.370 ns while the worst
+register path that it lists in that mode has +3.700 ns. We have not traced
+which endpoint the summary figure belongs to.
+
+The engine's port budgets are the specification's targets. The top's
+sign-off limits and the constraints of each mode hold them, as the tables
+under `Pins`_ show. How
+the field-store controller, the keyer and the fabric arrive at those
+figures is not specified in the project's documents. Inside the engine
+the lanes have budgets of their own, derived from the bus plan in the
+physical design notes ("Budgets"). The chip never sees them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - mode
+     - corner
+     - slack (ns)
+     - run
+   * - top, setup
+     - func
+     - slow
+     - +0.751
+     - warp_top-22
+   * - top, hold
+     - func
+     - fast
+     - +0.082
+     - warp_top-22
+   * - top, setup
+     - shift
+     - slow
+     - +2.370
+     - warp_top-22
+   * - top, hold
+     - shift
+     - fast
+     - +0.082
+     - warp_top-22
+   * - lane, setup
+     - func
+     - slow
+     - +0.398
+     - warp_lane-14
+   * - lane, hold
+     - func
+     - fast
+     - +0.010
+     - warp_lane-14
+   * - flat across both levels, setup
+     - func
+     - slow
+     - +0.801 (weights, lane 3)
+     - flat-timing-4
+   * - flat across both levels, hold
+     - func
+     - fast
+     - +0.162 (result, lane 1)
+     - flat-timing-4
+   * - flat across both levels, setup
+     - shift
+     - slow
+     - +2.773 (reset, lane 3)
+     - flat-timing-4
+   * - flat across both levels, hold
+     - shift
+     - fast
+     - +0.162 (result, lane 1)
+     - flat-timing-4
+
+Run flat-timing-4 reads the top's and the lane's netlists and parasitics
+from the whole sign-off runs warp_top-22 and warp_lane-14, with each lane
+instance linked to the lane's cells, so no lane view stands in for the lane
+there (own sign-off checks, "Flat timing"). It times every path across a
+lane boundary at the slow and fast corners only. Paths inside either level
+are left to that level's sign-off.
+
+What the timing does not cover:
+
+- Crosstalk. Coupling is counted as capacitance to ground in every run,
+  and no noise or delta-delay analysis was run (physical design notes,
+  "Open points").
+- The typical corner in flat timing.
+- The chip's side of every port. The budgets stand for the neighbours, and
+  no run has timed the engine with them.
+
+No timing figure here rests on a typical-only model, since the SRAMs have
+Liberty at all three corners. The power behind the drop is that of the
+workload run at the typical corner (physical design notes, "Bump plan and
+drop").
+
+Hand-off views
+--------------
+
+For the lane, ``make`` writes the GDS, the abstract LEF, the netlist, the
+SDC, and Liberty and SPEF at the three corners (physical design notes,
+"Hand-off views"). For the top, the flow leaves the merged GDS, the routed
+DEF, the netlist and the flow's own SPEF, and the constraints are those of
+each mode in ``constraints/``. The flow's SPEF is one extraction for both
+corners and reads setup paths up to 0.45 ns faster than sign-off (physical
+design notes, "Flow timing against sign-off"), so chip timing should take
+the parasitics of each corner that the sign-off run writes. The make targets of run warp_top-22 write no
+abstract LEF and no Liberty views of the top. Until they do, an integrator
+who needs them must write them from the routed top, as the lane's are
+written.
+
+Two engines on one chip
+-----------------------
+
+Each engine is a complete unit with its own ports, clocks, resets, supply
+straps and scan chains. No port of one engine goes to the other, and the
+two share no signal inside the blocks. The following must be kept for each
+copy:
+
+- Its own neighbours. The west edge faces that channel's field-store
+  controller and the east edge its keyer, as in a single engine. Whether
+  the two channels have one field-store controller or two is not
+  specified.
+- Its north edge reachable by the chip's routing. The raster timing and
+  AHB-Lite pins stand on the north edge, and the chip routes no signal over
+  the block, so each row needs room for those wires north of its engine.
+  The width of that channel, and the spacing between an engine and its
+  neighbours, are not specified.
+- Its own AHB-Lite select. The slave decodes only ``haddr[11:0]``, so the
+  fabric must give each engine its own ``hsel`` and a 4 KB window of its
+  own. Both engines answer ``ID`` with 0x5752_0001, so the host can tell
+  them apart only by address.
+- Its own raster timing. ``rt_field_start`` and ``rt_field_parity`` start
+  and shape each engine's fields. Whether the two channels run from one
+  raster or two is not specified.
+- Its own feed points. The drop was measured with a full set of 133 feed
+  points over the die of one engine (run warp_top-22). Both copies need the
+  same, and the two engines draw about 250 mW together on the workload
+  (twice the 125.2 mW of run warp_top-22).
+- Clocks and resets as one engine. Each copy has its own ``clk`` and
+  ``hclk`` pins and its own tree behind them. Whether the two copies take
+  one clock or two, and one reset or two, is not specified. Nothing in the
+  engine depends on the other copy's phase.
+- Test signals for both. Each copy has 18 chains, so the chip has 36.
+  How the chip joins them, and whether the two copies take one
+  ``test_mode`` and ``scan_en`` or two, is not specified.
+
+Open points
+-----------
+
+- The make targets of run warp_top-22 write no abstract LEF or Liberty of
+  the top.
+- The chip's side of each port budget, the spacing and channels around the
+  engines, and the chip's own share of the drop are not specified.
+- Only the R0 placement was measured, for pins and for the drop.
+- Crosstalk is not analysed at either level.
