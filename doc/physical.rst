@@ -1476,6 +1476,30 @@ Sign-off's own minimum period at slow is 7.2727 - 0.229 = 7.043 ns, so the
 slow view is 94 ps pessimistic on the worst path, whose last net has a slew
 of 1.87 ns at sign-off.
 
+``make views`` writes the same set for both levels into ``build/views/``,
+the top's included, from the final databases: SPEF extracted by openroad from
+the DEF as sign-off extracts, Liberty and LEF one corner a session, a
+netlist with the antenna diodes that the SPEF joins, and one SDC a mode
+written back from a timing session, which sources no file of this machine
+and states every budget as a number. ``make views-check`` checks them as an
+integrator would: each LEF against its DEF, each SDC standing alone, a
+timing arc on every Liberty pin, every net of the netlist annotated from
+each SPEF, and each level's slow view against the level's own timing, port
+by port. Each check was seen to fail on a damaged copy. On the layouts of
+runs warp_lane-14 and warp_top-22 the target fails, and the misses stay
+listed:
+
+- The views' clock-to-output arcs carry no derate, while their input
+  checks do. The lane's 14 outputs read 0.09 to 0.12 ns optimistic against
+  its own timing (up to 4.3 % in setup, 5.4 % in hold), the top's 145 up to
+  0.21 ns. The top's own flow and sign-off time the lanes through views
+  made the same way, so paths from lane outputs read about 0.1 ns kind
+  there; flat timing across both levels reads the netlists and is not
+  affected.
+- The top's view times ``rst_n`` as a plain clocked input and drops its
+  bound of 7.0 ns with clock latency ignored, 1.7 ns optimistic.
+- Inputs agree within 1.7 ps at both levels.
+
 Open points
 -----------
 
