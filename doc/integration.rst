@@ -713,10 +713,13 @@ DEF, the netlist and the flow's own SPEF, and the constraints are those of
 each mode in ``constraints/``. The flow's SPEF is one extraction for both
 corners and reads setup paths up to 0.45 ns faster than sign-off (physical
 design notes, "Flow timing against sign-off"), so chip timing should take
-the parasitics of each corner that the sign-off run writes. The make targets of run warp_top-22 write no
-abstract LEF and no Liberty views of the top. Until they do, an integrator
-who needs them must write them from the routed top, as the lane's are
-written.
+the parasitics of each corner that the sign-off run writes. ``make views``
+writes the top's abstract LEF, Liberty at three corners, SPEF as sign-off
+extracts it, netlist and one stand-alone SDC a mode. Its check still fails:
+the Liberty views are 0.09 to 0.21 ns optimistic on clock-to-output paths
+and 1.7 ns on ``rst_n`` (physical design notes, "Hand-off views"), so chip
+timing should add that margin on the engine's outputs until they are
+mended.
 
 Two engines on one chip
 -----------------------
@@ -757,8 +760,8 @@ copy:
 Open points
 -----------
 
-- The make targets of run warp_top-22 write no abstract LEF or Liberty of
-  the top.
+- The top's Liberty views are optimistic on clock-to-output paths and on
+  ``rst_n``, and their check fails.
 - The chip's side of each port budget, the spacing and channels around the
   engines, and the chip's own share of the drop are not specified.
 - Only the R0 placement was measured, for pins and for the drop.

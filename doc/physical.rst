@@ -1524,6 +1524,9 @@ Open points
   feeds, stand beside that station, about 2.8 mm west of the rest of the
   FIFO (run warp_top-22). Sign-off passes with them, but the placement
   follows the fan-out of one station bit rather than the FIFO.
+- The lanes' timing views carry no derate on their clock-to-output arcs, so
+  the top's own timing reads paths from lane outputs about 0.1 ns kind
+  (see "Hand-off views"). Flat timing, which reads the netlists, meets them.
 - The budgets' input and output delays still derive from the plan's wire
   lengths, which every bus now exceeds (see the bus plan). Flat timing meets
   every crossing with the real lengths.
