@@ -1,5 +1,5 @@
-# The project constraints count port budgets from a register that the timing
-# helper picks on the built tree. They are read here on the routed block, with
+# The project constraints count port budgets from a register that
+# at_mean_arrival picks on the built tree. They are read here on the routed block, with
 # its slow parasitics, and written back out, so that the hand-off copy holds
 # every budget as a plain number and reads no file outside itself.
 read_db $::env(DATABASE)
