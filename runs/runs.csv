@@ -97,3 +97,5 @@ warp_top-22,top,global route,0.99,0,,179,,,,result stations above their lanes; t
 warp_top-22,top,sign-off slack,0.751,0,0.082,,0,,,fifth layout: slack electrical sdc clocks constrained pass; worst data transition 0.880 ns; flow against sign-off within 0.001 ns
 warp_lane-14,lane,whole sign-off,0.398,0,0.010,,0,238049,15838,SIGNOFF PASS with --record; clean checkout of 4289a08
 warp_top-22,top,whole sign-off,0.751,0,0.082,,0,1427310,75417,SIGNOFF PASS with --record; clean checkout of 4289a08; own floorplan check failed on the parity of inverters on a scan net and was mended
+warp_lane-14,lane,whole sign-off,0.398,0,0.010,,0,238049,15838,make signoff from a clean checkout of bf91aec: SIGNOFF PASS (29 checks)
+warp_top-22,top,whole sign-off,0.751,0,0.082,,0,1427310,75417,make signoff from a clean checkout of bf91aec: SIGNOFF PASS (31 checks); own checks pass

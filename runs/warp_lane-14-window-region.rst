@@ -129,3 +129,9 @@ Its rtl check proves the netlist but for 180 of 5,319 compare points, which
 rest on random cycles; the project's own ``equiv-lane-full`` proves all of
 them on the same databases (verification notes, "Equivalence of the lane").
 Excerpts are in ``warp_lane-signoff-excerpts.txt``.
+
+``make signoff`` from a clean checkout of commit bf91aec, which holds the
+testbench of the mutant work, then rebuilt both levels byte for byte and
+passed in 61 minutes: ``SIGNOFF PASS warp_lane`` (29 checks, the record
+among them), ``SIGNOFF PASS warp_top`` (31 checks; mutants 27 of 30 and 19
+of 20), and every own check, the floorplan check with its parity mended.

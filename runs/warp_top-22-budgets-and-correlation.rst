@@ -200,3 +200,9 @@ scan net, and the check took the count of inverters for the parity. The
 check now takes the parity and passes on this layout. Flat timing
 (run flat-timing-4): func setup +0.801 ns at slow, hold +0.162 ns at fast,
 shift setup +2.773 ns. Excerpts are in ``warp_top-signoff-excerpts.txt``.
+
+``make signoff`` from a clean checkout of commit bf91aec, which holds the
+testbench of the mutant work, then rebuilt both levels byte for byte and
+passed in 61 minutes: ``SIGNOFF PASS warp_lane`` (29 checks, the record
+among them), ``SIGNOFF PASS warp_top`` (31 checks; mutants 27 of 30 and 19
+of 20), and every own check, the floorplan check with its parity mended.
