@@ -8,5 +8,5 @@ include $(sort $(wildcard tools/*.mk))
 .PHONY: all
 
 # Every result of the design, rebuilt from committed files: both levels to
-# GDS with the lane's hand-off views, the pictures and the timing reports.
-all: lane-final lane-views lane-routed-picture top-final top-timing top-picture
+# GDS, the pictures, the timing reports and both levels' hand-off views.
+all: lane-final lane-routed-picture top-final top-timing top-picture views

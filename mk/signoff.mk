@@ -4,7 +4,7 @@
 # the command runs on each level, then the project's own scripts. Every step
 # runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OWN := scan-shift-lane scan-shift-top sim-four-state flat-timing bus-plan latency-netlist lane-check top-check-own \
-	top-correlation equiv-lane-full
+	top-correlation equiv-lane-full views-check
 
 .PHONY: signoff signoff-lane signoff-top signoff-own
 
@@ -15,7 +15,7 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi
 
-signoff-lane: lane-final lane-views
+signoff-lane: lane-final
 	signoff run signoff/warp_lane.toml --out build/signoff_lane
 
 signoff-top: top-final

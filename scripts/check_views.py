@@ -422,13 +422,56 @@ def port_clocks(sdc, periods):
     return clocks
 
 
+def clock_insertion(liberty, level):
+    """The max_clock_tree_path of each clock pin of the block, at the least input transition."""
+    text = Path(liberty).read_text()
+    insertion = {}
+    for match in re.finditer(r"pin\s*\(\s*\"?([^\s\")]+)\"?\s*\)\s*\{", text):
+        body = text[match.end():]
+        following = re.search(r"\bpin\s*\(", body)
+        body = body[:following.start()] if following else body
+        arc = body.find("timing_type : max_clock_tree_path")
+        if arc < 0:
+            continue
+        end = body.find("timing()", arc)
+        # The harness drives the clock pin with an ideal edge, the tables' first column.
+        values = [float(group.split(",")[0]) for group in re.findall(r'values\("([^"]*)"\)', body[arc:end if end > 0 else None])]
+        if not values:
+            raise Unchecked(f"{liberty}: the max_clock_tree_path arc of {match.group(1)} has no values")
+        insertion[match.group(1)] = max(values)
+    if not insertion:
+        raise Unchecked(f"{liberty}: no clock pin of {level} has a max_clock_tree_path arc")
+    return insertion
+
+
+def latency_ignored(sdc):
+    """Ports under a max delay that ignores clock latency."""
+    ports = set()
+    for line in Path(sdc).read_text().replace("\\\n", " ").splitlines():
+        if line.startswith("set_max_delay") and "-ignore_clock_latency" in line:
+            ports.update(port_names(line))
+    return ports
+
+
 def check_own_timing(arguments, lef_signals, failures):
     work = Path(arguments.work)
     sdc = Path(arguments.views) / f"{arguments.level}_func.sdc"
+    # The block's timing model holds no derate on its delay arcs, so the
+    # integrator's derates apply to them as they do to any cell.
     own_sdc, periods = compare_constraints(sdc, derates=True)
-    model_sdc, _ = compare_constraints(sdc, derates=False)
+    model_sdc, _ = compare_constraints(sdc, derates=True)
     (work / "compare_own.sdc").write_text(own_sdc)
     (work / "compare_view.sdc").write_text(model_sdc)
+
+    # A check arc of the model counts from the block's clock pin. Under a
+    # bound that ignores clock latency, the block's own insertion delay must
+    # be taken off the view's slack.
+    insertion = clock_insertion(Path(arguments.views) / f"{arguments.level}_slow.lib", arguments.level)
+    offset_ports = latency_ignored(sdc)
+    offset = max(insertion.values())
+    if offset_ports:
+        print(f"clock insertion in the slow view: " + ", ".join(f"{pin} {value:.3f} ns" for pin, value in sorted(insertion.items()))
+              + f"; taken off the view's setup slack at {' '.join(sorted(offset_ports))}")
     (work / "harness.v").write_text(harness(lef_signals, arguments.level))
 
     own_lines, _ = run_timing(arguments, "slack", {
@@ -439,6 +482,9 @@ def check_own_timing(arguments, lef_signals, failures):
         "NETLIST": str(work / "harness.v"), "HARNESS": f"{arguments.level}_harness", "SDC": str(work / "compare_view.sdc")})
     own = port_slacks(own_lines)
     view = port_slacks(view_lines)
+    for name in offset_ports & set(view):
+        if view[name][0] is not None:
+            view[name][0] -= offset
     clocks = port_clocks(sdc, periods)
 
     rows = []
@@ -456,7 +502,14 @@ def check_own_timing(arguments, lef_signals, failures):
                 continue
             # Setup is judged against the port path's own time, the period less its slack.
             scale = period - mine if check == "setup" else max(abs(mine), 0.1)
-            rows.append((abs(mine - theirs) / scale, name, check, mine, theirs))
+            difference = abs(mine - theirs)
+            if name in offset_ports and check == "setup":
+                # The largest insertion of the tree stands in for that of the
+                # registers behind the port, so only an optimistic view counts.
+                print(f"{name}: own {mine:.3f} ns, view less the insertion {theirs:.3f} ns, "
+                      f"{mine - theirs:+.3f} ns pessimistic")
+                difference = max(0.0, theirs - mine)
+            rows.append((difference / scale, name, check, mine, theirs))
     table = work / f"{arguments.level}_view_against_own.tsv"
     with open(table, "w") as file:
         file.write("port\tcheck\town_ns\tview_ns\tdifference_ns\trelative\n")
