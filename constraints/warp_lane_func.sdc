@@ -35,29 +35,36 @@ set_load 0.020 [all_outputs]
 # PORT BUDGETS
 
 # Every budget counts from the mean clock arrival at the lane's registers.
+# Each is the largest delay that the routed top gives any of the four lanes,
+# plus 0.3 ns (physical design notes, "Budgets").
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# fill slice and address from the lane's fill station, at most 1.8 mm away
+# fill slice and address from the lane's fill station
 set fill_inputs [get_ports {fill_valid fill_bank[*] fill_addr[*] fill_data[*]}]
-set_input_delay {*}$outside -max 1.5 $fill_inputs
+set_input_delay {*}$outside -max 3.7 $fill_inputs
 set_input_delay {*}$outside -min 0.0 $fill_inputs
 
-# command and weights from the issue and weight registers, at most 2.2 mm away
-set command_inputs [get_ports {cmd_pixel cmd_bank_en[*] cmd_bank_row[*] cmd_bank_addr[*] cmd_offset[*] cmd_weight[*]}]
-set_input_delay {*}$outside -max 1.6 $command_inputs
+# command from the head register
+set command_inputs [get_ports {cmd_pixel cmd_bank_en[*] cmd_bank_row[*] cmd_bank_addr[*] cmd_offset[*]}]
+set_input_delay {*}$outside -max 4.8 $command_inputs
 set_input_delay {*}$outside -min 0.0 $command_inputs
 
-# lane reset register and its test bypass at the top, at most 2.2 mm away
-set_input_delay {*}$outside -max 1.8 [get_ports rst_n]
+# weights from the footprint unit's output register
+set weight_inputs [get_ports {cmd_weight[*]}]
+set_input_delay {*}$outside -max 5.4 $weight_inputs
+set_input_delay {*}$outside -min 0.0 $weight_inputs
+
+# lane reset register and its test bypass at the top
+set_input_delay {*}$outside -max 3.1 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # result station above the lane
-set_output_delay {*}$outside -max 0.9 [get_ports {res_data[*]}]
+set_output_delay {*}$outside -max 0.8 [get_ports {res_data[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {res_data[*]}]
 
 # scan chains straight from and to the engine's scan ports
-set_input_delay {*}$outside -max 4.1 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 5.2 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 3.4 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 4.6 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

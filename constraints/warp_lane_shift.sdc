@@ -38,10 +38,17 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set inputs [get_ports {rst_n fill_* cmd_* scan_in[*]}]
+set inputs [get_ports {rst_n fill_* cmd_*}]
 set_input_delay {*}$outside -max 8.0 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 
-set outputs [all_outputs]
+set outputs [get_ports {res_data[*]}]
 set_output_delay {*}$outside -max 8.0 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
+
+# The chains pass the engine's scan ports, which have 8.0 ns of their own,
+# and the top's wire: the largest delay of the routed top plus 0.3 ns.
+set_input_delay {*}$outside -max 9.6 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 9.7 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -65,7 +65,7 @@ set_input_delay {*}$bus -min 0.0 $bus_inputs
 set_output_delay {*}$bus -max 9.0 $bus_outputs
 set_output_delay {*}$bus -min 0.0 $bus_outputs
 
-# scan chains: chain 4 holds the hclk registers, the others clk registers
+# scan chains: chain 9 holds the hclk registers, the others clk registers
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
 set_input_delay {*}$core -max 3.6 $core_scan_inputs

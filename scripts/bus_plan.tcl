@@ -754,6 +754,90 @@ proc pins_named {names what} {
   return $pins
 }
 
+# Each lane port's budgets and reference register, and the clock
+# uncertainties, from the lane's stand-alone constraints.
+proc read_budgets {path} {
+  need_file $path "the lane's stand-alone constraints"
+  set file [open $path r]
+  set budgets {}
+  set setup ""
+  set hold ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^set_clock_uncertainty -(setup|hold) ([0-9.]+) clk$} $line - side value]} {
+      set $side $value
+    } elseif {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{clk\}\] -(min|max) .*-reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$} \
+        $line - direction value side reference port]} {
+      dict set budgets $port reference $reference
+      dict set budgets $port $side $value
+    } elseif {[regexp {^set_(input|output)_delay} $line]} {
+      fail "unparsed budget in $path: $line"
+    }
+  }
+  close $file
+  if {$setup eq "" || $hold eq "" || ![dict size $budgets]} {
+    fail "$path holds no clock uncertainty or no port budget"
+  }
+  set result {}
+  dict for {port entry} $budgets {
+    if {![dict exists $entry max] || ![dict exists $entry min]} {
+      fail "port $port has no maximum or no minimum budget in $path"
+    }
+    dict set result $port [list [dict get $entry reference] [dict get $entry max] [dict get $entry min]]
+  }
+  return [list $result $setup $hold]
+}
+
+# The lane's leaf pins on the net of a lane pin: the loads of an input, the
+# driver of an output.
+proc lane_cells {pin lane direction} {
+  # The lane's own net carries the pin's name inside the lane.
+  set net [get_nets -quiet [get_full_name $pin]]
+  if {[llength $net] != 1} {
+    fail "no net [get_full_name $pin] inside the lane"
+  }
+  set wanted [expr {$direction eq "in" ? "input" : "output"}]
+  set cells {}
+  foreach other [get_pins -of_objects $net] {
+    if {[get_property $other is_hierarchical]} continue
+    if {![string match $lane/* [get_full_name $other]]} continue
+    if {[get_property $other direction] eq $wanted} {
+      lappend cells $other
+    }
+  }
+  if {![llength $cells] || ($direction eq "out" && [llength $cells] != 1)} {
+    fail "[get_full_name $pin]: [llength $cells] lane cells on its net"
+  }
+  return $cells
+}
+
+# The latest (max) or earliest (min) time of a data pin on clk, rising or
+# falling, from report_arrival or report_required.
+proc data_time {command pin side} {
+  with_output_to_variable text [list $command -digits 6 $pin]
+  set times {}
+  foreach {- early late} [regexp -all -inline {\(clk [\^v]\) [rf] ([-0-9.]+):([-0-9.]+)} $text] {
+    lappend times [expr {$side eq "max" ? $late : $early}]
+  }
+  if {![llength $times]} {
+    fail "$command gives no time on clk at [get_full_name $pin]"
+  }
+  if {$command eq "report_arrival"} {
+    return [expr {$side eq "max" ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times]}]
+  }
+  # The tightest required time: the earliest for setup, the latest for hold.
+  return [expr {$side eq "max" ? [tcl::mathfunc::min {*}$times] : [tcl::mathfunc::max {*}$times]}]
+}
+
+# Early and late arrival of the rising clock edge at a register's clock pin.
+proc clock_arrival {name} {
+  set pin [pins_named [list $name] "reference register"]
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text - early late]} {
+    fail "no rising clk arrival at $name"
+  }
+  return [list $early $late]
+}
+
 if {$step eq "timing"} {
   need_env {MODE CORNER LEFS LIBS SDC TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF TOP_DATA}
   set mode $::env(MODE)
@@ -832,6 +916,58 @@ if {$step eq "timing"} {
         [lindex $crossing 0] [lindex $crossing 1] [lrange $inner 0 1]]
     }
   }
+  # BUDGET USE
+  # The lane's constraints count each port delay from the clock's arrival at
+  # a reference register of the lane. Here the same register's arrival in
+  # the whole engine is the origin: an input's delay is its latest (setup)
+  # or earliest (hold) arrival at the lane cells behind the pin, an output's
+  # the time that the top leaves after the lane cell that drives it. Both
+  # include the lane's own wire between that cell and its pin.
+  need_env {LANE_BUDGETS}
+  lassign [read_budgets $::env(LANE_BUDGETS)] budgets setup_margin hold_margin
+  set period [get_property [get_clocks clk] period]
+  foreach {bus patterns} $buses {
+    if {$bus ni [dict get $timed_in_mode $mode $delay]} continue
+    # In shift mode the lanes' reset comes unclocked from the rst_n port,
+    # under the top's own bound, so it uses no clocked budget.
+    if {$mode eq "shift" && $bus eq "reset"} continue
+    foreach lane $lanes {
+      set worst ""
+      set direction $::measured(top,$bus,$lane,direction)
+      foreach name $::measured(top,$bus,$lane,pins) {
+        set port [string range $name [string length $lane/] end]
+        if {![dict exists $budgets $port]} {
+          fail "the lane's constraints give port $port no budget"
+        }
+        lassign [dict get $budgets $port] reference budget_max budget_min
+        lassign [clock_arrival $lane/$reference] early late
+        set cells [lane_cells [pins_named [list $name] "$bus on $lane"] $lane $direction]
+        if {$direction eq "in"} {
+          set times [lmap pin $cells { data_time report_arrival $pin $delay }]
+          if {$delay eq "max"} {
+            set used [expr {[tcl::mathfunc::max {*}$times] - $late}]
+            set budget $budget_max
+          } else {
+            set used [expr {[tcl::mathfunc::min {*}$times] - $early}]
+            set budget $budget_min
+          }
+        } elseif {$delay eq "max"} {
+          set used [expr {$early + $period - $setup_margin - [data_time report_required [lindex $cells 0] max]}]
+          set budget $budget_max
+        } else {
+          set used [expr {$late + $hold_margin - [data_time report_required [lindex $cells 0] min]}]
+          set budget $budget_min
+        }
+        # Setup budgets bound the delay from above, hold budgets from below.
+        set spare [expr {$delay eq "max" ? $budget - $used : $used - $budget}]
+        if {$worst eq "" || $spare < [lindex $worst 0]} {
+          set worst [list $spare $used $budget $port]
+        }
+      }
+      set ::timed($mode,$corner,$bus,$lane,budget) $worst
+    }
+  }
+
   set ::timed($mode,$corner,inputs) [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(LANE_NETLIST) $::env(LANE_SPEF) $::env(SDC)]
   write_data $::env(OUT) timed
   puts "BUS PLAN TIMING $mode $corner MEASURED"
@@ -1037,6 +1173,43 @@ if {$step eq "report"} {
   }
   puts $report ""
 
+  # budgets
+  puts $report "BUDGET USE (ns)"
+  puts $report ""
+  puts $report "The lane's port delays as the engine gives them, against the lane's budgets in each mode. Setup at"
+  puts $report "slow: the largest delay; hold at fast: the smallest. Counted from the clock at the lane's reference"
+  puts $report "register, to the first lane cell behind an input pin or from the lane cell that drives an output."
+  puts $report ""
+  puts $report [format "%-6s %-12s %-8s %8s %8s %8s  %-18s %8s %8s %8s  %s" mode bus lane "setup" budget spare port \
+    "hold" budget spare port]
+  set short {}
+  foreach mode $modes {
+    foreach {bus patterns} $buses {
+      foreach lane $lanes {
+        set line [format "%-6s %-12s %-8s" $mode $bus $lane]
+        set timed_here 0
+        foreach corner {slow fast} {
+          if {![info exists timed($mode,$corner,$bus,$lane,budget)]} {
+            append line [format " %8s %8s %8s  %-18s" - - - -]
+            continue
+          }
+          set timed_here 1
+          lassign [need_key timed $mode,$corner,$bus,$lane,budget] spare used budget port
+          append line [format " %8.3f %8.3f %+8.3f  %-18s" $used $budget $spare [short_name $port]]
+          if {$spare < 0} {
+            lappend short "$mode [expr {$corner eq "slow" ? "setup" : "hold"}] $bus on $lane ([format %+.3f $spare])"
+          }
+        }
+        if {$timed_here} {
+          puts $report [string trimright $line]
+        }
+      }
+    }
+  }
+  puts $report ""
+  puts $report "budgets exceeded: [expr {[llength $short] ? [join $short {, }] : {none}}]"
+  puts $report ""
+
   # lane side
   puts $report "INSIDE THE LANE"
   puts $report ""
@@ -1062,6 +1235,9 @@ if {$step eq "report"} {
     puts $report [format "%-12s     repeater cells: %s" "" [expr {[llength $cells] ? [join $cells " "] : "none"}]]
   }
   close $report
+  if {[llength $short]} {
+    fail "the top exceeds [llength $short] lane budgets, see [file normalize $::env(REPORT)]"
+  }
   puts "BUS PLAN DONE: [file normalize $::env(REPORT)]"
   exit 0
 }

@@ -14,32 +14,43 @@ sdc = ["constraints/warp_lane_shift.sdc"]
 [timing]
 max_slew_ns = 1.0
 
-# Port budgets of the bus plan (physical design notes), which the SDCs must keep.
+# Port budgets of the bus plan (physical design notes, "Budgets"), which the SDCs must keep.
 [[timing.port]]
 name = ["fill_*"]
 modes = ["func"]
-input_ns = [0.0, 1.5]
+input_ns = [0.0, 3.7]
 
 [[timing.port]]
-name = ["cmd_*"]
+name = ["cmd_pixel", "cmd_bank_*", "cmd_offset*"]
 modes = ["func"]
-input_ns = [0.0, 1.6]
+input_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = ["cmd_weight*"]
+modes = ["func"]
+input_ns = [0.0, 5.4]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 1.8]
+input_ns = [0.0, 3.1]
 
 [[timing.port]]
 name = ["res_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.9]
+output_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 4.1]
-output_ns = [0.0, 3.4]
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 9.6]
+output_ns = [0.0, 9.7]
 
 [[timing.port]]
 name = ["*"]
