@@ -43,7 +43,7 @@ LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o check-klayout \
 	$(foreach hook,$(LANE_HOOKS),-o $(abspath $(hook)))
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views \
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final \
 	lane-timing lane-picture lane-routed-picture lane-check lane-early FORCE
 
 # CONTENT STAMPS
@@ -138,55 +138,6 @@ lane-final: lane-route $(LANE_STAMPS)/final
 
 $(LANE_RESULTS)/%.def: $(LANE_RESULTS)/%.odb
 	DATABASE=$< DEF=$@ $(LAYPNR) -exit flow/common/write_def.tcl > $@.log 2>&1
-
-# HAND-OFF VIEWS
-
-# LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of the
-# final lane, for the top level. Each Liberty view is written in a session of
-# its own: with several corners loaded, every view takes the slow corner's
-# clock to output, which hides hold misses at the top. The constraints lose
-# their driving cell first, which the timing model would otherwise count into
-# every arc. Each session reads its own corner's parasitics.
-LANE_HANDOFF := $(LANE_BUILD)/views
-LANE_HANDOFF_WORK := $(LANE_BUILD)/abstract
-LANE_HANDOFF_RESULTS := $(LANE_HANDOFF_WORK)/results/ihp-sg13g2/warp_lane/base
-LANE_HANDOFF_CORNERS := fast typ slow
-LANE_HANDOFF_FILES := $(LANE_HANDOFF)/warp_lane.lef $(LANE_HANDOFF)/warp_lane.gds $(LANE_HANDOFF)/warp_lane.v \
-	$(LANE_HANDOFF)/warp_lane.sdc \
-	$(foreach corner,$(LANE_HANDOFF_CORNERS),$(LANE_HANDOFF)/warp_lane_$(corner).lib $(LANE_HANDOFF)/warp_lane_$(corner).spef)
-
-LANE_HANDOFF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath $(LANE_CONFIG)) \
-	WORK_HOME=$(abspath $(LANE_HANDOFF_WORK)) \
-	OPENROAD_EXE=$(LAYPNR) \
-	NUM_CORES=$(NUM_CORES) \
-	ABSTRACT_SOURCE=6_final
-
-lane-views: lane-final $(LANE_HANDOFF_FILES)
-
-$(LANE_HANDOFF_FILES) &: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc $(LANE_RESULTS)/6_final.gds \
-		flow/common/write_spef.tcl
-	rm -rf $(LANE_HANDOFF_WORK)
-	mkdir -p $(LANE_HANDOFF_RESULTS) $(LANE_HANDOFF)
-	DATABASE=$(LANE_RESULTS)/6_final.odb SPEF=$(abspath $(LANE_HANDOFF))/warp_lane \
-	PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYPNR) -exit flow/common/write_spef.tcl > $(LANE_HANDOFF_WORK)/spef.log 2>&1 \
-	  || { tail -20 $(LANE_HANDOFF_WORK)/spef.log; exit 1; }
-	cp $(LANE_RESULTS)/6_final.odb $(LANE_HANDOFF_RESULTS)/
-	sed '/set_driving_cell/d' $(LANE_RESULTS)/6_final.sdc > $(LANE_HANDOFF_RESULTS)/6_final.sdc
-	for corner in $(LANE_HANDOFF_CORNERS); do \
-	  cp $(LANE_HANDOFF)/warp_lane_$$corner.spef $(LANE_HANDOFF_RESULTS)/6_final.spef; \
-	  $(LANE_HANDOFF_FLOW) CORNERS=$$corner do-generate_abstract > $(LANE_HANDOFF_WORK)/abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(LANE_HANDOFF_WORK)/abstract_$$corner.log; exit 1; }; \
-	  grep -q "read_spef" $(LANE_HANDOFF_WORK)/abstract_$$corner.log \
-	    || { echo "the $$corner view was written without parasitics"; exit 1; }; \
-	  cp $(LANE_HANDOFF_RESULTS)/warp_lane_$$corner.lib $(LANE_HANDOFF)/; \
-	done
-	cp $(LANE_HANDOFF_RESULTS)/warp_lane.lef $(LANE_HANDOFF)/
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_HANDOFF)/warp_lane.gds
-	cp $(LANE_RESULTS)/6_final.v $(LANE_HANDOFF)/warp_lane.v
-	cp $(LANE_RESULTS)/6_final.sdc $(LANE_HANDOFF)/warp_lane.sdc
-	ls -l $(LANE_HANDOFF)
 
 # REPORTS
 

@@ -20,26 +20,30 @@ TOP_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # LANE VIEWS
 
-# The lane's LEF and timing views come from its routed database and the
-# parasitics that its flow extracted there. The flow's abstract step writes
-# them here, one corner at a time: with several corners loaded every view
-# takes the slow clock to output. The constraints lose their driving cell
-# first, which the timing model would otherwise count into every arc. Each
-# view then takes the lane's port budgets as its pins' limits. The
-# lane's hand-off views in build/flow_lane/views/ are not used: their slow
-# SPEF, from the kit's maximum rules, puts the lane's own worst path at
-# 16.1 ns, where sign-off's extraction of the same layout gives 7.4 ns (run
-# warp_top-10). The GDS is the one that the lane's sign-off checked.
+# The lane's LEF and timing views come from its routed database, with
+# parasitics that openroad extracts from its DEF as sign-off does, one file a
+# corner. The flow's abstract step writes them here, one corner a session:
+# with several corners loaded every view takes the slow clock to output. The
+# constraints lose their driving cell first, which the timing model would
+# otherwise count into every arc. Each view then takes the lane's port
+# budgets as its pins' limits. These are also the lane's hand-off views. The
+# lane flow's own final SPEF is not used: its views read lane input holds up
+# to 0.08 ns and the internal worst path 0.21 ns kinder than the lane's own
+# timing on sign-off's extraction. The GDS is the one that the lane's
+# sign-off checked.
 LANE_WORK ?= build/flow_lane
 LANE_SOURCE := $(LANE_WORK)/results/ihp-sg13g2/warp_lane/base
 LANE_STAGE ?= 6_final
 # CI synthesizes the top against the placed lane, which has no parasitics yet.
-LANE_VIEW_SPEF := $(if $(filter 6_final,$(LANE_STAGE)),$(LANE_SOURCE)/$(LANE_STAGE).spef)
+LANE_VIEW_DEF := $(if $(filter 6_final,$(LANE_STAGE)),$(LANE_SOURCE)/$(LANE_STAGE).def)
+LANE_VIEW_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 LANE_ABSTRACT := $(TOP_BUILD)/lane_abstract
 LANE_ABSTRACT_RESULTS := $(LANE_ABSTRACT)/results/ihp-sg13g2/warp_lane/base
 LANE_VIEWS := $(TOP_BUILD)/lane_views
 LANE_GDS := $(LANE_SOURCE)/6_final.gds
-LANE_VIEW_FILES := $(LANE_VIEWS)/warp_lane.lef $(foreach corner,slow fast typ,$(LANE_VIEWS)/warp_lane_$(corner).lib)
+LANE_VIEW_FILES := $(LANE_VIEWS)/warp_lane.lef $(foreach corner,slow fast typ,$(LANE_VIEWS)/warp_lane_$(corner).lib) \
+	$(if $(LANE_VIEW_DEF),$(foreach corner,slow fast typ,$(LANE_VIEWS)/warp_lane_$(corner).spef))
 
 LANE_ABSTRACT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/warp_lane/config.mk) \
@@ -80,18 +84,22 @@ top-lane-views: $(LANE_VIEW_FILES)
 # The views follow the content of the lane's stage and its name, not the
 # files' times: views written later from the placed lane would otherwise
 # stand in for the routed one.
-$(eval $(call top_stamp,lane_views,NONE,$(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_SOURCE)/$(LANE_STAGE).sdc $(LANE_VIEW_SPEF) \
-	scripts/lane_view_budgets.py constraints/warp_lane_func.sdc,))
+$(eval $(call top_stamp,lane_views,NONE,$(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_SOURCE)/$(LANE_STAGE).sdc $(LANE_VIEW_DEF) \
+	$(if $(LANE_VIEW_DEF),flow/common/write_spef.tcl) scripts/lane_view_budgets.py constraints/warp_lane_func.sdc,))
 
 $(LANE_VIEW_FILES) &: $(TOP_STAMPS)/lane_views
-	rm -rf $(LANE_ABSTRACT)
+	rm -rf $(LANE_ABSTRACT) $(LANE_VIEWS)
 	mkdir -p $(LANE_ABSTRACT_RESULTS) $(LANE_VIEWS)
-	cp $(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_VIEW_SPEF) $(LANE_ABSTRACT_RESULTS)/
+	cp $(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_ABSTRACT_RESULTS)/
 	sed '/set_driving_cell/d' $(LANE_SOURCE)/$(LANE_STAGE).sdc > $(LANE_ABSTRACT_RESULTS)/$(LANE_STAGE).sdc
+	$(if $(LANE_VIEW_DEF),DEF=$(LANE_VIEW_DEF) LEFS="$(LANE_VIEW_LEFS)" SPEF=$(abspath $(LANE_VIEWS))/warp_lane \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/common/write_spef.tcl \
+	  > $(LANE_ABSTRACT)/spef.log 2>&1 || { tail -20 $(LANE_ABSTRACT)/spef.log; exit 1; })
 	for corner in fast typ slow; do \
+	  $(if $(LANE_VIEW_DEF),cp $(LANE_VIEWS)/warp_lane_$$corner.spef $(LANE_ABSTRACT_RESULTS)/$(LANE_STAGE).spef;) \
 	  $(LANE_ABSTRACT_FLOW) CORNERS=$$corner do-generate_abstract > $(LANE_ABSTRACT)/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_ABSTRACT)/abstract_$$corner.log; exit 1; }; \
-	  $(if $(LANE_VIEW_SPEF),grep -q "read_spef" $(LANE_ABSTRACT)/abstract_$$corner.log \
+	  $(if $(LANE_VIEW_DEF),grep -q "read_spef" $(LANE_ABSTRACT)/abstract_$$corner.log \
 	    || { echo "the $$corner view was written without parasitics"; exit 1; };) \
 	  cp $(LANE_ABSTRACT_RESULTS)/warp_lane_$$corner.lib $(LANE_VIEWS)/; \
 	done

@@ -21,7 +21,7 @@ OWN_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_
 OWN_TOP_SIGNOFF ?= build/signoff_top
 OWN_LANE_SIGNOFF ?= build/signoff_lane
 OWN_TOP_RESULTS ?= build/flow_top/results/ihp-sg13g2/warp_top/base
-OWN_LANE_VIEWS ?= build/flow_lane/views
+OWN_LANE_VIEWS ?= build/views/warp_lane
 OWN_CORNER_slow := slow_1p08V_125C
 OWN_CORNER_fast := fast_1p32V_m40C
 
@@ -30,7 +30,7 @@ OWN_LANE_FROM := sign-off run $(OWN_LANE_SIGNOFF)
 OWN_LANE_NETLIST := $(OWN_LANE_SIGNOFF)/layout/final.v
 own_lane_spef = $(OWN_LANE_SIGNOFF)/parasitics/$(OWN_CORNER_$(1)).spef
 else
-OWN_LANE_FROM := lane flow's views $(OWN_LANE_VIEWS)
+OWN_LANE_FROM := lane hand-off views $(OWN_LANE_VIEWS)
 OWN_LANE_NETLIST := $(OWN_LANE_VIEWS)/warp_lane.v
 own_lane_spef = $(OWN_LANE_VIEWS)/warp_lane_$(1).spef
 endif
@@ -160,6 +160,8 @@ BUS_PLAN_INPUTS := $(BUS_PLAN_DIR)/inputs
 BUS_PLAN_REPORT ?= $(BUS_PLAN_DIR)/bus_plan.rpt
 BUS_PLAN_DAMAGE ?=
 BUS_PLAN_LANE_LEF ?= build/flow_top/lane_views/warp_lane.lef
+# The lane's budgets as plain numbers, from its stand-alone constraints.
+BUS_PLAN_BUDGETS ?= build/views/warp_lane/warp_lane
 OWN_LANE_RESULTS ?= build/flow_lane/results/ihp-sg13g2/warp_lane/base
 
 ifneq ($(wildcard $(OWN_TOP_SIGNOFF)/layout/final.v),)
@@ -186,11 +188,11 @@ define bus_plan_timing
 	@$(call bus_plan_step,timing,$(1)_$(2),MODE=$(1) CORNER=$(2) LEFS="$(FLAT_LEFS)" LIBS="$(call flat_libs,$(2))" \
 	  SDC=constraints/warp_top_$(1).sdc TOP_NETLIST=$(BUS_PLAN_INPUTS)/warp_top.v TOP_SPEF=$(BUS_PLAN_INPUTS)/warp_top_$(2).spef \
 	  LANE_NETLIST=$(BUS_PLAN_INPUTS)/warp_lane.v LANE_SPEF=$(BUS_PLAN_INPUTS)/warp_lane_$(2).spef \
-	  TOP_DATA=$(BUS_PLAN_DIR)/top.data OUT=$(BUS_PLAN_DIR)/$(1)_$(2).data)
+	  TOP_DATA=$(BUS_PLAN_DIR)/top.data LANE_BUDGETS=$(BUS_PLAN_BUDGETS)_$(1).sdc OUT=$(BUS_PLAN_DIR)/$(1)_$(2).data)
 
 endef
 
-bus-plan:
+bus-plan: $(BUS_PLAN_BUDGETS)_func.sdc $(BUS_PLAN_BUDGETS)_shift.sdc
 	rm -rf $(BUS_PLAN_DIR)
 	mkdir -p $(BUS_PLAN_INPUTS)
 	@echo "top:  $(OWN_TOP_FROM), $(BUS_PLAN_TOP_DEF)"

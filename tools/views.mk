@@ -11,12 +11,6 @@ VIEWS_MODES := func shift
 
 views_src_warp_lane = $(LANE_RESULTS)
 views_src_warp_top = $(TOP_RESULTS)
-views_config_warp_lane = $(LANE_CONFIG)
-views_config_warp_top = $(TOP_CONFIG)
-views_flow_warp_lane =
-views_flow_warp_top = LANE_VIEWS=$(abspath $(LANE_VIEWS)) LANE_GDS=$(abspath $(LANE_GDS)) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST))
-views_lefs_warp_lane = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(LANE_BANK_LEF)
-views_lefs_warp_top = $(TOP_LEFS)
 views_libs_warp_lane = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(LANE_BANK)_slow_1p08V_125C.lib
 views_libs_warp_top = $(TOP_SLOW_LIBS)
 
@@ -36,45 +30,16 @@ views: $(VIEWS_STAGES)
 # with several corners loaded, every view takes the slow clock to output,
 # which hides hold misses at the next level up. The constraints lose their
 # driving cell first, which the timing model would otherwise count into
-# every arc.
+# every arc. The lane's LEF, Liberty and SPEF are the ones that the top's
+# flow and sign-off read, written the same way.
 
 # $(1) level
-define views_level
-$(call views_files,$(1)) &: $(views_src_$(1))/6_final.odb $(views_src_$(1))/6_final.def $(views_src_$(1))/6_final.gds \
-		$(views_src_$(1))/6_final.sdc \
-		flow/common/write_spef.tcl flow/common/write_views_sdc.tcl flow/common/write_views_netlist.tcl tools/views.mk
-	rm -rf $(VIEWS_WORK)/$(1) $(VIEWS)/$(1)
-	mkdir -p $(VIEWS_WORK)/$(1)/results/ihp-sg13g2/$(1)/base $(VIEWS)/$(1)
-
-	DEF=$(views_src_$(1))/6_final.def LEFS="$(views_lefs_$(1))" SPEF=$(VIEWS)/$(1)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD) -no_splash -threads $(VIEWS_CORES) -exit flow/common/write_spef.tcl > $(VIEWS_WORK)/$(1)/spef.log 2>&1 \
-	  || { tail -20 $(VIEWS_WORK)/$(1)/spef.log; exit 1; }
-
-	cp $(views_src_$(1))/6_final.odb $(VIEWS_WORK)/$(1)/results/ihp-sg13g2/$(1)/base/
-	sed '/set_driving_cell/d' $(views_src_$(1))/6_final.sdc > $(VIEWS_WORK)/$(1)/results/ihp-sg13g2/$(1)/base/6_final.sdc
-	for corner in $(VIEWS_CORNERS); do \
-	  cp $(VIEWS)/$(1)/$(1)_$$$$corner.spef $(VIEWS_WORK)/$(1)/results/ihp-sg13g2/$(1)/base/6_final.spef; \
-	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	    DESIGN_CONFIG=$(abspath $(views_config_$(1))) \
-	    WORK_HOME=$(abspath $(VIEWS_WORK)/$(1)) \
-	    OPENROAD_EXE=$(LAYPNR) \
-	    NUM_CORES=$(VIEWS_CORES) \
-	    ABSTRACT_SOURCE=6_final \
-	    CORNERS=$$$$corner \
-	    $(views_flow_$(1)) \
-	    do-generate_abstract > $(VIEWS_WORK)/$(1)/abstract_$$$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/$(1)/abstract_$$$$corner.log; exit 1; }; \
-	  grep -q "read_spef" $(VIEWS_WORK)/$(1)/abstract_$$$$corner.log \
-	    || { echo "the $(1) $$$$corner view was written without parasitics"; exit 1; }; \
-	  cp $(VIEWS_WORK)/$(1)/results/ihp-sg13g2/$(1)/base/$(1)_$$$$corner.lib $(VIEWS)/$(1)/; \
-	done
-	cp $(VIEWS_WORK)/$(1)/results/ihp-sg13g2/$(1)/base/$(1).lef $(VIEWS)/$(1)/
-
+define views_sdc_netlist
 	for mode in $(VIEWS_MODES); do \
 	  DATABASE=$(views_src_$(1))/6_final.odb LIBS="$(views_libs_$(1))" SPEF=$(VIEWS)/$(1)/$(1)_slow.spef \
-	  SDC=constraints/$(1)_$$$$mode.sdc OUTPUT=$(VIEWS)/$(1)/$(1)_$$$$mode.sdc \
-	    $(LAYPNR) -threads $(VIEWS_CORES) -exit flow/common/write_views_sdc.tcl > $(VIEWS_WORK)/$(1)/sdc_$$$$mode.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/$(1)/sdc_$$$$mode.log; exit 1; }; \
+	  SDC=constraints/$(1)_$$mode.sdc OUTPUT=$(VIEWS)/$(1)/$(1)_$$mode.sdc \
+	    $(LAYPNR) -threads $(VIEWS_CORES) -exit flow/common/write_views_sdc.tcl > $(VIEWS_WORK)/$(1)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/$(1)/sdc_$$mode.log; exit 1; }; \
 	done
 
 	cp $(views_src_$(1))/6_final.gds $(VIEWS)/$(1)/$(1).gds
@@ -83,8 +48,44 @@ $(call views_files,$(1)) &: $(views_src_$(1))/6_final.odb $(views_src_$(1))/6_fi
 	  || { tail -20 $(VIEWS_WORK)/$(1)/netlist.log; exit 1; }
 endef
 
-$(eval $(call views_level,warp_lane))
-$(eval $(call views_level,warp_top))
+$(call views_files,warp_lane) &: $(LANE_VIEW_FILES) $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds \
+		flow/common/write_views_sdc.tcl flow/common/write_views_netlist.tcl tools/views.mk
+	rm -rf $(VIEWS_WORK)/warp_lane $(VIEWS)/warp_lane
+	mkdir -p $(VIEWS_WORK)/warp_lane $(VIEWS)/warp_lane
+	cp $(LANE_VIEWS)/warp_lane.lef $(foreach corner,$(VIEWS_CORNERS),$(LANE_VIEWS)/warp_lane_$(corner).lib \
+	  $(LANE_VIEWS)/warp_lane_$(corner).spef) $(VIEWS)/warp_lane/
+	$(call views_sdc_netlist,warp_lane)
+
+$(call views_files,warp_top) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds \
+		$(TOP_RESULTS)/6_final.sdc $(LANE_VIEW_FILES) \
+		flow/common/write_spef.tcl flow/common/write_views_sdc.tcl flow/common/write_views_netlist.tcl tools/views.mk
+	rm -rf $(VIEWS_WORK)/warp_top $(VIEWS)/warp_top
+	mkdir -p $(VIEWS_WORK)/warp_top/results/ihp-sg13g2/warp_top/base $(VIEWS)/warp_top
+
+	DEF=$(TOP_RESULTS)/6_final.def LEFS="$(TOP_LEFS)" SPEF=$(VIEWS)/warp_top/warp_top PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_splash -threads $(VIEWS_CORES) -exit flow/common/write_spef.tcl > $(VIEWS_WORK)/warp_top/spef.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/warp_top/spef.log; exit 1; }
+
+	cp $(TOP_RESULTS)/6_final.odb $(VIEWS_WORK)/warp_top/results/ihp-sg13g2/warp_top/base/
+	sed '/set_driving_cell/d' $(TOP_RESULTS)/6_final.sdc > $(VIEWS_WORK)/warp_top/results/ihp-sg13g2/warp_top/base/6_final.sdc
+	for corner in $(VIEWS_CORNERS); do \
+	  cp $(VIEWS)/warp_top/warp_top_$$corner.spef $(VIEWS_WORK)/warp_top/results/ihp-sg13g2/warp_top/base/6_final.spef; \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
+	    WORK_HOME=$(abspath $(VIEWS_WORK)/warp_top) \
+	    OPENROAD_EXE=$(LAYPNR) \
+	    NUM_CORES=$(VIEWS_CORES) \
+	    ABSTRACT_SOURCE=6_final \
+	    CORNERS=$$corner \
+	    LANE_VIEWS=$(abspath $(LANE_VIEWS)) LANE_GDS=$(abspath $(LANE_GDS)) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
+	    do-generate_abstract > $(VIEWS_WORK)/warp_top/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/warp_top/abstract_$$corner.log; exit 1; }; \
+	  grep -q "read_spef" $(VIEWS_WORK)/warp_top/abstract_$$corner.log \
+	    || { echo "the warp_top $$corner view was written without parasitics"; exit 1; }; \
+	  cp $(VIEWS_WORK)/warp_top/results/ihp-sg13g2/warp_top/base/warp_top_$$corner.lib $(VIEWS)/warp_top/; \
+	done
+	cp $(VIEWS_WORK)/warp_top/results/ihp-sg13g2/warp_top/base/warp_top.lef $(VIEWS)/warp_top/
+	$(call views_sdc_netlist,warp_top)
 
 # CHECKS
 
@@ -94,7 +95,7 @@ $(eval $(call views_level,warp_top))
 VIEWS_CHECK_WORK ?= $(VIEWS_WORK)/check
 VIEWS_TIMING = $(LAYPNR) -threads $(VIEWS_CORES) -exit
 
-views-check:
+views-check: views
 	status=0; \
 	$(PYTHON) scripts/check_views.py warp_lane $(VIEWS)/warp_lane $(LANE_RESULTS)/6_final.def \
 	  --supply-layer TopMetal1 --timing "$(VIEWS_TIMING)" --libs "$(views_libs_warp_lane)" \
