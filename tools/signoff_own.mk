@@ -16,35 +16,38 @@ OWN_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_
 
 # LEVELS
 
-# Each level's netlist and parasitics come from its whole sign-off run when
-# that has written them, and from the level's own flow otherwise.
+# Each level's netlist is its hand-off netlist, written from the final
+# database with the antenna diodes that the parasitics join. Its parasitics
+# are those of its whole sign-off run, where that run has left them, and the
+# hand-off SPEF otherwise, which is extracted the same way. The DEF is the
+# one that sign-off reads.
 OWN_TOP_SIGNOFF ?= build/signoff_top
 OWN_LANE_SIGNOFF ?= build/signoff_lane
 OWN_TOP_RESULTS ?= build/flow_top/results/ihp-sg13g2/warp_top/base
+OWN_LANE_RESULTS ?= build/flow_lane/results/ihp-sg13g2/warp_lane/base
+OWN_TOP_VIEWS ?= build/views/warp_top
 OWN_LANE_VIEWS ?= build/views/warp_lane
 OWN_CORNER_slow := slow_1p08V_125C
 OWN_CORNER_fast := fast_1p32V_m40C
 
-ifneq ($(wildcard $(OWN_LANE_SIGNOFF)/layout/final.v),)
-OWN_LANE_FROM := sign-off run $(OWN_LANE_SIGNOFF)
-OWN_LANE_NETLIST := $(OWN_LANE_SIGNOFF)/layout/final.v
+OWN_LANE_NETLIST := $(OWN_LANE_VIEWS)/warp_lane.v
+ifneq ($(wildcard $(OWN_LANE_SIGNOFF)/parasitics/$(OWN_CORNER_slow).spef),)
+OWN_LANE_FROM := netlist $(OWN_LANE_NETLIST), parasitics of sign-off run $(OWN_LANE_SIGNOFF)
 own_lane_spef = $(OWN_LANE_SIGNOFF)/parasitics/$(OWN_CORNER_$(1)).spef
 else
-OWN_LANE_FROM := lane hand-off views $(OWN_LANE_VIEWS)
-OWN_LANE_NETLIST := $(OWN_LANE_VIEWS)/warp_lane.v
+OWN_LANE_FROM := hand-off netlist and parasitics $(OWN_LANE_VIEWS)
 own_lane_spef = $(OWN_LANE_VIEWS)/warp_lane_$(1).spef
 endif
 
-ifneq ($(wildcard $(OWN_TOP_SIGNOFF)/layout/final.v),)
-OWN_TOP_FROM := sign-off run $(OWN_TOP_SIGNOFF)
-OWN_TOP_NETLIST := $(OWN_TOP_SIGNOFF)/layout/final.v
+ifneq ($(wildcard $(OWN_TOP_RESULTS)/6_final.def),)
+OWN_TOP_NETLIST := $(OWN_TOP_VIEWS)/warp_top.v
+ifneq ($(wildcard $(OWN_TOP_SIGNOFF)/parasitics/$(OWN_CORNER_slow).spef),)
+OWN_TOP_FROM := netlist $(OWN_TOP_NETLIST), parasitics of sign-off run $(OWN_TOP_SIGNOFF)
 own_top_spef = $(OWN_TOP_SIGNOFF)/parasitics/$(OWN_CORNER_$(1)).spef
-else ifneq ($(wildcard $(OWN_TOP_RESULTS)/6_final.v),)
-# The flow extracts the top once, with one set of rules, so its SPEF serves
-# both corners. Its netlist leaves out the antenna diodes that the SPEF joins.
-OWN_TOP_FROM := top flow's final stage $(OWN_TOP_RESULTS)
-OWN_TOP_NETLIST := $(OWN_TOP_RESULTS)/6_final.v
-own_top_spef = $(OWN_TOP_RESULTS)/6_final.spef
+else
+OWN_TOP_FROM := hand-off netlist and parasitics $(OWN_TOP_VIEWS)
+own_top_spef = $(OWN_TOP_VIEWS)/warp_top_$(1).spef
+endif
 else
 OWN_TOP_FROM := none
 endif
@@ -102,7 +105,7 @@ define flat_corner_mode
 
 endef
 
-flat-timing:
+flat-timing: $(OWN_LANE_NETLIST) $(if $(filter placed,$(FLAT_TOP)),,$(OWN_TOP_NETLIST))
 	rm -rf $(FLAT_DIR)
 	mkdir -p $(FLAT_INPUTS)
 	@echo "top:  $(FLAT_TOP_FROM)"
@@ -162,18 +165,9 @@ BUS_PLAN_DAMAGE ?=
 BUS_PLAN_LANE_LEF ?= build/flow_top/lane_views/warp_lane.lef
 # The lane's budgets as plain numbers, from its stand-alone constraints.
 BUS_PLAN_BUDGETS ?= build/views/warp_lane/warp_lane
-OWN_LANE_RESULTS ?= build/flow_lane/results/ihp-sg13g2/warp_lane/base
 
-ifneq ($(wildcard $(OWN_TOP_SIGNOFF)/layout/final.v),)
-BUS_PLAN_TOP_DEF := $(OWN_TOP_SIGNOFF)/layout/final.def
-else
 BUS_PLAN_TOP_DEF := $(OWN_TOP_RESULTS)/6_final.def
-endif
-ifneq ($(wildcard $(OWN_LANE_SIGNOFF)/layout/final.v),)
-BUS_PLAN_LANE_DEF := $(OWN_LANE_SIGNOFF)/layout/final.def
-else
 BUS_PLAN_LANE_DEF := $(OWN_LANE_RESULTS)/6_final.def
-endif
 
 # $(1) file, $(2) its copy
 bus_plan_copy = if [ -f "$(1)" ]; then cp -p $(1) $(2); else echo "BUS PLAN FAIL: no file '$(1)'"; exit 1; fi
@@ -192,7 +186,7 @@ define bus_plan_timing
 
 endef
 
-bus-plan: $(BUS_PLAN_BUDGETS)_func.sdc $(BUS_PLAN_BUDGETS)_shift.sdc
+bus-plan: $(BUS_PLAN_BUDGETS)_func.sdc $(BUS_PLAN_BUDGETS)_shift.sdc $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST)
 	rm -rf $(BUS_PLAN_DIR)
 	mkdir -p $(BUS_PLAN_INPUTS)
 	@echo "top:  $(OWN_TOP_FROM), $(BUS_PLAN_TOP_DEF)"
@@ -252,7 +246,7 @@ LATENCY_TOP_NETLIST := $(OWN_TOP_NETLIST)
 LATENCY_TOP_FROM := $(OWN_TOP_FROM)
 endif
 
-latency-netlist:
+latency-netlist: $(OWN_LANE_NETLIST) $(filter-out $(LATENCY_DIR)/%,$(LATENCY_TOP_NETLIST))
 	rm -rf $(LATENCY_DIR)
 	mkdir -p $(LATENCY_DIR)/placed
 	@echo "top:  $(LATENCY_TOP_FROM)"
