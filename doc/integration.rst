@@ -10,7 +10,7 @@ north.
 
 These notes give what the chip must provide and what it must leave alone.
 Figures name the run or the document section that they come from. The
-layout figures are read from the routed top of run warp_top-22, the one
+layout figures are read from the routed top of run warp_top-23, the one
 that passed sign-off, and its DEF (``6_final.def`` of the top flow) was
 read with a short script for the pin places and the straps. Where the
 project's documents do not settle a point, we say that it is not specified.
@@ -19,7 +19,7 @@ Outline and placement
 ---------------------
 
 The die is 3,878.88 x 1,549.80 um (6,011,488 um2, 2.503 : 1), long side west
-to east (README, "Targets and results", run warp_top-22). Its sizes are
+to east (README, "Targets and results", run warp_top-23). Its sizes are
 derived in the physical design notes ("Top level as placed").
 
 .. list-table::
@@ -62,7 +62,7 @@ from west to east every 30 um. The chip must therefore route no signal over
 the block. TopMetal2 over the
 block carries chip power only, and the chip joins it on the straps
 described under `Power`_. Sign-off's routing check found no net above
-TopMetal1 and no supply above TopMetal2 (run warp_top-22).
+TopMetal1 and no supply above TopMetal2 (run warp_top-23).
 
 Pins
 ----
@@ -360,13 +360,14 @@ The straps of the two nets alternate every 30 um.
 
 The chip's grid must join every strap of both nets, from bumps or a chip
 grid at least as dense as the one that the drop was measured with. In run
-warp_top-22 the drop was measured from bumps on a square grid of 200 um,
+warp_top-23 the drop was measured from bumps on a square grid of 200 um,
 centred on the die, VDD and VSS in a checkerboard: 19 columns by 7 rows, 67
 VDD and 66 VSS feed points, each on the nearest strap of its own net and at
 most 30 um from the bump's centre (physical design notes, "Bump plan and
 drop"). The feed points in the sign-off configuration are written by
 ``flow/warp_top/bump_plan.tcl`` from the routed DEF, and the script gives
-the same 133 points again on the DEF of that run. A chip that feeds the
+the same 133 points again on the DEF of that run, whose straps are those
+of run warp_top-22 unchanged. A chip that feeds the
 straps more sparsely than this has no measured drop.
 
 The specification limits the static drop to 3 % a rail, split as 1.5 % in
@@ -377,24 +378,24 @@ design notes, "Power grid").
    :header-rows: 1
 
    * - rail
-     - top, run warp_top-22
-     - lane, run warp_lane-14
+     - top, run warp_top-23
+     - lane, run warp_lane-15
      - both levels added
    * - VDD
-     - 0.085 % (1.02 mV), 5.7 % of its 1.5 %
-     - 0.057 % (0.68 mV), 3.8 % of its 1.5 %
-     - 0.142 %, 4.7 % of 3 %
+     - 0.080 % (0.95 mV), 5.3 % of its 1.5 %
+     - 0.040 % (0.48 mV), 2.7 % of its 1.5 %
+     - 0.120 %, 4.0 % of 3 %
    * - VSS
-     - 0.088 % (1.06 mV), 5.9 % of its 1.5 %
-     - 0.045 % (0.54 mV), 3.0 % of its 1.5 %
-     - 0.133 %, 4.4 % of 3 %
+     - 0.087 % (1.04 mV), 5.8 % of its 1.5 %
+     - 0.038 % (0.45 mV), 2.5 % of its 1.5 %
+     - 0.125 %, 4.2 % of 3 %
 
 The sum takes each level's worst point, which need not lie in the same
 place, so it is an upper bound. The lane's figure is measured with ideal
 supplies on every one of its TopMetal1 straps (physical design notes,
 "Power grid"), and the top's with ideal supplies at the feed points above. The power behind both is that of the
-workload run: 125.2 mW for the whole engine, 64.8 mW of it in the SRAMs and
-lanes (run warp_top-22), and 15.4 mW in one lane (run warp_lane-14).
+workload run: 125.3 mW for the whole engine, 65.1 mW of it in the SRAMs and
+lanes (run warp_top-23), and 15.5 mW in one lane (run warp_lane-15).
 
 The drop of the chip's own grid and package up to the feed points is not
 part of either figure. The specification sets aside no share of the 3 % for
@@ -414,15 +415,15 @@ Clocks
    * - ``clk``
      - 137.5 MHz (7.2727 ns)
      - 25 MHz (40 ns)
-     - 1.915 / 1.237 / 0.855
-     - 0.107, limit 0.5
+     - 2.214 / 1.422 / 0.970
+     - 0.086, limit 0.5
    * - ``hclk``
      - 50 MHz (20 ns)
      - 25 MHz (40 ns)
-     - 0.345 / 0.226 / 0.160
-     - 0.004, limit 0.6
+     - 0.378 / 0.249 / 0.176
+     - 0.006, limit 0.6
 
-Arrivals and skews are sign-off's figures of run warp_top-22. ``clk`` and
+Arrivals and skews are sign-off's figures of run warp_top-23. ``clk`` and
 ``hclk`` are asynchronous to each other, and the engine holds its own
 crossings between them: the bridge, its two-flop synchronizers and the
 reset state, bounded to 7.0 ns each and without hold checks (physical
@@ -432,7 +433,7 @@ uncertainty 0.05 ns on both clocks.
 Because the budgets count from the mean arrival at the registers, the chip
 must time its side of each port against that arrival and not against the
 clock pin. At the slow corner the engine's ``clk`` registers see the edge
-1.915 ns after the pin.
+2.214 ns after the pin.
 
 Resets
 ------
@@ -520,9 +521,9 @@ a low ``rst_n`` in test mode clears every chain at once (scan chains note,
 Every flop is a scan flop. A chain holds flops of one clock and at most
 1,500 of them. Bits 10 to 17 are the lanes' own chains, wired through the
 top. The lengths are those of the scan chains note ("Results"), and the
-stitch of the routed top of run warp_top-22 gives the same. The shift
+stitch of the routed top of run warp_top-23 gives the same. The shift
 simulation through all 18 chains is one of the project's own checks that
-passed on that layout (run warp_top-22, "Sign-off").
+passed on that layout (run warp_top-23).
 
 .. list-table::
    :header-rows: 1
@@ -585,9 +586,11 @@ Timing
 
 Sign-off times each level in two modes at three corners, with the
 project's constraints, extracted parasitics and derates of 5 % early and
-late. The top's sign-off reads each lane through timing views that the top
-flow writes from the routed lane, one corner at a time, so the top's own
-figures rest on those views of the lane.
+late. The top's sign-off reads each lane through the lane's hand-off timing
+views, written from the routed lane one corner at a time on sign-off's
+extraction, so the top's own figures rest on those views of the lane. They
+agree with the lane's own timing within 1 ps on every port path (run
+views-1).
 
 .. list-table::
    :header-rows: 1
@@ -598,30 +601,31 @@ figures rest on those views of the lane.
      - func hold (ns)
    * - ``slow_1p08V_125C``
      - 1.08 V, 125 C
-     - +0.751
-     - +0.301
+     - +1.062
+     - +0.296
    * - ``typ_1p20V_25C``
      - 1.20 V, 25 C
-     - +2.013
-     - +0.180
+     - +2.019
+     - +0.223
    * - ``fast_1p32V_m40C``
      - 1.32 V, -40 C
-     - +2.512
-     - +0.082
+     - +2.509
+     - +0.117
 
-These are the top's sign-off figures of run warp_top-22. Setup binds at the
-slow corner and hold at the fast one, and the table below quotes those. For
-shift setup at slow, sign-off's summary gives +2.370 ns while the worst
-register path that it lists in that mode has +3.700 ns. We have not traced
-which endpoint the summary figure belongs to.
+These are the top's sign-off figures of run warp_top-23. Setup binds at the
+slow corner and hold at the fast one, and the table below quotes those. In
+shift mode the binding check at slow is the recovery of the test-mode reset
+(``rst_n`` to the reset pins, +1.515 ns); the worst register setup path
+there has +3.421 ns.
 
 The engine's port budgets are the specification's targets. The top's
 sign-off limits and the constraints of each mode hold them, as the tables
 under `Pins`_ show. How
 the field-store controller, the keyer and the fabric arrive at those
 figures is not specified in the project's documents. Inside the engine
-the lanes have budgets of their own, derived from the bus plan in the
-physical design notes ("Budgets"). The chip never sees them.
+the lanes have budgets of their own, derived from the routed top and held
+by the bus plan (physical design notes, "Budgets"). The chip never sees
+them.
 
 .. list-table::
    :header-rows: 1
@@ -634,60 +638,60 @@ physical design notes ("Budgets"). The chip never sees them.
    * - top, setup
      - func
      - slow
-     - +0.751
-     - warp_top-22
+     - +1.062
+     - warp_top-23
    * - top, hold
      - func
      - fast
-     - +0.082
-     - warp_top-22
-   * - top, setup
+     - +0.117
+     - warp_top-23
+   * - top, setup (test-mode reset recovery)
      - shift
      - slow
-     - +2.370
-     - warp_top-22
+     - +1.515
+     - warp_top-23
    * - top, hold
      - shift
      - fast
-     - +0.082
-     - warp_top-22
+     - +0.117
+     - warp_top-23
    * - lane, setup
      - func
      - slow
-     - +0.398
-     - warp_lane-14
+     - +0.443
+     - warp_lane-15
    * - lane, hold
      - func
      - fast
-     - +0.010
-     - warp_lane-14
+     - +0.061
+     - warp_lane-15
    * - flat across both levels, setup
      - func
      - slow
-     - +0.801 (weights, lane 3)
-     - flat-timing-4
+     - +1.093 (weights, lane 3)
+     - flat-timing-5
    * - flat across both levels, hold
      - func
      - fast
-     - +0.162 (result, lane 1)
-     - flat-timing-4
+     - +0.159 (result, lane 1)
+     - flat-timing-5
    * - flat across both levels, setup
      - shift
      - slow
-     - +2.773 (reset, lane 3)
-     - flat-timing-4
+     - +2.243 (reset, lane 3)
+     - flat-timing-5
    * - flat across both levels, hold
      - shift
      - fast
-     - +0.162 (result, lane 1)
-     - flat-timing-4
+     - +0.159 (result, lane 1)
+     - flat-timing-5
 
-Run flat-timing-4 reads the top's and the lane's netlists and parasitics
-from the whole sign-off runs warp_top-22 and warp_lane-14, with each lane
-instance linked to the lane's cells, so no lane view stands in for the lane
-there (own sign-off checks, "Flat timing"). It times every path across a
-lane boundary at the slow and fast corners only. Paths inside either level
-are left to that level's sign-off.
+Run flat-timing-5 reads the top's and the lane's hand-off netlists with the
+parasitics of the whole sign-off runs warp_top-23 and warp_lane-15, with
+each lane instance linked to the lane's cells, so no lane view stands in
+for the lane there (own sign-off checks, "Flat timing"). It times every
+path across a lane boundary at the slow and fast corners only. Paths inside
+either level are left to that level's sign-off.
 
 What the timing does not cover:
 
@@ -706,20 +710,44 @@ drop").
 Hand-off views
 --------------
 
-For the lane, ``make`` writes the GDS, the abstract LEF, the netlist, the
-SDC, and Liberty and SPEF at the three corners (physical design notes,
-"Hand-off views"). For the top, the flow leaves the merged GDS, the routed
-DEF, the netlist and the flow's own SPEF, and the constraints are those of
-each mode in ``constraints/``. The flow's SPEF is one extraction for both
-corners and reads setup paths up to 0.45 ns faster than sign-off (physical
-design notes, "Flow timing against sign-off"), so chip timing should take
-the parasitics of each corner that the sign-off run writes. ``make views``
-writes the top's abstract LEF, Liberty at three corners, SPEF as sign-off
-extracts it, netlist and one stand-alone SDC a mode. Its check still fails:
-the Liberty views are 0.09 to 0.21 ns optimistic on clock-to-output paths
-and 1.7 ns on ``rst_n`` (physical design notes, "Hand-off views"), so chip
-timing should add that margin on the engine's outputs until they are
-mended.
+``make`` writes the engine's views into ``build/views/warp_top/`` and the
+lane's into ``build/views/warp_lane/``, from the routed databases that
+sign-off passed (physical design notes, "Hand-off views"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - use
+   * - ``warp_top.gds``
+     - the block's layout, lanes and SRAMs merged in
+   * - ``warp_top.lef``
+     - abstract for placement and routing: outline, pins, obstructions on Metal1 to TopMetal2,
+       VDD and VSS on TopMetal2
+   * - ``warp_top.v``
+     - netlist for chip-level simulation, LVS and timing with the SPEF
+   * - ``warp_top_slow.spef``, ``_typ``, ``_fast``
+     - parasitics at each corner, extracted as sign-off extracts
+   * - ``warp_top_slow.lib``, ``_typ``, ``_fast``
+     - timing views at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
+   * - ``warp_top_func.sdc``, ``warp_top_shift.sdc``
+     - the block's constraints in each mode, with every budget as a number
+
+Two rules apply when the chip is timed with the Liberty views:
+
+- The chip's derates (5 % early and late in the engine's own timing) must
+  apply to the views' delay arcs. The clock-to-output arcs are written
+  without derate, like any cell's, and the setup and hold arcs already hold
+  the engine's derated paths. With the derates applied, every port path of
+  the view agrees with the engine's own timing within 5 ps.
+- ``rst_n`` has a recovery arc against ``clk`` that counts from the clock
+  pin. To hold the engine's bound of 7.0 ns from the pin with clock latency
+  ignored, subtract the view's ``max_clock_tree_path`` of ``clk`` (2.229 ns
+  at slow) from the arc's slack. That reading is 0.185 ns pessimistic.
+
+Each view was checked against the layout and the engine's own timing by
+``make views-check`` (run views-1). Chip timing should take the SPEF of
+each corner rather than one extraction scaled.
 
 Two engines on one chip
 -----------------------
@@ -746,9 +774,9 @@ copy:
   and shape each engine's fields. Whether the two channels run from one
   raster or two is not specified.
 - Its own feed points. The drop was measured with a full set of 133 feed
-  points over the die of one engine (run warp_top-22). Both copies need the
+  points over the die of one engine (run warp_top-23). Both copies need the
   same, and the two engines draw about 250 mW together on the workload
-  (twice the 125.2 mW of run warp_top-22).
+  (twice the 125.3 mW of run warp_top-23).
 - Clocks and resets as one engine. Each copy has its own ``clk`` and
   ``hclk`` pins and its own tree behind them. Whether the two copies take
   one clock or two, and one reset or two, is not specified. Nothing in the
@@ -760,9 +788,10 @@ copy:
 Open points
 -----------
 
-- The top's Liberty views are optimistic on clock-to-output paths and on
-  ``rst_n``, and their check fails.
 - The chip's side of each port budget, the spacing and channels around the
   engines, and the chip's own share of the drop are not specified.
 - Only the R0 placement was measured, for pins and for the drop.
 - Crosstalk is not analysed at either level.
+- The ``rst_n`` bound read from the Liberty view is 0.185 ns pessimistic,
+  since the view gives only the tree's largest clock insertion (see
+  `Hand-off views`_).

@@ -11,7 +11,7 @@ feedthroughs.
 
 Figures below name the run that made them (see ``runs/``). All timing is at
 the slow corner (1.08 V, 125 C) with 5 % derates unless it says otherwise.
-Both levels are routed and signed off (runs warp_lane-14 and warp_top-22).
+Both levels are routed and signed off (runs warp_lane-15 and warp_top-23).
 
 .. image:: ../runs/warp_lane_routed.png
    :width: 480
@@ -509,43 +509,44 @@ supply straps run north-south.
 Lane views
 ~~~~~~~~~~
 
-The top times the lanes by views that its own flow writes from the lane's
-routed database and the lane flow's own extraction, one corner at a time.
-The lane's hand-off views are not used: their slow SPEF, extracted with the
-kit's maximum rules, puts the lane's worst internal path at 16.1 ns, against
-7.4 ns by sign-off's extraction of the same layout, and gives the lane a
-minimum period of 15.32 ns (run warp_top-10). The GDS is the lane flow's
-own, on which the lane's sign-off ran its DRC and LVS.
+The top times the lanes by views written from the lane's routed database,
+one corner a session, with parasitics that openroad extracts from the
+lane's DEF as sign-off does (the cut resistances of the technology LEF, the
+kit's pattern rules, and the capacitance scaled by 1.12 at slow and 0.88 at
+fast). The same files are the lane's hand-off views, and the GDS is the
+lane flow's own, on which the lane's sign-off ran its DRC and LVS.
 
-The table compares the views of the earlier lane of 998.88 x 793.80 um
-(runs warp_top-10 and warp_top-11). For the lane of run warp_top-19,
-sign-off's minimum period check on the top's own slow view leaves 0.51 ns
-of the period.
+Until run warp_top-22 the views took the lane flow's own final SPEF, one
+extraction for all three corners. Those views read the lane's worst path
+0.21 ns short and its input holds up to 0.08 ns kind against the lane's own
+timing on sign-off's extraction, so the top now uses the hand-off views,
+which the view check compares with the lane's own timing port by port
+(see "Hand-off views" below).
 
 .. list-table::
    :header-rows: 1
 
-   * - lane view
+   * - lane view, slow corner
      - minimum period (ns)
-     - insertion delay, slow (ns)
-     - insertion delay, fast (ns)
-   * - the top's own, from the lane flow's extraction
-     - 6.52
-     - 0.88 to 1.15
-     - 0.38 to 0.50
-   * - hand-off, from the kit's maximum and minimum rules
-     - 15.32
-     - 1.32 to 1.72
-     - 0.50 to 0.66
-   * - the lane's sign-off, mean arrival at its registers (run warp_lane-09)
-     - 6.91
-     - 1.33
-     - 0.54
+     - clock insertion, least input transition (ns)
+   * - from the lane flow's own SPEF (lane of run warp_lane-14)
+     - 6.665
+     - 1.126
+   * - hand-off, on sign-off's extraction (same lane)
+     - 6.877
+     - 1.187
+   * - sign-off of run warp_lane-14, period less the setup slack
+     - 6.875
+     - 1.33 (mean arrival at the registers)
+   * - hand-off, on sign-off's extraction (lane of run warp_lane-15)
+     - 6.833
+     - 1.273
+   * - sign-off of run warp_lane-15, period less the setup slack
+     - 6.830
+     - 1.335 (mean arrival at the registers)
 
-Our own views are closer to sign-off's, but they read the lane's tree
-0.2 to 0.45 ns shorter at the slow corner, so the lanes' registers are
-clocked a little later than the top's tree allows for. Only flat timing
-across both levels shows what that costs.
+The view's insertion is the lane's largest, from an ideal clock edge at its
+pin. Sign-off's mean arrival counts the clock port's driver as well.
 
 Clock tree
 ~~~~~~~~~~
@@ -714,10 +715,10 @@ bump's centre, since the straps of the two nets alternate every 30 um.
 ``flow/warp_top/bump_plan.tcl`` writes these feed points into the sign-off
 configuration from the routed DEF.
 
-Fed at those points, sign-off measures a static drop of 1.02 mV on VDD and
-1.06 mV on VSS, 0.085 % and 0.088 % of 1.2 V, against the top's share of
-1.5 % (run warp_top-22). The power behind it is 125.1 mW on the workload
-run, 64.8 mW of it in the SRAMs and lanes.
+Fed at those points, sign-off measures a static drop of 0.95 mV on VDD and
+1.04 mV on VSS, 0.080 % and 0.087 % of 1.2 V, against the top's share of
+1.5 % (run warp_top-23). The power behind it is 125.3 mW on the workload
+run, 65.1 mW of it in the SRAMs and lanes.
 
 Top layout flow
 ~~~~~~~~~~~~~~~
@@ -820,7 +821,8 @@ paths. With sign-off's own parasitics the timer agrees to 1 ps, so the lane
 views, the derates and the clock latencies are the same on both sides. The
 correlation target therefore extracts with openroad (``flow/common/write_spef.tcl``
 from the DEF) and fails beyond 50 ps. On the layout of run warp_top-22,
-against its own sign-off timing, it reads 1 ps at most in both modes. With
+against its own sign-off timing, it reads 1 ps at most in both modes, and on
+that of run warp_top-23 1 ps in func and 2 ps in shift. With
 one slack of the flow's report raised by 0.1 ns the comparison failed ("mode
 func differs by more than 0.05 ns"), and with an endpoint missing from the
 report it failed on that endpoint.
@@ -830,7 +832,9 @@ That estimate was timed on the same endpoints of the routed netlists. On the
 layout of run warp_top-21 it read them from 0.37 ns slower to 0.42 ns faster
 than sign-off, 0.07 ns faster at the median, and on that of run warp_top-22
 from 0.29 ns slower to 1.54 ns faster, the largest errors on the weights to
-lane 3, 2.7 mm of repeated wire. Half of the endpoints lie within 0.1 ns.
+lane 3, 2.7 mm of repeated wire. Half of the endpoints lie within 0.1 ns. On
+the layout of run warp_top-23 the largest difference is 0.85 ns in func
+mode and 0.26 ns in shift.
 That spread is why repair still aims 0.2 ns past every setup check, and why
 it runs again on the global routes, which see the long wires as they are.
 
@@ -838,7 +842,9 @@ The test-mode reset bound to the lanes' ``rst_n`` pins is no longer typed in.
 The top's clock tree hook reads the lane's largest clock insertion from the
 ``max_clock_tree_path`` table of its slow timing view and takes it off the
 7.0 ns of the shift constraints: 1.596 ns and 5.404 ns on the lane of run
-warp_lane-13, 1.415 ns and 5.585 ns on that of run warp_lane-14.
+warp_lane-13, 1.415 ns and 5.585 ns on that of run warp_lane-14, and
+1.555 ns and 5.445 ns on that of run warp_lane-15, whose views come from
+sign-off's extraction.
 
 Bus plan
 --------
@@ -847,21 +853,20 @@ Every bus that crosses a partition runs east-west in the strip and drops
 into its lane from the north, to lane pins on Metal4. No lane has a
 feedthrough pin. Every bus reaches its lane from the strip above, and a
 feedthrough would stand in all four copies of the lane, three of them unused.
-The top's timing repair places the repeaters, and we count a repeated Metal5
-wire at 0.4 ns/mm at the slow corner.
+The top's timing repair places the repeaters.
 
-The measured figures below come from the routed layouts of runs warp_top-22
-and warp_lane-14, with the netlists and parasitics of their sign-off runs
-from a clean checkout of commit 4289a08 (``make -f tools/signoff_own.mk
-bus-plan``, run bus-plan-2). The script ``scripts/bus_plan.tcl`` finds each
-bus by the pins of ``u_lane0`` to ``u_lane3``. From every input pin it walks
-back through buffers and
-inverters to the register that launches the bit, and on through any register
-that takes the bit straight from another register. We call such a register a
-station. From every output pin it walks forward in the same way to the
-registers that capture the bit. It adds up the routed wire of every net on
-the way by layer, and times the same paths flat across both levels. Its
-crossing slacks are those of run flat-timing-4.
+The measured figures below come from the routed layouts of runs warp_top-23
+and warp_lane-15, with the hand-off netlists and the parasitics of their
+sign-off runs (``make -f tools/signoff_own.mk bus-plan``, run bus-plan-3).
+The script ``scripts/bus_plan.tcl`` finds each bus by the pins of
+``u_lane0`` to ``u_lane3``. From every input pin it walks back through
+buffers and inverters to the register that launches the bit, and on through
+any register that takes the bit straight from another register. We call
+such a register a station. From every output pin it walks forward in the
+same way to the registers that capture the bit. It adds up the routed wire
+of every net on the way by layer, times the same paths flat across both
+levels, and measures how much of each lane port budget the top uses (see
+Budgets below). Its crossing slacks are those of run flat-timing-5.
 
 .. list-table::
    :header-rows: 1
@@ -877,7 +882,7 @@ crossing slacks are those of run flat-timing-4.
      - west port register, fill station, lane fill register, bank
      - one for each lane
      - one on 56 bits (``fill_valid`` and ``fill_bank`` are computed in the fill queue, so the station is their first register)
-     - 1 to 9
+     - 1 to 8
    * - command (bank enables, rows, addresses, offset, pixel flag)
      - 47 (plan 49)
      - head register, lane command register, bank
@@ -895,19 +900,19 @@ crossing slacks are those of run flat-timing-4.
      - lane result register, result station, output FIFO
      - one for each lane
      - one for each lane
-     - 0 or 1
+     - 0 to 2
    * - lane reset
      - 1
      - test bypass mux, every lane flop
      - none
      - none
-     - 3, 5, 7 or 9 (lanes 0 to 3)
+     - 4, 9, 11 or 14 (lanes 0 to 3)
    * - scan
      - 2 in, 2 out
      - engine scan ports, lane chains
      - none
      - none
-     - 2 to 5
+     - 1 to 4
 
 .. list-table::
    :header-rows: 1
@@ -919,167 +924,153 @@ crossing slacks are those of run flat-timing-4.
      - farthest register from its lane pins, plan (mm)
      - measured (mm)
    * - fill
-     - 326
-     - 25, 16, 56
-     - 1.36
+     - 313
+     - 26, 13, 58
+     - 1.13
      - 1.8
-     - 2.44, lane 2's station
+     - 2.46, lane 2's station
    * - command
-     - 174
-     - 27, 18, 53
-     - 1.79
+     - 169
+     - 26, 15, 57
+     - 1.34
      - 2.2 (lane 3)
-     - 2.94 (lane 3)
+     - 3.00 (lane 3)
    * - weights
-     - 236
-     - 28, 17, 53
-     - 1.45
+     - 219
+     - 32, 11, 55
+     - 1.26
      - 2.2 (lane 0)
-     - 2.74 (lane 3)
+     - 2.78 (lane 3)
    * - result
      - 2.5
-     - 25, 42, 16
-     - 0.10
+     - 25, 39, 16
+     - 0.07
      - 0.45
-     - 0.07, lane 2's station
+     - 0.08, the stations of lanes 1 and 3
    * - lane reset
-     - 4.5
-     - 22, 31, 44
-     - 1.11
+     - 3.7
+     - 27, 19, 52
+     - 0.79
      - 2.2
-     - 3.45 (lane 3)
+     - 3.47 (lane 3)
    * - scan
-     - 17.4
-     - 12, 58, 22
-     - 1.05
+     - 17.3
+     - 4, 56, 31
+     - 0.91
      - 0.45
      - 1.26 (lane 2)
 
 A net that feeds several lanes counts once in the wire. Metal2 carries the
-rest, 2 to 5 % of each bus but 16 % of the short result wires, and
-TopMetal1 only 0.64 mm of the scan wires. Distances are Manhattan, from the
-register's pin (or the port or the mux) to the lane pin.
-
-The top's repair in run warp_top-22 holds every transition to 1.0 ns (see
-Transition limit below) and puts more and smaller repeaters on the long
-buses than in run warp_top-21, most of them inverters. Over the four
-lanes the fill bus carries 702 distinct repeaters (214 in run bus-plan-1),
-the weights 598 (213) and the command 487 (158). The weights to lane 3 pass
-6 to 10 of them on a bit.
+rest, 2 to 3 % of each long bus but 19 % of the short result wires, and
+TopMetal1 7 % of the scan wires. Distances are Manhattan, from the
+register's pin (or the port or the mux) to the lane pin. Over the four
+lanes the fill bus carries 732 distinct repeaters, the weights 574 and the
+command 480, most of them small inverters. The weights to lane 3 pass 5 to
+10 of them on a bit.
 
 .. list-table::
    :header-rows: 1
 
-   * - run bus-plan-2, worst slack (ns)
+   * - run bus-plan-3, worst slack (ns)
      - func, setup at slow
      - func, hold at fast
      - shift, setup at slow
      - shift, hold at fast
    * - fill
-     - +2.759 (lane 2)
-     - +0.279 (lane 0)
-     - +35.486
-     - +0.279
+     - +2.461 (lane 2)
+     - +0.272 (lane 2)
+     - +35.188
+     - +0.272
    * - into the fill stations
-     - +3.326 (lane 3)
-     - +0.153 (lane 1)
-     - +36.053
-     - +0.153
+     - +3.150 (lane 3)
+     - +0.140 (lane 3)
+     - +35.877
+     - +0.140
    * - command
-     - +1.439 (lane 3)
-     - +0.384 (lane 1)
-     - +34.166
-     - +0.384
+     - +1.852 (lane 3)
+     - +0.425 (lane 1)
+     - +34.579
+     - +0.425
    * - weights
-     - +0.801 (lane 3)
-     - +0.340 (lane 0)
-     - +33.529
-     - +0.340
+     - +1.093 (lane 3)
+     - +0.394 (lane 0)
+     - +33.820
+     - +0.394
    * - result
-     - +5.417 (lane 3)
-     - +0.162 (lane 1)
-     - +38.144
-     - +0.162
+     - +5.264 (lane 2)
+     - +0.159 (lane 1)
+     - +37.992
+     - +0.159
    * - lane reset
-     - +2.953 (lane 3)
-     - +0.606 (lane 0)
-     - +2.773 (lane 3)
+     - +3.287 (lane 3)
+     - +0.629 (lane 0)
+     - +2.243 (lane 3)
      - no hold check
    * - scan in
-     - +1.626 (lane 2)
-     - +0.269 (lane 3)
-     - +29.953
-     - +0.269
+     - +1.630 (lane 1)
+     - +0.257 (lane 3)
+     - +29.957
+     - +0.257
    * - scan out
-     - +1.363 (lane 0)
-     - +0.355 (lane 3)
-     - +28.991
-     - +0.355
+     - +1.443 (lane 2)
+     - +0.243 (lane 3)
+     - +29.070
+     - +0.243
 
-In the layout of run warp_top-22 the registers stand as follows:
+In the layout of run warp_top-23 the registers stand as follows:
 
 - The result stations stand where the plan puts them. Each lane's 12 station
   registers are kept in a region of eight rows by 96 um right above its
-  result pins (``flow/warp_top/station_regions.tcl``), and they stand at
-  x = 0.66 to 0.71, 1.65 to 1.69, 2.62 to 2.66 and 3.60 to 3.64 mm, 55 to
-  73 um from the pins. The long way east to the output FIFO (x = 3.54 to
-  3.86 mm) is now the station's, inside the top. In run warp_top-21 all four
-  stations stood beside the FIFO (x = 3.32 to 3.66 mm), and lane 0's result
-  pins drove the wire across the die.
-- Five of the FIFO's 24 registers of bit 47, which lane 0's station feeds,
-  were pulled west beside that station (x = 0.73 to 0.76 mm), about 2.8 mm
-  from the rest of the FIFO.
+  result pins (``flow/warp_top/station_regions.tcl``), at x = 0.67 to 0.70,
+  1.64 to 1.68, 2.61 to 2.65 and 3.60 to 3.63 mm, 63 to 76 um from the
+  pins. The way east to the output FIFO (x = 3.45 to 3.85 mm) is the
+  station's, inside the top. All 24 FIFO registers of bit 47 now stand with
+  the FIFO (x = 3.45 to 3.78 mm); in run warp_top-22 five of them stood
+  beside lane 0's station.
 - The plan put each fill station midway along its own path. Lanes 0 to 2
-  keep their port registers at the west edge (x = 0.03 to 0.14 mm) and the
-  48 data bits of their station beside them (x = 0.06 to 0.34 mm), so nearly
-  the whole way to the lane runs after the station. The address bits of
-  these stations come from the fill queue, not from the port registers, and
-  stand over the west end of the lane's fill pins. Lane 3's port registers
-  were pulled east to x = 2.18 to 2.32 mm, 2.67 mm from the west pins
-  through six repeaters, and its station stands at x = 2.27 to 3.03 mm.
-- The head register (x = 0.91 to 1.16 mm) and the footprint unit's output
-  register (x = 0.96 to 1.20 mm) stand about 1 mm from the west edge, not
+  keep their port registers at the west edge and the 48 data bits of their
+  station beside them (x = 0.05 to 0.40 mm), so nearly the whole way to the
+  lane runs after the station. Lane 3's port registers were pulled about
+  2.6 mm east through four repeaters, and its station stands at x = 2.26 to
+  2.44 mm.
+- The head register (x = 0.88 to 1.07 mm) and the footprint unit's output
+  register (x = 0.92 to 1.16 mm) stand about 1 mm from the west edge, not
   near the middle of the strip. Lane 3 is therefore the farthest for the
   command and the weights, and its weights are the worst crossing of the
   engine.
 - The footprint unit's output register copies its tap registers for taps 0
-  to 2 (48 of the 64 weight bits) from about 50 um away. The script reports
-  it as a station on those bits, but it belongs to the footprint unit and is
-  left out of the tables above.
-- The lane reset leaves the test bypass mux (x = 0.90 mm, near the north
-  edge of the strip) through two ``sg13g2_inv_4`` down to the strip's south
-  edge. Lane 0 takes it there through one ``sg13g2_buf_1``, and a chain of
-  ``sg13g2_buf_8``, ``sg13g2_inv_8`` and ``sg13g2_inv_4`` runs east along
-  the edge to lanes 1, 2 and 3, which take it after 5, 7 and 9 cells. The
-  chain is repair's, since the top's flow now repairs the reset tree after
-  the clock tree (see Transition limit below). In run warp_top-21 one
-  ``sg13g2_buf_16`` fed all four lanes, with two ``sg13g2_inv_16`` more for
-  lanes 2 and 3.
+  to 2 (48 of the 64 weight bits) from nearby. The script reports it as a
+  station on those bits, but it belongs to the footprint unit and is left
+  out of the tables above.
+- The lane reset leaves its register (x = 0.84 mm, near the north edge of
+  the strip) and the test bypass mux, and reaches lanes 0 to 3 after 4, 9,
+  11 and 14 repeaters that repair placed after the clock tree (see
+  Transition limit below).
 
 Every measured distance but the result's is longer than the plan's, and
-flat timing meets every crossing with it. The budgets below still derive
-from the plan's lengths.
+flat timing meets every crossing with it.
 
-Inside the lane (run warp_lane-14) each bus input passes one to three
-buffers and hold delay cells to its register, which stands up to 1.03 mm
-(fill), 0.27 mm (weights) and 0.30 mm (command) from the pin. The registers
+Inside the lane (run warp_lane-15) each bus input passes one to three
+buffers and hold delay cells to its register, which stands up to 1.01 mm
+(fill), 0.28 mm (weights) and 0.29 mm (command) from the pin. The registers
 of fill data bits 0 to 31 stand at the south end of channel A, 0.8 to
-1.0 mm from their pins, and the worst fill crossing ends on one of them
-(``fill_data_q[24]`` in lane 2). In run warp_lane-13 every fill register
-stood within 0.44 mm of its pin. Each ``res_data`` bit leaves the result
-register through one buffer, up to 0.44 mm from the pin. ``rst_n`` and
-``scan_en`` feed trees of 201 and 202 buffers.
+1.0 mm from their pins, because each drives the write data pin of that bit
+on all four banks, and the banks' pins lie on their south edges. Each
+``res_data`` bit leaves the result register through one buffer, up to
+0.42 mm from the pin. ``rst_n`` and ``scan_en`` feed trees of 201 and 202
+buffers.
 
 The two fixed latencies were measured again on the same routed netlists
-(``make -f tools/signoff_own.mk latency-netlist``, run latency-4, top netlist
-``d62a7486548d``, lane netlist ``1b58e38c1595``). Both equal their RTL values.
+(``make -f tools/signoff_own.mk latency-netlist``, run latency-5, hand-off
+netlists of the top ``e889faace01c`` and of the lane ``e22e9f8f1f07``).
+Both equal their RTL values.
 
 .. list-table::
    :header-rows: 1
 
    * - latency
      - RTL
-     - routed netlists (run latency-4)
+     - routed netlists (run latency-5)
      - specification's limit
    * - fill beat at the west port to its bank write in every lane
      - E + 3
@@ -1091,12 +1082,15 @@ The two fixed latencies were measured again on the same routed netlists
      - 14 cycles
 
 The script fails when a lane instance, a bus's pins, a routed net, a
-netlist, a parasitics file or one of its own timing runs is missing, or when
-a bus has no timed path in a mode that needs one. With
-``BUS_PLAN_DAMAGE=lane`` the target takes ``u_lane2`` out of its copy of the
-top's DEF, and the run stops with ``BUS PLAN FAIL: the layout holds no lane
-instance u_lane2``. A report left without the shift run at fast stopped with
-``BUS PLAN FAIL: the measures have no section shift,fast,inputs``.
+netlist, a parasitics file, a budget or one of its own timing runs is
+missing, when a bus has no timed path in a mode that needs one, or when the
+top exceeds a lane port budget. With ``BUS_PLAN_DAMAGE=lane`` the target
+takes ``u_lane2`` out of its copy of the top's DEF, and the run stops with
+``BUS PLAN FAIL: the layout holds no lane instance u_lane2``. A report left
+without the shift run at fast stopped with ``BUS PLAN FAIL: the measures
+have no section shift,fast,inputs``. On the layouts of runs warp_lane-14 and
+warp_top-22, with the budgets of that time, it stopped with ``BUS PLAN FAIL:
+the top exceeds 29 lane budgets``.
 
 Not measured here:
 
@@ -1104,11 +1098,9 @@ Not measured here:
   and crosses no lane pin.
 - Crosstalk. Coupling counts as capacitance to ground.
 - ``scan_en``, which is constant in both modes and carries no timed path.
-  Its tree reaches lane 3's pin 4.24 mm from the port through 11 buffers.
+  Its tree reaches lane 3's pin 4.24 mm from the port through 16 buffers.
 - The way from each result station to the output FIFO, which stays inside
-  the top. The top's own sign-off of run warp_top-22 gives it +2.257 ns of
-  setup at slow (from lane 0's station) and +0.161 ns of hold at fast (from
-  lane 3's), in func mode.
+  the top and is timed by the top's own sign-off.
 
 Transition limit
 ~~~~~~~~~~~~~~~~
@@ -1142,6 +1134,9 @@ now hold every net to 1.0 ns at every corner, and sign-off checks that bound
        on the first layout with the limit (warp_top-22)
      - 0.880 ns (warp_top-22)
 
+On the release layouts the worst data transitions are 0.880 ns in the lane
+(run warp_lane-15) and 0.850 ns at the top (run warp_top-23).
+
 The lane met the limit at the first try. At the top the reset trees and the
 scan enable tree, which are kept from repair so that it strings no buffer
 chains on them, broke it after placement had spread their groups, and repair
@@ -1164,66 +1159,139 @@ Budgets
 ~~~~~~~
 
 A lane's input delay is the time from the clock edge to the signal's arrival
-at the lane pin: clock to output of the top's register, the wire, and an
-allowance for the skew between the two levels. An output delay is the wire
-from the pin to the top's register and its setup, with the same allowance.
-Both count from the mean clock arrival at the lane's registers
-(``at_mean_arrival`` in the constraints).
+at the lane pin, and an output delay the time that the top needs after the
+pin. Both count from the mean clock arrival at the lane's registers
+(``at_mean_arrival`` in the constraints, which picks the register nearest
+that mean as the reference). The lane is closed against these figures alone,
+and the top must deliver within them.
 
-.. list-table::
-   :header-rows: 1
-
-   * - term
-     - value (ns)
-   * - clock to output of ``sg13g2_sdfrbp_1`` at the slow corner, 24 fF load, with the derate
-     - 0.40 (0.38 without)
-   * - setup of ``sg13g2_sdfrbp_1``, with the derate
-     - 0.35 (0.33 without)
-   * - repeated Metal5 wire
-     - 0.4 a mm
-   * - skew between the top's register and the lane's
-     - 0.30
-   * - the test bypass mux on the lane reset
-     - 0.20
+The plan derived the budgets from its wire lengths, at 0.4 ns/mm for a
+repeated Metal5 wire plus the clock to output of the top's register and
+0.3 ns of skew between the levels. The routed top used far more: the top's
+repair leaves a crossing alone once the whole path meets, so the long buses
+run on small inverters at about 1.7 ns/mm. The bus plan now measures the
+delay that the top gives every lane pin, flat across both levels, counted
+from the lane's reference register in the whole engine as the lane's
+constraints count it: an input's arrival at the lane cells behind the pin,
+and for an output the time from the lane cell that drives the pin to the
+top's capturing register, setup and uncertainty included. Each budget is
+the largest delay that the routed top of run warp_top-22 gave any of the
+four lanes, plus 0.3 ns for the top's movement between layouts, rounded up
+to 0.1 ns (run warp_lane-15). Minimum delays are 0 ns, and the top's earliest arrival must
+not fall below it.
 
 .. list-table::
    :header-rows: 1
 
    * - lane ports
-     - derivation (ns)
+     - plan's derivation (ns)
+     - top's largest delay, warp_top-22 (ns)
      - lane budget (ns)
      - left inside the lane (ns)
    * - ``fill_*`` in
-     - 0.40 + 1.8 x 0.4 + 0.30 = 1.42
-     - 1.5
-     - 5.55
-   * - ``cmd_*`` in
-     - 0.40 + 2.2 x 0.4 + 0.30 = 1.58
-     - 1.6
-     - 5.45
+     - 0.40 + 1.8 x 0.4 + 0.30 = 1.42, budget 1.5
+     - 3.369
+     - 3.7
+     - 3.35
+   * - ``cmd_*`` in, weights aside
+     - 0.40 + 2.2 x 0.4 + 0.30 = 1.58, budget 1.6
+     - 4.456
+     - 4.8
+     - 2.25
+   * - ``cmd_weight`` in
+     - as the command
+     - 5.082
+     - 5.4
+     - 1.65
    * - ``rst_n`` in
-     - 0.40 + 0.20 + 2.2 x 0.4 + 0.30 = 1.78
-     - 1.8
-     - 5.25
+     - 0.40 + 0.20 + 2.2 x 0.4 + 0.30 = 1.78, budget 1.8
+     - 2.800
+     - 3.1
+     - 3.95
    * - ``res_data`` out
-     - 0.45 x 0.4 + 0.35 + 0.30 = 0.83
-     - 0.9
-     - 6.15
+     - 0.45 x 0.4 + 0.35 + 0.30 = 0.83, budget 0.9
+     - 0.500
+     - 0.8
+     - 6.25
    * - ``scan_in`` in
-     - 3.6 (engine port) + 0.45 x 0.4 + 0.30 = 4.08
-     - 4.1
-     - 2.95
+     - 3.6 (engine port) + 0.45 x 0.4 + 0.30 = 4.08, budget 4.1
+     - 4.829
+     - 5.2
+     - 1.85
    * - ``scan_out`` out
-     - 2.9 (engine port) + 0.45 x 0.4 + 0.30 = 3.38
-     - 3.4
-     - 3.65
+     - 2.9 (engine port) + 0.45 x 0.4 + 0.30 = 3.38, budget 3.4
+     - 4.242
+     - 4.6
+     - 2.45
 
 The last column is the period less the setup uncertainty (0.22 ns) and the
-budget. The lane registers every input straight at its pin and drives
-``res_data`` from its result register, so its share is mostly wire. Minimum
-delays are 0 throughout. In shift mode every lane port has 8 ns. The top is
-held to the same numbers from its side: each lane input must arrive by the
-budget, and ``res_data`` leaves the top 0.9 ns for the way to its station.
+budget. The lane registers every input at its pin and drives ``res_data``
+from its result register, so its share is mostly wire and setup, and the
+lane meets every port path with its new budgets (run warp_lane-15: the
+weights with +0.593 ns, the others with +0.95 ns or more). In shift mode the
+budgets are 8.0 ns on every port but the scan ports, which have 9.6 ns in
+and 9.7 ns out: the engine's scan ports have 8.0 ns of their own, and the
+top's wire to the lanes comes on top (largest delays 9.229 and 9.342 ns in
+run warp_top-22).
+
+On the release layouts the top keeps every budget (run bus-plan-3, from the
+parasitics of sign-off runs warp_top-23 and warp_lane-15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane ports, func mode
+     - budget (ns)
+     - largest delay, any lane (ns)
+     - spare (ns)
+     - smallest delay, fast (ns)
+   * - ``fill_*``
+     - 3.7
+     - 3.257 (lane 2)
+     - +0.443
+     - 0.183
+   * - ``cmd_*``, weights aside
+     - 4.8
+     - 4.252 (lane 3)
+     - +0.548
+     - 0.312
+   * - ``cmd_weight``
+     - 5.4
+     - 5.109 (lane 3)
+     - +0.291
+     - 0.274
+   * - ``rst_n``
+     - 3.1
+     - 2.245 (lane 3)
+     - +0.855
+     - 0.403
+   * - ``res_data``
+     - 0.8
+     - 0.549 (lane 2)
+     - +0.251
+     - 0.042
+   * - ``scan_in``
+     - 5.2 (shift 9.6)
+     - 4.631 (lane 0; shift 9.031)
+     - +0.569
+     - 0.184
+   * - ``scan_out``
+     - 4.6 (shift 9.7)
+     - 4.108 (lane 2; shift 9.208)
+     - +0.492
+     - 0.124
+
+For outputs the smallest delay is the hold time that the top needs past the
+clock at the lane, which the lane's minimum output delay of 0 covers.
+
+The delays of run warp_top-22 behind the budgets were read with the top
+flow's own parasitics, the only ones then at hand for that layout. That
+extraction reads the long buses short: on the release layout the weights to
+lane 3 take 4.587 ns with it and 5.109 ns with sign-off's parasitics. The
+margin of 0.3 ns therefore went mostly to that difference, and the weights
+keep 0.291 ns. The bus plan, part of ``make signoff``, reads sign-off's
+parasitics and fails when the top exceeds a budget, so a later top that
+takes more is caught.
 
 Each lane port also has a driver and a load budget. The lane is timed with
 an ``sg13g2_buf_4`` driving every input and 20 fF on every output. The top
@@ -1262,10 +1330,11 @@ lane's view counts as the pin's capacitance, and the rest was the top's wire
 across the die. The top's floorplan now keeps each lane's 12 station
 registers in a region of eight rows by 96 um right above the lane's result
 pins (``flow/warp_top/station_regions.tcl``), and the way east to the FIFO is
-the station's. In run warp_top-22 sign-off's capacitance and transition
-checks pass on every lane pin in both modes. The tightest pin of the whole
-top is ``u_lane1/res_data[8]``: 76.0 fF against its limit of 80.1 fF, of
-which 60.1 fF is the lane's own wire, so the top adds 15.9 fF. Flat timing with both levels' real drivers and loads
+the station's. In runs warp_top-22 and warp_top-23 sign-off's capacitance
+and transition checks pass on every lane pin in both modes. The tightest
+pin of the whole top in run warp_top-23 is ``u_lane2/res_data[7]``: 74.0 fF
+against its limit of 76.3 fF, of which 56.3 fF is the lane's own wire, so
+the top adds 17.7 fF. Flat timing with both levels' real drivers and loads
 meets every crossing path (see the bus plan above).
 
 The engine's own port budgets are the specification's and are not repeated
@@ -1374,8 +1443,8 @@ Lane layout flow
 ----------------
 
 The lane's flow runs from synthesis to GDS with ``make -f tools/flow.mk``
-(targets ``lane-place``, ``lane-cts``, ``lane-grt``, ``lane-route``,
-``lane-final`` and ``lane-views``). Every stage leaves its database and a
+(targets ``lane-place``, ``lane-cts``, ``lane-grt``, ``lane-route`` and
+``lane-final``). Every stage leaves its database and a
 DEF. A stage is redone only when the content of its scripts or of its part
 of ``flow/warp_lane/config.mk`` changes, and then every stage after it too.
 
@@ -1440,93 +1509,112 @@ and its last gate drives 530 um of wire. Its slack moves with each placement
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make -f tools/flow.mk lane-views`` writes into ``build/flow_lane/views/``
-the GDS, the abstract LEF, the netlist, the SDC, and Liberty and SPEF at
-slow, typical and fast. Each Liberty view is written in a session of its
-own, from the corner's own SPEF and from constraints without the
-``set_driving_cell`` lines: with several corners loaded the fast view takes
-the slow clock to output, and the driving cell would be counted into every
-arc. The SPEF files are extracted as sign-off extracts: the technology LEF's
-cut resistances, which the database holds at a tenth, the kit's pattern
-rules, and the capacitance scaled by 1.12 at slow and 0.88 at fast (run
-warp_lane-12). The kit's maximum rules, used before, read 2.8 times the
-capacitance and gave the slow view a minimum period of 13.16 ns.
+``make views`` (part of ``make``) writes the views of both levels into
+``build/views/warp_lane/`` and ``build/views/warp_top/`` from the final
+routed databases:
 
 .. list-table::
    :header-rows: 1
 
-   * - run warp_lane-13
-     - slow
-     - typical
-     - fast
-   * - net capacitance against sign-off's
-     - +2.0 %
-     - +2.0 %
-     - +2.0 %
-   * - minimum period of the view (ns)
-     - 7.137
-     - 4.247
-     - 2.825
-   * - clock to output of ``res_data[0]``, least load (ns)
-     - 1.91
-     - 1.19
-     - 0.77
+   * - file
+     - contents
+   * - ``NAME.gds``
+     - the level's GDS as its sign-off checked it (the top's with the lanes' and SRAMs' layouts merged)
+   * - ``NAME.lef``
+     - abstract: outline, pins on their layers, obstructions over every routed layer, supply pins
+       (TopMetal1 for the lane, TopMetal2 for the top)
+   * - ``NAME.v``
+     - gate-level netlist with the antenna diodes that the parasitics join, fill and decap left out
+   * - ``NAME_slow.spef``, ``_typ``, ``_fast``
+     - openroad's extraction of the final DEF as sign-off extracts: the technology LEF's cut
+       resistances (the database holds a tenth), the kit's pattern rules, the capacitance scaled
+       by 1.12 at slow and 0.88 at fast
+   * - ``NAME_slow.lib``, ``_typ``, ``_fast``
+     - timing views, one corner a session from that corner's SPEF, written from constraints without
+       ``set_driving_cell``; the lane's carry its port budgets as pin limits
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - each mode's constraints written back from a timing session: no file of this machine is read,
+       and every budget is a plain number from its reference register
 
-Sign-off's own minimum period at slow is 7.2727 - 0.229 = 7.043 ns, so the
-slow view is 94 ps pessimistic on the worst path, whose last net has a slew
-of 1.87 ns at sign-off.
+With several corners loaded, every view would take the slow clock to
+output, and a driving cell in the constraints would be counted into every
+arc, so neither is done. The lane's Liberty, LEF and SPEF are the files
+that the top's flow and sign-off read (see "Lane views").
 
-``make views`` writes the same set for both levels into ``build/views/``,
-the top's included, from the final databases: SPEF extracted by openroad from
-the DEF as sign-off extracts, Liberty and LEF one corner a session, a
-netlist with the antenna diodes that the SPEF joins, and one SDC a mode
-written back from a timing session, which sources no file of this machine
-and states every budget as a number. ``make views-check`` checks them as an
-integrator would: each LEF against its DEF, each SDC standing alone, a
-timing arc on every Liberty pin, every net of the netlist annotated from
-each SPEF, and each level's slow view against the level's own timing, port
-by port. Each check was seen to fail on a damaged copy. On the layouts of
-runs warp_lane-14 and warp_top-22 the target fails, and the misses stay
-listed:
+``make views-check`` reads the views as an integrator would: each LEF
+against its DEF (size, every signal pin on its layer and edge, supply pins,
+an obstruction on every routed layer), each SDC standing alone with a budget
+on every port, a timing arc on every Liberty pin, every driven net of the
+netlist annotated from each SPEF, and each level's slow view against the
+level's own timing on its routed database, port by port, within 2 % of the
+port path's time. ``make signoff`` runs it among the project's own checks.
 
-- The views' clock-to-output arcs carry no derate, while their input
-  checks do. The lane's 14 outputs read 0.09 to 0.12 ns optimistic against
-  its own timing (up to 4.3 % in setup, 5.4 % in hold), the top's 145 up to
-  0.21 ns. The top's own flow and sign-off time the lanes through views
-  made the same way, so paths from lane outputs read about 0.1 ns kind
-  there; flat timing across both levels reads the netlists and is not
-  affected.
-- The top's view times ``rst_n`` as a plain clocked input and drops its
-  bound of 7.0 ns with clock latency ignored, 1.7 ns optimistic.
-- Inputs agree within 1.7 ps at both levels.
+On the layouts of runs warp_lane-15 and warp_top-23 both levels pass (run
+views-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pins (LEF, DEF)
+     - nets annotated
+     - setup, view against own timing
+     - hold, view against own timing
+   * - lane
+     - 189, 189, all on the north edge
+     - 17,028 of 17,028 (651 open outputs)
+     - 187 port paths, worst 1 ps (``scan_out[0]``)
+     - 187 port paths, worst 1 ps
+   * - top
+     - 424, 424 (west 243, east 50, north 131)
+     - 80,948 of 80,948 (3,879 open outputs)
+     - 412 port paths, worst 5 ps (``fs_req_y[2]``); ``rst_n`` 0.185 ns pessimistic, see below
+     - 411 port paths, worst 3 ps
+
+Two points of reading follow from how a timing model is built:
+
+- The model's delay arcs (clock to output) carry no derate, as a cell's
+  arcs do not, while its check arcs hold the block's own paths with their
+  derates. The integrator's 5 % derates therefore apply to the views as to
+  any cell. Read without them, the lane's outputs came out 0.09 to 0.12 ns
+  and the top's up to 0.21 ns optimistic, and the check failed on the
+  layouts of runs warp_lane-14 and warp_top-22. The top's own constraints
+  set the derates on every cell, the lanes included, so the top's flow and
+  sign-off read the lanes' outputs correctly.
+- A check arc counts from the block's clock pin. ``rst_n`` is bounded to
+  7.0 ns with clock latency ignored, so its recovery arc must be read with
+  the block's clock insertion taken off the slack: the view's
+  ``max_clock_tree_path`` on ``clk`` (2.229 ns at slow, least input
+  transition). Read raw, the arc was 1.7 ns optimistic and failed the check.
+  With the largest insertion taken off it is 0.185 ns pessimistic, since
+  the synchronizer's registers see less, and the check accepts a
+  pessimistic reading on such a port only.
 
 Open points
 -----------
 
 - The die is 2.503:1 with both levels at 52 % (run warp_top-19), and the
-  locked limits now hold it between 2.475 and 2.525 and at most 6,012,000
-  um2 (run warp_top-22: 6,011,488 um2). The strip grows with the top's
-  netlist, and one row moves the ratio by 0.006, so a new netlist of the top
-  can take the die off its outline. The floorplan script then trades up to
-  2 points of utilization for the outline, and the layout check fails if
-  that is not enough.
-- The lane's hold at the fast corner is +0.010 ns, on a bank address pin
-  (run warp_lane-14). It is positive at every corner but has the least
-  margin of any check.
+  locked limits hold it between 2.475 and 2.525 and at most 6,012,000 um2
+  (run warp_top-23: 6,011,488 um2). The strip grows with the top's netlist,
+  and one row moves the ratio by 0.006, so a new netlist of the top can take
+  the die off its outline. The floorplan script then trades up to 2 points
+  of utilization for the outline, and the layout check fails if that is not
+  enough.
+- The lane's hold at the fast corner is +0.061 ns (run warp_lane-15), the
+  least margin of any timing check. It was +0.010 ns in run warp_lane-14;
+  no hold setting changed between the two.
+- The weights to lane 3 keep 0.291 ns of their 5.4 ns budget (run
+  bus-plan-3), the least of any lane port. The long buses run on small
+  inverters at about 1.7 ns/mm because the top's repair stops once the
+  crossing meets. Repeating them to time, or placing the footprint unit's
+  output register nearer the middle of the strip, would give the budget
+  back.
 - The placement estimate that repair works on after the clock tree reads
-  the weights to lane 3 up to 1.5 ns faster than sign-off. Repair on the
-  global routes catches them; a better estimate of long repeated wires
-  would let the margin shrink.
+  the top's worst setup endpoints up to 0.85 ns apart from sign-off (run
+  warp_top-23, func mode). Repair on the global routes catches them; a
+  better estimate of long repeated wires would let the margin shrink.
 - Crosstalk is not analysed. The transition limit of 1.0 ns and the
   stronger reset tree answer the repair's warnings, and none is left on the
   routed layouts, but no noise or delta-delay analysis was run.
-- Five of the output FIFO's 24 registers of bit 47, which lane 0's station
-  feeds, stand beside that station, about 2.8 mm west of the rest of the
-  FIFO (run warp_top-22). Sign-off passes with them, but the placement
-  follows the fan-out of one station bit rather than the FIFO.
-- The lanes' timing views carry no derate on their clock-to-output arcs, so
-  the top's own timing reads paths from lane outputs about 0.1 ns kind
-  (see "Hand-off views"). Flat timing, which reads the netlists, meets them.
-- The budgets' input and output delays still derive from the plan's wire
-  lengths, which every bus now exceeds (see the bus plan). Flat timing meets
-  every crossing with the real lengths.
+- Density rules and the kit's stricter antenna deck are not run on either
+  level (sign-off notes that density was not checked).

@@ -4,12 +4,14 @@ Own sign-off checks
 The sign-off command judges each level on its own. Some targets of the
 engine are left to us: timing across the boundary between the top and its
 four lanes and the bus plan, the two fixed latencies on the routed netlists,
-and the top's floorplan and scan targets. Two more checks stand beside
-sign-off's own: the flow's timing against sign-off's, and a full
-equivalence proof of the lane where sign-off's rests some points on random
-cycles. Each has a make target in
-``tools/signoff_own.mk``, writes into ``build/own/`` and ends with a line
-that says PASS or FAIL. A check that cannot find or read its input fails.
+and the top's floorplan and scan targets. Three more checks stand beside
+sign-off's own: the flow's timing against sign-off's, a full equivalence
+proof of the lane where sign-off's rests some points on random cycles, and
+the hand-off views read as an integrator would read them. Each has a make
+target in ``tools/signoff_own.mk`` (the view check in ``tools/views.mk``),
+writes into ``build/own/`` (the view check into ``build/views_work/``) and
+ends with a line that says whether it passed. A check that cannot find or
+read its input fails.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +30,12 @@ that says PASS or FAIL. A check that cannot find or read its input fails.
      - the top's floorplan, pins, macros, keep-outs, layers and chains meet their targets
    * - ``bus-plan``
      - ``scripts/bus_plan.tcl``
-     - every bus across a lane boundary is found on both routed levels and timed flat in both modes
-       (physical design notes, "Bus plan")
+     - every bus across a lane boundary is found on both routed levels and timed flat in both modes,
+       and the top keeps every lane port budget (physical design notes, "Bus plan", "Budgets")
+   * - ``views-check``
+     - ``scripts/check_views.py``, ``scripts/check_views.tcl``
+     - both levels' hand-off views agree with their layouts and, port by port, with each level's own
+       timing (physical design notes, "Hand-off views")
    * - ``top-correlation``
      - ``flow/warp_top/endpoint_timing.tcl``, ``scripts/timing_correlation.py``
      - the flow's timer reads the top's 20 worst setup and hold endpoints of each mode within
@@ -39,11 +45,12 @@ that says PASS or FAIL. A check that cannot find or read its input fails.
      - the lane's synthesized and final netlists are proved equal to the RTL in full
        (verification notes, "Equivalence of the lane")
 
-Each level's netlist and parasitics are taken from its whole sign-off run
-(``build/signoff_top/``, ``build/signoff_lane/``: ``layout/final.v`` and
-``parasitics/CORNER.spef``) when that run has written them, and from the
-level's own flow otherwise (the top's ``6_final.v`` and ``6_final.spef``, the
-lane's hand-off views). The flat timing and the latency run print which
+Each level's netlist is its hand-off netlist (``build/views/``), written
+from the final database with the antenna diodes that the parasitics join.
+Its parasitics are those of its whole sign-off run (``build/signoff_top/``,
+``build/signoff_lane/``: ``parasitics/CORNER.spef``) when that run has
+written them, and the hand-off SPEF otherwise, which is extracted the same
+way. The flat timing, the bus plan and the latency run print which
 they used. The floorplan check reads the top flow's own databases.
 
 Flat timing

@@ -655,7 +655,9 @@ target (each job took at most 150 MB):
 
 The whole target took 14 s in each of the two runs that were timed. On the
 databases of run warp_lane-14, in ``make signoff-own`` from a clean checkout
-of commit 4289a08, all five jobs passed again.
+of commit 4289a08, all five jobs passed again, and so they did on the
+databases of run warp_lane-15 (``make signoff-own``, working build of commit
+ed971fb).
 ``make -f tools/equiv.mk equiv-lane-full-fault`` swaps inputs A2 and B1 of
 one ``a22oi`` gate (``_17536_``, eight gates before
 ``u_hfilter.g_row[0].partial_high[12]``) in copies of both netlists and
@@ -678,8 +680,8 @@ Not covered:
   makes the reading of the RTL independent, but the open-tool probe above
   did not reach a proof of the products.
 - One fault of one kind was tried.
-- The top. Its sign-off run of run warp_top-22 rests 98 of 37,198 compare
-  points on random cycles, in the spline evaluator's multiply-accumulate
-  unit (``u_spline_eval.u_mac.high_q``), and no proof of our own covers them.
-  The same run of the lane counts 180 such points of 5,319 (169 in run
-  warp_lane-13), all of which the target above proves.
+- The top. Its sign-off runs warp_top-22 and warp_top-23 rest 98 of 37,198
+  compare points on random cycles, in the spline evaluator's
+  multiply-accumulate unit (``u_spline_eval.u_mac.high_q``), and no proof
+  of our own covers them. The lane's sign-off counts 169 to 180 such points
+  of 5,319 (169 in run warp_lane-15), all of which the target above proves.
