@@ -101,3 +101,7 @@ warp_lane-14,lane,whole sign-off,0.398,0,0.010,,0,238049,15838,make signoff from
 warp_top-22,top,whole sign-off,0.751,0,0.082,,0,1427310,75417,make signoff from a clean checkout of bf91aec: SIGNOFF PASS (31 checks); own checks pass
 warp_lane-15,lane,whole sign-off,0.443,0,0.061,,0,238472,15829,SIGNOFF PASS with --record; budgets re-derived from the routed top; working build of ed971fb
 warp_top-23,top,whole sign-off,1.062,0,0.117,,0,1397928,73184,SIGNOFF PASS with --record; lane views on sign-off's extraction; lane of warp_lane-15; working build of ed971fb
+warp_lane-15,lane,whole sign-off,0.443,0,0.061,,0,238472,15829,make signoff from a clean checkout of 35ab806: SIGNOFF PASS (29 checks); final DEF equal to the working build's
+warp_top-23,top,whole sign-off,1.062,0,0.117,,0,1397928,73184,make signoff from a clean checkout of 35ab806: SIGNOFF PASS (31 checks); own checks pass; 28 minutes for the whole target
+warp_lane-15,lane,release sign-off,0.443,0,0.061,,0,238472,15829,signoff run --release on that build: SIGNOFF PASS (29 checks)
+warp_top-23,top,release sign-off,1.062,0,0.117,,0,1397928,73184,signoff run --release on that build: SIGNOFF PASS (31 checks)

@@ -20,9 +20,13 @@ The weights to lane 3 leave the footprint unit's output register about
 leaves a path alone once the whole crossing meets, so these wires run at
 about 1.7 ns/mm.
 
-Each budget is now the largest delay that the routed top gave any of the
-four lanes, plus 0.3 ns for the top's movement between layouts, rounded up
-to 0.1 ns. The weights are split from the other command pins. Minimum
+These delays were read with the top flow's own parasitics and the lane's
+hand-off SPEF, since sign-off's were not at hand for those layouts. Each
+budget is now the largest delay that the routed top gave any of the four
+lanes, plus 0.3 ns for the top's movement between layouts, rounded up to
+0.1 ns. On the release layouts, read with sign-off's parasitics, the top
+keeps every budget; the weights to lane 3 take 5.109 of 5.4 ns, where the
+flow's extraction reads 4.587 ns (run warp_top-23). The weights are split from the other command pins. Minimum
 delays stay at 0.
 
 .. list-table::
