@@ -152,7 +152,7 @@ verdict [expr {$over_no_rows == 0}] "signal pins with no row below them: $over_n
 # reset tied inactive and its data tied.
 set reach 150.0
 set spare_share {0.75 1.5}
-set spare_roles {tie_low tie_high inv_a inv_b nand nor mux buffer flop}
+set spare_roles {tie_low tie_high tie_reset inv_a inv_b nand nor mux buffer flop}
 set spare_kinds {tielo tiehi inv_ nand2_ nor2_ mux2_ buf_ sdfrbp_}
 
 # Follows a pin back through buffers and inverters to the port that drives

@@ -295,7 +295,7 @@ if {$stage eq "routed"} {
 # reset tied inactive and its data tied.
 set reach 150.0
 set spare_share {0.75 1.5}
-set spare_roles {tie_low tie_high inv_a inv_b nand nor mux buffer flop}
+set spare_roles {tie_low tie_high tie_reset inv_a inv_b nand nor mux buffer flop}
 set spare_kinds {tielo tiehi inv_ nand2_ nor2_ mux2_ buf_ sdfrbp_}
 
 # Follows a pin back through buffers and inverters to the port that drives

@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-ROLES = ("tie_low", "tie_high", "inv_a", "inv_b", "nand", "nor", "mux", "buffer", "flop")
+ROLES = ("tie_low", "tie_high", "tie_reset", "inv_a", "inv_b", "nand", "nor", "mux", "buffer", "flop")
 SPARE = re.compile(r"^(spare_.+)_(" + "|".join(ROLES) + r")$")
 
 

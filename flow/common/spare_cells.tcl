@@ -27,25 +27,30 @@ set reach [expr {150.0 * $dbu}]
 set widest_plain_channel [expr {round(40.0 * $dbu)}]
 set target_pitch [expr {$reach * sqrt(2.0)}]
 
-# Two rows a cluster: the gates and their tie below, the flop and its tie above.
+# Two rows a cluster: the gates and their ties below, the flop and its reset's tie above.
 set lower_row {
   tie_low  sg13g2_tielo
   inv_a    sg13g2_inv_2
-  inv_b    sg13g2_inv_2
   nand     sg13g2_nand2_2
-  nor      sg13g2_nor2_2
   mux      sg13g2_mux2_2
+  tie_high sg13g2_tiehi
+  inv_b    sg13g2_inv_2
+  nor      sg13g2_nor2_2
   buffer   sg13g2_buf_8
 }
 set upper_row {
-  tie_high sg13g2_tiehi
-  flop     sg13g2_sdfrbp_1
+  tie_reset sg13g2_tiehi
+  flop      sg13g2_sdfrbp_1
 }
 
 # Each gate's inputs go to one tie, at most eight loads a tie (the kit's
-# fanout limit). The flop takes its data low and its reset high.
-set tied_low  {inv_a/A nand/A nand/B mux/A0 mux/A1 mux/S flop/D}
-set tied_high {inv_b/A nor/A nor/B buffer/A flop/RESET_B}
+# fanout limit). The flop takes its data low. Its reset has a tie of its own
+# beside the pin: shared with the gates below, the tie's 4.2 kohm held a net
+# that its neighbours moved by 0.60 V against a margin of 0.46 V at slow
+# (run noise-bound-2).
+set tied_low   {inv_a/A nand/A nand/B mux/A0 mux/A1 mux/S flop/D}
+set tied_high  {inv_b/A nor/A nor/B buffer/A}
+set tied_reset {flop/RESET_B}
 
 set widths {}
 foreach cells [list $lower_row $upper_row] {
@@ -378,9 +383,11 @@ foreach place $places {
 
   set low [odb::dbNet_create $block ${prefix}_low]
   set high [odb::dbNet_create $block ${prefix}_high]
+  set reset [odb::dbNet_create $block ${prefix}_reset]
   [[dict get $members tie_low] findITerm L_LO] connect $low
   [[dict get $members tie_high] findITerm L_HI] connect $high
-  foreach {net pins} [list $low $tied_low $high $tied_high] {
+  [[dict get $members tie_reset] findITerm L_HI] connect $reset
+  foreach {net pins} [list $low $tied_low $high $tied_high $reset $tied_reset] {
     foreach pin $pins {
       lassign [split $pin /] role pin_name
       [[dict get $members $role] findITerm $pin_name] connect $net
@@ -400,11 +407,12 @@ foreach place $places {
   }
   $low setDoNotTouch 1
   $high setDoNotTouch 1
+  $reset setDoNotTouch 1
 }
 
 set clusters [llength $places]
 set per_cluster [expr {([llength $lower_row] + [llength $upper_row]) / 2}]
 puts [format "Spare cells: %d clusters, %d on a grid of %d x %d cells of %.2f x %.2f um (%d without rows), %d added" \
   $clusters $on_grid $columns $grid_rows [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}] $empty $added]
-puts [format "Spare cells: %d cells and %d ties" [expr {$clusters * ($per_cluster - 2)}] [expr {2 * $clusters}]]
+puts [format "Spare cells: %d cells and %d ties" [expr {$clusters * ($per_cluster - 3)}] [expr {3 * $clusters}]]
 puts [format "Spare cells: the farthest point of the cell rows is %.1f um from a cluster" [expr {[lindex $farthest 0] / $dbu}]]

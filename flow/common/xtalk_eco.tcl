@@ -69,6 +69,10 @@ proc eco_slacks {round label} {
 
 # ROUNDS
 
+# A level may bound some of its paths for this repair alone.
+if {[info exists ::env(XTALK_ECO_CONSTRAINTS)] && $::env(XTALK_ECO_CONSTRAINTS) ne ""} {
+  source $::env(XTALK_ECO_CONSTRAINTS)
+}
 set block [ord::get_db_block]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   eco_bounded_parasitics $round

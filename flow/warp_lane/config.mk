@@ -76,6 +76,11 @@ export SCAN_CHAIN_MAX = 1500
 export FANOUT_TREE_PORTS = rst_n scan_en
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/first_placement.tcl
 
+# Every data port's buffer goes to its pin after the port buffering: 174
+# inputs and 14 outputs, less clk and the two ports with fanout trees.
+export POST_RESIZE_TCL = $(FLOW_DIR)/warp_lane/pin_buffers.tcl
+export PORT_BUFFER_COUNT = 186
+
 # The filter's multiplier trees and the read path fill most of the cycle, so
 # placement follows the timing as well as the wire length.
 export GPL_TIMING_DRIVEN = 1

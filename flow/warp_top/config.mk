@@ -175,6 +175,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # and macros fill 90 % of the core at most.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/xtalk_eco.tcl
 export XTALK_ECO_ROUNDS = 3
+export XTALK_ECO_CONSTRAINTS = $(FLOW_DIR)/warp_top/lane_port_bounds.tcl
 export XTALK_ECO_UTILIZATION = 90
 export XTALK_ECO_EXTRACTOR ?= openroad
 export PROJECT_SCRIPTS = $(PROJECT_DIR)/scripts

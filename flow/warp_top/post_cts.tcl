@@ -40,8 +40,10 @@ puts "Clock nets given a buffer: $index"
 # places, and repaired for transition and capacitance like any net.
 set block [ord::get_db_block]
 set released 0
+set built_masters [dict create]
 foreach inst [$block getInsts] {
   if {![string match reset_tree_* [$inst getName]] && ![string match scan_en_tree_* [$inst getName]]} continue
+  dict set built_masters [$inst getName] [$inst getMaster]
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -64,6 +66,47 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design -verbose
+
+# Repair also sized 996 of the scan enable tree's buffers and 1,621 of the
+# reset trees' down to sg13g2_buf_1 and sg13g2_buf_2, and added some of
+# that size, whose 4.6 kohm let neighbours move a held branch by 0.77 V
+# against a margin of 0.47 V at slow (run noise-bound-2). Every buffer of the
+# trees gets its built strength back, an added one at least sg13g2_buf_8 (an
+# added sg13g2_buf_4 still took 0.60 V against 0.57 V at fast), and all are
+# kept from later repair.
+set least [[ord::get_db] findMaster sg13g2_buf_8]
+set restored 0
+set tree_buffers 0
+set seen [dict create]
+set frontier [list [[$block findBTerm scan_en] getNet]]
+foreach name [dict keys $built_masters] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "tree buffer $name was removed by repair"
+  }
+  lappend frontier [[$inst findITerm A] getNet]
+}
+while {[llength $frontier]} {
+  set net [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $seen [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    dict set seen [$inst getName] 1
+    set wanted [expr {[dict exists $built_masters [$inst getName]] ? [dict get $built_masters [$inst getName]] : $least}]
+    regexp {_([0-9]+)$} [[$inst getMaster] getName] match now
+    regexp {_([0-9]+)$} [$wanted getName] match strength
+    if {$now < $strength} {
+      $inst swapMaster $wanted
+      incr restored
+    }
+    $inst setDoNotTouch 1
+    incr tree_buffers
+    lappend frontier [[$inst findITerm X] getNet]
+  }
+}
+puts "Reset and scan enable tree buffers made strong again: $restored of $tree_buffers"
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -156,6 +199,20 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# LANE SCAN OUTPUTS
+
+source $scripts/lane_port_bounds.tcl
+estimate_parasitics -placement
+puts "Lane scan outputs before repair:"
+report_checks -path_delay max -corner slow -from $lane_scan_outputs -format end -group_path_count 8
+repair_timing -setup -setup_margin 0 -sequence {size buffer} -skip_size_down -skip_buffer_removal -verbose
+puts "Lane scan outputs after repair:"
+report_checks -path_delay max -corner slow -from $lane_scan_outputs -format end -group_path_count 8
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+detailed_placement
+check_placement -verbose
 
 # HOLD INTO THE SRAMS
 
