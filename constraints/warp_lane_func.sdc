@@ -53,7 +53,7 @@ set_input_delay {*}$outside -min 0.0 $fill_inputs
 
 # command from the head register
 set command_inputs [get_ports {cmd_pixel cmd_bank_en[*] cmd_bank_row[*] cmd_bank_addr[*] cmd_offset[*]}]
-set_input_delay {*}$outside -max 2.2 $command_inputs
+set_input_delay {*}$outside -max 2.3 $command_inputs
 set_input_delay {*}$outside -min 0.0 $command_inputs
 
 # weights from the footprint unit's output register

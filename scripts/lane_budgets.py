@@ -23,19 +23,18 @@ LANE_ORIGINS = {"u_lane0": (4.80, 3.78), "u_lane1": (982.08, 3.78), "u_lane2": (
 # loads outside the bus and the region. The first stage climbs from the
 # region to the run's row, and the last drops from that row to the lane pin on
 # Metal4. Each figure is the largest on the runs to the farthest lanes of the
-# routed top of run warp_top-26, rounded up to 50 um. The fill runs of lanes
-# 0 to 2 stand higher there, up to 499 um above their region and 548 um above
-# the pins, but their whole way from the station is at least 190 um shorter
-# than lane 3's.
+# routed top of release 1.1 (run warp_top-27), as scripts/budget_figures.py
+# measures them, rounded up to 50 um. The fill runs of lanes 0 to 2 stand
+# higher there, but their whole way from the station is shorter than lane 3's.
 SOURCE_NET = {"fill": 150, "command": 250, "weights": 250}     # um
-RISE = {"fill": 250, "command": 200, "weights": 100}           # um
+RISE = {"fill": 300, "command": 200, "weights": 100}           # um
 DROP = {"fill": 350, "command": 100, "weights": 250}           # um
 SPLIT = {"command": "sg13g2_buf_4"}
 
 # The largest input capacitance of the lane's pins, by bus, in the slow timing
-# view of the lane of run warp_lane-17, with which warp_top-26 was built. Most
-# of it is the lane's own wire to its first cell.
-LANE_PIN = {"fill": 240, "command": 135, "weights": 55}        # fF
+# view of the lane of release 1.1 (run warp_lane-18), rounded up to 1 fF. Most
+# of it was the lane's own wire to its first cell.
+LANE_PIN = {"fill": 228, "command": 162, "weights": 55}        # fF
 
 # TIMING
 

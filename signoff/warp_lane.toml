@@ -24,7 +24,7 @@ input_ns = [0.0, 2.2]
 [[timing.port]]
 name = ["cmd_pixel", "cmd_bank_*", "cmd_offset*"]
 modes = ["func"]
-input_ns = [0.0, 2.2]
+input_ns = [0.0, 2.3]
 
 [[timing.port]]
 name = ["cmd_weight*"]
