@@ -696,6 +696,7 @@ def evaluate(arguments, top, lane, tables, transitions, ties, margins, port_cell
     results = []
     stats = collections.Counter()
     untimed_aggressors = collections.Counter()
+    self_coupling = collections.Counter()
     for number, info in enumerate(flat_info):
         judged = sorted(classes.get(number, ()))
         if not info["receivers"]:
@@ -776,6 +777,11 @@ def evaluate(arguments, top, lane, tables, transitions, ties, margins, port_cell
             sources = []
             for node, level, other, value in coupling:
                 flats = aggressor_flats(level, other)
+                # Coupling between two parts of the victim itself moves with
+                # it, so a held net has no aggressor there.
+                if flats and number in flats:
+                    self_coupling[corner] += 1
+                    continue
                 slews = [slew_of[corner][item] for item in flats] if flats else []
                 slews = [value_ for value_ in slews if value_]
                 if slews:
@@ -822,6 +828,8 @@ def evaluate(arguments, top, lane, tables, transitions, ties, margins, port_cell
                     results.append((glitch, margin, number, receiver, corner, state, resistance, judged,
                                     (sources, up, up_r, index, root)))
     seconds = time.time() - started
+    stats["coupling entries within the victim's own net, left out (slow)"] = self_coupling["slow"]
+    stats["coupling entries within the victim's own net, left out (fast)"] = self_coupling["fast"]
     return write_report(arguments, results, flat_info, classes, stats, untimed_aggressors, floor, ties, seconds,
                         nodes_name_lookup=None)
 
@@ -954,6 +962,22 @@ def write_report(arguments, results, flat_info, classes, stats, untimed_aggresso
             for (level, other), value in shares.most_common(5):
                 lines.append(f"    {level} {other}: {value:.4f} V ({100 * value / total:.0f} %)")
         lines.append("")
+    # Every failing judged receiver, for sorting the causes: the holding part
+    # (driver resistance times all coupled current) and the wire part.
+    table = os.path.join(arguments.work, "failing.csv")
+    with open(table, "w") as file:
+        file.write("class,corner,held,receiver,receiver_cell,driver,driver_cell,holding_ohm,glitch_v,margin_v,"
+                   "holding_part_v,wire_part_v,first_aggressor,first_share_v\n")
+        for item in sorted(failing, key=lambda entry: -entry[0] / entry[1]):
+            glitch, margin, number, receiver, corner, state, resistance, judged, (sources, up, up_r, index, root) = item
+            shares = aggressor_shares(sources, up, up_r, index, root, resistance)
+            holding = resistance * sum(amount for _, _, amount, _ in sources) * 1e-3
+            first = shares.most_common(1)[0] if shares else (("-", "-"), 0.0)
+            driver = flat_info[number]["drivers"][0]
+            file.write(f"{'/'.join(judged)},{corner},{state},{name_of(receiver)},{receiver[1]},{net_name(number)},"
+                       f"{driver[1]},{resistance:.0f},{glitch:.4f},{margin:.4f},{holding:.4f},"
+                       f"{sum(shares.values()) - holding:.4f},{first[0][0]} {first[0][1]},{first[1]:.4f}\n")
+    lines.append(f"every failing judged receiver: {table}")
     lines.append(f"run time {seconds:.0f} s")
     verdict = "NOISE BOUND FAIL" if failing else "NOISE BOUND PASS"
     if failing:
