@@ -75,7 +75,8 @@ $(eval $(call lane_stamp,floorplan,DESIGN|FLOORPLAN,flow/common/tracks.tcl flow/
 	flow/common/scan_swap.tcl flow/warp_lane/pins.tcl flow/warp_lane/banks.tcl flow/warp_lane/window_region.tcl flow/common/rows.tcl flow/warp_lane/pdn.tcl \
 	flow/warp_lane/supply_links.tcl,\
 	$(LANE_RESULTS)/2_1_floorplan.odb))
-$(eval $(call lane_stamp,place,PLACEMENT,flow/common/first_placement.tcl flow/common/scan_stitch.tcl flow/common/fanout_trees.tcl,\
+$(eval $(call lane_stamp,place,PLACEMENT,flow/common/first_placement.tcl flow/common/scan_stitch.tcl flow/common/fanout_trees.tcl \
+	flow/warp_lane/pin_buffers.tcl,\
 	$(LANE_RESULTS)/3_1_place_gp_skip_io.odb))
 $(eval $(call lane_stamp,cts,CLOCK TREE,flow/common/post_cts.tcl flow/warp_lane/post_cts.tcl,$(LANE_RESULTS)/4_1_cts.odb))
 $(eval $(call lane_stamp,grt,GLOBAL ROUTE,flow/warp_lane/global_route.tcl,$(LANE_RESULTS)/5_1_grt.odb))

@@ -202,11 +202,11 @@ $(eval $(call top_stamp,floorplan,DESIGN|FLOORPLAN,flow/warp_top/strip_rows.tcl 
 $(eval $(call top_stamp,place,PLACEMENT,flow/warp_top/first_placement.tcl flow/warp_top/bus_nets.tcl flow/warp_top/scan_stitch.tcl \
 	flow/warp_top/reset_tree.tcl flow/common/fanout_trees.tcl,\
 	$(TOP_RESULTS)/3_1_place_gp_skip_io.odb))
-$(eval $(call top_stamp,cts,CLOCK TREE,flow/warp_top/post_cts.tcl flow/warp_top/bus_nets.tcl flow/common/post_cts.tcl constraints/warp_top_shift.sdc,\
+$(eval $(call top_stamp,cts,CLOCK TREE,flow/warp_top/post_cts.tcl flow/warp_top/bus_nets.tcl flow/common/post_cts.tcl constraints/warp_top_shift.sdc flow/warp_top/lane_port_bounds.tcl,\
 	$(TOP_RESULTS)/4_1_cts.odb))
 $(eval $(call top_stamp,grt,GLOBAL ROUTE,flow/warp_top/global_route.tcl flow/warp_top/lane_antennas.tcl flow/warp_top/bus_layers.tcl flow/warp_top/bus_nets.tcl,\
 	$(TOP_RESULTS)/5_1_grt.odb))
-$(eval $(call top_stamp,route,DETAILED ROUTE,flow/common/xtalk_eco.tcl flow/common/write_spef.tcl scripts/spef_coupling.py,$(TOP_RESULTS)/5_2_route.odb))
+$(eval $(call top_stamp,route,DETAILED ROUTE,flow/common/xtalk_eco.tcl flow/common/write_spef.tcl scripts/spef_coupling.py flow/warp_top/lane_port_bounds.tcl,$(TOP_RESULTS)/5_2_route.odb))
 $(eval $(call top_stamp,fill,FILL,,$(TOP_RESULTS)/5_3_fillcell.odb))
 $(eval $(call top_stamp,final,FINAL,$(LANE_GDS),$(TOP_RESULTS)/6_1_fill.odb))
 
