@@ -32,9 +32,16 @@ $(DECKS_DIR)/antenna_strict.drc: $(DECKS_KIT)/antenna.drc mk/decks.mk
 	test "$$(grep -c "{ 'd' => diode, var => eval(layer.to_s) }" $@.tmp)" = 1
 	test "$$(grep -c "(area(d) > 0.16 ? 0 : area(#{var}) / area)" $@.tmp)" = 1
 	test "$$(grep -c "^ *script_dir = '$(DECKS_KIT)'" $@.tmp)" = 1
-	mv $@.tmp $@
+	if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 
-$(DECKS_DIR)/antenna_%.lyrdb: $(DECKS_DIR)/antenna_strict.drc
+# A deck runs again when its GDS's content changes.
+.PRECIOUS: $(DECKS_DIR)/gds_%.sha256
+$(DECKS_DIR)/gds_%.sha256: FORCE
+	mkdir -p $(@D)
+	sha256sum $(DECKS_GDS_$*) | cut -d' ' -f1 > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(DECKS_DIR)/antenna_%.lyrdb: $(DECKS_DIR)/antenna_strict.drc $(DECKS_DIR)/gds_%.sha256
 	rm -f $@
 	cd $(DECKS_DIR) && /usr/bin/time -f "antenna $* %e s %M kB" $(KLAYOUT) -b -r antenna_strict.drc \
 	  -rd input=$(abspath $(DECKS_GDS_$*)) -rd topcell=$(DECKS_CELL_$*) -rd report=$(abspath $@) \
@@ -51,7 +58,7 @@ DECKS_CELL_top := warp_top
 # The kit's deck writes a violating window or layer to its report and the
 # global densities to its log. On the hand-off GDS only the maximum rules
 # must pass; the minimum rules belong to the filled chip.
-$(DECKS_DIR)/density_%.lyrdb: $(DECKS_KIT)/density.drc
+$(DECKS_DIR)/density_%.lyrdb: $(DECKS_KIT)/density.drc $(DECKS_DIR)/gds_%.sha256
 	mkdir -p $(@D)
 	rm -f $@
 	/usr/bin/time -f "density $* %e s %M kB" $(KLAYOUT) -b -r $< \
@@ -78,6 +85,7 @@ $(DECKS_DIR)/density_plate.gds: scripts/density_plate.py
 
 DECKS_GDS_plate = $(DECKS_DIR)/density_plate.gds
 $(DECKS_DIR)/density_plate.lyrdb: $(DECKS_DIR)/density_plate.gds
+$(DECKS_DIR)/gds_plate.sha256: $(DECKS_DIR)/density_plate.gds
 DECKS_CELL_plate := warp_lane
 
 density-damaged: $(DECKS_DIR)/density_plate.lyrdb
@@ -107,4 +115,5 @@ $(DECKS_DIR)/antenna_damaged.gds: scripts/antenna_damage.py
 
 DECKS_GDS_damaged = $(DECKS_DIR)/antenna_damaged.gds
 $(DECKS_DIR)/antenna_damaged.lyrdb: $(DECKS_DIR)/antenna_damaged.gds
+$(DECKS_DIR)/gds_damaged.sha256: $(DECKS_DIR)/antenna_damaged.gds
 DECKS_CELL_damaged := warp_top

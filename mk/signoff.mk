@@ -4,7 +4,7 @@
 # the command runs on each level, then the project's own scripts. Every step
 # runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OWN := scan-shift-lane scan-shift-top sim-four-state flat-timing crosstalk-bound bus-plan noise-bound latency-netlist lane-check \
-	top-check-own top-correlation equiv-lane-full views-check antenna-strict density
+	top-check-own top-correlation equiv-lane-full equiv-top-mac views-check antenna-strict density fill
 
 .PHONY: signoff signoff-lane signoff-top signoff-own
 
