@@ -70,8 +70,10 @@ proc eco_slacks {round label} {
 # ROUNDS
 
 # A level may bound some of its paths for this repair alone.
-if {[info exists ::env(XTALK_ECO_CONSTRAINTS)] && $::env(XTALK_ECO_CONSTRAINTS) ne ""} {
+set eco_bounded [expr {[info exists ::env(XTALK_ECO_CONSTRAINTS)] && $::env(XTALK_ECO_CONSTRAINTS) ne ""}]
+if {$eco_bounded} {
   source $::env(XTALK_ECO_CONSTRAINTS)
+  eco_bounds_set
 }
 set block [ord::get_db_block]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -148,5 +150,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 if {$round > $eco_rounds} {
   eco_bounded_parasitics $round
   eco_slacks $round after
+}
+if {$eco_bounded} {
+  eco_bounds_release
 }
 close $eco_log

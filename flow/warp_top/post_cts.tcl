@@ -203,14 +203,14 @@ report_worst_slack -min
 # LANE SCAN OUTPUTS
 
 source $scripts/lane_port_bounds.tcl
+eco_bounds_set
 estimate_parasitics -placement
 puts "Lane scan outputs before repair:"
-report_checks -path_delay max -corner slow -from $lane_scan_outputs -format end -group_path_count 8
+report_checks -path_delay max -corner slow -from [lane_port_pins] -format end -group_path_count 8
 repair_timing -setup -setup_margin 0 -sequence {size buffer} -skip_size_down -skip_buffer_removal -verbose
 puts "Lane scan outputs after repair:"
-report_checks -path_delay max -corner slow -from $lane_scan_outputs -format end -group_path_count 8
-read_sdc $::env(CONSTRAINTS_SDC)
-set_propagated_clock [all_clocks]
+report_checks -path_delay max -corner slow -from [lane_port_pins] -format end -group_path_count 8
+eco_bounds_release
 detailed_placement
 check_placement -verbose
 
