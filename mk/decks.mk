@@ -42,11 +42,12 @@ $(DECKS_DIR)/gds_%.sha256: FORCE
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(DECKS_DIR)/antenna_%.lyrdb: $(DECKS_DIR)/antenna_strict.drc $(DECKS_DIR)/gds_%.sha256
-	rm -f $@
+	rm -f $@ $@.tmp
 	cd $(DECKS_DIR) && /usr/bin/time -f "antenna $* %e s %M kB" $(KLAYOUT) -b -r antenna_strict.drc \
-	  -rd input=$(abspath $(DECKS_GDS_$*)) -rd topcell=$(DECKS_CELL_$*) -rd report=$(abspath $@) \
+	  -rd input=$(abspath $(DECKS_GDS_$*)) -rd topcell=$(DECKS_CELL_$*) -rd report=$(abspath $@).tmp \
 	  -rd log=$(abspath $(DECKS_DIR))/antenna_$*.drc.log -rd threads=$(DECKS_THREADS) > antenna_$*.log 2>&1 \
 	  || { tail -20 antenna_$*.log; exit 1; }
+	mv $@.tmp $@
 
 DECKS_GDS_lane = $(DECKS_LANE_GDS)
 DECKS_GDS_top = $(DECKS_TOP_GDS)
@@ -60,11 +61,12 @@ DECKS_CELL_top := warp_top
 # must pass; the minimum rules belong to the filled chip.
 $(DECKS_DIR)/density_%.lyrdb: $(DECKS_KIT)/density.drc $(DECKS_DIR)/gds_%.sha256
 	mkdir -p $(@D)
-	rm -f $@
+	rm -f $@ $@.tmp
 	/usr/bin/time -f "density $* %e s %M kB" $(KLAYOUT) -b -r $< \
-	  -rd input=$(abspath $(DECKS_GDS_$*)) -rd topcell=$(DECKS_CELL_$*) -rd report=$(abspath $@) \
+	  -rd input=$(abspath $(DECKS_GDS_$*)) -rd topcell=$(DECKS_CELL_$*) -rd report=$(abspath $@).tmp \
 	  -rd log=$(abspath $(DECKS_DIR))/density_$*.drc.log -rd threads=$(DECKS_THREADS) > $(DECKS_DIR)/density_$*.log 2>&1 \
 	  || { tail -20 $(DECKS_DIR)/density_$*.log; exit 1; }
+	mv $@.tmp $@
 
 density: $(foreach level,lane top,$(DECKS_DIR)/density_$(level).lyrdb)
 	@failed=""; \
