@@ -262,29 +262,34 @@ to fail).
        resistance shared with the driver (its holding resistance included), no charge-sharing
        minimum, capped at the supply. A net across a lane boundary is one tree over both
        levels' parasitics.
-     - noise bound (runs noise-bound-1 on release 1.1 and noise-bound-2 on the release 1.2
-       working build, both failing) and its bad-input run noise-bound-3. Open: the bound fails
-       on the spare flops' tied resets, on branches of the scan-enable tree and on the nets
-       across the lane boundaries
+     - noise bound (runs noise-bound-1 on release 1.1, noise-bound-2 and noise-bound-10 on the
+       release 1.2 working build, all failing) and its bad-input run noise-bound-3. The spare
+       flops' resets, the scan-enable and reset trees and the lanes' port wires were fixed at
+       their drivers (runs noise-bound-4 to -6). Open: the bound fails on the top's bus runs,
+       where bits of a bus run side by side at minimum spacing
    * - R20
      - serious
      - Lane budgets other than fill, command and weights are the top's delay under the bound
        plus 0.3 ns. Derived again on the 1.2 layouts, they would always leave 0.3 ns, and the
        lane would again take what the top left.
      - The budgets are fixed before the rebuild: fill, command and weights from the repeater
-       plan, with its routed wire measured again on release 1.1 (2.2 ns each, unchanged), the
-       other ports at their release 1.1 values. The top must keep at least 0.1 ns under the
-       bound on every lane port by its own paths.
-     - bus plan and budget check on the release 1.2 layouts (run bus-plan-9)
+       plan, with its figures measured again on release 1.1 (``scripts/budget_figures.py``; the
+       command comes to 2.3 ns, fill and weights stay at 2.2 ns), the other ports at their
+       release 1.1 values. The top must keep at least 0.1 ns under the bound on every lane
+       port by its own paths; its post-route repair bounds the lanes' scan outputs by their
+       budget for that.
+     - bus plan and budget check on the release 1.2 layouts (run bus-plan-11)
    * - R21
      - serious
      - Fill added only to a copy of the GDS is invisible to every timing run, which extracts
        from the database, so its effect would read as zero.
      - Fill goes into a copy of the routed database, which is extracted and timed; what the
        extraction cannot see beyond minimum spacing is bounded from the rules.
-     - open: no filled copy of either level was made, so the filled GDS, its density run and
-       its timing are missing; the kit's density deck runs on the hand-off GDS only
-       (integration notes, "Density")
+     - ``make fill`` on both levels (runs fill-1 on release 1.1 and fill-3 on the release 1.2
+       working build), with the bound from the extraction rules; its bad-input run drops the
+       lane's Metal3 fill and fails. Open: the filled lane misses the global Metal2 minimum
+       (M2.j), the filled top passes every density rule (integration notes, "Metal fill and
+       density")
    * - R22
      - serious
      - "No extra margin in the flow" would remove the hold repair targets at the SRAM inputs
@@ -294,15 +299,16 @@ to fail).
        documented in the physical design notes ("Hold into the SRAMs"); the crosstalk repair
        adds no margin of its own.
      - crosstalk bound hold at fast and sign-off hold on the release 1.2 layouts (runs
-       crosstalk-bound-8, warp_lane-19, warp_top-28)
+       crosstalk-bound-9, warp_lane-24, warp_top-37)
    * - R23
      - moderate
      - Tie cells have no timing arc in Liberty, so a holding resistance "from Liberty" is
        undefined on the spare flops' tied resets, and a default of 0 passes the weakest
        holders.
      - Tie cells' holding resistance from a DC sweep of their SPICE models.
-     - noise bound: tiehi 4,194 ohm at slow and 1,694 ohm at fast (chord at the least margin),
-       and the spare flops' resets fail on it (run noise-bound-1)
+     - noise bound: tiehi 4,194 ohm at slow and 1,694 ohm at fast (chord at the least margin).
+       The spare flops' resets failed on it (run noise-bound-1) until each got a tie of its own
+       beside the pin (run noise-bound-4)
    * - R24
      - minor
      - The kit ships transistor netlists of the SRAMs, so the fallback to the least

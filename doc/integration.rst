@@ -648,10 +648,11 @@ notes, "Budgets"). The chip never sees them, but the top's timing rests on
 them. Fill, command and weights are derived from the bus plan. The other
 ports take the largest delay that the top gave them with the data nets'
 coupling counted twice, plus 0.3 ns, and never less than in release 1.0.
-Every minimum delay is 0 ns. Run bus-plan-8 measured
-what the top of run warp_top-27 uses of each, in func mode at the slow
-corner, on the sign-off parasitics and under the crosstalk bound (see
-`Crosstalk`_ below).
+Every minimum delay is 0 ns. Run bus-plan-11 measured what the top of the
+release 1.2 working build (run warp_top-37) uses of each, in func mode at
+the slow corner, on the sign-off parasitics and under the crosstalk bound
+(see `Crosstalk`_ below). Release 1.1 (run bus-plan-8 on warp_top-27) kept
++0.029 ns on lane 0's ``scan_out`` and had the command at 2.2 ns.
 
 .. list-table::
    :header-rows: 1
@@ -664,38 +665,38 @@ corner, on the sign-off parasitics and under the crosstalk bound (see
    * - ``fill_*`` in
      - 2.2
      - 8.0
-     - 1.619, 1.808 (lane 3)
-     - +0.392
+     - 1.424, 1.594 (lane 3)
+     - +0.606
    * - ``cmd_*`` in, weights aside
-     - 2.2
+     - 2.3
      - 8.0
-     - 1.740, 1.954 (lane 3)
-     - +0.246
+     - 1.508, 1.729 (lane 3)
+     - +0.571
    * - ``cmd_weight`` in
      - 2.2
      - 8.0
-     - 1.737, 1.940 (lane 0)
-     - +0.260
+     - 1.564, 1.767 (lane 0)
+     - +0.433
    * - ``rst_n`` in
      - 3.1
      - 8.0
-     - 2.334, 2.699 (lane 3)
-     - +0.401
+     - 2.456, 2.884 (lane 3)
+     - +0.216
    * - ``res_data`` out
      - 1.0
      - 8.0
-     - 0.410, 0.480 (lanes 3 and 2)
-     - +0.520
+     - 0.723, 0.873 (lane 1)
+     - +0.127
    * - ``scan_in`` in
      - 5.5
      - 9.9
-     - 4.737, 4.892 (lane 0)
-     - +0.608
+     - 4.897, 5.103 (lane 2)
+     - +0.397
    * - ``scan_out`` out
      - 5.0
      - 10.1
-     - 4.651, 4.971 (lane 0)
-     - +0.029
+     - 4.125, 4.324 (lane 0)
+     - +0.676
 
 .. list-table::
    :header-rows: 1
@@ -991,64 +992,221 @@ Open points
   run the kit's extra rules at the top (runs warp_lane-18 and warp_top-27).
   The kit's density deck, run as an own check, finds no maximum rule
   broken at either level, but every metal is below its minimum density
-  without fill (see `Density`_). The kit's stricter antenna deck finds no
+  without fill (see `Metal fill and density`_). The kit's stricter antenna deck finds no
   violation at either level (own sign-off checks, "Kit decks").
 
-Density
-~~~~~~~
+Metal fill and density
+~~~~~~~~~~~~~~~~~~~~~~
 
-The block carries no metal fill. Global densities of the GDS of the
-release 1.2 working build (runs warp_lane-19 and warp_top-28) from the
-kit's density deck (own sign-off checks, "Kit decks"); release 1.1 differs
-by 0.25 points at most:
+The kit's density rules are rules of the filled chip. The hand-off GDS of
+both levels carries no metal fill and breaks no maximum rule, globally or
+in 800 um windows (own sign-off checks, "Kit decks"). To show that the
+block can be filled and what fill does to its timing, ``make fill`` fills a
+copy of each level's routed database, streams its GDS as the flow does,
+runs the kit's density deck on it, and extracts and times that copy
+(``tools/fill.mk``, the fill script ``flow/common/metal_fill.tcl`` and its
+rules ``flow/common/metal_fill.json``). The figures below are from run
+fill-3 on the release 1.2 working build (warp_lane-24, warp_top-37). Run
+fill-1 on release 1.1 gave the same picture.
 
-.. list-table::
+The fill is floating: its shapes belong to no net and are written as fill
+(datatype 22). Each level fills only the layers that it owns. The lane
+fills Metal1 to TopMetal1 and leaves TopMetal2 to the top, whose supply
+grid runs over it. The top fills TopMetal2 over the whole die and Metal1 to
+TopMetal1 outside the lanes, and its GDS is merged with the filled lane.
+
+.. list-table:: Fill rules
+   :header-rows: 1
+
+   * - layers
+     - shapes (um)
+     - space between fill
+     - keep-out from other shapes
+     - kit rules
+   * - Metal1, Metal5
+     - 5 x 5 down to 1 x 1
+     - 0.42
+     - 1.0
+     - MFil.a1, MFil.a2, MFil.b, MFil.c
+   * - Metal4
+     - 5 x 5 down to 1 x 1
+     - 0.42
+     - 0.6
+     - as above
+   * - Metal2, Metal3
+     - 5 x 5 down to 1 x 1
+     - 0.42
+     - 0.42
+     - as above
+   * - TopMetal1, TopMetal2
+     - 10 x 10 down to 5 x 5
+     - 3.0
+     - 3.0
+     - TM1Fil.a to c, TM2Fil.a to c
+
+The keep-out on each layer is the largest that still lets the levels meet
+the minimum densities. Densities in percent of the level's outline, run
+fill-3:
+
+.. list-table:: Lane
    :header-rows: 1
 
    * - layer
-     - lane (%)
-     - top (%)
-     - kit's range (%)
-   * - Activ
-     - 35.44
-     - 35.63
-     - 35 to 55
-   * - GatPoly
-     - 19.68
-     - 20.21
-     - at least 15
+     - global before
+     - global after
+     - least 800 um window after
+     - minimum (global, window)
    * - Metal1
-     - 33.19
-     - 31.74
-     - 35 to 60
+     - 33.22
+     - 37.86
+     - 37.43
+     - 35, 25
    * - Metal2
-     - 23.45
-     - 17.83
-     - 35 to 60
+     - 23.56
+     - **33.97**
+     - 31.59
+     - 35, 25
    * - Metal3
-     - 25.80
-     - 21.45
-     - 35 to 60
+     - 25.81
+     - 36.44
+     - 34.12
+     - 35, 25
    * - Metal4
-     - 30.94
-     - 22.47
-     - 35 to 60
+     - 30.99
+     - 39.83
+     - 35.28
+     - 35, 25
    * - Metal5
-     - 10.37
-     - 12.31
-     - 35 to 60
+     - 10.19
+     - 40.07
+     - 35.57
+     - 35, 25
    * - TopMetal1
      - 12.53
-     - 13.65
-     - 25 to 70
+     - 43.14
+     - 42.90
+     - 25, none
    * - TopMetal2
      - 0.00
-     - 19.70
-     - 25 to 70
+     - 0.00 (not filled)
+     - 0.00
+     - 25, none
 
-No maximum rule is broken. Every metal needs fill to its minimum, and the
-800 um windows of Metal2 to Metal5 fall below 25 % in 18 to 27 places at
-the top. Activ passes its minimum by about half a point. Fill within the
-block, and its effect on the block's timing, are not yet covered by any
-run: the chip's fill must keep out of the block, or the block must be
-extracted and timed again with it.
+.. list-table:: Top, with the filled lanes merged
+   :header-rows: 1
+
+   * - layer
+     - global before
+     - global after
+     - least 800 um window after
+     - minimum (global, window)
+   * - Metal1
+     - 32.11
+     - 38.65
+     - 37.70
+     - 35, 25
+   * - Metal2
+     - 17.87
+     - 36.13
+     - 33.34
+     - 35, 25
+   * - Metal3
+     - 21.58
+     - 35.76
+     - 32.12
+     - 35, 25
+   * - Metal4
+     - 22.46
+     - 40.41
+     - 35.71
+     - 35, 25
+   * - Metal5
+     - 12.47
+     - 37.43
+     - 30.66
+     - 35, 25
+   * - TopMetal1
+     - 13.65
+     - 41.30
+     - 37.08
+     - 25, none
+   * - TopMetal2
+     - 19.70
+     - 45.47
+     - 44.28
+     - 25, none
+
+Activ and GatPoly are not filled and meet their minimums as drawn. The
+densest window after fill is 45.5 % (TopMetal2 at the top), well below
+every maximum. The kit's deck passes every rule on the filled top. On the
+filled lane it fails M2.j, Metal2 at 33.97 % against 35 %: around the
+banks and the dense Metal2 routing too few gaps take a 1 um shape with its
+keep-outs, even at the kit's least spacings. In the chip each lane is one
+of four placements in the top, whose Metal2 reaches 36.13 %, and every
+lane window passes. TopMetal2 (TM2.c) is judged on the merged top only,
+since the lane has none by design. ``make fill`` fails on M2.j, a listed
+miss. Its bad-input run, the lane's Metal3 fill dropped
+(``FILL_DAMAGE=Metal3``), fails on M3.j and M3Fil.h as it must.
+
+The extraction that sign-off and the flow use reads no fill shapes: the
+filled DEF gave a SPEF identical to the unfilled one. The copy that is
+extracted for timing therefore holds every fill shape as a wire of a
+grounded net, which the extraction counts like the supply grid, and which
+errs on the slow side for setup. Each level is timed on its own netlist,
+setup at slow and hold at fast, in both modes:
+
+.. list-table:: Worst slack in ns, run fill-3
+   :header-rows: 1
+
+   * - level, mode
+     - setup unfilled
+     - setup filled
+     - setup bound
+     - hold unfilled
+     - hold filled
+   * - lane, functional
+     - 0.581
+     - 0.456
+     - -1.028
+     - 0.070
+     - 0.076
+   * - lane, scan shift
+     - 28.581
+     - 28.497
+     - 28.199
+     - 0.070
+     - 0.076
+   * - top, functional
+     - 0.940
+     - 0.842
+     - -0.937
+     - 0.099
+     - 0.103
+   * - top, scan shift
+     - 1.221
+     - 1.088
+     - 0.172
+     - 0.099
+     - 0.103
+
+Fill costs the lane 0.125 ns and the top 0.098 ns of setup at slow. The
+lane's worst path stays on the vertical filter's partial sums, the top's
+on the spline evaluator. Hold moves by a few picoseconds, because fill also
+slows the clock trees.
+
+The extraction keeps coupling only to wires at minimum spacing and ground
+capacitance to about 2 um, so it can miss part of what fill farther away
+adds. That part is bounded from the extraction rules: for each layer, the
+most capacitance per micron that a wire has with fill at the keep-out on
+both sides, over every table of the layer, less the least it has alone.
+The largest, 0.135 fF/um (TopMetal1; Metal2 and Metal3 0.11), is added
+along the whole routed length of every data net, clock nets kept as
+extracted: 150 pF in the lane and 723 pF at the top. The bound column is
+that case. It puts fill beside every wire along its whole length, about
+ten times what the filled copy shows, so it bounds what any fill under
+these rules can cost rather than estimating it.
+
+Not done: the kit's full DRC deck was not run on the filled copies, so the
+fill's spacing to wires rests on the fill step's keep-out. Flat timing, the
+crosstalk bound and the typical corner were not run on them, and the top
+was timed with the lanes' views written from the unfilled lane.

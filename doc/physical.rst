@@ -218,6 +218,17 @@ still put the registers in the band, and about 110 port nets ran up to
 overflow (run warp_lane-11). The other groups stand over the logic
 block. Every pin has rows straight below it, which the layout check tests.
 
+Every data port has its buffer beside the pin. After port buffering,
+``flow/warp_lane/pin_buffers.tcl`` makes each of the 186 port buffers (all
+ports but ``clk``, ``rst_n`` and ``scan_en``, which have their trees) an
+``sg13g2_buf_4`` and fixes it in the nearest free site of the rows under the
+pin, at most 18.3 um away in run warp_lane-22. Where repair left an
+inverter or several cells on a port's net, a buffer is added. The port net
+and the buffer are kept from repair. Left to placement, the input buffers
+stood up to 680 um from their pins, and the top's last repeater carried the
+lane's wire and its coupling to the neighbouring bits (noise bound, run
+noise-bound-2). The lane's own wire now hangs on the buffer's far side.
+
 .. list-table::
    :header-rows: 1
 
@@ -460,6 +471,14 @@ Scan and trees
 - The core reset gets its own tree after the first placement, groups of
   eight by place, five levels, kept from later repair (run warp_top-03).
   ``scan_en`` gets the same kind of tree from the lane's script.
+- Both trees are released for repair after the clock tree. Repair sized
+  about 1,000 of the scan-enable tree's buffers and 1,600 of the reset
+  trees' down to ``sg13g2_buf_1`` and ``sg13g2_buf_2``, and their holding
+  resistance of up to 4.6 kohm failed the noise bound (run noise-bound-2).
+  Each tree buffer therefore gets its built size back after that repair,
+  any buffer that repair added to a tree is at least ``sg13g2_buf_8``, and
+  all are kept from later repair (4,121 of 5,597 changed in run
+  warp_top-36).
 - The constraints are read again after the scan swap, which would otherwise
   drop six of the ten exceptions (run warp_top-04).
 
@@ -1494,8 +1513,10 @@ That margin holds only because the hook extracts exactly as sign-off does.
 The lane's flat figure under the bound equals its figure alone
 (-0.211 ns on both before the repair).
 
-On the release 1.2 layouts (run crosstalk-bound-8, on the parasitics of the
-sign-off runs of warp_top-28 and warp_lane-19) every endpoint meets:
+On the release 1.2 working build (run crosstalk-bound-9, on the parasitics
+of the sign-off runs of warp_top-37 and warp_lane-24) every endpoint meets.
+With the lane's port buffers at the pins the lane keeps +0.093 ns under the
+bound. The top's hold under the bound is the thinnest figure (+0.014 ns):
 
 .. list-table::
    :header-rows: 1
@@ -1506,25 +1527,29 @@ sign-off runs of warp_top-28 and warp_lane-19) every endpoint meets:
      - crossing endpoints
      - worst crossing, nominal and bound (ns)
    * - func, setup at slow
-     - +0.925, +0.128
-     - +0.540, +0.004
+     - +0.917, +0.296
+     - +0.581, +0.093
      - 6,316
-     - +1.635, +1.363
+     - +1.164, +0.895
    * - func, hold at fast
-     - +0.102, +0.095
-     - +0.100, +0.098
+     - +0.076, +0.014
+     - +0.070, +0.067
      - 6,316
-     - +0.184, +0.097
+     - +0.172, +0.115
    * - shift, setup at slow
-     - +1.159, +0.978
-     - +1.995, +1.525
+     - +1.196, +0.794
+     - +2.438, +1.776
      - 6,316
-     - +1.995, +1.525
+     - +2.438, +1.776
    * - shift, hold at fast
-     - +0.102, +0.095
-     - +0.100, +0.098
+     - +0.076, +0.014
+     - +0.070, +0.067
      - 744
-     - +0.184, +0.097
+     - +0.172, +0.115
+
+The earlier working build (run crosstalk-bound-8, warp_top-28 and
+warp_lane-19) read +0.128 and +0.004 ns for setup at the top and in the
+lanes.
 
 Noise bound
 ~~~~~~~~~~~
@@ -1564,9 +1589,28 @@ reports the worst 20 other nets. A DC margin ignores the receiver's
 filtering of short glitches, and the least transition is taken for every
 aggressor at once, so the bound is pessimistic.
 
-It fails on both releases (run noise-bound-1 on release 1.1, 627 of
-190,876 judged receivers at or over their margin; run noise-bound-2 on the
-release 1.2 working build, 701 of 195,692):
+The bound also leaves out coupling between two parts of the victim's own
+net (about 320,000 entries a corner), since a held net does not switch
+against itself.
+
+It failed on release 1.1 (run noise-bound-1, 627 of 190,876 judged
+receivers) and on the first release 1.2 build (run noise-bound-2, 701 of
+195,692). Its failing list named three causes, each fixed at its driver
+(run record ``runs/warp_top-29-36-noise-causes.rst``):
+
+- Two spare flops' resets hung on a tie that also held the cluster's gates,
+  4.2 kohm at slow on a net over both rows. Each flop's reset now has a tie
+  of its own beside the pin (see `Spare cells`_).
+- Repair after the clock tree had sized the scan-enable and reset trees
+  down to ``sg13g2_buf_1`` (4.6 kohm at slow). They get their built sizes
+  back (see `Scan and trees`_).
+- The lanes' port buffers stood up to 680 um from their pins, so the top's
+  last repeater held the lane's wire, which ran beside the other bits of
+  its bus. They now stand at the pins (lane floorplan, "Pins").
+
+On the release 1.2 working build (run noise-bound-10 on warp_lane-24 and
+warp_top-37) 192 of 194,860 judged receivers fail, all on nets across the
+lane boundaries, 183 of them at fast:
 
 .. list-table::
    :header-rows: 1
@@ -1574,39 +1618,42 @@ release 1.2 working build, 701 of 195,692):
    * - class
      - worst glitch and margin at slow (V)
      - worst glitch and margin at fast (V)
-     - worst receiver (release 1.2)
+     - worst receiver
    * - clock
-     - 0.105, 0.469
-     - 0.126, 0.539
-     - a register's clock pin behind a leaf buffer
+     - 0.051, 0.467
+     - 0.154, 0.565
+     - a clock buffer's input
    * - reset
-     - 0.604, 0.455
-     - 0.529, 0.535
-     - a spare flop's tied reset (``tiehi``, 4,194 ohm at slow)
+     - 0.213, 0.455
+     - 0.240, 0.535
+     - a register's reset behind a tree buffer
    * - SRAM controls
-     - 0.340, 0.467
-     - 0.428, 0.567
-     - buffers on the SRAMs' enable nets
+     - 0.142, 0.471
+     - 0.211, 0.565
+     - a delay FIFO bank's write enable
    * - ``scan_en``
-     - 0.771, 0.467
-     - 0.739, 0.565
+     - 0.201, 0.469
+     - 0.267, 0.567
      - a branch of the scan-enable tree
    * - ``test_mode``
-     - 0.225, 0.467
-     - 0.244, 0.565
+     - 0.068, 0.467
+     - 0.080, 0.567
      - a multiplexer's select
    * - across a lane boundary
-     - 1.080 (capped), 0.467
-     - 1.320 (capped), 0.565
-     - the lanes' fill input buffers, behind up to 0.68 kohm of the lane's
-       own wire
+     - 0.584, 0.469
+     - 1.320 (capped), 0.539
+     - a bus run's repeater or the lane's port buffer behind it
 
-The clock nets, the SRAMs' controls and ``test_mode`` pass. The causes of
-the rest, and their fixes, are listed in `Open points`_: the spare flops'
-resets hang on a tie cell of several kilohm, the scan-enable tree's
-branches are driven by small buffers over long wires, and the lanes' input
-pins carry long wires of the lane's own, parallel to the other bits of
-their bus.
+Every failing receiver sits on one of 84 of the top's bus runs, behind a
+``sg13g2_buf_16`` that holds 131 ohm at fast. Bits of a bus run side by
+side at minimum spacing over whole 800 um steps, and the router's jogs
+between tracks add Via4 cuts. The worst, ``bus_run_340`` in run
+warp_top-36, carries 90 fF of coupling to two neighbouring bits and 850
+ohm of wire, so its wire adds 1.23 V to the 0.32 V that the holding
+resistance gives. Failing runs carry a median of 57 fF of coupling at
+fast, passing runs 23 fF. With a repeater every 400 um, trial runs cut the
+failures to five nets (run noise-bound-7), at a cost of 0.09 ns/mm, so the
+plan's 800 um stays (`Open points`_).
 
 Hold into the SRAMs
 ~~~~~~~~~~~~~~~~~~~
@@ -1753,41 +1800,59 @@ stands at x = 1.65 mm, 1.711 mm from its farthest pin.
 
 The source's own net, the climb and the drop depend on the placement of
 the regions and rows. We take the largest that the runs to the farthest
-lanes show on the routed top of run warp_top-26 (lane 3 for the fill,
-lanes 0 and 3 for the others), rounded up to 50 um. The lane pins' load is
-the largest in the slow timing view of the lane of run warp_lane-17,
-rounded up to 1 fF:
+lanes show on the routed top of release 1.1 (run warp_top-27; lane 3 for
+the fill, lanes 0 and 3 for the others), rounded up to 50 um. The lane
+pins' load is the largest in the slow timing view of the lane of release
+1.1 (run warp_lane-18), rounded up to 1 fF. ``scripts/budget_figures.py``
+measures all four from the top's DEF, the lane's LEF and that view. It
+walks back from every lane pin of a bus through buffers to the register
+that launches the bit:
+
+- the source's own net is the routed length of the register's output net;
+- the climb is the height from the way's first repeater, beside the
+  register in its region, to the first repeater in the run's row;
+- the drop is the height from the last repeater in the row to the lane pin.
+
+The script fails on a file that it cannot read to the end, on a lane pin
+on no net and on a walk that ends anywhere but at a register (seen on a
+truncated DEF, on a DEF without one lane pin's connection and on a view
+without one pin's capacitance).
 
 .. list-table::
    :header-rows: 1
 
-   * - figure of the derivation, measured in brackets
+   * - figure of the derivation, measured in brackets (warp_top-27, warp_lane-18)
      - fill
      - command
      - weights
    * - source register's own net (um)
-     - 150 (115)
-     - 250 (237)
-     - 250 (230)
+     - 150 (125.2, ``fill_data[13]`` of lane 3)
+     - 250 (248.2, ``cmd_bank_addr[12]``)
+     - 250 (214.3, ``cmd_weight[20]``)
    * - climb to the run's row (um)
-     - 250 (246)
-     - 200 (155)
-     - 100 (79)
+     - 300 (260.8, ``fill_data[3]`` of lane 3)
+     - 200 (158.8, ``cmd_bank_addr[11]`` of lane 3)
+     - 100 (64.3, ``cmd_weight[52]`` of lane 0)
    * - drop to the lane pin (um)
-     - 350 (325)
-     - 100 (95)
-     - 250 (216)
+     - 350 (327.3, ``fill_addr[0]`` of lane 3)
+     - 100 (96.8, ``cmd_pixel`` of lane 0)
+     - 250 (217.7, ``cmd_weight[41]`` of lane 0)
    * - lane pin (fF)
-     - 240 (239.9, ``fill_data[16]``)
-     - 135 (134.7, ``cmd_bank_en[2]``)
-     - 55 (54.9, ``cmd_weight[6]``)
+     - 228 (227.3, ``fill_data[9]``)
+     - 162 (161.2, ``cmd_bank_en[2]``)
+     - 55 (54.8, ``cmd_weight[17]``)
 
-On run warp_top-25 the sources' own nets reached 175, 220 and 299 um. The
-fill runs of lanes 0 to 2 stand higher than lane 3's, up to 499 um above
-their region and 548 um above the pins, but their whole way from the
-station is at least 190 um shorter. Only ``cmd_bank_en[2]`` carries 135 fF among the command
-pins, and the others carry at most 41 fF. The fill pins carry 4 to 240 fF,
-most of it the lane's own wire to its first cell.
+Release 1.1 took these figures from runs warp_top-26 and warp_lane-17,
+whose layouts are no longer at hand, so the script was checked on the top
+of run warp_top-25 instead, where it gives the sources' own nets as 175,
+220 and 299 um, the figures noted for that run. Against the release 1.1
+figures, the fill's climb grew from 250 to 300 um, the fill pins' largest
+load fell from 240 to 228 fF, and ``cmd_bank_en[2]`` carries 161.2 fF
+against 134.7 fF. That load takes the command to 2.223 ns, so its budget
+is 2.3 ns in release 1.2, fixed before the layouts were built again. The
+fill stays at 2.2 ns (2.178 ns before rounding) and the weights at 2.2 ns.
+The release 1.2 lane has its port buffers at the pins, so its own pins
+carry far less than these loads, and the derivation is pessimistic there.
 
 .. list-table::
    :header-rows: 1
@@ -1800,26 +1865,26 @@ most of it the lane's own wire to its first cell.
      - left inside the lane (ns)
    * - ``fill_*`` in
      - ``u_lane3/fill_valid``
-     - 770, 770 and 770
-     - 0.574 + 1.013 + 0.30 + 0.289 = 2.175
+     - 787, 787 and 787
+     - 0.573 + 1.013 + 0.30 + 0.292 = 2.178
      - 2.2
      - 4.85
    * - ``cmd_*`` in, weights aside
      - ``u_lane0/cmd_bank_addr[0]``, one tap
      - 606, 606 and 606
-     - 0.674 + 0.943 + 0.30 + 0.277 = 2.194
-     - 2.2
-     - 4.85
+     - 0.673 + 0.975 + 0.30 + 0.274 = 2.223
+     - 2.3
+     - 4.75
    * - ``cmd_weight`` in
      - ``u_lane0/cmd_weight[0]``, one tap
      - 631, 631 and 631
-     - 0.665 + 0.866 + 0.30 + 0.299 = 2.130
+     - 0.664 + 0.862 + 0.30 + 0.297 = 2.123
      - 2.2
      - 4.85
 
 The last column is the period less the setup uncertainty (0.22 ns) and the
 budget. All three stay within a third of the period (2.4 ns). The
-derivation reaches lane 3's fill pins with 0.40 ns of slew, and 0.46 ns
+derivation reaches lane 3's fill pins with 0.39 ns of slew, and 0.46 ns
 with the coupling counted twice. ``scripts/lane_budgets.py`` computes
 every budget from the plan, the lane's LEF and the lane placements. With
 ``--check`` it fails unless the constraints and the sign-off configuration
@@ -2116,8 +2181,8 @@ change uses them is in the integration notes ("Spare cells").
 Cluster
 ~~~~~~~
 
-Each cluster is two rows high and 23.04 um wide, and its cells take 163.3 um2. The gates and
-their tie stand in the lower row, the flop and its tie in the upper row.
+Each cluster is two rows high and 24.96 um wide, and its cells take 170.6 um2. The gates and
+their two ties stand in the lower row, the flop and the tie of its reset in the upper row.
 
 .. list-table::
    :header-rows: 1
@@ -2153,9 +2218,13 @@ their tie stand in the lower row, the flop and its tie in the upper row.
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
      - 1 each
      - (drivers)
-     - seven and five loads, within the kit's fanout limit of 8; a change can also take a constant from them
+     - seven and four loads, within the kit's fanout limit of 8; a change can also take a constant from them
+   * - ``sg13g2_tiehi``
+     - 1
+     - (driver)
+     - the flop's reset alone, beside its pin. Shared with the gates, the tie's 4.2 kohm held a net that its neighbours moved by 0.60 V against a margin of 0.46 V at slow (run noise-bound-2)
 
-Seven of the nine cells are spare logic. Every gate input is tied and every
+Seven of the ten cells are spare logic. Every gate input is tied and every
 gate output left open. The flop's clock is on the level's ``clk`` port net
 ahead of every clock gate, its scan enable on ``scan_en``, its scan input is
 left to the stitch, and only its data input is tied.
@@ -2205,14 +2274,14 @@ place nearest that point.
      - 5 x 4, 3 cells over the banks without rows
      - 185.57 x 208.84
      - 17 on the grid, 5 added
-     - 154 and 44, 3,593 um2
-     - 142.9 um (run warp_lane-18)
+     - 154 and 66, 3,752 um2
+     - 144.7 um (run warp_lane-22)
    * - top
      - 19 x 4
      - 203.65 x 172.94
      - 76 on the grid, 2 added
-     - 546 and 156, 12,737 um2
-     - 148.5 um placed, 149.5 um routed (run warp_top-27)
+     - 546 and 234, 13,303 um2
+     - 147.7 um (run warp_top-35)
 
 In the lane the window region takes x = 615 to 738 um over the core's full
 height, so the grid column over it takes its clusters from the region's east
@@ -2461,40 +2530,30 @@ Two points of reading follow from how a timing model is built:
 Open points
 -----------
 
-- The noise bound fails (run noise-bound-2, see `Noise bound`_). The
-  spare flops' resets need a stronger holder than a tie cell, for example
-  one shared ``rst_n`` branch or a tie cell beside each flop with a short
-  stub. The scan-enable tree needs stronger branch drivers. The lanes'
-  inputs need their input buffers at the pins, and the buses' bits a
-  shield or a layer of their own where they run in parallel. None of these
-  was built in release 1.2.
-- The lane's fill pins for data bits 0 to 31 carry up to 240 fF of the
-  lane's own wire, because their input buffers stand with the fill
-  registers at the south end of channel A. A trial build that moved the 59
-  fill input buffers to their pins as ``sg13g2_buf_4`` (run warp_lane-20,
-  not signed off) took the fill delay under the bound from 1.847 to
-  1.621 ns, but the top placed again on its views left the command bus
-  to lane 3 only +0.033 ns under the bound and missed the lane's hold
-  budget on ``res_data`` of lane 1 by 0.020 ns (run bus-plan-10). It was
-  not kept.
-- The crosstalk repair aims at zero slack under the bound, so the lane
-  keeps +0.004 ns there (run crosstalk-bound-8).
+- The noise bound fails on the top's bus runs (see `Noise bound`_). Bits
+  of a bus run side by side at minimum spacing over whole 800 um steps, and
+  Devgan's metric with the least transition of a ``sg13g2_buf_16`` puts up
+  to 2.45 times the margin on the receiver at fast. A grounded shield
+  between the bits would remove the cause. No shield was built in release
+  1.2, and OpenROAD has no shielding command. A repeater every 400 um cut
+  the failures to a few nets in a trial, at 0.09 ns/mm and most of the
+  command's spare (runs warp_top-32 and noise-bound-7), so it was not taken.
+- The crosstalk repair aims at zero slack under the bound. The top keeps
+  +0.014 ns of hold and the lanes +0.093 ns of setup there (run
+  crosstalk-bound-9).
 - The command and weight runs take 0.490 and 0.503 ns/mm (run bus-plan-8),
   at the plan's aim of 0.5 ns/mm; their taps feed a second lane from a
   repeater partway along.
-- The derivation's figures for the source net, the climb, the drop and the
-  lane pins' load were measured on run warp_top-26 and warp_lane-17. Only
-  the routed runs' wire was measured again, on release 1.1 (warp_top-27:
-  0.219 fF/um, 0.126 of it coupling); the budgets did not change. The
-  release 1.2 top keeps every lane budget under the bound with at least
-  0.122 ns to spare (command, lane 3), and ``scan_out`` of lane 0 with
-  0.639 ns (run bus-plan-9).
+- The lane budgets' derivation takes its figures from release 1.1, as the
+  plan asks, so the lane pins' load in it (up to 228 fF) is far above what
+  the release 1.2 lane, with its port buffers at the pins, presents.
 - The extraction reports coupling only between wires at minimum spacing, so
   the bound sees no coupling between wires farther apart.
 - The placement estimate that repair works on after the clock tree reads
   the top's worst setup endpoints up to 0.85 ns apart from sign-off (run
   warp_top-23, func mode). Repair on the global routes catches them.
-- Density: the kit's density deck finds no maximum rule broken at either
-  level, but no minimum rule passes without fill. No filled copy of either
-  level was made, so the fill's effect on timing is not known (integration
-  notes, "Density").
+- Filled on its own, the lane misses the kit's global Metal2 minimum
+  (M2.j, 33.97 % against 35 %): around the banks and the dense Metal2
+  routing too few gaps take a fill shape with its keep-outs (integration
+  notes, "Metal fill and density"). The filled top, with the four filled
+  lanes merged, passes every density rule.

@@ -6,37 +6,37 @@ Release 1.2 (in progress)
 
 Release 1.2 is a base-layer revision of both levels for the margins that
 release 1.1 only reported. The RTL, the outline, the pins, both latencies,
-the engine's port constraints and the spare cells stay. It is not cut yet:
-no ``--release`` run was made, and the noise bound fails. ``make signoff``
-from a clean checkout of commit 0e6854b rebuilt both levels' final DEFs
-byte for byte equal to the working build's and gave ``SIGNOFF PASS
-warp_lane`` (29 checks) and ``SIGNOFF PASS warp_top`` (31 checks, the
-figures recorded by warp_lane-19 and warp_top-28 compared). Its own checks
-were still running when these notes were written. The layouts of this section are those of the working build at
-commit 8142251 and later (runs warp_lane-19 and warp_top-28).
+the engine's port constraints and the spare cells stay. It is not cut: the
+noise bound fails on the top's bus runs and the filled lane misses one
+density minimum, so no ``--release`` run was made. The working build (runs
+warp_lane-24 and warp_top-37, figures recorded) passes sign-off at both
+levels. A clean checkout of this state was not rebuilt; the last clean
+rebuild, of commit 0e6854b, gave both final DEFs byte for byte equal to the
+working build of that time.
 
 What changed and why:
 
-- Setup inside both levels failed the crosstalk bound on short logic paths
-  whose small drivers carry more coupling than ground capacitance (run
-  crosstalk-bound-7). Both levels now repair their paths under the bound
-  on the detailed routes, with sign-off's extraction, by sizing drivers up,
-  and route only the changed nets again (physical design notes,
-  "Crosstalk repair").
-- The crosstalk bound judges every endpoint of both levels, not only the
-  crossings, and names the nets whose coupling adds most delay to each
-  failing path.
-- Flat timing adds the typical corner, setup and hold in both modes.
-- A noise bound (Devgan's metric over each net's RC tree, against DC
-  margins from the kit's SPICE and CDL netlists), the kit's stricter
-  antenna deck and its density deck run as own checks (own sign-off
-  checks). The noise bound fails; see below.
-- The routed runs' wire of the repeater plan was measured again on release
-  1.1. The lane budgets did not change.
+- Both levels repair their paths under the crosstalk bound on the detailed
+  routes, with sign-off's extraction, by sizing drivers up, and route only
+  the changed nets again. The bound judges every endpoint of both levels
+  and names the nets whose coupling adds most delay to a failing path.
+- The lane's 186 data port buffers stand at their pins as ``sg13g2_buf_4``,
+  each spare flop's reset has a tie of its own, and the top's reset and
+  scan-enable trees keep their built strength after repair. These were the
+  noise bound's causes on clocks, resets, ``scan_en`` and the lane wires.
+- The lane budgets' figures were measured again on release 1.1 before the
+  rebuild. The command budget comes to 2.3 ns, fill and weights stay 2.2 ns.
+- The top's post-route repair bounds the lanes' scan outputs by their
+  budget, so lane 0's ``scan_out`` keeps 0.676 ns under the bound.
+- Flat timing adds the typical corner. The noise bound, the kit's stricter
+  antenna deck, its density deck, a filled copy of each level and the top's
+  multiply-accumulate proof run as own checks, each seen to fail on a bad
+  input.
 
 Before and after (1.1: runs warp_lane-18, warp_top-27, crosstalk-bound-6,
-flat-timing-6, bus-plan-8; 1.2: runs warp_lane-19, warp_top-28,
-crosstalk-bound-8, flat-timing-7, bus-plan-9, noise-bound-1 and -2):
+flat-timing-6, bus-plan-8, noise-bound-1, fill-1; 1.2: runs warp_lane-24,
+warp_top-37, crosstalk-bound-9, flat-timing-8, bus-plan-11, noise-bound-10,
+fill-3):
 
 .. list-table::
    :header-rows: 1
@@ -46,59 +46,62 @@ crosstalk-bound-8, flat-timing-7, bus-plan-9, noise-bound-1 and -2):
      - release 1.2
    * - lane setup, hold (sign-off, ns)
      - +0.542, +0.070
-     - +0.541, +0.070
+     - +0.582, +0.070
    * - top setup, hold (sign-off, ns)
      - +0.863, +0.073
-     - +0.955, +0.121
+     - +0.918, +0.099
    * - bound, setup at slow inside the top, the lanes, on the crossings (ns)
      - -0.055, -0.211, +0.748 (only the crossings judged)
-     - +0.128, +0.004, +1.363
+     - +0.296, +0.093, +0.895
    * - bound, hold at fast, the same (ns)
      - +0.051, +0.098, +0.090
-     - +0.095, +0.098, +0.097
+     - +0.014, +0.067, +0.115
    * - flat timing, func setup at slow, typical, fast (ns)
      - +1.154, not run, +2.758
-     - +1.635, +2.378, +2.772
+     - +1.164, +2.095, +2.596
    * - flat timing, func hold at slow, typical, fast (ns)
      - +0.562, not run, +0.160
-     - +0.695, +0.368, +0.184
+     - +0.535, +0.304, +0.172
    * - lane budgets: fill, command, weights (ns)
      - 2.2 each
-     - 2.2 each (not derived again)
+     - 2.2, 2.3, 2.2 (figures measured on release 1.1)
    * - least lane budget spare under the bound (ns)
      - +0.029 (``scan_out``, lane 0)
-     - +0.122 (command, lane 3); ``scan_out`` of lane 0 +0.639
+     - +0.127 (``res_data``, lane 1); ``scan_out`` of lane 0 +0.676
    * - noise bound, receivers at or over their margin
      - 627 of 190,876 (not run at release)
-     - 701 of 195,692
+     - 192 of 194,860, all on bus runs across the lane boundaries
    * - strict antenna deck, violations in the lane and the top
      - 0 and 0 (not run at release)
      - 0 and 0
-   * - density, maximum rules broken
+   * - density of the hand-off GDS, maximum rules broken
      - none (not run at release)
-     - none; every metal's minimum needs fill
+     - none
+   * - filled copies: density rules broken, setup lost lane and top (ns)
+     - lane M2.j, top none; 0.15, 0.28
+     - lane M2.j, top none; 0.125, 0.098
+   * - cells as routed, lane and top (fill aside)
+     - 16,145 and 74,450
+     - 16,182 and 76,429
    * - power, IR drop at the top
      - 129.6 mW, 0.093 %
-     - 130.2 mW, 0.093 %
+     - 130.7 mW, 0.092 %
    * - own checks of ``make signoff``
      - all pass
-     - all pass but the noise bound
+     - all pass but the noise bound and the fill
 
 Known weaknesses of release 1.2 so far:
 
-- The noise bound fails on the spare flops' tied resets, on branches of the
-  scan-enable tree and on nets across the lane boundaries (physical design
-  notes, "Noise bound" and "Open points").
-- No filled copy of either level was made, so the minimum density rules and
-  the fill's effect on timing are open.
-- The fill pins' input buffers still stand with their loads. A trial that
-  moved them to the pins was not kept (physical design notes, "Open
-  points").
-- The own proof of the top's multiply-accumulate passes from the reset,
-  with registers free, but its bad-input run ends undecided (own sign-off
-  checks).
-- The crosstalk repair aims at zero slack, and the lane keeps +0.004 ns
-  under the bound.
+- The noise bound fails on 84 of the top's bus runs, where bits of a bus
+  run side by side at minimum spacing. A grounded shield between them is
+  the fix that was not built (physical design notes, "Noise bound" and
+  "Open points").
+- The filled lane misses the global Metal2 minimum (33.97 % against 35 %);
+  the filled top passes (integration notes, "Metal fill and density").
+- The top's multiply-accumulate proof fails on a swapped gate in the spline
+  evaluator, but a swapped gate before the accumulator stays undecided
+  (own sign-off checks).
+- The top keeps +0.014 ns of hold under the bound, the lane +0.067 ns.
 - Tags may not reach a fresh checkout: release 1.1 is commit bc70e11
   (``v1.1``) and release 1.0 is commit 448f172 (``v1.0``). Either is
   rebuilt as the section for it says, with ``git checkout`` of the commit in

@@ -42,6 +42,11 @@ whether it passed. A check that cannot find or read its input fails.
    * - ``density``
      - ``mk/decks.mk``, ``scripts/density_report.py``
      - the kit's density deck finds no maximum rule broken in either level's GDS
+   * - ``fill``
+     - ``tools/fill.mk``, ``flow/common/metal_fill.tcl``, ``scripts/density_windows.py``
+     - a filled copy of each level passes every rule of the kit's density deck, and is
+       extracted and timed (integration notes, "Metal fill and density"). Fails on the lane's
+       Metal2 minimum (run fill-3); bad input ``FILL_DAMAGE=Metal3`` fails (run fill-1)
    * - ``latency-netlist``
      - ``tests/latency_tb.sv``, ``scripts/latency_netlist.py``
      - every fill beat is written at E + 3 in all four lanes and every pixel is presented at p + 11
@@ -70,8 +75,10 @@ whether it passed. A check that cannot find or read its input fails.
    * - ``equiv-top-mac``
      - ``tools/equiv.mk``
      - the top's final netlist is proved equal to the RTL from the reset, the spline evaluator's
-       multiply-accumulate included. Passes; not part of ``make signoff``, since its bad-input
-       run ends undecided (see "Equivalence of the top's multiply-accumulate" below)
+       multiply-accumulate included. Its bad input (``make equiv-top-mac-fault``, a swapped gate
+       before a bit of the spline evaluator's grid read address) is found as a difference. A
+       swapped gate before the accumulator is named as the suspect but stays undecided (see
+       "Equivalence of the top's multiply-accumulate" below)
 
 Each level's netlist is its hand-off netlist (``build/views/``), written
 from the final database with the antenna diodes that the parasitics join.
@@ -1021,7 +1028,7 @@ chip. On release 1.1 no maximum rule is broken; the global densities of the
 top are Metal1 31.6 %, Metal2 17.9 %, Metal3 21.2 %, Metal4 22.5 %,
 Metal5 12.2 %, TopMetal1 13.7 % and TopMetal2 19.7 %, so every metal's
 minimum needs fill. The release 1.2 working build gives the same picture
-(integration notes, "Density"). Its bad input is the lane's GDS with a plate of Metal1
+(integration notes, "Metal fill and density"). Its bad input is the lane's GDS with a plate of Metal1
 over its outline (``make density-damaged``), which fails on M1.k and
 M1Fil.k as it must.
 
@@ -1061,13 +1068,77 @@ with its stages written and fails unless that netlist equals the flow's.
 ``scan_en`` is held at 0 and the control rule is off, as both clocks are
 listed.
 
-Its bad-input run (``make equiv-top-mac-fault``: two inputs of a gate eight
-gates or more before ``u_spline_eval.u_mac.accumulator[40]`` swapped in a
-copy of the netlist) names the swapped gate as the suspect (an
-``sg13g2_a22oi_1``) but ends undecided (exit 2) after about 20 minutes,
-where the target asks for a difference shown (exit 1). So the proof has not
-yet been seen to fail on a bad input, and ``equiv-top-mac`` is not part of
-``make signoff``.
+``make equiv-top-mac-fault`` runs the same job as ``equiv-top-mac``, with
+the same reset, hints, budget and threads, on a copy of the final netlist in
+which two inputs of one ``sg13g2_a22oi_1`` are swapped. The gate is chosen
+by ``tools/equiv/fault.py`` in the fan-in of ``EQUIV_MAC_FAULT_REGISTER``,
+at least ``EQUIV_MAC_FAULT_DEPTH`` gates before its data pin. The target
+passes only when the job reports a difference (exit 1).
+
+By default the gate stands one gate before
+``u_spline_eval.fetch_address[0]``, the grid read address of the spline
+evaluator, which drives the grid SRAMs' address pins. The job finds the
+difference at ``u_grid_buffer.u_grid0.u_mem.A_ADDR[0]`` in frame 10 of its
+counterexample and names the swapped gate as the suspect. The proof of the
+good netlist still passes with the same settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - swapped gate
+     - result
+   * - equiv-top-mac-4
+     - none
+     - equivalent, 20 s
+   * - equiv-top-mac-fault-1 (release 1.2 working build)
+     - ``_088052_``, 9 gates before ``u_spline_eval.u_mac.accumulator[40]``
+     - undecided (exit 2) after 1,327 s of the 1,800 s budget
+   * - equiv-top-mac-fault-2
+     - the same gate, with a 240 s budget
+     - undecided (exit 2) after 232 s
+   * - equiv-top-mac-fault-3
+     - the same gate, register by register
+     - undecided (exit 2) after 41 s, on registers that no name pairs
+   * - equiv-top-mac-fault-4
+     - ``_082487_``, 1 gate before ``u_ahb_slave.hrdata[16]``
+     - difference at ``hrdata[16]`` in frame 48 (exit 1), 43 s
+   * - equiv-top-mac-fault-5
+     - ``_066821_``, 1 gate before ``u_spline_eval.fetch_address[0]``
+     - difference at ``u_grid_buffer.u_grid0.u_mem.A_ADDR[0]`` in frame 10 (exit 1), 41 s
+   * - equiv-top-mac-fault-6
+     - ``_066831_``, 9 gates before ``u_spline_eval.fetch_address[3]``
+     - undecided (exit 2) after 1,243 s: runs made the gate differ, but no register took it
+
+All runs but the first fault run are on the release 1.1 final netlist.
+
+A swapped gate before the accumulator is not found, for a reason of depth.
+With the registers paired by name, accumulator bits 32 to 57 differ in one
+step, and the tool's own runs make the accumulator differ, but no port.
+From the reset only the outputs and the box pins are compared, and the
+accumulator reaches them only through the set-up results, the pixel
+stepping, the tag unit and the delay FIFO. No line starts until the host
+has written the control, size and patch registers and the commit through
+the bridge and a field start has made them active (all of them reset to 0).
+The line, column and patch programs then run for about two hundred cycles
+before the first position leaves the spline evaluator. The tool's search
+for a counterexample starts at the reset, and it found the two differences
+above in frames 10 and 48. It did not find the accumulator's first effect at
+a port within the budget, and not even that of a gate in the grid address
+adder (equiv-top-mac-fault-6), which needs the same set-up through the
+bridge before the first line. The register-by-register claim, which would
+show the fault in one step, is no way out either, because it ends undecided
+on the good netlist (runs equiv-top-mac-1 and equiv-top-mac-2) and on the
+faulty copy.
+
+So the proof is seen to fail on a bad input in the spline evaluator, and a
+fault before the accumulator leaves it undecided, which the target counts
+as a failure. To run that case again:
+
+.. code-block:: sh
+
+   make equiv-top-mac-fault 'EQUIV_MAC_FAULT_REGISTER=u_spline_eval.u_mac.accumulator[40]' \
+     EQUIV_MAC_FAULT_DEPTH=8
 
 Scan shift
 ----------

@@ -145,3 +145,38 @@ equiv-top-mac-fault-1,top,own check,,,,,,,,one gate before u_spline_eval.u_mac.a
 warp_lane-19,lane,whole sign-off,0.541,0,0.070,,0,243710,16141,make signoff from a clean checkout of 0e6854b: final DEF equal to the working build's; SIGNOFF PASS (29 checks; records compared)
 warp_top-28,top,whole sign-off,0.955,0,0.121,,0,1495312,75916,make signoff from a clean checkout of 0e6854b: final DEF equal to the working build's; SIGNOFF PASS (31 checks; records compared)
 ci-12,both,CI,,,,,,,,.ci/run on 0e6854b from a clean clone with an empty HOME: CI PASS in 10.5 minutes
+equiv-top-mac-4,top,own check,,,,,,,,release 1.1 final netlist from the reset with the stages as hints: EQUIVALENT in 20 s; make equiv-top-mac on build/r11
+equiv-top-mac-fault-2,top,own check,,,,,,,,release 1.1 final netlist; the gate 9 before u_spline_eval.u_mac.accumulator[40] swapped; 240 s budget: suspect named; undecided (exit 2) after 232 s
+equiv-top-mac-fault-3,top,own check,,,,,,,,as equiv-top-mac-fault-2 but register by register: undecided (exit 2) after 41 s on registers that no name pairs
+equiv-top-mac-fault-4,top,own check,,,,,,,,release 1.1 final netlist; the gate 1 before u_ahb_slave.hrdata[16] swapped: difference at hrdata[16] in frame 48; exit 1 in 43 s
+equiv-top-mac-fault-5,top,own check,,,,,,,,release 1.1 final netlist; the gate 1 before u_spline_eval.fetch_address[0] swapped: difference at the grid SRAM's A_ADDR[0] in frame 10; exit 1 in 41 s; make equiv-top-mac-fault
+equiv-top-mac-fault-6,top,own check,,,,,,,,release 1.1 final netlist; the gate 9 before u_spline_eval.fetch_address[3] swapped: suspect named; undecided (exit 2) after 1243 s; runs made the gate differ but no register took it
+warp_lane-21,lane,quick sign-off,0.615,0,0.085,,,,,every data port's buffer fixed beside its pin as buf_4 (186; at most 18.3 um away); a tie of its own for each spare flop's reset; slack and electrical only
+warp_lane-22,lane,quick sign-off,0.582,0,0.070,,,,,the command budget 2.3 ns from figures measured again on release 1.1; a buffer added where repair left an inverter on a port net (scan_out[1]); slack and electrical only
+warp_lane-23,lane,whole sign-off,0.582,0,0.070,,0,244520,,the same lane routed again after the crosstalk repair's hook changed (the lane takes no bound); SIGNOFF PASS (28 checks); figures recorded
+warp_top-29,top,quick sign-off,1.061,0,0.118,,,,,lanes of warp_lane-21; spare reset ties; scan-enable tree buffers given their built size back (1051 of 1715); slack and electrical only
+noise-bound-4,both,own check,,,,,,,,warp_lane-21 and warp_top-29 on their quick sign-off parasitics: 238 failing (213 crossing on 100 nets; 25 scan_en)
+noise-bound-5,both,own check,,,,,,,,the same layouts; coupling within the victim's own net left out: 145 failing (141 crossing on 69 nets; 4 scan_en)
+warp_top-30,top,quick sign-off,0.794,0,0.047,,,,,lanes of warp_lane-22; every buffer of the scan-enable tree restored (added ones at least buf_4); bus plan on it: scan_out of lane 0 -0.027 ns nominally and -0.779 under the bound
+noise-bound-6,both,own check,,,,,,,,warp_lane-22 and warp_top-30: 207 failing (all crossing; 86 nets); scan_en and reset pass
+warp_top-31,top,floorplan,,,,,,,,trial: bus repeaters buf_8 every 400 um; stopped at the floorplan (no free slot for a repeater)
+warp_top-32,top,route,,,,,,,,trial: bus repeaters buf_16 every 400 um (2675); not signed off; bus plan on its views: command +0.098 ns under the bound; runs 0.42 to 0.58 ns/mm
+noise-bound-7,both,own check,,,,,,,,warp_top-32 on its views' parasitics: 9 failing (8 crossing on 5 nets, worst 1.23 of the margin; 1 scan_en)
+warp_top-33,top,floorplan,,,,,,,,trial: bus repeaters buf_16 every 350 um; stopped at the floorplan (no free slot for a repeater)
+warp_top-34,top,route,,,,,,,,trial: bus repeaters buf_16 every 450 um (2421); not signed off
+noise-bound-8,both,own check,,,,,,,,warp_top-34 on its views' parasitics: 45 failing (24 crossing on 13 nets, worst 1.95; 21 reset behind a repair buffer of size 1)
+warp_top-35,top,route,,,,,,,,scan-output bound set 2.9 ns too tight; stopped in detailed routing
+warp_top-36,top,whole sign-off,0.941,0,0.098,,0,1564400,,placement of warp_top-35; reset and scan-enable trees restored (4121 of 5597; added buffers at least buf_8); lanes' scan outputs bound for repair; SIGNOFF PASS (30 checks); the bound left in the stage constraints cut the views' scan_out arcs (views-check failed)
+noise-bound-9,both,own check,,,,,,,,warp_lane-23 and warp_top-36: 203 failing (all crossing on 88 nets, worst 2.45 of the margin); clock, reset, SRAM, scan_en, test_mode pass
+fill-1,both,own check,,,,,,,,release 1.1 layouts: filled top passes every density rule; filled lane misses M2.j (Metal2 34.15 %); setup -0.15 ns lane, -0.28 ns top; hold met
+warp_lane-24,lane,whole sign-off,0.582,0,0.070,,0,244519,16182,warp_lane-23 routed again by make views after the repair hook changed (same inputs for the lane); SIGNOFF PASS (28 checks); figures recorded
+warp_top-37,top,whole sign-off,0.918,0,0.099,,0,1553219,76429,warp_top-36 from the clock tree with the scan-output bound taken off after each repair (views-check passes); SIGNOFF PASS (30 checks); 130.69 mW; IR 0.092 %; figures recorded
+flat-timing-8,both,own check,1.164,0,0.172,,,,,warp_lane-24 and warp_top-37: func setup +1.164/+2.095/+2.596 ns and hold +0.535/+0.304/+0.172 ns at slow/typical/fast; shift setup +2.438 ns at slow
+crosstalk-bound-9,both,own check,0.093,0,0.014,,,,,warp_lane-24 and warp_top-37: func setup at slow under the bound top +0.296 lanes +0.093 crossings +0.895; hold at fast top +0.014 lanes +0.067 crossings +0.115; PASS
+bus-plan-11,both,own check,,,,,,,,warp_lane-24 and warp_top-37: no budget exceeded; least spare under the bound +0.127 ns (res_data lane 1); command +0.571; scan_out lane 0 +0.676
+noise-bound-10,both,own check,,,,,,,,warp_lane-24 and warp_top-37: 192 of 194860 judged receivers fail; all on 84 bus runs across the lane boundaries (183 at fast); every clock/reset/SRAM/scan_en/test_mode net passes
+fill-2,both,own check,,,,,,,,trial on warp_lane-23 and warp_top-36; not used in the notes
+fill-3,both,own check,0.456,0,0.076,,,,,warp_lane-24 and warp_top-37: filled top passes every density rule; filled lane misses M2.j (Metal2 33.97 %); setup -0.125 ns lane, -0.098 ns top; hold met
+equiv-top-mac-5,top,own check,,,,,,,,warp_top-37 final netlist from the reset with hints: EQUIVALENT in 22 s
+equiv-top-mac-fault-7,top,own check,,,,,,,,warp_top-37 final netlist; the gate 1 before u_spline_eval.fetch_address[0] swapped: difference found (exit 1) in 36 s
+signoff-own-13,both,own check,,,,,,,,make signoff-own on warp_lane-24 and warp_top-37: every own check passes but noise-bound and fill; decks run apart (antenna-strict 0 violations both levels)
