@@ -979,11 +979,12 @@ Open points
 - Setup inside each level goes negative under the crosstalk bound (top
   -0.055 ns, lane -0.211 ns, run crosstalk-bound-6). Sign-off times these
   paths with the coupling counted once. The release 1.2 working build
-  repairs them and meets the bound at every endpoint (run
-  crosstalk-bound-8), but is not yet released.
-- The project's noise bound fails on the spare flops' tied resets, the
-  scan-enable tree and the nets across the lane boundaries, on release 1.1
-  and on the 1.2 working build (physical design notes, "Noise bound"). Its
+  repairs them and meets the bound at every endpoint (runs
+  crosstalk-bound-8 and -9), but is not yet released.
+- The project's noise bound fails on release 1.1, and on the 1.2 working
+  build on 84 of the top's bus runs across the lane boundaries, where bits
+  run side by side at minimum spacing (run noise-bound-10, physical design
+  notes, "Noise bound"). Its
   figures are pessimistic DC bounds, not measured glitches.
 - The ``rst_n`` bound read from the Liberty view is 0.232 ns pessimistic,
   since the view gives only the tree's largest clock insertion (see

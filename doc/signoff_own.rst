@@ -433,7 +433,9 @@ crosstalk-bound-7). Run crosstalk-bound-8, on the release 1.2 working build
 (sign-off runs warp_top-28 and warp_lane-19), passed in all four mode and
 corner runs: setup at slow +0.128 ns at the top, +0.004 ns in the lanes
 and +1.363 ns on the crossings in func mode, hold at fast +0.095, +0.098
-and +0.097 ns.
+and +0.097 ns. Run crosstalk-bound-9, on the later working build (warp_top-37
+and warp_lane-24), passed too: setup at slow +0.296, +0.093 and +0.895 ns,
+hold at fast +0.014, +0.067 and +0.115 ns.
 
 Run crosstalk-bound-6 timed the release 1.1 layouts on the inputs of run
 flat-timing-6 (netlists ``1ce8c7d19ca9`` and ``a8e43f8c8b53``, SPEFs
@@ -993,14 +995,20 @@ margins table again from DC sweeps of the kit's models (about 1.5 minutes).
    * - noise-bound-2
      - release 1.2 working build (warp_lane-19, warp_top-28)
      - FAIL: 701 of 195,692 judged receivers; clocks, SRAM controls and ``test_mode`` pass
+   * - noise-bound-10
+     - release 1.2 working build (warp_lane-24, warp_top-37), coupling within the victim's own
+       net left out
+     - FAIL: 192 of 194,860 judged receivers, all on 84 of the top's bus runs; clocks, resets,
+       SRAM controls, ``scan_en`` and ``test_mode`` pass
    * - noise-bound-3
      - release 1.1 with one reset net's coupling raised in a copy of the top's parasitics
        (``NOISE_DAMAGE=reset-coupling``)
      - FAIL, as it must: 651 receivers, the raised net's flop reset at 1.08 V against 0.455 V
        at slow
 
-The check fails on both releases; the fixes are listed in the physical
-design notes ("Open points"). Its figures are pessimistic in three ways
+The check fails on both releases. The causes on resets, ``scan_en`` and the
+lanes' port wires were fixed at their drivers; the bus runs stay open
+(physical design notes, "Noise bound" and "Open points"). Its figures are pessimistic in three ways
 that are not measured: the DC margin ignores the receiver's filtering, every
 aggressor switches at its least transition at once, and a standard cell's
 holding resistance is read from its Liberty delay tables, not from a DC
