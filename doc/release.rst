@@ -10,9 +10,10 @@ the engine's port constraints and the spare cells stay. It is not cut: the
 noise bound fails on the top's bus runs and the filled lane misses one
 density minimum, so no ``--release`` run was made. The working build (runs
 warp_lane-24 and warp_top-37, figures recorded) passes sign-off at both
-levels. A clean checkout of this state was not rebuilt; the last clean
-rebuild, of commit 0e6854b, gave both final DEFs byte for byte equal to the
-working build of that time.
+levels. ``make lane-final top-final`` from a clean checkout of commit
+91040ce rebuilt both final DEFs byte for byte equal to the working build's
+(run rebuild-13); sign-off and the own checks were not run again on that
+checkout. CI passes on it in 9.2 minutes (run ci-13).
 
 What changed and why:
 

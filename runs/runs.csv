@@ -180,3 +180,5 @@ fill-3,both,own check,0.456,0,0.076,,,,,warp_lane-24 and warp_top-37: filled top
 equiv-top-mac-5,top,own check,,,,,,,,warp_top-37 final netlist from the reset with hints: EQUIVALENT in 22 s
 equiv-top-mac-fault-7,top,own check,,,,,,,,warp_top-37 final netlist; the gate 1 before u_spline_eval.fetch_address[0] swapped: difference found (exit 1) in 36 s
 signoff-own-13,both,own check,,,,,,,,make signoff-own on warp_lane-24 and warp_top-37: every own check passes but noise-bound and fill; decks run apart (antenna-strict 0 violations both levels)
+ci-13,both,CI,,,,,,,,.ci/run on 076c465 from a clean clone with an empty HOME: CI PASS in 9.2 minutes
+rebuild-13,both,clean checkout,,,,,,,,make lane-final top-final from a clean checkout of 91040ce: both final DEFs byte for byte equal to those of warp_lane-24 and warp_top-37; sign-off not run again on that checkout
