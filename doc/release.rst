@@ -13,7 +13,7 @@ warp_lane-24 and warp_top-37, figures recorded) passes sign-off at both
 levels. ``make lane-final top-final`` from a clean checkout of commit
 91040ce rebuilt both final DEFs byte for byte equal to the working build's
 (run rebuild-13); sign-off and the own checks were not run again on that
-checkout. CI passes on it in 9.2 minutes (run ci-13).
+checkout. CI passes in 9.2 minutes on commit 076c465, which differs from it only in the notes (run ci-13).
 
 What changed and why:
 
