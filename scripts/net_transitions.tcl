@@ -14,10 +14,16 @@ set corner $::env(CORNER)
 
 # DESIGN
 
+# LANE_NETLIST = view times the top alone, with the lanes as their timing
+# views among LIBS, for the flow's noise repair; the noise bound times the
+# flat design.
+set flat [expr {$::env(LANE_NETLIST) ne "view"}]
 need_file $::env(TOP_NETLIST) "the top's netlist"
-need_file $::env(LANE_NETLIST) "the lane's netlist"
 need_file $::env(TOP_SPEF) "the top's parasitics"
-need_file $::env(LANE_SPEF) "the lane's parasitics"
+if {$flat} {
+  need_file $::env(LANE_NETLIST) "the lane's netlist"
+  need_file $::env(LANE_SPEF) "the lane's parasitics"
+}
 need_file $::env(SDC) "the constraints"
 foreach lef $::env(LEFS) {
   need_file $lef "a LEF file"
@@ -27,7 +33,7 @@ foreach lib $::env(LIBS) {
   need_file $lib "a Liberty file"
   read_liberty $lib
 }
-foreach netlist [list $::env(TOP_NETLIST) $::env(LANE_NETLIST)] {
+foreach netlist [expr {$flat ? [list $::env(TOP_NETLIST) $::env(LANE_NETLIST)] : [list $::env(TOP_NETLIST)]}] {
   if {[catch {read_verilog $netlist} message]} {
     stop "$netlist could not be read: $message"
   }
@@ -49,8 +55,11 @@ if {$boxes} {
 }
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 foreach lane $lanes {
-  if {![llength [get_cells -quiet $lane/*]]} {
+  if {$flat && ![llength [get_cells -quiet $lane/*]]} {
     stop "$lane holds no cells, so the lane's netlist was not linked under it"
+  }
+  if {!$flat && [get_property [get_cells $lane] ref_name] ne "warp_lane"} {
+    stop "$lane is not the lane's timing view"
   }
 }
 
@@ -59,7 +68,7 @@ foreach lane $lanes {
 if {[catch {read_spef $::env(TOP_SPEF)} message]} {
   stop "the top's parasitics could not be read: $message"
 }
-foreach lane $lanes {
+foreach lane [expr {$flat ? $lanes : {}}] {
   if {[catch {read_spef -path $lane $::env(LANE_SPEF)} message]} {
     stop "the lane's parasitics could not be read under $lane: $message"
   }

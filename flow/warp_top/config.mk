@@ -173,12 +173,22 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # fast with no coupling, as the crosstalk bound judges both (physical design
 # notes, "Crosstalk bound"). Only the changed nets are routed again. Cells
 # and macros fill 90 % of the core at most.
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/xtalk_eco.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/warp_top/post_route.tcl
 export XTALK_ECO_ROUNDS = 3
 export XTALK_ECO_CONSTRAINTS = $(FLOW_DIR)/warp_top/lane_port_bounds.tcl
 export XTALK_ECO_UTILIZATION = 90
 export XTALK_ECO_EXTRACTOR ?= openroad
 export PROJECT_SCRIPTS = $(PROJECT_DIR)/scripts
+
+# Before that repair, every net of a bus or across a lane boundary whose
+# noise bound on the routed top's own extraction reaches 0.85 of its
+# receiver's margin gets a repeater partway along (flow/warp_top/
+# noise_repair.tcl). The share leaves room for the lane's part of the net,
+# which that bound leaves out, and for the nets that are routed again.
+export NOISE_REPAIR_ROUNDS = 10
+export NOISE_REPAIR_THRESHOLD = 0.85
+export NOISE_REPAIR_CELL = $(BUS_REPEATER_CELL)
+export NOISE_MARGINS = $(PROJECT_DIR)/doc/noise_margins.csv
 
 # FILL
 
