@@ -206,7 +206,8 @@ $(eval $(call top_stamp,cts,CLOCK TREE,flow/warp_top/post_cts.tcl flow/warp_top/
 	$(TOP_RESULTS)/4_1_cts.odb))
 $(eval $(call top_stamp,grt,GLOBAL ROUTE,flow/warp_top/global_route.tcl flow/warp_top/lane_antennas.tcl flow/warp_top/bus_layers.tcl flow/warp_top/bus_nets.tcl,\
 	$(TOP_RESULTS)/5_1_grt.odb))
-$(eval $(call top_stamp,route,DETAILED ROUTE,flow/common/xtalk_eco.tcl flow/common/write_spef.tcl scripts/spef_coupling.py flow/warp_top/lane_port_bounds.tcl,$(TOP_RESULTS)/5_2_route.odb))
+$(eval $(call top_stamp,route,DETAILED ROUTE,flow/warp_top/post_route.tcl flow/warp_top/noise_repair.tcl scripts/noise_repair.py scripts/noise_bound.py scripts/net_transitions.tcl doc/noise_margins.csv \
+	flow/common/xtalk_eco.tcl flow/common/write_spef.tcl scripts/spef_coupling.py flow/warp_top/lane_port_bounds.tcl,$(TOP_RESULTS)/5_2_route.odb))
 $(eval $(call top_stamp,fill,FILL,,$(TOP_RESULTS)/5_3_fillcell.odb))
 $(eval $(call top_stamp,final,FINAL,$(LANE_GDS),$(TOP_RESULTS)/6_1_fill.odb))
 
