@@ -13,17 +13,17 @@ warp_lane,synth_cells,12526
 warp_lane,timed_endpoints,8932
 warp_lane,wire_length_um,1.0387e+06
 warp_top,bench_pixels_per_cycle,0.8016
-warp_top,cell_area_um2,1.55322e+06
+warp_top,cell_area_um2,1.57512e+06
 warp_top,core_area_um2,2.70579e+06
 warp_top,die_area_um2,6.01149e+06
 warp_top,die_aspect_ratio,2.50283
 warp_top,excepted_endpoints,23638
 warp_top,exceptions,24
-warp_top,hold_slack_ns,0.099484
+warp_top,hold_slack_ns,0.099608
 warp_top,max_delays_ns,7
 warp_top,period_ns,7.2727
-warp_top,power_mw,130.693
-warp_top,setup_slack_ns,0.917631
+warp_top,power_mw,131.312
+warp_top,setup_slack_ns,0.912973
 warp_top,synth_cells,54573
 warp_top,timed_endpoints,73224
-warp_top,wire_length_um,5.17582e+06
+warp_top,wire_length_um,5.18866e+06
