@@ -265,8 +265,10 @@ to fail).
      - noise bound (runs noise-bound-1 on release 1.1, noise-bound-2 and noise-bound-10 on the
        release 1.2 working build, all failing) and its bad-input run noise-bound-3. The spare
        flops' resets, the scan-enable and reset trees and the lanes' port wires were fixed at
-       their drivers (runs noise-bound-4 to -6). Open: the bound fails on the top's bus runs,
-       where bits of a bus run side by side at minimum spacing
+       their drivers (runs noise-bound-4 to -6). The bus runs that failed, where bits of a bus
+       run side by side at minimum spacing, get a repeater partway along in the top's
+       detailed-route stage (run record ``runs/warp_top-38-41-noise-repair.rst``); the bound then
+       passes on warp_top-41 (run noise-bound-14)
    * - R20
      - serious
      - Lane budgets other than fill, command and weights are the top's delay under the bound
@@ -278,7 +280,8 @@ to fail).
        release 1.1 values. The top must keep at least 0.1 ns under the bound on every lane
        port by its own paths; its post-route repair bounds the lanes' scan outputs by their
        budget for that.
-     - bus plan and budget check on the release 1.2 layouts (run bus-plan-11)
+     - bus plan and budget check on the release 1.2 layouts (run bus-plan-11; after the noise
+       repair run bus-plan-15, least spare +0.131 ns)
    * - R21
      - serious
      - Fill added only to a copy of the GDS is invisible to every timing run, which extracts

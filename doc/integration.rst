@@ -648,10 +648,12 @@ notes, "Budgets"). The chip never sees them, but the top's timing rests on
 them. Fill, command and weights are derived from the bus plan. The other
 ports take the largest delay that the top gave them with the data nets'
 coupling counted twice, plus 0.3 ns, and never less than in release 1.0.
-Every minimum delay is 0 ns. Run bus-plan-11 measured what the top of the
-release 1.2 working build (run warp_top-37) uses of each, in func mode at
-the slow corner, on the sign-off parasitics and under the crosstalk bound
-(see `Crosstalk`_ below). Release 1.1 (run bus-plan-8 on warp_top-27) kept
+Every minimum delay is 0 ns. Run bus-plan-15 measured what the top of the
+release 1.2 working build (run warp_top-41, with the noise repair's
+repeaters) uses of each, in func mode at the slow corner, on the sign-off
+parasitics and under the crosstalk bound (see `Crosstalk`_ below). Before
+the noise repair (run bus-plan-11 on warp_top-37) the least spare was the
+same ``res_data`` of lane 1 at +0.127 ns, and the command kept +0.571 ns. Release 1.1 (run bus-plan-8 on warp_top-27) kept
 +0.029 ns on lane 0's ``scan_out`` and had the command at 2.2 ns.
 
 .. list-table::
@@ -665,38 +667,38 @@ the slow corner, on the sign-off parasitics and under the crosstalk bound
    * - ``fill_*`` in
      - 2.2
      - 8.0
-     - 1.424, 1.594 (lane 3)
-     - +0.606
+     - 1.679, 1.796 (lane 3)
+     - +0.404
    * - ``cmd_*`` in, weights aside
      - 2.3
      - 8.0
-     - 1.508, 1.729 (lane 3)
-     - +0.571
+     - 1.750, 1.896 (lane 0)
+     - +0.404
    * - ``cmd_weight`` in
      - 2.2
      - 8.0
-     - 1.564, 1.767 (lane 0)
-     - +0.433
+     - 1.740, 1.876 (lane 0)
+     - +0.324
    * - ``rst_n`` in
      - 3.1
      - 8.0
-     - 2.456, 2.884 (lane 3)
-     - +0.216
+     - 2.482, 2.922 (lane 3)
+     - +0.178
    * - ``res_data`` out
      - 1.0
      - 8.0
-     - 0.723, 0.873 (lane 1)
-     - +0.127
+     - 0.719, 0.869 (lane 1)
+     - +0.131
    * - ``scan_in`` in
      - 5.5
      - 9.9
-     - 4.897, 5.103 (lane 2)
-     - +0.397
+     - 4.934, 5.178 (lane 2)
+     - +0.322
    * - ``scan_out`` out
      - 5.0
      - 10.1
-     - 4.125, 4.324 (lane 0)
-     - +0.676
+     - 4.135, 4.346 (lane 0)
+     - +0.654
 
 .. list-table::
    :header-rows: 1
@@ -981,11 +983,12 @@ Open points
   paths with the coupling counted once. The release 1.2 working build
   repairs them and meets the bound at every endpoint (runs
   crosstalk-bound-8 and -9), but is not yet released.
-- The project's noise bound fails on release 1.1, and on the 1.2 working
-  build on 84 of the top's bus runs across the lane boundaries, where bits
-  run side by side at minimum spacing (run noise-bound-10, physical design
-  notes, "Noise bound"). Its
-  figures are pessimistic DC bounds, not measured glitches.
+- The project's noise bound fails on release 1.1. Before its noise repair
+  the 1.2 build failed it on 84 of the top's bus runs across the lane
+  boundaries, where bits run side by side at minimum spacing (run
+  noise-bound-10). With a repeater partway along each such run it passes
+  (run noise-bound-14 on warp_top-41, physical design notes, "Noise
+  bound"). Its figures are pessimistic DC bounds, not measured glitches.
 - The ``rst_n`` bound read from the Liberty view is 0.232 ns pessimistic,
   since the view gives only the tree's largest clock insertion (see
   `Hand-off views`_).

@@ -1608,9 +1608,46 @@ receivers) and on the first release 1.2 build (run noise-bound-2, 701 of
   last repeater held the lane's wire, which ran beside the other bits of
   its bus. They now stand at the pins (lane floorplan, "Pins").
 
-On the release 1.2 working build (run noise-bound-10 on warp_lane-24 and
-warp_top-37) 192 of 194,860 judged receivers fail, all on nets across the
-lane boundaries, 183 of them at fast:
+On the release 1.2 build before the noise repair (run noise-bound-10 on
+warp_lane-24 and warp_top-37), 192 of 194,860 judged receivers failed. All
+were on 84 of the top's bus runs, 183 of them at fast, behind a
+``sg13g2_buf_16`` that holds 131 ohm at fast. The bits of a bus run side
+by side at minimum spacing over whole 800 um steps. The worst,
+``bus_run_340`` in run warp_top-36, carried 90 fF of coupling to two
+neighbouring bits and 850 ohm of wire, so its wire added 1.23 V to the
+0.32 V that the holding resistance gave. Failing runs carried a median of
+57 fF of coupling at fast, passing runs 23 fF. A repeater every 400 um on
+every run cut the failures to five nets in a trial (run noise-bound-7), at
+0.09 ns/mm and most of the command's spare, so it was not taken.
+
+Noise repair
+^^^^^^^^^^^^
+
+Only the runs that need it get a repeater. The glitch's wire part grows
+with the square of the held length, so one repeater partway along leaves a
+split run about a third of its glitch. The top's detailed-route stage
+does this before the crosstalk repair (``flow/warp_top/noise_repair.tcl``,
+run record ``runs/warp_top-38-41-noise-repair.rst``). Each round:
+
+1. The routed top is extracted as sign-off extracts it, and timed at slow
+   and at fast for each driver's least transition.
+2. ``scripts/noise_repair.py`` bounds every net of a bus or across a lane
+   boundary with the metric above, on the top's parasitics alone.
+3. Each net at or over 0.85 of its margin gets an ``sg13g2_buf_16``. It
+   stands midway between the driver and the sinks in the net's far half,
+   and drives those sinks. Only the new repeaters are legalised, and only
+   the changed nets are routed again.
+
+The share of 0.85 covers the lane's part of each net, at most 20 um from
+the pin to the port buffer, which that bound leaves out. Rounds repeat
+until no net is listed, at most ten, because rerouted nets land beside
+other runs.
+
+On the working build the rounds listed 292, 122, 43, 15, 5, 5 and 1 nets,
+and the eighth listed none: 483 repeaters in all (run warp_top-41, the
+same as the trial warp_top-40). The noise bound then passes (run
+noise-bound-14 on warp_lane-24 and warp_top-41): none of 194,860 judged
+receivers reaches its margin.
 
 .. list-table::
    :header-rows: 1
@@ -1620,40 +1657,42 @@ lane boundaries, 183 of them at fast:
      - worst glitch and margin at fast (V)
      - worst receiver
    * - clock
-     - 0.051, 0.467
-     - 0.154, 0.565
-     - a clock buffer's input
+     - 0.251, 0.469
+     - 0.382, 0.567
+     - a register's clock pin behind a leaf buffer
    * - reset
-     - 0.213, 0.455
-     - 0.240, 0.535
-     - a register's reset behind a tree buffer
+     - 0.266, 0.469
+     - 0.397, 0.567
+     - a reset-tree buffer's input
    * - SRAM controls
      - 0.142, 0.471
-     - 0.211, 0.565
+     - 0.210, 0.565
      - a delay FIFO bank's write enable
    * - ``scan_en``
-     - 0.201, 0.469
-     - 0.267, 0.567
+     - 0.289, 0.467
+     - 0.432, 0.567
      - a branch of the scan-enable tree
    * - ``test_mode``
      - 0.068, 0.467
-     - 0.080, 0.567
+     - 0.079, 0.567
      - a multiplexer's select
    * - across a lane boundary
-     - 0.584, 0.469
-     - 1.320 (capped), 0.539
-     - a bus run's repeater or the lane's port buffer behind it
+     - 0.265, 0.452
+     - 0.487, 0.567
+     - a bus run's repeater (ratio 0.859)
 
-Every failing receiver sits on one of 84 of the top's bus runs, behind a
-``sg13g2_buf_16`` that holds 131 ohm at fast. Bits of a bus run side by
-side at minimum spacing over whole 800 um steps, and the router's jogs
-between tracks add Via4 cuts. The worst, ``bus_run_340`` in run
-warp_top-36, carries 90 fF of coupling to two neighbouring bits and 850
-ohm of wire, so its wire adds 1.23 V to the 0.32 V that the holding
-resistance gives. Failing runs carry a median of 57 fF of coupling at
-fast, passing runs 23 fF. With a repeater every 400 um, trial runs cut the
-failures to five nets (run noise-bound-7), at a cost of 0.09 ns/mm, so the
-plan's 800 um stays (`Open points`_).
+The repeaters cost the buses' longest paths 0.1 to 0.2 ns under the bound.
+The command's least spare fell from +0.571 to +0.404 ns, and the fill's
+from +0.606 to +0.404 ns (runs bus-plan-11 and bus-plan-15). Every lane
+port keeps more than 0.1 ns (integration notes, lane port budgets). The
+crosstalk repair closes the top's setup under the bound again.
+
+The nets that the bound only reports include combinational nets in the
+top's logic whose bound reaches the supply (1.32 V at fast). They run
+beside busy logic and are held by ``sg13g2_inv_1`` or a flop's ``Q_N``. A
+glitch there only matters where it reaches a register inside the setup
+and hold window. The bound does not judge them and the repair leaves them
+(`Open points`_).
 
 Hold into the SRAMs
 ~~~~~~~~~~~~~~~~~~~
@@ -2530,14 +2569,15 @@ Two points of reading follow from how a timing model is built:
 Open points
 -----------
 
-- The noise bound fails on the top's bus runs (see `Noise bound`_). Bits
-  of a bus run side by side at minimum spacing over whole 800 um steps, and
-  Devgan's metric with the least transition of a ``sg13g2_buf_16`` puts up
-  to 2.45 times the margin on the receiver at fast. A grounded shield
-  between the bits would remove the cause. No shield was built in release
-  1.2, and OpenROAD has no shielding command. A repeater every 400 um cut
-  the failures to a few nets in a trial, at 0.09 ns/mm and most of the
-  command's spare (runs warp_top-32 and noise-bound-7), so it was not taken.
+- The noise bound holds because bus runs that need it have a repeater
+  partway along (see `Noise repair`_), which is a driver fix. No grounded
+  shield was built between bus bits, since OpenROAD has no shielding
+  command. The repair selects on the top's parasitics alone, at 0.85 of the
+  margin, and the flat bound judges the result. Its worst crossing receiver
+  keeps 0.859 of its margin (run noise-bound-14).
+- The noise bound only reports nets outside its classes. The top's worst
+  20 of those, combinational nets in the logic, reach the supply under the
+  metric at fast. None was repaired.
 - The crosstalk repair aims at zero slack under the bound. The top keeps
   +0.014 ns of hold and the lanes +0.093 ns of setup there (run
   crosstalk-bound-9).

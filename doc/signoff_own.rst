@@ -1000,15 +1000,24 @@ margins table again from DC sweeps of the kit's models (about 1.5 minutes).
        net left out
      - FAIL: 192 of 194,860 judged receivers, all on 84 of the top's bus runs; clocks, resets,
        SRAM controls, ``scan_en`` and ``test_mode`` pass
+   * - noise-bound-11 to -13
+     - trial tops after 2, 5 and 7 rounds of the noise repair (warp_top-38 to -40), on their
+       hand-off parasitics
+     - FAIL 15, FAIL 1, PASS
+   * - noise-bound-14
+     - release 1.2 working build (warp_lane-24, warp_top-41), after the noise repair
+     - PASS: none of 194,860 judged receivers; the worst crossing receiver at 0.859 of its margin
    * - noise-bound-3
      - release 1.1 with one reset net's coupling raised in a copy of the top's parasitics
        (``NOISE_DAMAGE=reset-coupling``)
      - FAIL, as it must: 651 receivers, the raised net's flop reset at 1.08 V against 0.455 V
        at slow
 
-The check fails on both releases. The causes on resets, ``scan_en`` and the
-lanes' port wires were fixed at their drivers; the bus runs stay open
-(physical design notes, "Noise bound" and "Open points"). Its figures are pessimistic in three ways
+The check fails on release 1.1 and on the release 1.2 build before the
+noise repair. The causes on resets, ``scan_en`` and the lanes' port wires
+were fixed at their drivers. The failing bus runs get a repeater partway
+along in the top's detailed-route stage (physical design notes, "Noise
+repair"), and the check then passes. Its figures are pessimistic in three ways
 that are not measured: the DC margin ignores the receiver's filtering, every
 aggressor switches at its least transition at once, and a standard cell's
 holding resistance is read from its Liberty delay tables, not from a DC

@@ -182,3 +182,20 @@ equiv-top-mac-fault-7,top,own check,,,,,,,,warp_top-37 final netlist; the gate 1
 signoff-own-13,both,own check,,,,,,,,make signoff-own on warp_lane-24 and warp_top-37: every own check passes but noise-bound and fill; decks run apart (antenna-strict 0 violations both levels)
 ci-13,both,CI,,,,,,,,.ci/run on 076c465 from a clean clone with an empty HOME: CI PASS in 9.2 minutes
 rebuild-13,both,clean checkout,,,,,,,,make lane-final top-final from a clean checkout of 91040ce: both final DEFs byte for byte equal to those of warp_lane-24 and warp_top-37; sign-off not run again on that checkout
+warp_top-38,top,detailed route,,,,,,,,trial: noise repair in 2 rounds (292 and 122 nets; 414 repeaters); timed on its hand-off extraction only
+noise-bound-11,both,own check,,,,,,,,warp_lane-24 and warp_top-38 (hand-off parasitics): 15 judged receivers fail on 7 bus runs
+crosstalk-bound-10,both,own check,0.093,0,0.013,,,,,warp_lane-24 and warp_top-38: top setup under the bound +0.199 ns; PASS
+bus-plan-12,both,own check,,,,,,,,warp_lane-24 and warp_top-38: no budget exceeded; least spare under the bound +0.126 ns (rst_n lane 3)
+warp_top-39,top,detailed route,,,,,,,,trial: noise repair in 5 rounds (477 repeaters); timed on its hand-off extraction only
+noise-bound-12,both,own check,,,,,,,,warp_lane-24 and warp_top-39 (hand-off parasitics): 1 judged receiver fails (bus_run_560 into lane 1; 0.545 V against 0.539 V)
+crosstalk-bound-11,both,own check,0.093,0,0.014,,,,,warp_lane-24 and warp_top-39: top setup under the bound +0.244 ns; PASS
+bus-plan-13,both,own check,,,,,,,,warp_lane-24 and warp_top-39: no budget exceeded; least spare under the bound +0.131 ns (res_data lane 1)
+warp_top-40,top,detailed route,,,,,,,,trial: noise repair until no net is listed (7 rounds; 483 repeaters); timed on its hand-off extraction only
+noise-bound-13,both,own check,,,,,,,,warp_lane-24 and warp_top-40 (hand-off parasitics): PASS; none of 194860 judged receivers; worst crossing 0.859 of its margin
+crosstalk-bound-12,both,own check,0.093,0,0.014,,,,,warp_lane-24 and warp_top-40: top setup +0.243 lanes +0.093 crossings +0.820; hold +0.014/+0.067/+0.113; PASS
+bus-plan-14,both,own check,,,,,,,,warp_lane-24 and warp_top-40: no budget exceeded; least spare under the bound +0.131 ns (res_data lane 1); command +0.404
+warp_top-41,top,whole sign-off,0.913,0,0.100,,0,1575124,76912,working build from cd6ce46's flow (final DEF equal to warp_top-40); SIGNOFF PASS (30 checks); 131.31 mW; IR 0.092 %; figures recorded
+noise-bound-14,both,own check,,,,,,,,warp_lane-24 and warp_top-41 (sign-off parasitics): PASS; none of 194860 judged receivers; worst crossing 0.859 of its margin (bus_repeater_60/A at fast)
+crosstalk-bound-13,both,own check,0.093,0,0.014,,,,,warp_lane-24 and warp_top-41: func setup at slow under the bound top +0.243 lanes +0.093 crossings +0.820; hold at fast top +0.014 lanes +0.067 crossings +0.113; PASS
+bus-plan-15,both,own check,,,,,,,,warp_lane-24 and warp_top-41: no budget exceeded; least spare under the bound +0.131 ns (res_data lane 1); command +0.404; weights +0.324; scan_out lane 0 +0.654
+flat-timing-9,both,own check,1.126,0,0.170,,,,,warp_lane-24 and warp_top-41: func setup +1.126/+2.074/+2.584 ns and hold +0.527/+0.302/+0.170 ns at slow/typical/fast; shift setup +2.414 ns at slow
