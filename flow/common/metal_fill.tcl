@@ -21,6 +21,67 @@ if {$step eq "fill"} {
   set die [$block getDieArea]
   density_fill -rules $::env(FILL_RULES) -area [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
 
+  # FITTED FILL
+
+  # On each layer that the fitted fill lists, the pattern's shapes are
+  # replaced by the pieces cut to the gaps from the level's own GDS. The
+  # pattern leaves too much of the narrow gaps between the lane's Metal2
+  # wires empty for the global minimum.
+  set fitted_layers {}
+  set fitted_shapes 0
+  if {[info exists ::env(FILL_FITTED)] && $::env(FILL_FITTED) ne ""} {
+    set file [open $::env(FILL_FITTED) r]
+    set lines {}
+    foreach line [split [string trim [read $file]] "\n"] {
+      if {![string match "#*" $line]} {
+        lappend lines $line
+      }
+    }
+    close $file
+    set expected [dict create]
+    foreach line $lines {
+      if {[lindex $line 0] eq "layer"} {
+        dict set expected [lindex $line 1] [lindex $line 2]
+      }
+    }
+    set fitted_layers [dict keys $expected]
+    foreach fill [$block getFills] {
+      if {[[$fill getTechLayer] getName] in $fitted_layers} {
+        odb::dbFill_destroy $fill
+      }
+    }
+    set tech [[ord::get_db] getTech]
+    set created [dict create]
+    foreach line $lines {
+      switch -- [lindex $line 0] {
+        layer {}
+        rect {
+          lassign $line - name x1 y1 x2 y2
+          set layer [$tech findLayer $name]
+          if {$layer eq "NULL" || ![dict exists $expected $name]} {
+            error "the fitted fill names a layer that it does not list: $line"
+          }
+          odb::dbFill_create $block 0 0 $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+          dict incr created $name
+        }
+        default {
+          error "a line of the fitted fill could not be read: $line"
+        }
+      }
+    }
+    dict for {name count} $expected {
+      set made [expr {[dict exists $created $name] ? [dict get $created $name] : 0}]
+      if {$made != $count} {
+        error "the fitted fill lists $count shapes on $name and $made were read"
+      }
+      incr fitted_shapes $made
+    }
+    if {$fitted_shapes} {
+      puts "fitted fill on $fitted_layers: $fitted_shapes shapes in place of the pattern's"
+    }
+  }
+
   # A level keeps fill only on the layers that it owns. The lane leaves
   # TopMetal2 to the top's supply grid, which runs over it, so fill there
   # would short to that grid in the merged layout.
@@ -77,7 +138,8 @@ if {$step eq "fill"} {
   foreach name $layers {
     set count [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
     set area [expr {[dict exists $areas $name] ? [dict get $areas $name] : 0.0}]
-    puts $summary [format "fill %-10s %8d shapes %12.1f um2 %6.2f %% of the die" $name $count $area [expr {100.0 * $area / $die_area}]]
+    puts $summary [format "fill %-10s %8d shapes %12.1f um2 %6.2f %% of the die%s" $name $count $area [expr {100.0 * $area / $die_area}] \
+      [expr {$name in $fitted_layers ? ", fitted" : ""}]]
   }
   close $summary
   puts [exec cat $::env(FILL_SUMMARY)]
