@@ -14,9 +14,11 @@ FILL_FLOW_HOME ?= /opt/orfs/flow
 FILL_PLATFORM := $(FILL_FLOW_HOME)/platforms/ihp-sg13g2
 FILL_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FILL_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+FILL_DRC_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 FILL_EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 FILL_RULES := flow/common/metal_fill.json
 FILL_SCRIPT := flow/common/metal_fill.tcl
+FILL_FITTED_SCRIPT := scripts/fill_fitted.py
 FILL_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # INPUTS
@@ -32,6 +34,10 @@ FILL_LANE_VIEWS ?= build/flow_top/lane_views
 # which must fail the run.
 FILL_DAMAGE ?=
 
+# FILL_FITTED_DAMAGE = 1 leaves the fitted fill's wide pieces uncut, so that
+# they break MFil.a2, which must fail the run.
+FILL_FITTED_DAMAGE ?=
+
 FILL_LEVELS := lane top
 FILL_CELL_lane := warp_lane
 FILL_CELL_top := warp_top
@@ -39,6 +45,16 @@ FILL_RESULTS_lane = $(FILL_LANE_RESULTS)
 FILL_RESULTS_top = $(FILL_TOP_RESULTS)
 FILL_BANK := RM_IHPSG13_1P_256x64_c2_bm_bist
 FILL_TOP_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Fitted fill replaces the pattern on Metal2 of the lane, which misses M2.j
+# with the pattern alone. The top meets every minimum with the pattern and
+# keeps it, so that its own wires see no more fill than they need. Cells
+# whose outlines get no fitted fill are the SRAMs, and at the top the lanes,
+# which fill themselves.
+FILL_FITTED_lane := Metal2
+FILL_FITTED_top :=
+FILL_KEEP_FREE_lane := $(FILL_BANK)
+FILL_KEEP_FREE_top := $(FILL_TOP_SRAMS) warp_lane
 
 # The lane owns Metal1 to TopMetal1 and leaves TopMetal2 to the top, whose
 # supply grid runs over it. The top fills TopMetal2 over the whole die and
@@ -99,18 +115,28 @@ define fill_level
 # COPIES
 
 # The inputs are copied first, so that a flow that writes its results
-# meanwhile can't mix two runs.
+# meanwhile can't mix two runs. The copies take the time of copying, not
+# the source's, so that every result made from an earlier copy is remade.
 $(FILL_DIR)/$(1)/inputs/6_final.odb: $(FILL_RESULTS_$(1))/6_final.odb
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
-	cp -p $(FILL_RESULTS_$(1))/6_final.odb $(FILL_RESULTS_$(1))/6_final.def $(FILL_RESULTS_$(1))/6_final.gds $$(@D)/
-	$(if $(filter top,$(1)),cp -p $(FILL_LANE_VIEWS)/warp_lane.lef $(FILL_LANE_VIEWS)/warp_lane_slow.lib $(FILL_LANE_VIEWS)/warp_lane_fast.lib $$(@D)/)
+	cp $(FILL_RESULTS_$(1))/6_final.odb $(FILL_RESULTS_$(1))/6_final.def $(FILL_RESULTS_$(1))/6_final.gds $$(@D)/
+	$(if $(filter top,$(1)),cp $(FILL_LANE_VIEWS)/warp_lane.lef $(FILL_LANE_VIEWS)/warp_lane_slow.lib $(FILL_LANE_VIEWS)/warp_lane_fast.lib $$(@D)/)
 	cd $$(@D) && sha256sum * > inputs.sha256
 
 # FILL
 
-$(FILL_DIR)/$(1)/filled.odb: $(FILL_DIR)/$(1)/inputs/6_final.odb $(FILL_RULES) $(FILL_SCRIPT)
+# The fitted fill is cut from the level's unfilled GDS, which holds the
+# cells' and the SRAMs' own metal as the deck sees it.
+$(FILL_DIR)/$(1)/fitted.txt: $(FILL_DIR)/$(1)/inputs/6_final.odb $(FILL_RULES) $(FILL_FITTED_SCRIPT)
+	$(FILL_KLAYOUT_PYTHON) $(FILL_FITTED_SCRIPT) --gds $(FILL_DIR)/$(1)/inputs/6_final.gds --top $(FILL_CELL_$(1)) \
+	  --rules $(FILL_RULES) --layers "$(FILL_FITTED_$(1))" --keep-free $(FILL_KEEP_FREE_$(1)) $(if $(FILL_FITTED_DAMAGE),--damage) \
+	  --output $$@.tmp > $(FILL_DIR)/$(1)/fitted.log 2>&1 || { tail -5 $(FILL_DIR)/$(1)/fitted.log; exit 1; }
+	mv $$@.tmp $$@
+
+$(FILL_DIR)/$(1)/filled.odb: $(FILL_DIR)/$(1)/inputs/6_final.odb $(FILL_DIR)/$(1)/fitted.txt $(FILL_RULES) $(FILL_SCRIPT)
 	DATABASE=$$< FILL_RULES=$(FILL_RULES) FILL_LAYERS="$(FILL_LAYERS_$(1))" FILL_DROP="$(FILL_DROP_$(1))" \
+	FILL_FITTED=$(FILL_DIR)/$(1)/fitted.txt \
 	FILL_PARTITIONS=warp_lane FILL_SUMMARY=$(FILL_DIR)/$(1)/fill.txt FILL_OUT=$(FILL_DIR)/$(1)/filled \
 	  $(FILL_LAYPNR) -threads $(FILL_THREADS) -exit $(FILL_SCRIPT) > $(FILL_DIR)/$(1)/fill.log 2>&1 \
 	  || { tail -20 $(FILL_DIR)/$(1)/fill.log; exit 1; }
@@ -148,6 +174,17 @@ $(FILL_DIR)/$(1)/density.lyrdb: $(FILL_DIR)/$(1)/filled.gds
 	  -rd input=$(abspath $(FILL_DIR)/$(1)/filled.gds) -rd topcell=$(FILL_CELL_$(1)) -rd report=$(abspath $(FILL_DIR)/$(1)/density.lyrdb).tmp \
 	  -rd log=$(abspath $(FILL_DIR)/$(1))/density.drc.log -rd threads=$(FILL_THREADS) > $(FILL_DIR)/$(1)/density.log 2>&1 \
 	  || { tail -20 $(FILL_DIR)/$(1)/density.log; exit 1; }
+	mv $$@.tmp $$@
+
+# The kit's filler table (MFil.c and MFil.a2 on Metal1 to Metal5) on the
+# filled GDS, through the kit's DRC runner. The runner exits 1 on a
+# violation as on a fault, so its report alone is judged.
+$(FILL_DIR)/$(1)/filler.txt: $(FILL_DIR)/$(1)/filled.gds scripts/fill_kit_rules.py
+	rm -rf $(FILL_DIR)/$(1)/filler_run
+	$(FILL_KLAYOUT_PYTHON) $(FILL_DRC_RUNNER) --path=$(abspath $(FILL_DIR)/$(1)/filled.gds) --topcell=$(FILL_CELL_$(1)) \
+	  --table=metalnfiller --no_density --mp=1 --run_dir=$(abspath $(FILL_DIR)/$(1)/filler_run) > $(FILL_DIR)/$(1)/filler.log 2>&1 || true
+	$(FILL_KLAYOUT_PYTHON) scripts/fill_kit_rules.py --name $(1) --run-dir $(FILL_DIR)/$(1)/filler_run > $$@.tmp; \
+	  echo "filler status $$$$?" >> $$@.tmp
 	mv $$@.tmp $$@
 
 # EXTRACTION
@@ -215,11 +252,12 @@ $(FILL_DIR)/$(1)/timing_bound_%.txt: $(FILL_DIR)/$(1)/bound_slow.spef $(FILL_DIR
 # belong to the top, and every layer below a minimum before fill must have
 # fill.
 $(FILL_DIR)/$(1)/report.txt: $(FILL_DIR)/$(1)/windows_unfilled.txt $(FILL_DIR)/$(1)/windows_filled.txt $(FILL_DIR)/$(1)/density.lyrdb \
+	$(FILL_DIR)/$(1)/filler.txt \
 	$(foreach run,$(FILL_RUNS),$(foreach mode,$(FILL_MODES),$(FILL_DIR)/$(1)/timing_$(run)_$(mode).txt))
 	@{ \
 	  echo "$(1): generated by tools/fill.mk from $(FILL_RESULTS_$(1))$(if $(filter top,$(1)), and lane views $(FILL_LANE_VIEWS))"; \
 	  echo "inputs:"; sed 's/^/  /' $(FILL_DIR)/$(1)/inputs/inputs.sha256; \
-	  echo "FILL SHAPES"; cat $(FILL_DIR)/$(1)/fill.txt; \
+	  echo "FILL SHAPES"; cat $(FILL_DIR)/$(1)/fill.txt; sed -n 's/^# \(Metal\|TopMetal\)/fitted \1/p' $(FILL_DIR)/$(1)/fitted.txt; \
 	  echo "DENSITY (global and the 800 um windows, %, unfilled -> filled)"; \
 	  printf '%-10s %16s %16s %16s %6s %6s %6s %6s\n' layer global "window min" "window max" min max "w min" "w max"; \
 	  awk 'FNR == 1 {file++} /^layer/ {name = $$$$2; global[file, name] = $$$$4; low[file, name] = $$$$6; high[file, name] = $$$$8; \
@@ -232,6 +270,7 @@ $(FILL_DIR)/$(1)/report.txt: $(FILL_DIR)/$(1)/windows_unfilled.txt $(FILL_DIR)/$
 	  $(FILL_PYTHON) scripts/density_report.py --rules all --name $(1) --report $(FILL_DIR)/$(1)/density.lyrdb \
 	    --log $(FILL_DIR)/$(1)/density.drc.log > $(FILL_DIR)/$(1)/density.txt; echo "deck status $$$$?"; \
 	  sed 's/^/  /' $(FILL_DIR)/$(1)/density.txt; \
+	  echo "KIT FILLER RULES ON THE FILLED GDS"; sed 's/^/  /' $(FILL_DIR)/$(1)/filler.txt; \
 	  echo "EXTRACTION BOUND"; cat $(FILL_DIR)/$(1)/rules.txt; grep -h "^bound parasitics\|^clock nets\|^data nets" $(FILL_DIR)/$(1)/bound.log; \
 	  echo "TIMING (ns, unfilled / filled / bound; the bound raises setup only, hold there is the unfilled copy's)"; \
 	  for mode in $(FILL_MODES); do \
@@ -253,7 +292,7 @@ $(FILL_DIR)/$(1)/report.txt: $(FILL_DIR)/$(1)/windows_unfilled.txt $(FILL_DIR)/$
 	  grep -h "^unannotated" $(foreach run,$(FILL_RUNS),$(FILL_DIR)/$(1)/timing_$(run)_func.txt) | sort | uniq -c | sed 's/^/  runs with /'; \
 	} > $$@.tmp
 	@problems=""; \
-	for section in "FILL SHAPES" "DENSITY" "KIT DENSITY DECK" "EXTRACTION BOUND" "TIMING" "worst paths, func" "worst paths, shift"; do \
+	for section in "FILL SHAPES" "DENSITY" "KIT DENSITY DECK" "KIT FILLER RULES" "EXTRACTION BOUND" "TIMING" "worst paths, func" "worst paths, shift"; do \
 	  grep -q "^$$$$section" $$@.tmp || problems="$$$$problems; no section '$$$$section'"; \
 	done; \
 	test "$$$$(grep -c '^path ' $(FILL_DIR)/$(1)/timing_unfilled_func.txt)" -eq 20 || problems="$$$$problems; fewer than 10 worst paths a check"; \
@@ -267,6 +306,7 @@ $(FILL_DIR)/$(1)/report.txt: $(FILL_DIR)/$(1)/windows_unfilled.txt $(FILL_DIR)/$
 	    *) problems="$$$$problems; rule $$$$rule fails";; esac; \
 	done; \
 	grep -q "^deck status [01]$$$$" $$@.tmp || problems="$$$$problems; the deck's report could not be judged"; \
+	grep -q "^  filler status 0$$$$" $$@.tmp || problems="$$$$problems; the kit's filler table fails or could not be judged"; \
 	for layer in $(FILL_LAYERS_$(1)); do \
 	  need=$$$$(awk -v name=$$$$layer '$$$$1 == "layer" && $$$$2 == name && (($$$$12 != "-" && $$$$4 < $$$$12) || ($$$$14 != "-" && $$$$6 < $$$$14)) {print 1}' \
 	    $(FILL_DIR)/$(1)/windows_unfilled.txt); \
