@@ -288,11 +288,11 @@ to fail).
        from the database, so its effect would read as zero.
      - Fill goes into a copy of the routed database, which is extracted and timed; what the
        extraction cannot see beyond minimum spacing is bounded from the rules.
-     - ``make fill`` on both levels (runs fill-1 on release 1.1 and fill-3 on the release 1.2
-       working build), with the bound from the extraction rules; its bad-input run drops the
-       lane's Metal3 fill and fails. Open: the filled lane misses the global Metal2 minimum
-       (M2.j), the filled top passes every density rule (integration notes, "Metal fill and
-       density")
+     - ``make fill`` on both levels (runs fill-1 on release 1.1, fill-3 and fill-4 on the release
+       1.2 working build, fill-5 on the release build), with the bound from the extraction rules;
+       its bad-input runs drop the lane's Metal3 fill, or leave the lane's fitted Metal2 pieces
+       uncut, and fail. With the lane's Metal2 fill cut to the gaps (run fill-4 on), both filled
+       levels pass every density rule (integration notes, "Metal fill and density")
    * - R22
      - serious
      - "No extra margin in the flow" would remove the hold repair targets at the SRAM inputs

@@ -1007,17 +1007,19 @@ both levels carries no metal fill and breaks no maximum rule, globally or
 in 800 um windows (own sign-off checks, "Kit decks"). To show that the
 block can be filled and what fill does to its timing, ``make fill`` fills a
 copy of each level's routed database, streams its GDS as the flow does,
-runs the kit's density deck on it, and extracts and times that copy
-(``tools/fill.mk``, the fill script ``flow/common/metal_fill.tcl`` and its
-rules ``flow/common/metal_fill.json``). The figures below are from run
-fill-3 on the release 1.2 working build (warp_lane-24, warp_top-37). Run
-fill-1 on release 1.1 gave the same picture.
+runs the kit's density deck and the kit's filler rules on it, and extracts
+and times that copy (``tools/fill.mk``, the fill script
+``flow/common/metal_fill.tcl``, its rules ``flow/common/metal_fill.json``
+and the fitted fill ``scripts/fill_fitted.py``). The figures below are from
+run fill-5 on the release build (warp_lane-24, warp_top-41), the lane's
+also those of run fill-4 on warp_lane-24 and warp_top-37.
 
 The fill is floating: its shapes belong to no net and are written as fill
 (datatype 22). Each level fills only the layers that it owns. The lane
 fills Metal1 to TopMetal1 and leaves TopMetal2 to the top, whose supply
 grid runs over it. The top fills TopMetal2 over the whole die and Metal1 to
 TopMetal1 outside the lanes, and its GDS is merged with the filled lane.
+Neither level fills inside an SRAM outline.
 
 .. list-table:: Fill rules
    :header-rows: 1
@@ -1028,29 +1030,95 @@ TopMetal1 outside the lanes, and its GDS is merged with the filled lane.
      - keep-out from other shapes
      - kit rules
    * - Metal1, Metal5
-     - 5 x 5 down to 1 x 1
+     - pattern, 5 x 5 down to 1 x 1
      - 0.42
      - 1.0
      - MFil.a1, MFil.a2, MFil.b, MFil.c
    * - Metal4
-     - 5 x 5 down to 1 x 1
+     - pattern, 5 x 5 down to 1 x 1
      - 0.42
      - 0.6
      - as above
-   * - Metal2, Metal3
-     - 5 x 5 down to 1 x 1
+   * - Metal3
+     - pattern, 5 x 5 down to 1 x 1
+     - 0.42
+     - 0.42
+     - as above
+   * - Metal2
+     - lane: cut to the gaps, 1.0 to 5.0 on each side; top: pattern
      - 0.42
      - 0.42
      - as above
    * - TopMetal1, TopMetal2
-     - 10 x 10 down to 5 x 5
+     - pattern, 10 x 10 down to 5 x 5
      - 3.0
      - 3.0
      - TM1Fil.a to c, TM2Fil.a to c
 
 The keep-out on each layer is the largest that still lets the levels meet
-the minimum densities. Densities in percent of the level's outline, run
-fill-3:
+the minimum densities. The pattern is OpenROAD's density fill, which tiles
+each free area with the listed shapes, largest first.
+
+Fitted fill on the lane's Metal2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The pattern alone left the lane at 33.97 % Metal2 (run fill-3), short of
+M2.j (35 %). The four banks cover 47 % of the lane and take no fill, so the
+rest of the lane must carry most of the fill, and there the vertical Metal2
+wires leave mostly narrow gaps. Measured on the GDS of run fill-3, in
+percent of the lane's area:
+
+.. list-table:: Metal2 outside the banks, lane
+   :header-rows: 1
+
+   * - area
+     - %
+   * - free at 0.42 um from every Metal2 shape
+     - 23.2
+   * - of that, room for a 1 um shape
+     - 18.8
+   * - placed by the pattern (run fill-3)
+     - 10.4
+   * - room for a further 1 um shape after the pattern
+     - 0.4
+   * - placed by the fitted fill (run fill-4)
+     - 15.5
+   * - needed for M2.j
+     - 11.4
+
+The pattern loses the room between its shapes, not room it cannot reach. A
+gap takes only the widest listed shape that fits in it, and every shape
+keeps 0.42 um of space on each side, which in these gaps costs about as
+much as the shape itself (the pattern's Metal2 shapes average 4.7 um2).
+What the pattern leaves holds a further 1 um shape on only 0.4 % of the
+lane, so a second pass into it cannot reach 35 %.
+
+The lane's Metal2 is therefore filled with pieces cut to the gaps, in place
+of the pattern's shapes:
+
+* The free Metal2 is taken from the lane's unfilled GDS, which holds the
+  cells' and the banks' own metal as the deck sees it: at least 0.42 um
+  from every Metal2 shape (MFil.c) and from the banks' outlines, and 1.0 um
+  inside the lane's outline. Only what a 1 um square fits in is kept
+  (MFil.a1).
+* Cuts 0.42 um wide every 5.42 um across the wires break each gap into
+  pieces at most 5 um long, and a piece wider than 5 um is split evenly
+  (MFil.a2, MFil.b).
+* A piece pinched between two corners of the free area is cut down to its
+  largest rectangle, because the pinch would break MFil.a1 or MFil.b.
+* Edges lie on a 10 nm grid, so that the copy written for the extraction
+  can hold every piece as a special wire.
+
+The fill step puts these pieces into the database copy as fill, so the GDS
+is still streamed from the database. The fitted fill covers 15.47 % of the
+lane in 14,224 pieces (8.6 um2 on average). The top meets M2.j with the
+pattern and keeps it, so that its own wires see no more fill than they
+need. The lane's fitted fill reaches the top through the merged lane GDS.
+
+Density after fill
+^^^^^^^^^^^^^^^^^^
+
+Densities in percent of the level's outline, run fill-5:
 
 .. list-table:: Lane
    :header-rows: 1
@@ -1067,8 +1135,8 @@ fill-3:
      - 35, 25
    * - Metal2
      - 23.56
-     - **33.97**
-     - 31.59
+     - 39.03
+     - 38.47
      - 35, 25
    * - Metal3
      - 25.81
@@ -1105,29 +1173,29 @@ fill-3:
      - least 800 um window after
      - minimum (global, window)
    * - Metal1
-     - 32.11
-     - 38.65
+     - 32.23
+     - 38.68
      - 37.70
      - 35, 25
    * - Metal2
-     - 17.87
-     - 36.13
-     - 33.34
+     - 17.89
+     - 38.72
+     - 36.49
      - 35, 25
    * - Metal3
-     - 21.58
-     - 35.76
-     - 32.12
+     - 21.71
+     - 35.60
+     - 31.84
      - 35, 25
    * - Metal4
-     - 22.46
-     - 40.41
-     - 35.71
+     - 22.48
+     - 40.23
+     - 35.46
      - 35, 25
    * - Metal5
-     - 12.47
-     - 37.43
-     - 30.66
+     - 12.35
+     - 37.25
+     - 30.34
      - 35, 25
    * - TopMetal1
      - 13.65
@@ -1141,16 +1209,21 @@ fill-3:
      - 25, none
 
 Activ and GatPoly are not filled and meet their minimums as drawn. The
-densest window after fill is 45.5 % (TopMetal2 at the top), well below
-every maximum. The kit's deck passes every rule on the filled top. On the
-filled lane it fails M2.j, Metal2 at 33.97 % against 35 %: around the
-banks and the dense Metal2 routing too few gaps take a 1 um shape with its
-keep-outs, even at the kit's least spacings. In the chip each lane is one
-of four placements in the top, whose Metal2 reaches 36.13 %, and every
-lane window passes. TopMetal2 (TM2.c) is judged on the merged top only,
-since the lane has none by design. ``make fill`` fails on M2.j, a listed
-miss. Its bad-input run, the lane's Metal3 fill dropped
-(``FILL_DAMAGE=Metal3``), fails on M3.j and M3Fil.h as it must.
+densest window after fill is 45.5 % (TopMetal2 at the top), well below every maximum. The
+kit's density deck passes every rule on both filled levels. TopMetal2
+(TM2.c) is judged on the merged top only, since the lane has none by
+design. The kit's filler rules (MFil.c and MFil.a2 on Metal1 to Metal5,
+through the kit's DRC runner) find no fault at either level.
+
+Two bad-input runs must fail and do:
+
+* the lane's Metal3 fill dropped (``FILL_DAMAGE=Metal3``), on M3.j and
+  M3Fil.h;
+* the lane's fitted pieces left uncut (``FILL_FITTED_DAMAGE=1``), on
+  M2Fil.a2.
+
+Timing of the filled copies
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The extraction that sign-off and the flow use reads no fill shapes: the
 filled DEF gave a SPEF identical to the unfilled one. The copy that is
@@ -1159,7 +1232,7 @@ grounded net, which the extraction counts like the supply grid, and which
 errs on the slow side for setup. Each level is timed on its own netlist,
 setup at slow and hold at fast, in both modes:
 
-.. list-table:: Worst slack in ns, run fill-3
+.. list-table:: Worst slack in ns, run fill-5
    :header-rows: 1
 
    * - level, mode
@@ -1170,33 +1243,38 @@ setup at slow and hold at fast, in both modes:
      - hold filled
    * - lane, functional
      - 0.581
-     - 0.456
+     - 0.442
      - -1.028
      - 0.070
      - 0.076
    * - lane, scan shift
      - 28.581
-     - 28.497
+     - 28.489
      - 28.199
      - 0.070
      - 0.076
    * - top, functional
-     - 0.940
-     - 0.842
-     - -0.937
+     - 0.912
+     - 0.838
+     - -1.079
      - 0.099
-     - 0.103
+     - 0.102
    * - top, scan shift
-     - 1.221
-     - 1.088
-     - 0.172
+     - 1.186
+     - 1.077
+     - 0.140
      - 0.099
-     - 0.103
+     - 0.102
 
-Fill costs the lane 0.125 ns and the top 0.098 ns of setup at slow. The
-lane's worst path stays on the vertical filter's partial sums, the top's
-on the spline evaluator. Hold moves by a few picoseconds, because fill also
-slows the clock trees.
+Fill costs the lane 0.139 ns and the top 0.074 ns of setup at slow (0.075
+ns on warp_top-37, run fill-4). In the lane the fitted Metal2 costs 0.014
+ns more than the pattern did (0.456 ns filled in run fill-3). Run fill-3's
+unfilled and bound top columns had been timed on an earlier top layout,
+because the copied inputs kept the time of their source and the step that
+extracts the unfilled copy was not run again. The copies now take the time
+of copying. The lane's worst path stays on the vertical filter's partial
+sums, the top's on the spline evaluator. Hold moves by a few picoseconds,
+because fill also slows the clock trees.
 
 The extraction keeps coupling only to wires at minimum spacing and ground
 capacitance to about 2 um, so it can miss part of what fill farther away
@@ -1205,12 +1283,15 @@ most capacitance per micron that a wire has with fill at the keep-out on
 both sides, over every table of the layer, less the least it has alone.
 The largest, 0.135 fF/um (TopMetal1; Metal2 and Metal3 0.11), is added
 along the whole routed length of every data net, clock nets kept as
-extracted: 150 pF in the lane and 723 pF at the top. The bound column is
-that case. It puts fill beside every wire along its whole length, about
-ten times what the filled copy shows, so it bounds what any fill under
-these rules can cost rather than estimating it.
+extracted: 150 pF in the lane and 724 pF at the top. The bound
+column is that case. It puts fill beside every wire along its whole
+length, so it bounds what any fill under these rules can cost rather than
+estimating it. The fitted fill keeps the same keep-out, so the bound is
+unchanged.
 
-Not done: the kit's full DRC deck was not run on the filled copies, so the
-fill's spacing to wires rests on the fill step's keep-out. Flat timing, the
-crosstalk bound and the typical corner were not run on them, and the top
-was timed with the lanes' views written from the unfilled lane.
+Not done: of the kit's DRC, only the density deck and the filler table were
+run on the filled copies. The fill's width and space (MFil.a1, MFil.b)
+rest on the fill script, which measures both before it writes, and the
+spacing of the pattern's shapes on the pattern. Flat timing, the crosstalk
+bound and the typical corner were not run on the filled copies, and the
+top was timed with the lanes' views written from the unfilled lane.

@@ -2592,8 +2592,9 @@ Open points
 - The placement estimate that repair works on after the clock tree reads
   the top's worst setup endpoints up to 0.85 ns apart from sign-off (run
   warp_top-23, func mode). Repair on the global routes catches them.
-- Filled on its own, the lane misses the kit's global Metal2 minimum
-  (M2.j, 33.97 % against 35 %): around the banks and the dense Metal2
-  routing too few gaps take a fill shape with its keep-outs (integration
-  notes, "Metal fill and density"). The filled top, with the four filled
-  lanes merged, passes every density rule.
+- The lane's Metal2 fill is cut to the gaps between its wires, since the
+  fixed pattern left it at 33.97 % against M2.j's 35 %. That fill stands
+  0.42 um from the lane's Metal2 wires, the least spacing that the kit
+  allows (integration notes, "Metal fill and
+  density"). A keep-out of 0.5 um would still give about 37.9 %, with less
+  coupling.

@@ -1,19 +1,18 @@
 Releases
 ========
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
-Release 1.2 is a base-layer revision of both levels for the margins that
-release 1.1 only reported. The RTL, the outline, the pins, both latencies,
-the engine's port constraints and the spare cells stay. It is not cut: the
-noise bound fails on the top's bus runs and the filled lane misses one
-density minimum, so no ``--release`` run was made. The working build (runs
-warp_lane-24 and warp_top-37, figures recorded) passes sign-off at both
-levels. ``make lane-final top-final`` from a clean checkout of commit
-91040ce rebuilt both final DEFs byte for byte equal to the working build's
-(run rebuild-13); sign-off and the own checks were not run again on that
-checkout. CI passes in 9.2 minutes on commit 076c465, which differs from it only in the notes (run ci-13).
+Release 1.2 of the warp engine is commit a1f01a0 (tag ``v1.2``). It is a
+base-layer revision of both levels for the margins that release 1.1 only
+reported. The RTL, the outline, the pins, both latencies, the engine's port
+constraints and the spare cells stay. ``make signoff`` from a clean
+checkout of that commit gives SIGNOFF PASS at both levels, and every one of
+the project's own checks passes (run rebuild-14). On that build
+``signoff run signoff/NAME.toml --release`` gives SIGNOFF PASS for both
+levels (runs warp_lane-25 and warp_top-42). Commits after it change only
+the notes.
 
 What changed and why:
 
@@ -25,10 +24,15 @@ What changed and why:
   each spare flop's reset has a tie of its own, and the top's reset and
   scan-enable trees keep their built strength after repair. These were the
   noise bound's causes on clocks, resets, ``scan_en`` and the lane wires.
+- The top's detailed-route stage gives every bus run whose noise bound
+  reaches 0.85 of its margin a repeater partway along, in rounds until none
+  is left: 483 ``sg13g2_buf_16`` on the working build (physical design
+  notes, "Noise repair"). The bits of a bus run at minimum spacing over
+  whole 800 um steps, and a held run's wire gave most of its glitch.
 - The lane budgets' figures were measured again on release 1.1 before the
   rebuild. The command budget comes to 2.3 ns, fill and weights stay 2.2 ns.
 - The top's post-route repair bounds the lanes' scan outputs by their
-  budget, so lane 0's ``scan_out`` keeps 0.676 ns under the bound.
+  budget, so lane 0's ``scan_out`` keeps 0.654 ns under the bound.
 - Flat timing adds the typical corner. The noise bound, the kit's stricter
   antenna deck, its density deck, a filled copy of each level and the top's
   multiply-accumulate proof run as own checks, each seen to fail on a bad
@@ -36,8 +40,8 @@ What changed and why:
 
 Before and after (1.1: runs warp_lane-18, warp_top-27, crosstalk-bound-6,
 flat-timing-6, bus-plan-8, noise-bound-1, fill-1; 1.2: runs warp_lane-24,
-warp_top-37, crosstalk-bound-9, flat-timing-8, bus-plan-11, noise-bound-10,
-fill-3):
+warp_top-41, crosstalk-bound-13, flat-timing-9, bus-plan-15, noise-bound-14,
+fill-5):
 
 .. list-table::
    :header-rows: 1
@@ -50,28 +54,28 @@ fill-3):
      - +0.582, +0.070
    * - top setup, hold (sign-off, ns)
      - +0.863, +0.073
-     - +0.918, +0.099
+     - +0.913, +0.100
    * - bound, setup at slow inside the top, the lanes, on the crossings (ns)
      - -0.055, -0.211, +0.748 (only the crossings judged)
-     - +0.296, +0.093, +0.895
+     - +0.243, +0.093, +0.820
    * - bound, hold at fast, the same (ns)
      - +0.051, +0.098, +0.090
-     - +0.014, +0.067, +0.115
+     - +0.014, +0.067, +0.113
    * - flat timing, func setup at slow, typical, fast (ns)
      - +1.154, not run, +2.758
-     - +1.164, +2.095, +2.596
+     - +1.126, +2.074, +2.584
    * - flat timing, func hold at slow, typical, fast (ns)
      - +0.562, not run, +0.160
-     - +0.535, +0.304, +0.172
+     - +0.527, +0.302, +0.170
    * - lane budgets: fill, command, weights (ns)
      - 2.2 each
      - 2.2, 2.3, 2.2 (figures measured on release 1.1)
    * - least lane budget spare under the bound (ns)
      - +0.029 (``scan_out``, lane 0)
-     - +0.127 (``res_data``, lane 1); ``scan_out`` of lane 0 +0.676
+     - +0.131 (``res_data``, lane 1); ``scan_out`` of lane 0 +0.654, command +0.404
    * - noise bound, receivers at or over their margin
      - 627 of 190,876 (not run at release)
-     - 192 of 194,860, all on bus runs across the lane boundaries
+     - none of 194,860; worst crossing receiver at 0.859 of its margin
    * - strict antenna deck, violations in the lane and the top
      - 0 and 0 (not run at release)
      - 0 and 0
@@ -80,33 +84,93 @@ fill-3):
      - none
    * - filled copies: density rules broken, setup lost lane and top (ns)
      - lane M2.j, top none; 0.15, 0.28
-     - lane M2.j, top none; 0.125, 0.098
+     - none at either level; 0.139, 0.074
    * - cells as routed, lane and top (fill aside)
      - 16,145 and 74,450
-     - 16,182 and 76,429
-   * - power, IR drop at the top
-     - 129.6 mW, 0.093 %
-     - 130.7 mW, 0.092 %
+     - 16,182 and 76,912
+   * - cell area, routed, fill aside: lane, top (um2)
+     - 243,670, 1,474,518
+     - 244,519, 1,575,124
+   * - power on the workload, lane and top; IR drop at the top
+     - 15.7 mW, 129.6 mW; 0.093 %
+     - 16.0 mW, 131.3 mW; 0.092 %
    * - own checks of ``make signoff``
      - all pass
-     - all pass but the noise bound and the fill
+     - all pass
 
-Known weaknesses of release 1.2 so far:
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
 
-- The noise bound fails on 84 of the top's bus runs, where bits of a bus
-  run side by side at minimum spacing. A grounded shield between them is
-  the fix that was not built (physical design notes, "Noise bound" and
-  "Open points").
-- The filled lane misses the global Metal2 minimum (33.97 % against 35 %);
-  the filled top passes (integration notes, "Metal fill and density").
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - result
+   * - rebuild-14: make signoff, clean checkout of a1f01a0
+     - both levels rebuilt from an empty build folder, ``signoff run`` on each, then every own
+       check
+     - SIGNOFF PASS warp_lane (29 checks), SIGNOFF PASS warp_top (31 checks), every own check
+       passes (the noise bound, crosstalk bound, flat timing at three corners, bus plan, both kit
+       decks, the filled copies and the top's multiply-accumulate proof among them); final DEFs
+       equal to the working build's (warp_lane-24, warp_top-41)
+   * - release, lane
+     - ``signoff run signoff/warp_lane.toml --release`` on that build
+     - SIGNOFF PASS warp_lane, 29 checks pass (run warp_lane-25)
+   * - release, top
+     - ``signoff run signoff/warp_top.toml --release`` on that build
+     - SIGNOFF PASS warp_top, 31 checks pass (run warp_top-42)
+
+On that checkout the kit decks and the filled copies (``make antenna-strict
+density fill``) were started beside ``make signoff``, once both levels were
+built, and ``make signoff`` then found them up to date. The flows took 15
+minutes, ``make signoff`` 33 minutes after them. The figures that the
+release runs compare with (``runs/signoff.csv``) were recorded with
+``--record`` on the working build, whose final DEFs the clean checkout
+rebuilt byte for byte; the command takes no ``--record`` in a release run.
+``signoff/pending`` is empty. Excerpts of the release runs' reports are in
+``runs/warp_lane-25-release-excerpts.txt`` and
+``runs/warp_top-42-release-excerpts.txt``.
+
+Release 1.2 is rebuilt with ``git checkout a1f01a0``, then ``make
+signoff``, in a fresh clone with ``build/`` empty, as release 1.1 is.
+
+Known weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Layout and timing (physical design notes, "Open points"):
+
+- The top keeps +0.014 ns of hold under the crosstalk bound, and the lanes
+  +0.067 ns; the lanes keep +0.093 ns of setup there (run
+  crosstalk-bound-13). The crosstalk repair aims at zero slack under the
+  bound.
+- The noise bound holds because bus runs that reached 0.85 of their
+  margin on the top's own extraction got a repeater partway along. That is
+  a driver fix, and no grounded shield separates the bits of a bus. The
+  worst crossing receiver keeps 0.859 of its margin (run noise-bound-14).
+- The noise bound only reports nets outside its classes. The top's worst
+  20 of them, combinational nets in the logic, reach the supply under the
+  metric at fast, and none was repaired. The bound is a DC bound with
+  every aggressor switching at its least transition, not a measured
+  glitch.
+- The extraction reports coupling only between wires at minimum spacing.
+- The lane budgets' derivation takes its figures from release 1.1, as the
+  plan asks, so the lane pins' load in it (up to 228 fF) is far above what
+  the release 1.2 lane presents.
+- The lane's Metal2 fill is cut to the gaps at the kit's least keep-out of
+  0.42 um. The fill script's own measurements of its pieces' keep-out,
+  width and space were not seen to fail on a bad input; the kit's filler
+  table, which judges the filled GDS, was. The filled copies were run
+  through the density deck and the filler table, not the kit's whole DRC,
+  and were not flat-timed or judged by the crosstalk bound.
 - The top's multiply-accumulate proof fails on a swapped gate in the spline
   evaluator, but a swapped gate before the accumulator stays undecided
   (own sign-off checks).
-- The top keeps +0.014 ns of hold under the bound, the lane +0.067 ns.
-- Tags may not reach a fresh checkout: release 1.1 is commit bc70e11
-  (``v1.1``) and release 1.0 is commit 448f172 (``v1.0``). Either is
-  rebuilt as the section for it says, with ``git checkout`` of the commit in
-  place of the tag.
+
+Releases by commit: tags may not reach a fresh checkout. Release 1.2 is
+commit a1f01a0 (``v1.2``), release 1.1 is commit bc70e11 (``v1.1``) and
+release 1.0 is commit 448f172 (``v1.0``). Each is rebuilt as the section
+for it says, with ``git checkout`` of the commit in place of the tag.
 
 Release 1.1
 -----------

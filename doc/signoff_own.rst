@@ -43,10 +43,15 @@ whether it passed. A check that cannot find or read its input fails.
      - ``mk/decks.mk``, ``scripts/density_report.py``
      - the kit's density deck finds no maximum rule broken in either level's GDS
    * - ``fill``
-     - ``tools/fill.mk``, ``flow/common/metal_fill.tcl``, ``scripts/density_windows.py``
-     - a filled copy of each level passes every rule of the kit's density deck, and is
-       extracted and timed (integration notes, "Metal fill and density"). Fails on the lane's
-       Metal2 minimum (run fill-3); bad input ``FILL_DAMAGE=Metal3`` fails (run fill-1)
+     - ``tools/fill.mk``, ``flow/common/metal_fill.tcl``, ``scripts/fill_fitted.py``,
+       ``scripts/fill_kit_rules.py``, ``scripts/density_windows.py``
+     - a filled copy of each level passes every rule of the kit's density deck and of its filler
+       table (MFil.c, MFil.a2), and is extracted and timed (integration notes, "Metal fill and
+       density"). Failed on the lane's Metal2 minimum before the lane's Metal2 fill was cut to
+       the gaps (run fill-3); passes on runs fill-4 and fill-5. Bad inputs ``FILL_DAMAGE=Metal3``
+       (run fill-1) and ``FILL_FITTED_DAMAGE=1`` (the fitted pieces left uncut, which breaks
+       MFil.a2, run fill-4) fail. The fitted fill script's own measurements of its pieces'
+       keep-out, width and space were not seen to fail on a bad input
    * - ``latency-netlist``
      - ``tests/latency_tb.sv``, ``scripts/latency_netlist.py``
      - every fill beat is written at E + 3 in all four lanes and every pixel is presented at p + 11

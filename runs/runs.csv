@@ -199,3 +199,8 @@ noise-bound-14,both,own check,,,,,,,,warp_lane-24 and warp_top-41 (sign-off para
 crosstalk-bound-13,both,own check,0.093,0,0.014,,,,,warp_lane-24 and warp_top-41: func setup at slow under the bound top +0.243 lanes +0.093 crossings +0.820; hold at fast top +0.014 lanes +0.067 crossings +0.113; PASS
 bus-plan-15,both,own check,,,,,,,,warp_lane-24 and warp_top-41: no budget exceeded; least spare under the bound +0.131 ns (res_data lane 1); command +0.404; weights +0.324; scan_out lane 0 +0.654
 flat-timing-9,both,own check,1.126,0,0.170,,,,,warp_lane-24 and warp_top-41: func setup +1.126/+2.074/+2.584 ns and hold +0.527/+0.302/+0.170 ns at slow/typical/fast; shift setup +2.414 ns at slow
+fill-4,both,own check,0.442,0,0.076,,,,,copies of warp_lane-24 and warp_top-37 with the lane's Metal2 fill cut to the gaps: filled lane and top pass every density rule and the kit's filler table; lane Metal2 39.03 %; setup -0.139 ns lane (0.581 to 0.442) and -0.075 ns top (0.917 to 0.842); hold met; fill-3's unfilled and bound top timing had come from an earlier top layout (stale input copy) and is replaced by these figures; bad inputs FILL_DAMAGE=Metal3 and FILL_FITTED_DAMAGE=1 fail
+fill-5,both,own check,0.442,0,0.076,,,,,rebuild-14 (warp_lane-24 and warp_top-41 layouts): filled lane and top pass every density rule and the kit's filler table; top Metal2 38.72 %; setup -0.139 ns lane and -0.074 ns top; hold met
+rebuild-14,both,clean checkout,,,,,,,,make signoff from a clean checkout of a1f01a0 (decks and fill started beside it once the flows were built): final DEFs equal to warp_lane-24 and warp_top-41; SIGNOFF PASS warp_lane (29 checks) and warp_top (31 checks); every own check passes (noise-bound, crosstalk-bound, flat-timing, bus-plan, antenna-strict 0 violations both levels, density no maximum broken, fill); flows 15 min then make signoff 33 min
+warp_lane-25,lane,release sign-off,0.582,0,0.070,,0,244519,16182,signoff run --release on rebuild-14: SIGNOFF PASS (29 checks); 16.03 mW; IR 0.050 %
+warp_top-42,top,release sign-off,0.913,0,0.100,,0,1575124,76912,signoff run --release on rebuild-14: SIGNOFF PASS (31 checks); 131.31 mW; IR 0.092 %
