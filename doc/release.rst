@@ -33,6 +33,10 @@ What changed and why:
   rebuild. The command budget comes to 2.3 ns, fill and weights stay 2.2 ns.
 - The top's post-route repair bounds the lanes' scan outputs by their
   budget, so lane 0's ``scan_out`` keeps 0.654 ns under the bound.
+- The filled copy's Metal2 in the lane is cut to the gaps between the
+  wires under the kit's filler rules, because the fixed pattern left it
+  below the global minimum M2.j (integration notes, "Metal fill and
+  density").
 - Flat timing adds the typical corner. The noise bound, the kit's stricter
   antenna deck, its density deck, a filled copy of each level and the top's
   multiply-accumulate proof run as own checks, each seen to fail on a bad
@@ -130,7 +134,9 @@ release runs compare with (``runs/signoff.csv``) were recorded with
 rebuilt byte for byte; the command takes no ``--record`` in a release run.
 ``signoff/pending`` is empty. Excerpts of the release runs' reports are in
 ``runs/warp_lane-25-release-excerpts.txt`` and
-``runs/warp_top-42-release-excerpts.txt``.
+``runs/warp_top-42-release-excerpts.txt``. CI (``.ci/run`` from a clean
+clone, with an empty ``HOME``) passed on commit ad3046c, whose build files
+are those of a1f01a0, in 9.0 minutes (run ci-14).
 
 Release 1.2 is rebuilt with ``git checkout a1f01a0``, then ``make
 signoff``, in a fresh clone with ``build/`` empty, as release 1.1 is.

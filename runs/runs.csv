@@ -204,3 +204,4 @@ fill-5,both,own check,0.442,0,0.076,,,,,rebuild-14 (warp_lane-24 and warp_top-41
 rebuild-14,both,clean checkout,,,,,,,,make signoff from a clean checkout of a1f01a0 (decks and fill started beside it once the flows were built): final DEFs equal to warp_lane-24 and warp_top-41; SIGNOFF PASS warp_lane (29 checks) and warp_top (31 checks); every own check passes (noise-bound, crosstalk-bound, flat-timing, bus-plan, antenna-strict 0 violations both levels, density no maximum broken, fill); flows 15 min then make signoff 33 min
 warp_lane-25,lane,release sign-off,0.582,0,0.070,,0,244519,16182,signoff run --release on rebuild-14: SIGNOFF PASS (29 checks); 16.03 mW; IR 0.050 %
 warp_top-42,top,release sign-off,0.913,0,0.100,,0,1575124,76912,signoff run --release on rebuild-14: SIGNOFF PASS (31 checks); 131.31 mW; IR 0.092 %
+ci-14,both,CI,,,,,,,,.ci/run on ad3046c (build files as a1f01a0) from a clean clone with an empty HOME: CI PASS in 9.0 minutes
