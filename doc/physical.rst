@@ -338,6 +338,23 @@ strip to 184 rows, and one about 7,000 um2 larger to 186, past the locked
 area. The bus repeaters and the spare cells are made in the layout and
 leave the netlist, and so the rows, as they are (see `Spare cells`_).
 
+The top's netlist can still change with the RTL frozen, because synthesis
+sees each lane only as a cell of its slow timing view, which is written
+from the routed lane. Release 1.1's top (run warp_top-27) and the working
+build of run warp_top-28 synthesized to 54,101 cells, 51,813 of them logic
+cells by sign-off's count. Release 1.2's top (run warp_top-42) has 54,573
+and 52,332 from the same RTL, constraints and synthesis script. Its lane
+(run warp_lane-25, the layout of warp_lane-24) has every port's buffer
+beside its pin, so the view's input pins load 6.0 fF on average instead of
+48.9 fF, and its arcs and pin limits moved with them. Synthesized against
+release 1.1's lane view, the same sources give release 1.1's netlist byte
+for byte. The registers and every instance named from the RTL are the
+same. The change is in the mapping of the gates between them, with 1,133
+fewer ``sg13g2_o21ai_1``, 1,050 more ``sg13g2_a22oi_1``, 1,408 more
+``sg13g2_inv_1`` and 47 fewer buffers and ties, and the cells take
+3,669 um2 more (0.4 %). The frozen strip goes from 51.9 % to 52.0 % of its
+rows.
+
 .. list-table::
    :header-rows: 1
 

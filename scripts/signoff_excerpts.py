@@ -1,15 +1,21 @@
 #!/usr/bin/env python3
 """Write a short excerpt of a sign-off run's report for runs/.
 
-Usage: signoff_excerpts.py REPORT_JSON TITLE COMMAND > runs/LEVEL-signoff-excerpts.txt
+Usage: signoff_excerpts.py [--root CHECKOUT] REPORT_JSON TITLE COMMAND > runs/LEVEL-signoff-excerpts.txt
 
 Takes the verdict, the figures and a fixed choice of items from the run's
 report.json: every item that did not pass, and the items of the timing,
 clock, electrical, drop, routing, antenna, DRC, LVS and level checks. Fails
 if the report lacks a verdict or one of those checks.
+
+Every path is written relative to CHECKOUT (by default the one holding this
+script), and a path in its build folder as build/..., wherever that folder
+really is. Fails on a path outside both.
 """
 
 import json
+import os
+import re
 import sys
 
 CHECKS = {
@@ -27,15 +33,41 @@ CHECKS = {
 }
 
 
+ABSOLUTE = re.compile(r"(?<![^\s(=\"'])/[^\s,;()\"']+")
+
+
+def relative(text, root):
+    bases = []
+    for base, name in ((os.path.join(root, "build"), "build"), (root, "")):
+        bases += [(os.path.realpath(base), name), (os.path.abspath(base), name)]
+
+    def replace(match):
+        path = match.group(0).rstrip(".")
+        for candidate in (os.path.normpath(path), os.path.realpath(path)):
+            for base, name in bases:
+                if candidate == base or candidate.startswith(base + os.sep):
+                    inside = os.path.relpath(candidate, base)
+                    return os.path.normpath(os.path.join(name, inside)) + match.group(0)[len(path):]
+        sys.exit(f"{path}: not inside {root} or its build folder")
+
+    return ABSOLUTE.sub(replace, text)
+
+
 def main():
-    if len(sys.argv) != 4:
+    args = sys.argv[1:]
+    root = os.path.dirname(os.path.dirname(os.path.realpath(__file__)))
+    if args[:1] == ["--root"] and len(args) > 1:
+        root = os.path.abspath(args[1])
+        args = args[2:]
+    if len(args) != 3:
         sys.exit(__doc__)
-    path, title, command = sys.argv[1:]
+    path, title, command = args
     with open(path) as handle:
         report = json.load(handle)
     if "verdict" not in report or "checks" not in report:
         sys.exit(f"{path}: no verdict or no checks")
-    out = [f"{title}", f"{command}", f"(written by scripts/signoff_excerpts.py from {path})", ""]
+    out = [f"{title}", f"{command}",
+           f"(written by scripts/signoff_excerpts.py from {os.path.abspath(path)})", ""]
     figures = " ".join(f"{k}={v:.5g}" if isinstance(v, float) else f"{k}={v}"
                        for k, v in report.get("figures", {}).items())
     verdict = report["verdict"]
@@ -59,7 +91,7 @@ def main():
             if item["status"] != "pass":
                 out.append(f"  {item['status']:5s} {item['name']}: {item['text']}")
         out.append("")
-    sys.stdout.write("\n".join(out))
+    sys.stdout.write(relative("\n".join(out), root))
 
 
 if __name__ == "__main__":
