@@ -94,6 +94,55 @@ way. The flat timing, the crosstalk bound, the bus plan and the latency run
 print which they used. The floorplan check reads the top flow's own
 databases.
 
+Both tops
+---------
+
+Release 1.3 has two tops: release 1.2's routed top, which is the ECO's
+start, and the ECO'd top. Every check of the top runs on both. ``make
+signoff-own-eco1`` runs each on the ECO'd top as a target of the same name
+with ``-eco1`` added (for example ``make flat-timing-eco1``). Its netlist
+and views are written from the ECO'd database, and its parasitics are those
+of the ECO's own sign-off run (``build/signoff_top_eco1/``). The four-state
+run and the equivalence proof read the patched copy of the RTL, and the
+proof takes its hints from that copy's synthesis. The ECO moves and adds no
+cell, so the floorplan and placed databases that the layout check reads and
+the scan chains are release 1.2's. The lane is release 1.2's, and its checks
+run once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - checks
+     - release 1.2's top
+     - ECO'd top
+   * - hand-off views and their check
+     - ``build/views/``
+     - ``build/views_eco1/``
+   * - flat timing, crosstalk bound, bus plan, noise bound, latencies, layout check
+     - ``build/own/``
+     - ``build/own_eco1/``
+   * - flow timing against sign-off
+     - ``build/flow_top/correlation/``
+     - ``build/own_eco1/correlation/``
+   * - scan shift, four-state run
+     - ``build/scan/``
+     - ``build/scan_eco1/``
+   * - multiply-accumulate proof
+     - ``build/equiv/``
+     - ``build/equiv_eco1/``
+   * - strict antenna deck, density
+     - ``build/decks/``
+     - ``build/decks_eco1/``
+   * - metal fill
+     - ``build/fill/``
+     - ``build/fill_eco1/`` (the lane is filled again there, because the
+       top's filled GDS merges it)
+
+In ``make signoff`` the decks and the fill of both tops run beside the
+other checks once the sign-off runs are over, in four streams (each top's
+decks, each top's fill), and their output is kept in
+``build/signoff_beside/`` and printed at the end.
+
 Flat timing
 -----------
 
@@ -1089,6 +1138,16 @@ but through what it drives. The target first synthesizes the top again
 with its stages written and fails unless that netlist equals the flow's.
 ``scan_en`` is held at 0 and the control rule is off, as both clocks are
 listed.
+
+The copy of the netlist loses its spare cells, as in the lane's proof. A
+spare gate that a cell outside the spares reads has been put to use by an
+ECO, so it stays in, with every spare cell that feeds it. On a copy of
+release 1.2's netlist in which the data of
+``u_spline_eval.fetch_address[0]`` was led through a spare inverter and a
+spare NAND2 with one input on its tie, the proof passed with those three
+spare cells kept (18 s). With them taken out, the job named the cut net as
+the suspect and ended undecided after 590 s of a 600 s budget, which
+fails.
 
 ``make equiv-top-mac-fault`` runs the same job as ``equiv-top-mac``, with
 the same reset, hints, budget and threads, on a copy of the final netlist in

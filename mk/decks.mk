@@ -3,6 +3,7 @@
 KLAYOUT ?= klayout
 PYTHON ?= python3
 DECKS_DIR ?= build/decks
+DECKS_LEVELS ?= lane top
 DECKS_THREADS ?= 2
 DECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 DECKS_LANE_RESULTS ?= $(LANE_RESULTS)
@@ -68,9 +69,9 @@ $(DECKS_DIR)/density_%.lyrdb: $(DECKS_KIT)/density.drc $(DECKS_DIR)/gds_%.sha256
 	  || { tail -20 $(DECKS_DIR)/density_$*.log; exit 1; }
 	mv $@.tmp $@
 
-density: $(foreach level,lane top,$(DECKS_DIR)/density_$(level).lyrdb)
+density: $(foreach level,$(DECKS_LEVELS),$(DECKS_DIR)/density_$(level).lyrdb)
 	@failed=""; \
-	for level in lane top; do \
+	for level in $(DECKS_LEVELS); do \
 	  $(PYTHON) scripts/density_report.py --rules maximum --name $$level --report $(DECKS_DIR)/density_$$level.lyrdb \
 	    --log $(DECKS_DIR)/density_$$level.drc.log > $(DECKS_DIR)/density_$$level.txt || failed="$$failed $$level"; \
 	  cat $(DECKS_DIR)/density_$$level.txt; \
@@ -95,9 +96,9 @@ density-damaged: $(DECKS_DIR)/density_plate.lyrdb
 
 # STRICT ANTENNA CHECK
 
-antenna-strict: $(foreach level,lane top,$(DECKS_DIR)/antenna_$(level).lyrdb)
+antenna-strict: $(foreach level,$(DECKS_LEVELS),$(DECKS_DIR)/antenna_$(level).lyrdb)
 	@failed=""; \
-	for level in lane top; do \
+	for level in $(DECKS_LEVELS); do \
 	  $(PYTHON) scripts/antenna_report.py --name $$level --report $(DECKS_DIR)/antenna_$$level.lyrdb || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ANTENNA STRICT FAIL:$$failed"; exit 1; fi; \

@@ -1,25 +1,58 @@
-# SIGN-OFF OF BOTH LEVELS
+# SIGN-OFF OF EVERY LEVEL
 
 # Each level is rebuilt to GDS from the committed files, the lane first, then
-# the command runs on each level, then the project's own scripts. Every step
+# the top and the ECO on it, then the command runs on each level, then the
+# project's own scripts on release 1.2's top and on the ECO'd top. Every step
 # runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OWN := scan-shift-lane scan-shift-top sim-four-state flat-timing crosstalk-bound bus-plan noise-bound latency-netlist lane-check \
 	top-check-own top-correlation equiv-lane-full equiv-top-mac views-check antenna-strict density fill
+SIGNOFF_RUNS := signoff-lane signoff-top signoff-top-eco1
 
-.PHONY: signoff signoff-lane signoff-top signoff-own
+# The decks and the fill of both tops take longer than every other own check
+# together, so once the sign-off runs are over they run beside the others in
+# four streams of two to four threads. They read only finished layouts and
+# write only their own folders. Each stream's output is printed at the end.
+SIGNOFF_BESIDE_DIR := build/signoff_beside
+SIGNOFF_STREAMS := decks fill decks-eco1 fill-eco1
+SIGNOFF_STREAM_decks := antenna-strict density
+SIGNOFF_STREAM_fill := fill
+SIGNOFF_STREAM_decks-eco1 := antenna-strict-eco1 density-eco1
+SIGNOFF_STREAM_fill-eco1 := fill-top-eco1
+SIGNOFF_BESIDE := $(foreach stream,$(SIGNOFF_STREAMS),$(SIGNOFF_STREAM_$(stream)))
+SIGNOFF_FOLLOW = $(filter-out $(SIGNOFF_BESIDE),$(SIGNOFF_OWN) $(SIGNOFF_OWN_ECO1))
+
+.PHONY: signoff signoff-lane signoff-top signoff-top-eco1 signoff-own
 
 signoff:
 	@failed=""; \
-	for step in signoff-lane signoff-top signoff-own; do \
+	for step in $(SIGNOFF_RUNS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi
+	rm -rf $(SIGNOFF_BESIDE_DIR); \
+	mkdir -p $(SIGNOFF_BESIDE_DIR); \
+	$(foreach stream,$(SIGNOFF_STREAMS),{ for step in $(SIGNOFF_STREAM_$(stream)); do \
+	  $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_BESIDE_DIR)/$(stream).failed; \
+	done > $(SIGNOFF_BESIDE_DIR)/$(stream).log 2>&1; } & ) \
+	for step in $(SIGNOFF_FOLLOW); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	wait; \
+	for stream in $(SIGNOFF_STREAMS); do \
+	  cat $(SIGNOFF_BESIDE_DIR)/$$stream.log; \
+	  if [ -f $(SIGNOFF_BESIDE_DIR)/$$stream.failed ]; then failed="$$failed $$(cat $(SIGNOFF_BESIDE_DIR)/$$stream.failed)"; fi; \
+	done; \
+	failed="$$(echo $$failed)"; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED: $$failed"; exit 1; fi
 
 signoff-lane: lane-final
 	signoff run signoff/warp_lane.toml --out build/signoff_lane
 
 signoff-top: top-final
 	signoff run signoff/warp_top.toml --out build/signoff_top
+
+# The ECO's sign-off also reads the patched RTL's synthesis.
+signoff-top-eco1: eco1-final eco1-synth
+	signoff run signoff/warp_top_eco1.toml --out build/signoff_top_eco1
 
 signoff-own:
 	@failed=""; \

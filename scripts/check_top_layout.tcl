@@ -376,6 +376,18 @@ set share [expr {$logic_cells ? 100.0 * $spare_cells / $logic_cells : 0.0}]
 verdict [expr {$share >= [lindex $spare_share 0] && $share <= [lindex $spare_share 1]}] \
   [format "spare cells %.2f %% of %d logic cells (%.2f to %.2f)" $share $logic_cells {*}$spare_share]
 
+# Spare cells that an ECO has put to use (SPARES_IN_USE, one a line) are logic
+# now: an input at least on a signal and the output driving loads. An input
+# may stay on its tie where the patch takes it as a constant.
+set in_use {}
+if {[info exists ::env(SPARES_IN_USE)] && $::env(SPARES_IN_USE) ne ""} {
+  set file [open $::env(SPARES_IN_USE) r]
+  set in_use [split [string trim [read $file]]]
+  close $file
+}
+set in_use_faults {}
+set in_use_found 0
+
 set incomplete {}
 set movable {}
 set untied {}
@@ -396,6 +408,26 @@ dict for {cluster members} $clusters {
     if {$role eq "flop"} continue
     if {![$inst isDoNotTouch]} {
       lappend touchable [$inst getName]
+    }
+    if {[lsearch -exact $in_use [$inst getName]] >= 0} {
+      incr in_use_found
+      set signals 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net eq "NULL"} {
+          lappend in_use_faults "[$inst getName]/[[$iterm getMTerm] getName] is open"
+        } elseif {[$iterm isInputSignal] && [spare_tie $iterm] eq ""} {
+          incr signals
+        }
+        if {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
+          lappend in_use_faults "[$inst getName]/[[$iterm getMTerm] getName] drives nothing"
+        }
+      }
+      if {$signals == 0} {
+        lappend in_use_faults "[$inst getName] has every input tied"
+      }
+      continue
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -440,6 +472,10 @@ verdict [expr {[llength $untied] == 0}] "spare gate inputs not tied: [llength $u
 verdict [expr {[llength $loaded] == 0}] "spare gate outputs with loads: [llength $loaded] [lrange $loaded 0 2]"
 verdict [expr {[llength $touchable] == 0}] "spare gates and ties without dont_touch: [llength $touchable] [lrange $touchable 0 2]"
 verdict [expr {[llength $flop_faults] == 0}] "spare flop faults: [llength $flop_faults] [lrange $flop_faults 0 2]"
+if {[llength $in_use]} {
+  verdict [expr {$in_use_found == [llength $in_use] && [llength $in_use_faults] == 0}] \
+    "spare cells in use: $in_use_found of [llength $in_use] listed found, faults [llength $in_use_faults] [lrange $in_use_faults 0 2]"
+}
 
 # Distance from the centre of every other cell to the nearest cluster's centre.
 set centres {}

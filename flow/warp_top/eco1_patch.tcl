@@ -5,6 +5,7 @@ read_def $::env(DEF)
 
 set block [ord::get_db_block]
 set ::changed [dict create]
+set ::spares [dict create]
 
 # A pin moves to a net, which is made if it does not exist. The pin's old net
 # and its new one both count as changed.
@@ -24,12 +25,23 @@ proc attach {instance pin name} {
     $net setSigType SIGNAL
     puts "new net $name"
   }
+  # The flow holds the spare cells and their ties as dont_touch; the hold is
+  # lifted for the edit alone.
   set old [$term getNet]
+  set held [$cell isDoNotTouch]
+  $cell setDoNotTouch 0
   if {$old != "NULL"} {
     dict set ::changed [$old getName] 1
+    set tied [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $term disconnect
+    $old setDoNotTouch $tied
   }
   $term connect $net
+  $cell setDoNotTouch $held
+  if {[string match spare_* $instance]} {
+    dict set ::spares $instance 1
+  }
   dict set ::changed $name 1
   puts "[$cell getName]/$pin ([[$cell getMaster] getName]): [expr {$old == "NULL" ? "open" : [$old getName]}] -> $name"
 }
@@ -133,6 +145,11 @@ foreach name [lsort [dict keys $::changed]] {
 
 set file [open $::env(NETS) w]
 puts $file [join $routed "\n"]
+close $file
+
+# The spare cells now in use, which the layout check holds to the patch.
+set file [open $::env(SPARES) w]
+puts $file [join [lsort [dict keys $::spares]] "\n"]
 close $file
 puts "[dict size $::changed] nets changed, [llength $routed] to route"
 

@@ -1,5 +1,0 @@
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
-read_def $::env(DEF)
-write_db $::env(DATABASE)
