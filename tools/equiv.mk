@@ -241,7 +241,7 @@ EQUIV_MAC_SYNTH ?= build/flow_top/synth/warp_top.v
 EQUIV_MAC_LANE_LIBERTY ?= build/flow_top/lane_views/warp_lane_slow.lib
 EQUIV_MAC_STAGES ?= build/equiv/top_stages
 EQUIV_MAC_WALL_S ?= 1800
-EQUIV_MAC_RTL := $(filter-out rtl/warp_lane.v rtl/lane_%.v rtl/sram_256x64.v,$(sort $(wildcard rtl/*.v)))
+EQUIV_MAC_RTL ?= $(TOP_RTL)
 EQUIV_MAC_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) \
@@ -255,7 +255,7 @@ $(EQUIV_MAC_STAGES)/warp_top.v: $(EQUIV_MAC_SYNTH) tools/synth.tcl
 	mkdir -p $(@D)/stages
 	sed 's/^synthesize -effort $$effort -goal $$goal$$/& -stages $$::env(SYNTH_STAGES)/' tools/synth.tcl > $(@D)/synth.tcl
 	grep -q -- '-stages' $(@D)/synth.tcl
-	SYNTH_TOP=warp_top SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_TOP=warp_top SYNTH_RTL="$(EQUIV_MAC_RTL)" SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_MACROS="$(TOP_SRAMS) warp_lane" SYNTH_EFFORT=high SYNTH_GOAL=area \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D) SYNTH_STAGES=$(abspath $(@D))/stages \
 	PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(abspath $(TOP_BUILD))/synth_kit NUM_CORES=$(NUM_CORES) \

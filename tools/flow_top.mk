@@ -305,11 +305,12 @@ top-quick: $(TOP_RESULTS)/6_final.def
 # must agree within 50 ps. The placement estimate, which the repair after the
 # tree works on, is timed on the same endpoints and only reported.
 CORRELATION_SIGNOFF ?= build/signoff_top
-CORRELATION_DIR := $(TOP_BUILD)/correlation
+CORRELATION_RESULTS ?= $(TOP_RESULTS)
+CORRELATION_DIR ?= $(TOP_BUILD)/correlation
 
 .PHONY: top-correlation
 
-top-correlation: $(TOP_RESULTS)/6_final.def
+top-correlation: $(CORRELATION_RESULTS)/6_final.def
 	rm -rf $(CORRELATION_DIR)
 	mkdir -p $(CORRELATION_DIR)
 	DEF=$< LEFS="$(TOP_LEFS)" SPEF=$(CORRELATION_DIR)/extracted PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -318,7 +319,7 @@ top-correlation: $(TOP_RESULTS)/6_final.def
 	for mode in func shift; do \
 	  $(PYTHON) scripts/timing_correlation.py select $(CORRELATION_SIGNOFF) $$mode $(CORRELATION_DIR)/endpoints_$$mode.txt || exit 1; \
 	  for parasitics in extracted placement; do \
-	    DATABASE=$(TOP_RESULTS)/6_final.odb PARASITICS=$$parasitics SPEF=$(CORRELATION_DIR)/extracted \
+	    DATABASE=$(CORRELATION_RESULTS)/6_final.odb PARASITICS=$$parasitics SPEF=$(CORRELATION_DIR)/extracted \
 	    SDC=constraints/warp_top_$$mode.sdc ENDPOINTS=$(CORRELATION_DIR)/endpoints_$$mode.txt \
 	    REPORT=$(CORRELATION_DIR)/$${parasitics}_$$mode.tsv \
 	    SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -56,7 +56,7 @@ $(ECO1_NETLIST): $(ECO1_SYNTH)/inputs.sha256 $(SYNTH_KIT_MADE)
 # database that the views and own checks take. The GDS is merged from the
 # final DEF as the base flow merges its own.
 ECO1_SCRIPTS := flow/warp_top/eco1_patch.tcl flow/warp_top/eco1_route.tcl scripts/def_splice.py \
-	flow/common/write_db.tcl
+	flow/warp_top/eco1_attributes.tcl flow/warp_top/eco1_database.tcl
 ECO1_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
 	WORK_HOME=$(abspath $(ECO1_DIR)) \
@@ -68,16 +68,19 @@ ECO1_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 $(ECO1_WORK)/inputs.sha256: FORCE
 	mkdir -p $(@D)
-	sha256sum $(ECO1_START)/6_final.def $(ECO1_START)/6_final.sdc $(LANE_GDS) $(LANE_VIEWS)/warp_lane.lef \
-	  $(ECO1_SCRIPTS) tools/flow_top_eco.mk > $@.new
+	sha256sum $(ECO1_START)/6_final.def $(ECO1_START)/6_final.odb $(ECO1_START)/6_final.sdc $(LANE_GDS) \
+	  $(LANE_VIEWS)/warp_lane.lef $(ECO1_SCRIPTS) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 eco1-final: $(ECO1_RESULTS)/6_final.gds
 
+# Each step's results go before it runs, so that no stale file of the ECO'd
+# top stays beside a new one.
 $(ECO1_RESULTS)/6_final.def: $(ECO1_WORK)/inputs.sha256
 	rm -rf $(ECO1_RESULTS) $(ECO1_WORK)/route
 	mkdir -p $(ECO1_RESULTS) $(ECO1_WORK)/route
 	LEFS="$(TOP_LEFS)" DEF=$(ECO1_START)/6_final.def OUTPUT=$(ECO1_WORK)/patched.def NETS=$(ECO1_WORK)/patch_nets.txt \
+	  SPARES=$(ECO1_WORK)/spares_used.txt \
 	  $(LAYPNR) -exit flow/warp_top/eco1_patch.tcl > $(ECO1_WORK)/patch.log 2>&1 \
 	  || { tail -20 $(ECO1_WORK)/patch.log; exit 1; }
 	LEFS="$(TOP_LEFS)" DEF=$(ECO1_WORK)/patched.def NETS=$(ECO1_WORK)/patch_nets.txt OUTPUT=$(ECO1_WORK)/route/routed.def \
@@ -88,10 +91,19 @@ $(ECO1_RESULTS)/6_final.def: $(ECO1_WORK)/inputs.sha256
 	  --nets $(ECO1_WORK)/patch_nets.txt --output $@.tmp
 	mv $@.tmp $@
 
+# The database is read from the final DEF, with the base database's
+# dont_touch marks, placement statuses and routing layers, which the DEF
+# does not carry.
 $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_final.def
+	rm -f $@ $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_1_merged.gds
 	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
-	LEFS="$(TOP_LEFS)" DEF=$< DATABASE=$@ $(LAYPNR) -exit flow/common/write_db.tcl > $(ECO1_WORK)/write_db.log 2>&1 \
-	  || { tail -20 $(ECO1_WORK)/write_db.log; exit 1; }
+	DATABASE=$(ECO1_START)/6_final.odb OUTPUT=$(ECO1_WORK)/attributes.txt \
+	  $(LAYPNR) -exit flow/warp_top/eco1_attributes.tcl > $(ECO1_WORK)/attributes.log 2>&1 \
+	  || { tail -20 $(ECO1_WORK)/attributes.log; exit 1; }
+	LEFS="$(TOP_LEFS)" DEF=$< ATTRIBUTES=$(ECO1_WORK)/attributes.txt DATABASE=$@.tmp \
+	  $(LAYPNR) -exit flow/warp_top/eco1_database.tcl > $(ECO1_WORK)/database.log 2>&1 \
+	  || { tail -20 $(ECO1_WORK)/database.log; exit 1; }
+	mv $@.tmp $@
 
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
 	rm -f $(ECO1_RESULTS)/6_1_merged.gds $@
@@ -133,3 +145,22 @@ eco1-paths: $(ECO1_RESULTS)/6_final.odb
 	  {printf "%s\t%s\t%.3f\t%.3f\t%+.3f\n", $$1, $$2, $$3, $$7, $$7 - $$3}' > $(ECO1_PATHS)/slack.tsv
 	sort -t'	' -k4 -g $(ECO1_PATHS)/slack.tsv | awk -F'\t' '$$1 == "max"' | head -3
 	sort -t'	' -k4 -g $(ECO1_PATHS)/slack.tsv | awk -F'\t' '$$1 == "min"' | head -3
+
+# PICTURES
+
+# The ECO'd top as the base's routed picture draws it, and the patch's corner
+# of the strip with the patch nets' wires alone.
+ECO1_AREA := 2920 1330 3620 1550
+
+.PHONY: eco1-picture
+
+eco1-picture: $(ECO1_RESULTS)/6_final.def
+	LEFS="$(TOP_LEFS)" DEF=$< IMAGE=$(ECO1_WORK)/warp_top_eco1_routed_full.png \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/warp_top/picture.tcl > $(ECO1_WORK)/routed_picture.log 2>&1 \
+	  || { tail -20 $(ECO1_WORK)/routed_picture.log; exit 1; }
+	pngquant 16 --force --output runs/warp_top_eco1_routed.png $(ECO1_WORK)/warp_top_eco1_routed_full.png
+	LEFS="$(TOP_LEFS)" DEF=$(ECO1_WORK)/route/routed.def AREA="$(ECO1_AREA)" IMAGE=$(ECO1_WORK)/warp_top_eco1_patch_full.png \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/warp_top/eco1_picture.tcl > $(ECO1_WORK)/patch_picture.log 2>&1 \
+	  || { tail -20 $(ECO1_WORK)/patch_picture.log; exit 1; }
+	pngquant 16 --force --output runs/warp_top_eco1_patch.png $(ECO1_WORK)/warp_top_eco1_patch_full.png
+	ls -l runs/warp_top_eco1_routed.png runs/warp_top_eco1_patch.png

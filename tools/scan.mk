@@ -84,22 +84,23 @@ scan-shift-top:
 
 # FOUR-STATE SIMULATION
 
-# Every register starts unknown, with no random or zero start. FOUR_STATE_DAMAGE
-# = pix_valid runs it on a copy of the RTL whose pix_valid register has lost
-# its reset, which must fail.
+# Every register starts unknown, with no random or zero start, on the RTL in
+# FOUR_STATE_SOURCE. FOUR_STATE_DAMAGE = pix_valid runs it on a copy of that
+# RTL whose pix_valid register has lost its reset, which must fail.
 FOUR_STATE_DIR := $(SCAN_DIR)/four_state
+FOUR_STATE_SOURCE ?= rtl
 FOUR_STATE_DAMAGE ?=
-FOUR_STATE_RTL = $(if $(FOUR_STATE_DAMAGE),$(FOUR_STATE_DIR)/rtl,rtl)
+FOUR_STATE_RTL = $(if $(FOUR_STATE_DAMAGE),$(FOUR_STATE_DIR)/rtl,$(FOUR_STATE_SOURCE))
 
 sim-four-state:
 	rm -rf $(FOUR_STATE_DIR)
 	mkdir -p $(FOUR_STATE_DIR)
 ifeq ($(FOUR_STATE_DAMAGE),pix_valid)
 	mkdir -p $(FOUR_STATE_RTL)
-	cp rtl/*.v $(FOUR_STATE_RTL)/
+	cp $(FOUR_STATE_SOURCE)/*.v $(FOUR_STATE_RTL)/
 	perl -0pi -e 's/if \(!rst_n\)\n\s*pix_valid <= 1.b0;\n\s*else if \(field_start\)/if (field_start)/' \
 	  $(FOUR_STATE_RTL)/output_fifo.v
-	! cmp -s rtl/output_fifo.v $(FOUR_STATE_RTL)/output_fifo.v \
+	! cmp -s $(FOUR_STATE_SOURCE)/output_fifo.v $(FOUR_STATE_RTL)/output_fifo.v \
 	  || { echo "FOUR-STATE FAIL: the pix_valid reset was not found to take out"; exit 1; }
 else ifneq ($(FOUR_STATE_DAMAGE),)
 	@echo "FOUR-STATE FAIL: unknown FOUR_STATE_DAMAGE '$(FOUR_STATE_DAMAGE)'"; exit 1

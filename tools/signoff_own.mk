@@ -354,12 +354,14 @@ endif
 # database, which must fail.
 TOP_CHECK_DIR := $(OWN_DIR)/top_check
 TOP_CHECK_DAMAGE ?=
-TOP_CHECK_PLACED := $(OWN_TOP_RESULTS)/3_place.odb
+TOP_CHECK_FLOORPLAN ?= $(OWN_TOP_RESULTS)/2_floorplan.odb
+TOP_CHECK_PLACED ?= $(OWN_TOP_RESULTS)/3_place.odb
+TOP_CHECK_ROUTED ?= $(OWN_TOP_RESULTS)/6_final.odb
 
 top-check-own:
 	rm -rf $(TOP_CHECK_DIR)
 	mkdir -p $(TOP_CHECK_DIR)
-	test -f $(OWN_TOP_RESULTS)/2_floorplan.odb || { echo "CHECK FAIL: the top has no floorplan database"; exit 1; }
+	test -f $(TOP_CHECK_FLOORPLAN) || { echo "CHECK FAIL: the top has no floorplan database"; exit 1; }
 	test -f $(TOP_CHECK_PLACED) || { echo "CHECK FAIL: the top has no placed database"; exit 1; }
 ifeq ($(TOP_CHECK_DAMAGE),channel)
 	printf '%s\n' 'read_db $(TOP_CHECK_PLACED)' 'set lane [[ord::get_db_block] findInst u_lane1]' \
@@ -371,10 +373,10 @@ ifeq ($(TOP_CHECK_DAMAGE),channel)
 else ifneq ($(TOP_CHECK_DAMAGE),)
 	@echo "CHECK FAIL: unknown TOP_CHECK_DAMAGE '$(TOP_CHECK_DAMAGE)'"; exit 1
 else
-	STAGE=floorplan DATABASE=$(OWN_TOP_RESULTS)/2_floorplan.odb $(LAYPNR) -exit scripts/check_top_layout.tcl
+	STAGE=floorplan DATABASE=$(TOP_CHECK_FLOORPLAN) $(LAYPNR) -exit scripts/check_top_layout.tcl
 	STAGE=placed DATABASE=$(TOP_CHECK_PLACED) $(LAYPNR) -exit scripts/check_top_layout.tcl
-	if [ -f $(OWN_TOP_RESULTS)/6_final.odb ]; then \
-	  STAGE=routed DATABASE=$(OWN_TOP_RESULTS)/6_final.odb $(LAYPNR) -exit scripts/check_top_layout.tcl; \
+	if [ -f $(TOP_CHECK_ROUTED) ]; then \
+	  STAGE=routed DATABASE=$(TOP_CHECK_ROUTED) $(LAYPNR) -exit scripts/check_top_layout.tcl; \
 	else \
 	  echo "note  the top is not routed, so its routed layers are not checked"; \
 	fi

@@ -1,16 +1,19 @@
 # HAND-OFF VIEWS OF BOTH LEVELS
 
 # Each level's views come from its final routed layout, which the stages in
-# VIEWS_STAGES bring up to date first.
+# VIEWS_STAGES bring up to date first. VIEWS_TOP_RESULTS names the top's
+# results, so that the ECO'd top's views can be written into a folder of
+# their own.
 VIEWS ?= build/views
 VIEWS_WORK ?= $(VIEWS)_work
 VIEWS_STAGES ?= lane-final top-final
+VIEWS_TOP_RESULTS ?= $(TOP_RESULTS)
 VIEWS_CORES ?= 4
 VIEWS_CORNERS := fast typ slow
 VIEWS_MODES := func shift
 
 views_src_warp_lane = $(LANE_RESULTS)
-views_src_warp_top = $(TOP_RESULTS)
+views_src_warp_top = $(VIEWS_TOP_RESULTS)
 views_libs_warp_lane = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(LANE_BANK)_slow_1p08V_125C.lib
 views_libs_warp_top = $(TOP_SLOW_LIBS)
 
@@ -56,18 +59,18 @@ $(call views_files,warp_lane) &: $(LANE_VIEW_FILES) $(LANE_RESULTS)/6_final.odb 
 	  $(LANE_VIEWS)/warp_lane_$(corner).spef) $(VIEWS)/warp_lane/
 	$(call views_sdc_netlist,warp_lane)
 
-$(call views_files,warp_top) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds \
-		$(TOP_RESULTS)/6_final.sdc $(LANE_VIEW_FILES) \
+$(call views_files,warp_top) &: $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_TOP_RESULTS)/6_final.def \
+		$(VIEWS_TOP_RESULTS)/6_final.gds $(VIEWS_TOP_RESULTS)/6_final.sdc $(LANE_VIEW_FILES) \
 		flow/common/write_spef.tcl flow/common/write_views_sdc.tcl flow/common/write_views_netlist.tcl tools/views.mk
 	rm -rf $(VIEWS_WORK)/warp_top $(VIEWS)/warp_top
 	mkdir -p $(VIEWS_WORK)/warp_top/results/ihp-sg13g2/warp_top/base $(VIEWS)/warp_top
 
-	DEF=$(TOP_RESULTS)/6_final.def LEFS="$(TOP_LEFS)" SPEF=$(VIEWS)/warp_top/warp_top PLATFORM_DIR=$(PLATFORM_DIR) \
+	DEF=$(VIEWS_TOP_RESULTS)/6_final.def LEFS="$(TOP_LEFS)" SPEF=$(VIEWS)/warp_top/warp_top PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -no_splash -threads $(VIEWS_CORES) -exit flow/common/write_spef.tcl > $(VIEWS_WORK)/warp_top/spef.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/warp_top/spef.log; exit 1; }
 
-	cp $(TOP_RESULTS)/6_final.odb $(VIEWS_WORK)/warp_top/results/ihp-sg13g2/warp_top/base/
-	sed '/set_driving_cell/d' $(TOP_RESULTS)/6_final.sdc > $(VIEWS_WORK)/warp_top/results/ihp-sg13g2/warp_top/base/6_final.sdc
+	cp $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_WORK)/warp_top/results/ihp-sg13g2/warp_top/base/
+	sed '/set_driving_cell/d' $(VIEWS_TOP_RESULTS)/6_final.sdc > $(VIEWS_WORK)/warp_top/results/ihp-sg13g2/warp_top/base/6_final.sdc
 	for corner in $(VIEWS_CORNERS); do \
 	  cp $(VIEWS)/warp_top/warp_top_$$corner.spef $(VIEWS_WORK)/warp_top/results/ihp-sg13g2/warp_top/base/6_final.spef; \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -100,7 +103,7 @@ views-check: views
 	$(PYTHON) scripts/check_views.py warp_lane $(VIEWS)/warp_lane $(LANE_RESULTS)/6_final.def \
 	  --supply-layer TopMetal1 --timing "$(VIEWS_TIMING)" --libs "$(views_libs_warp_lane)" \
 	  --database $(LANE_RESULTS)/6_final.odb --work $(VIEWS_CHECK_WORK)/warp_lane || status=1; \
-	$(PYTHON) scripts/check_views.py warp_top $(VIEWS)/warp_top $(TOP_RESULTS)/6_final.def \
+	$(PYTHON) scripts/check_views.py warp_top $(VIEWS)/warp_top $(VIEWS_TOP_RESULTS)/6_final.def \
 	  --supply-layer TopMetal2 --timing "$(VIEWS_TIMING)" --libs "$(views_libs_warp_top)" \
-	  --database $(TOP_RESULTS)/6_final.odb --work $(VIEWS_CHECK_WORK)/warp_top || status=1; \
+	  --database $(VIEWS_TOP_RESULTS)/6_final.odb --work $(VIEWS_CHECK_WORK)/warp_top || status=1; \
 	exit $$status
