@@ -289,7 +289,7 @@ ERROR while the core domain is in reset (``STATUS.CORE_RESET`` = 1).
      - ``ID``
      - hclk
      - RO
-     - 0x5752_0001
+     - 0x5752_0002
    * - 0x004
      - ``STATUS``
      - hclk
@@ -330,16 +330,17 @@ ERROR while the core domain is in reset (``STATUS.CORE_RESET`` = 1).
      - ``CORE_STATUS``
      - clk
      - RO
-     - bit 0 commit pending; bit 1 a field is being rendered; bit 2 index of the front grid buffer; bit 3 ``OVERRUN``, sticky
+     - bit 0 commit pending; bit 1 a field is being rendered; bit 2 index of the front grid buffer; bit 3 ``OVERRUN``,
+       sticky until ``OVERRUN_COUNT`` is read or written
    * - 0x02C
      - ``OVERRUN_COUNT``
      - clk
-     - RO, write clears
-     - bits 15:0 fields cut short at a field start, saturating; a write also clears ``OVERRUN``
+     - RO, read and write clear
+     - bits 15:0 fields cut short at a field start, saturating; a read or a write also clears ``OVERRUN``
    * - 0x030
      - ``DROP_COUNT``
      - clk
-     - RO, write clears
+     - RO, read and write clear
      - bits 15:0 fill beats dropped, saturating
    * - 0x034
      - ``LINE_COUNT``
@@ -361,6 +362,26 @@ Grid point (c, r), column c from 0 to 18 and row r from 0 to 11, is point
 n = 19 r + c. Bits 31:24 of a grid write are ignored and read as zero.
 Grid reads return the back buffer. Points n = 228 to 255 exist in the
 memory and can be written and read, but are never rendered.
+
+Counts
+------
+
+``OVERRUN_COUNT`` and ``DROP_COUNT`` are cleared at the ``clk`` edge at
+which the core registers sample a read or a write of them. A read returns
+the count as it was before that edge, so a host that adds up the values it
+reads counts every event exactly once, without a clearing write. An event
+at the clearing edge is counted after the clear, and the count then reads
+1. A read of ``OVERRUN_COUNT`` clears ``OVERRUN`` at the same edge, and an
+overrun at that edge sets it again. Reads of ``CORE_STATUS`` clear nothing.
+
+A read answered ERROR clears nothing itself. It either never reached the
+core registers or was cut short by a core reset, which clears both counts
+and ``OVERRUN`` anyway. A read cut short by an AHB reset can clear a count
+that the host then never gets, see Resets_.
+
+This is release 1.3. The top of release 1.2 reads 0x5752_0001 in ``ID``,
+and there a read leaves both counts and ``OVERRUN`` unchanged, so only a
+write or a core reset clears them.
 
 Staged registers and the commit
 -------------------------------
@@ -414,8 +435,15 @@ Where requests meet
      - the swap happens at F, and commit pending is set again for the next field start
    * - staged or grid write at F while a commit is pending
      - answered ERROR, the ERROR window includes the edge F
-   * - a write that clears ``OVERRUN_COUNT`` or ``DROP_COUNT`` and an event at the same edge
-     - the event is counted after the clear (the count reads 1)
+   * - a read or write of ``OVERRUN_COUNT`` or ``DROP_COUNT`` and an event of that count at the edge that
+       samples it
+     - a read returns the count without the event. The event is counted after the clear, so the count reads 1,
+       and an overrun sets ``OVERRUN`` again
+   * - a read of ``OVERRUN_COUNT`` or ``DROP_COUNT`` and a core reset
+     - the reset clears both counts and ``OVERRUN``. The read is answered ERROR, or with the count if the AHB
+       half gave its answer before it saw the reset
+   * - a read of ``OVERRUN_COUNT`` or ``DROP_COUNT`` and an AHB reset
+     - the read gets no answer, and the count is kept or lost at the point given in Resets_
    * - field start edge F and a pixel transfer at F
      - the pixel belongs to the old field and is transferred; later pixels belong to the new field
    * - ``rt_field_start`` while the previous field is not fully transferred
@@ -456,8 +484,8 @@ Resets
    * - ``rst_n``
      - 8 ``clk`` cycles and 3 ``hclk`` cycles (60 ns at the specified clocks)
      - the whole ``clk`` domain and the lanes: tags, FIFOs, commands in flight, the
-       active and staged registers and both grid buffer indices, and the core half of
-       the bridge. The AHB half of the bridge is cleared through its synchronizer.
+       active and staged registers, both counts and ``OVERRUN``, both grid buffer indices,
+       and the core half of the bridge. The AHB half of the bridge is cleared through its synchronizer.
    * - ``hresetn``
      - 4 ``hclk`` cycles
      - the AHB slave and the AHB half of the bridge. The core half of the bridge is
@@ -506,6 +534,20 @@ edges, so a reset before that point writes nothing. A reset after it lets
 the write complete with the held data, even where the host is answered
 ERROR or gets no answer. A host that sees an ERROR or a reset during a write
 must therefore write the register again, which is always safe.
+
+A read of ``OVERRUN_COUNT`` or ``DROP_COUNT`` changes the count, so an AHB
+reset during it matters. The core half takes a request at the first ``clk``
+edge C at which its synchronized ``br_req`` is high. It issues the request
+to the core registers at C + 3, provided it still sees ``br_req`` and the
+AHB side out of reset, and the registers sample the read and clear the
+count at C + 4. An AHB reset clears ``br_req`` and the AHB side's ready
+flag at once, and the core half sees both through two-flop synchronizers.
+A reset asserted before edge C + 1 is therefore seen by C + 3, and the read
+is dropped with the count kept. A reset asserted after C + 1, three ``clk``
+cycles before the clear, comes too late to stop the read. The count is then
+cleared at C + 4 and its value is lost with the answer, which the host
+never gets. A host that sees an AHB reset during a read of a count must
+take the events of that count as unknown.
 
 Latencies
 ---------

@@ -8,6 +8,12 @@ per cycle, which is how we checked the tile shape before the tag unit was
 written. It is written from the specification and the interface note, not
 from the RTL.
 
+Neither part models the register file, so release 1.3, which changes only
+how ``OVERRUN_COUNT`` and ``DROP_COUNT`` are cleared and the value of
+``ID``, leaves the model as release 1.2 has it. The testbench checks the
+counts against the interface note (verification notes, "Counts cleared by a
+read").
+
 Pixel model
 -----------
 

@@ -139,10 +139,11 @@ Runs
    * - ``overrun``
      - overrun
      - a field start in mid-field: a prefix of the old field, then pixel 0 of the new field
-       first and all of it, ``OVERRUN`` and ``OVERRUN_COUNT``, the clearing write, a second
-       overrun before any pixel, field active in ``CORE_STATUS``. PH is 36, so rows 32 to 35 of
-       a patch and the next patch row are rendered
-     - S2, Field start and overrun in the interface note
+       first and all of it, ``OVERRUN`` and ``OVERRUN_COUNT``, both cleared by the read, a second
+       overrun before any pixel and the clearing write, field active in ``CORE_STATUS``. PH is 36,
+       so rows 32 to 35 of a patch and the next patch row are rendered. Last, 32 reads of
+       ``OVERRUN_COUNT`` against field starts (see `Counts cleared by a read`_)
+     - S2, Field start and overrun and Counts in the interface note
    * - ``edges``
      - edges
      - every pixel where the source picture's four edges and the area outside it show, with
@@ -155,14 +156,16 @@ Runs
        reset and a full field (see Resets_). Then a core reset in a fill burst with 40
        or more tiles outstanding, ``pix_valid`` and
        ``fs_req_valid`` low in reset, ``fs_req_flush`` timing, stale beats during the flush
-       dropped and counted, ``rt_*`` taken at the first edge out of reset, accesses during a
+       dropped and counted, ``rt_*`` taken at the first edge out of reset, ``DROP_COUNT``
+       cleared by a read and by a write, 48 reads of it while beats are dropped, an AHB reset
+       at each ``hclk`` edge of a read of it (see `Counts cleared by a read`_), accesses during a
        long core reset, ``CORE_RESET`` timing and the first access after it, a core reset at
        each ``hclk`` edge of a grid write, reprogramming and a full field, then an AHB reset at
        each ``hclk`` edge of a grid write while fields render, with the first access in the
        first cycle after it, then AHB resets asserted at random points of the write's first
        cycles, the staged registers and grid unchanged and a full field from that grid, and last
        a core reset after a random number of pixels of a field and a full field after it
-     - R6, R7, R8, S3, Resets in the interface note
+     - R6, R7, R8, S3, Resets and Counts in the interface note
    * - ``both_resets``
      - small
      - both resets together at their minimum length from a random start state, the state after
@@ -320,6 +323,85 @@ matter. With the reset of ``DROP_COUNT`` removed in a copy of the RTL, the
 ``resets`` run fails from a random start (``DROP_COUNT after reset read
 0000bffe``, seed 1) and passes from a start of zeros.
 
+Counts cleared by a read
+------------------------
+
+In release 1.3 a read of ``OVERRUN_COUNT`` or ``DROP_COUNT`` clears the
+count at the edge that samples the read (interface note, "Counts"). The
+bench of release 1.3 is the patched copy that ``make eco1-src`` writes (ECO
+1 notes). Its runs are the twelve above, with the count checks below in
+``resets`` and ``overrun``. A failing count check prints a line that names
+the count.
+
+In ``resets``, after the stale beats of the flush, ``DROP_COUNT`` reads 6,
+then 2 after two more beats with no request outstanding, because the first
+read cleared it. Three more beats and a write follow, and the count must
+then read 0. Then the host reads ``DROP_COUNT`` 48 times back to back while
+the field store sends beats with no request outstanding, at every edge
+during the first 24 reads and at random edges, one in two, during the rest.
+The values read, and one last read after the beats stop, must add up to the
+beats sent, and a further read must return 0. During the first 24 reads
+each read meets a beat at its clearing edge.
+
+Then an AHB reset is asserted at each ``hclk`` edge of a read of
+``DROP_COUNT``, from the address phase to two edges past the end of an
+undisturbed read, with one to three beats counted before each read and none
+during it. After each reset the count must read its old value or 0. Once a
+reset has lost it, every later reset must lose it too, and both outcomes
+must occur. The bench cannot see the edge C of the interface note at the
+ports, and its steps of one ``hclk`` cycle (about 2.8 ``clk`` cycles)
+judge only the order.
+
+In ``overrun``, the first overrun must read 1 in ``OVERRUN_COUNT`` and 0 in
+the next read, with ``OVERRUN`` clear after it. The second overrun is
+cleared by a write. Then ``pix_ready`` is held low, so every field start is
+an overrun, and 32 trials each start a read of ``OVERRUN_COUNT`` and have
+``rt_field_start`` sampled 2 to 17 ``clk`` cycles after the read's first
+drive point (0 to 15 cycles later, twice over). Each read must return the
+overruns not read so far, or one more when the field start came before the
+clearing edge, and ``OVERRUN`` must then be set exactly while an overrun is
+still unread. A complete field follows, whose start is one more overrun.
+All reads together must equal the overruns that the scoreboard counted,
+and the run fails unless both outcomes occur.
+
+Results of the patched bench in Verilator at seeds 1 to 4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - result
+   * - ``overrun``: overruns, and reads that counted their own trial's field start
+     - 33 read as 33, 14 or 15 of 32
+   * - ``resets``: beats dropped during the 48 reads, largest value read
+     - 1,075 to 1,123, 31
+   * - ``resets``: first ``hclk`` edge of a 10-edge read at which an AHB reset loses ``DROP_COUNT``
+     - 3 at every seed
+
+Whether a read met its event exactly at the clearing edge does not show at
+the ports. A simulation of a copy of the bench that also reads the core
+registers' request and event signals counted 31 to 43 reads of
+``DROP_COUNT`` and 1 to 3 reads of ``OVERRUN_COUNT`` that did (seeds 1 to
+4). A second copy moved the AHB reset across a read of ``DROP_COUNT`` in
+120 steps of 0.4 ns and printed the core half's state at the reset. Every
+reset asserted before edge C + 1 kept the count and every one after it lost
+it. These copies are not kept.
+
+With the counts cleared by a write alone and ``ID`` at 0x5752_0002, which
+is the sign-off fault ``eco1_write_only_clear``, ``overrun`` and
+``resets`` fail and the other ten runs pass. Their first lines are
+``OVERRUN_COUNT after the read that cleared it read 00000001, expected
+00000000`` and ``DROP_COUNT of beats with no request outstanding read
+00000008, expected 00000002``. The faults check of the ECO's configuration
+(``signoff run signoff/warp_top_eco1.toml -j 4 --only faults``) applies the
+fault to a copy, remakes the patched copy there, and caught it in the
+``overrun`` run.
+
+Release 1.2's bench in ``tb/`` is unchanged. It expects ``ID`` 0x5752_0001
+and counts that only a write clears, and it still passes every run on
+``rtl/``.
+
 Assumptions
 -----------
 
@@ -356,6 +438,9 @@ Not checked
   for random values, and that check also asks for a start of all ones; which of the two the
   simulator takes was not checked.
 - The output FIFO depth of 25 pixels as a number; the back-pressure run only fills it.
+- The edge at which a read clears a count, and the edge C + 1 after which an AHB reset loses it,
+  as edges. The bench judges the outcomes and their order at the ports, and the edges were
+  checked once in copies of the bench (see `Counts cleared by a read`_).
 - ``workload`` renders 6 lines of the 540-line field, so its figure is the rate of the field's
   first lines.
 - Which free slot a miss takes. The number of requests is judged only on the ``wide`` field;
@@ -389,6 +474,16 @@ lock,mutants``), the runs above catch 26 of the 30 (the bar is 26) and 19
 of the 20 (the bar is 14). The run before the ``wider`` field and the
 commit sweep of the ``swap`` run caught 26 and 17. Those two additions catch
 the two control mutants below, which had survived.
+
+The ECO's own configuration draws its mutants from the patched copy of the
+RTL. In its sign-off run of the bench, coverage and mutant checks on 4
+cores (``signoff run signoff/warp_top_eco1.toml -j 4 --only
+lock,design,bench,coverage,mutants``), the patched bench catches 28 of the
+30 and 19 of the 20, and covers 99.7% of the lines and 99.5% of the
+branches. Its three survivors are among the five below (``read_pixel`` of a
+lane, column 1 of place 3 of the column window and bit 5 of a reference
+count). One of the drawn mutants holds ``creq_valid`` at 0 in the new
+``overrun_clear``, and the ``overrun`` run catches it.
 
 .. list-table::
    :header-rows: 1
