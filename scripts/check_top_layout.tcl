@@ -376,11 +376,11 @@ set share [expr {$logic_cells ? 100.0 * $spare_cells / $logic_cells : 0.0}]
 verdict [expr {$share >= [lindex $spare_share 0] && $share <= [lindex $spare_share 1]}] \
   [format "spare cells %.2f %% of %d logic cells (%.2f to %.2f)" $share $logic_cells {*}$spare_share]
 
-# Spare cells that an ECO has put to use (SPARES_IN_USE, one a line) are logic
-# now: an input at least on a signal and the output driving loads. An input
-# may stay on its tie where the patch takes it as a constant.
+# Spare cells that an ECO has put to use on the routed top (SPARES_IN_USE, one
+# a line) are logic now: an input at least on a signal and the output driving
+# loads. An input may stay on its tie where the patch takes it as a constant.
 set in_use {}
-if {[info exists ::env(SPARES_IN_USE)] && $::env(SPARES_IN_USE) ne ""} {
+if {$stage eq "routed" && [info exists ::env(SPARES_IN_USE)] && $::env(SPARES_IN_USE) ne ""} {
   set file [open $::env(SPARES_IN_USE) r]
   set in_use [split [string trim [read $file]]]
   close $file

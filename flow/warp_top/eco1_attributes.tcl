@@ -1,6 +1,7 @@
 # What the DEF does not carry of the base database: the flow's dont_touch
-# marks, each instance's placement status other than PLACED, and the block's
-# range of routing layers. One line an item, for the ECO'd database.
+# marks, each instance's placement status other than PLACED, the block's
+# range of routing layers and its core area, which the DEF would give as the
+# rows' extent alone. One line an item, for the ECO'd database.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set file [open $::env(OUTPUT) w]
@@ -19,4 +20,6 @@ foreach net [$block getNets] {
   }
 }
 puts $file [list routing_layers [$block getMinRoutingLayer] [$block getMaxRoutingLayer]]
+set core [$block getCoreArea]
+puts $file [list core_area [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
 close $file

@@ -23,6 +23,9 @@ while {[gets $file line] >= 0} {
       $block setMinRoutingLayer $name
       $block setMaxRoutingLayer $value
     }
+    core_area {
+      $block setCoreArea [odb::Rect core {*}$name]
+    }
     default {
       error "unknown line in $::env(ATTRIBUTES): $line"
     }

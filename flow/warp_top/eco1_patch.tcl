@@ -147,6 +147,10 @@ set file [open $::env(NETS) w]
 puts $file [join $routed "\n"]
 close $file
 
+set file [open $::env(CHANGED) w]
+puts $file [join [lsort [dict keys $::changed]] "\n"]
+close $file
+
 # The spare cells now in use, which the layout check holds to the patch.
 set file [open $::env(SPARES) w]
 puts $file [join [lsort [dict keys $::spares]] "\n"]
