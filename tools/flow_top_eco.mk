@@ -80,7 +80,7 @@ $(ECO1_RESULTS)/6_final.def: $(ECO1_WORK)/inputs.sha256
 	rm -rf $(ECO1_RESULTS) $(ECO1_WORK)/route
 	mkdir -p $(ECO1_RESULTS) $(ECO1_WORK)/route
 	LEFS="$(TOP_LEFS)" DEF=$(ECO1_START)/6_final.def OUTPUT=$(ECO1_WORK)/patched.def NETS=$(ECO1_WORK)/patch_nets.txt \
-	  SPARES=$(ECO1_WORK)/spares_used.txt \
+	  CHANGED=$(ECO1_WORK)/changed_nets.txt SPARES=$(ECO1_WORK)/spares_used.txt \
 	  $(LAYPNR) -exit flow/warp_top/eco1_patch.tcl > $(ECO1_WORK)/patch.log 2>&1 \
 	  || { tail -20 $(ECO1_WORK)/patch.log; exit 1; }
 	LEFS="$(TOP_LEFS)" DEF=$(ECO1_WORK)/patched.def NETS=$(ECO1_WORK)/patch_nets.txt OUTPUT=$(ECO1_WORK)/route/routed.def \
@@ -141,6 +141,16 @@ eco1-paths: $(ECO1_RESULTS)/6_final.odb
 	    $(LAYPNR) -threads $(ECO1_CORES) -exit flow/warp_top/endpoint_timing.tcl > $(ECO1_PATHS)/$$top.log 2>&1 \
 	    || { tail -20 $(ECO1_PATHS)/$$top.log; exit 1; }; \
 	done
+	for top in base eco1; do \
+	  results=$$([ $$top = base ] && echo $(ECO1_START) || echo $(ECO1_RESULTS)); \
+	  DATABASE=$$results/6_final.odb NETS=$(ECO1_WORK)/changed_nets.txt REPORT=$(ECO1_PATHS)/wire_$$top.tsv \
+	    $(LAYPNR) -exit flow/warp_top/eco1_wire.tcl > $(ECO1_PATHS)/wire_$$top.log 2>&1 \
+	    || { tail -20 $(ECO1_PATHS)/wire_$$top.log; exit 1; }; \
+	done
+	paste $(ECO1_PATHS)/wire_base.tsv $(ECO1_PATHS)/wire_eco1.tsv | awk -F'\t' \
+	  '{before += $$2; after += $$6; printf "%-40s %9.2f %9.2f um\n", $$1, $$2, $$6} \
+	  END {printf "%-40s %9.2f %9.2f um, %+.2f um\n", "total", before, after, after - before}' > $(ECO1_PATHS)/wire.txt
+	tail -1 $(ECO1_PATHS)/wire.txt
 	paste $(ECO1_PATHS)/base.tsv $(ECO1_PATHS)/eco1.tsv | awk -F'\t' '$$2 != $$6 {print "endpoints differ: " $$2 " " $$6; exit 1} \
 	  {printf "%s\t%s\t%.3f\t%.3f\t%+.3f\n", $$1, $$2, $$3, $$7, $$7 - $$3}' > $(ECO1_PATHS)/slack.tsv
 	sort -t'	' -k4 -g $(ECO1_PATHS)/slack.tsv | awk -F'\t' '$$1 == "max"' | head -3
