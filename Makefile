@@ -9,5 +9,7 @@ include $(sort $(wildcard tools/*.mk))
 
 # Every result of the design, rebuilt from committed files: both levels to
 # GDS, the pictures, the timing reports, both levels' hand-off views and the
-# tables of their spare cells.
-all: lane-final lane-routed-picture top-final top-timing top-picture views spare-tables
+# tables of their spare cells, then ECO 1 on the routed top, its pictures,
+# its touched paths and its hand-off views.
+all: lane-final lane-routed-picture top-final top-timing top-picture views spare-tables \
+	eco1-final eco1-picture eco1-paths views-eco1

@@ -10,8 +10,11 @@ they have had no second review. Rows R14 to R17 come from a review of the
 plan for release 1.1 (buses as planned, crosstalk bound, spare cells),
 read against the requirements, the plan and the physical design notes of
 release 1.0. Rows R18 to R25 come from a review of the plan for release 1.2
-(sign-off margins); where a row's covering run is not yet complete or does
-not pass, the row says so. Each hazard of S1 to S5 was also brought
+(sign-off margins), and rows R26 to R30 from a review of the plan for
+release 1.3 (ECO 1, the counters cleared on read), read against the
+requirements, the plan, the released register map, the bridge and slave
+RTL and sign-off's notes on ECOs; where a row's covering run is not yet
+complete or does not pass, the row says so. Each hazard of S1 to S5 was also brought
 back in a copy of the RTL, and its covering run was seen to fail there
 (``make review-faults``; the verification notes, Second review cases, seen
 to fail).
@@ -325,3 +328,65 @@ to fail).
        ramp is understated.
      - Each aggressor takes its least transition at the corner, divided by 0.6.
      - noise bound (run noise-bound-1)
+   * - R26
+     - serious
+     - A second configuration copied from ``warp_top.toml`` keeps release 1.2's design
+       file. The rtl check then compares the ECO netlist with the unpatched register file
+       and fails on a read of ``DROP_COUNT``, gate simulation runs the old bench, whose
+       ``resets`` run expects ``DROP_COUNT`` to add up across a read, and mutants and
+       coverage are drawn from the old RTL.
+     - ``signoff/warp_top_eco1.toml`` names ``designs/warp_top_eco1.json``, which names
+       the patched copy's RTL and bench under ``build/eco1/src``. ``make eco1-src``
+       applies ``eco/eco1.patch`` to a copy of ``rtl/``, ``tb/`` and ``model/``, and CI
+       runs it before the ECO's bench step.
+     - ``warp_top_eco1`` sign-off: lock, design, bench, coverage (lines 99.73 %, branches
+       99.48 %) and mutants (28 of 30) pass on the patched copy (run eco1-bench-1); rtl
+       and equiv pass on the ECO netlist (run warp_top_eco1-3)
+   * - R27
+     - serious
+     - The design file already lists twelve runs, and sign-off allows twelve at most, so a
+       thirteenth run fails the design check in CI and at release.
+     - The new checks go into the existing ``resets`` and ``overrun`` runs of the patched
+       bench.
+     - design check and bench of ``warp_top_eco1`` with the same twelve runs (runs
+       eco1-bench-1 and eco1-bench-3)
+   * - R28
+     - serious
+     - A new run that checks both ``ID`` and the counts fails on release 1.2's RTL on
+       ``ID`` alone, so it never shows that the count checks catch write-only clearing.
+     - A ``[[fault]]`` in the ECO's configuration patches the ECO's patch back to
+       write-only clearing and keeps ``ID`` at 0x5752_0002.
+     - faults check of ``warp_top_eco1``: caught by the ``overrun`` run on its
+       ``OVERRUN_COUNT`` line (run eco1-bench-2); by hand the ``resets`` run also fails on
+       ``DROP_COUNT``, and no ID check fails
+   * - R29
+     - serious
+     - An incremental route of the routed top reruns the router's first passes and moves
+       neighbours and clock trunks whatever is marked fixed. The strip's neighbours are
+       Metal5 bus runs, so one moved Metal5 segment or Via4 fails the frozen layers.
+     - The patch nets are routed in a session loaded from the DEF with every other net
+       held as a special net with its own shapes, up to Metal4, and their wiring is
+       spliced into the patched DEF (physical design notes, "ECO 1").
+     - frozen check of ``warp_top_eco1``: base layers, pins, pin order, outline, clock
+       tree and Metal5 up to TopMetal2 with their vias unchanged (runs warp_top_eco1-3 and
+       warp_top_eco1-6); 23 nets changed, 21 routed again, no other net touched
+   * - R30
+     - moderate
+     - The core half of the bridge takes a request on its third confirming edge and samples
+       the read an edge later, so "after the core has sampled the read" names the wrong
+       point for an AHB reset that loses a count.
+     - The interface note ("Resets") gives the point in the bridge's handshake: with C the
+       first edge at which the core half sees the request, an AHB reset asserted after
+       C + 1 loses the count, which is cleared at C + 4; one asserted before keeps it. A
+       core reset clears both counts and ``OVERRUN``.
+     - patched bench: the ``resets`` run asserts ``hresetn`` at each ``hclk`` edge of a
+       ``DROP_COUNT`` read and sees the count both kept and lost (runs eco1-bench-1 and
+       eco1-bench-3)
+   * - \-
+     - rejected
+     - The lock check was held to need a locked limits file for each configuration, and the
+       ECO's targets to belong in the lock.
+     - None. A configuration that includes the locked ``warp_top`` limits passes the lock
+       check, and the requirements give an ECO its own configuration with the same limits,
+       a frozen table and its own targets.
+     - lock check of ``warp_top_eco1`` (run eco1-bench-1)

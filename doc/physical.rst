@@ -348,7 +348,7 @@ and 52,332 from the same RTL, constraints and synthesis script. Its lane
 beside its pin, so the view's input pins load 6.0 fF on average instead of
 48.9 fF, and its arcs and pin limits moved with them. Synthesized against
 release 1.1's lane view, the same sources give release 1.1's netlist byte
-for byte. The registers and every instance named from the RTL are the
+for byte (run synth-views-1). The registers and every instance named from the RTL are the
 same. The change is in the mapping of the gates between them, with 1,133
 fewer ``sg13g2_o21ai_1``, 1,050 more ``sg13g2_a22oi_1``, 1,408 more
 ``sg13g2_inv_1`` and 47 fewer buffers and ties, and the cells take
@@ -2582,6 +2582,59 @@ Two points of reading follow from how a timing model is built:
   With the largest insertion taken off it is 0.185 ns pessimistic, since
   the synchronizer's registers see less, and the check accepts a
   pessimistic reading on such a port only.
+
+ECO 1
+-----
+
+Release 1.3 is release 1.2's routed top with a metal-only change of its
+gates (the interface note gives the function, "Counts"; the release notes
+list the cells and nets). ``rtl/``, the flow and the constraints stay as
+release 1.2, so ``make`` rebuilds release 1.2's routed top, and the ECO
+stage (``make eco1-final``) starts from its final DEF in every build. No
+cell is added, removed, moved or resized. Only Metal1 to Metal4 and Via1 to
+Via3 change, so a respin remakes at most those seven masks.
+
+The patch was read off release 1.2's synthesis around the registers that
+the change drives, not taken from the patched RTL's synthesis, which is
+structured differently (54,175 cells against 54,573) and only serves as
+sign-off's reference for equivalence. It uses the spare clusters nearest
+those gates, ``spare_14_3`` beside the register file and ``spare_16_3``
+and ``spare_17_3`` beside the AHB slave's read data.
+
+We route the patch nets alone. An incremental route of the whole top
+reruns the router's first passes and moves neighbours and clock trunks
+whatever is marked fixed, and the strip's neighbours are the Metal5 bus
+runs, so the stage works in three sessions on the DEF:
+
+1. The patch moves pins to new nets and clears the wires of every net whose
+   pins changed (``flow/warp_top/eco1_patch.tcl``). The spare cells and
+   their ties are dont_touch, so the hold is lifted for each edit alone.
+2. A second session loads that DEF, holds every other routed net as a
+   special net with its own shapes, routes the patch nets on Metal2 to
+   Metal4, checks their antennas and layers and writes them out
+   (``flow/warp_top/eco1_route.tcl``). Their wiring is spliced into the
+   patched DEF (``scripts/def_splice.py``), which fails on a net whose pins
+   differ between the two files.
+3. A third session reads the final DEF into the database that the views and
+   own checks take, and gives it release 1.2's dont_touch marks, placement
+   statuses, routing layers and core area, which the DEF does not carry
+   (``flow/warp_top/eco1_database.tcl``).
+
+Synthesis built the drop clear twice, once for the low bits as an AND4 and
+once for bit 5 and the high bits from a NOR2 that the commit shares, so
+both had to change (run warp_top_eco1-1). The first try of ID bit 1 took
+word 0's NAND4_1 to a spare 100 um away and slowed its edge to 1.036 ns
+against the 1.0 ns limit. The ID read's own term, which already drives the
+other ID bits, now reaches the multiplexer through the buffer of the
+cluster beside its driver. The router found no access to
+``spare_16_3_inv_a/Y`` under the held neighbours, so the inverter of
+``spare_16_3`` is not used. Runs ``warp_top_eco1-1`` to ``-5`` have the
+record.
+
+The touched paths lose up to 0.78 ns of setup (``hrdata[1]`` on ``hclk``,
++7.034 ns left) and 0.44 ns on the count registers (+3.043 ns left), and
+no hold (``make eco1-paths``). No hold or slew repair was needed, so no
+spare buffer or inverter was spent on it.
 
 Open points
 -----------

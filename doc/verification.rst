@@ -364,7 +364,7 @@ still unread. A complete field follows, whose start is one more overrun.
 All reads together must equal the overruns that the scoreboard counted,
 and the run fails unless both outcomes occur.
 
-Results of the patched bench in Verilator at seeds 1 to 4:
+Results of the patched bench in Verilator at seeds 1 to 4 (run eco1-bench-4):
 
 .. list-table::
    :header-rows: 1
@@ -381,22 +381,23 @@ Results of the patched bench in Verilator at seeds 1 to 4:
 
 Whether a read met its event exactly at the clearing edge does not show at
 the ports. A simulation of a copy of the bench that also reads the core
-registers' request and event signals counted 31 to 43 reads of
+registers' request and event signals (run eco1-probe-1) counted 31 to 43 reads of
 ``DROP_COUNT`` and 1 to 3 reads of ``OVERRUN_COUNT`` that did (seeds 1 to
 4). A second copy moved the AHB reset across a read of ``DROP_COUNT`` in
-120 steps of 0.4 ns and printed the core half's state at the reset. Every
+120 steps of 0.4 ns and printed the core half's state at the reset (run
+eco1-probe-2). Every
 reset asserted before edge C + 1 kept the count and every one after it lost
 it. These copies are not kept.
 
 With the counts cleared by a write alone and ``ID`` at 0x5752_0002, which
 is the sign-off fault ``eco1_write_only_clear``, ``overrun`` and
-``resets`` fail and the other ten runs pass. Their first lines are
+``resets`` fail and the other ten runs pass (run eco1-fault-1). Their first lines are
 ``OVERRUN_COUNT after the read that cleared it read 00000001, expected
 00000000`` and ``DROP_COUNT of beats with no request outstanding read
 00000008, expected 00000002``. The faults check of the ECO's configuration
 (``signoff run signoff/warp_top_eco1.toml -j 4 --only faults``) applies the
 fault to a copy, remakes the patched copy there, and caught it in the
-``overrun`` run.
+``overrun`` run (run eco1-bench-2).
 
 Release 1.2's bench in ``tb/`` is unchanged. It expects ``ID`` 0x5752_0001
 and counts that only a write clears, and it still passes every run on
@@ -478,7 +479,7 @@ the two control mutants below, which had survived.
 The ECO's own configuration draws its mutants from the patched copy of the
 RTL. In its sign-off run of the bench, coverage and mutant checks on 4
 cores (``signoff run signoff/warp_top_eco1.toml -j 4 --only
-lock,design,bench,coverage,mutants``), the patched bench catches 28 of the
+lock,design,bench,coverage,mutants``, run eco1-bench-1), the patched bench catches 28 of the
 30 and 19 of the 20, and covers 99.7% of the lines and 99.5% of the
 branches. Its three survivors are among the five below (``read_pixel`` of a
 lane, column 1 of place 3 of the column window and bit 5 of a reference

@@ -205,3 +205,16 @@ rebuild-14,both,clean checkout,,,,,,,,make signoff from a clean checkout of a1f0
 warp_lane-25,lane,release sign-off,0.582,0,0.070,,0,244519,16182,signoff run --release on rebuild-14: SIGNOFF PASS (29 checks); 16.03 mW; IR 0.050 %
 warp_top-42,top,release sign-off,0.913,0,0.100,,0,1575124,76912,signoff run --release on rebuild-14: SIGNOFF PASS (31 checks); 131.31 mW; IR 0.092 %
 ci-14,both,CI,,,,,,,,.ci/run on ad3046c (build files as a1f01a0) from a clean clone with an empty HOME: CI PASS in 9.0 minutes
+eco1-bench-1,top,bench,,,,,,,,signoff run signoff/warp_top_eco1.toml --only lock,design,bench,coverage,mutants on the patched copy: all pass; lines 99.73 %; branches 99.48 %; mutants 28 of 30; control 19 of 20
+eco1-bench-2,top,bench,,,,,,,,signoff run signoff/warp_top_eco1.toml --only faults: PASS; the write-only clear caught by the overrun run on its OVERRUN_COUNT line
+eco1-bench-3,top,bench,,,,,,,,signoff run signoff/warp_top_eco1.toml --only lock,design,bench on the final patch: PASS; 0.8016 pixels per cycle; base warp_top lock,design,bench PASS
+eco1-bench-4,top,bench,,,,,,,,patched bench in Verilator at seeds 1 to 4: all twelve runs pass; overrun 33 read as 33; resets 1075 to 1123 beats during 48 reads; an AHB reset loses DROP_COUNT from hclk edge 3 of a read
+eco1-probe-1,top,bench,,,,,,,,copy of the patched bench reading the core registers' request and event signals: 31 to 43 DROP_COUNT reads and 1 to 3 OVERRUN_COUNT reads met their event at the clearing edge (seeds 1 to 4); copy not kept
+eco1-probe-2,top,bench,,,,,,,,copy of the patched bench moving an AHB reset across a DROP_COUNT read in 120 steps of 0.4 ns: every reset before edge C + 1 kept the count and every later one lost it; copy not kept
+eco1-fault-1,top,bench,,,,,,,,the fault eco1_write_only_clear applied by hand to a copy: overrun and resets fail on OVERRUN_COUNT and DROP_COUNT lines; the other ten runs pass; no ID check fails
+warp_top_eco1-1,top,ECO sign-off (part),,,,,,,,frozen; slack; electrical; equiv; rtl; structure on the first patch: equiv and rtl fail on 9 drop_count registers (the clear built twice); electrical fails at 1.036 ns on spare_16_3_mux/S (word 0's NAND4_1 on 100 um more wire)
+warp_top_eco1-2,top,ECO sign-off (part),,,,,,,,frozen and equiv on the drop fix: PASS; stopped before rtl to take the ID bit 1 change
+warp_top_eco1-3,top,ECO sign-off (part),0.913,0,0.100,,,,,frozen 11 of 11; equiv 6 of 6; rtl 7 of 7; electrical 19 of 19; slack 48 of 48 on the final patch
+warp_top_eco1-4,top,ECO sign-off (part),,,,,,,,logic; timing; layout groups pass; drc and lvs not run (the GDS had been removed by a remake of the DEF alone)
+warp_top_eco1-5,top,ECO sign-off (part),,,,,,,0,drc and lvs pass on the ECO'd GDS
+synth-views-1,top,synthesis,,,,,,,,the top's RTL synthesized again against each lane view (4 threads): release 1.1's view gives release 1.1's netlist byte for byte (54109 cells by synthesis's count); release 1.2's view gives release 1.2's (54581); the Liberty decides it through its arcs and pins
