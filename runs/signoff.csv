@@ -27,3 +27,18 @@ warp_top,setup_slack_ns,0.912973
 warp_top,synth_cells,54573
 warp_top,timed_endpoints,73224
 warp_top,wire_length_um,5.18866e+06
+warp_top_eco1,bench_pixels_per_cycle,0.8016
+warp_top_eco1,cell_area_um2,1.57512e+06
+warp_top_eco1,core_area_um2,2.70579e+06
+warp_top_eco1,die_area_um2,6.01149e+06
+warp_top_eco1,die_aspect_ratio,2.50283
+warp_top_eco1,excepted_endpoints,23638
+warp_top_eco1,exceptions,24
+warp_top_eco1,hold_slack_ns,0.099608
+warp_top_eco1,max_delays_ns,7
+warp_top_eco1,period_ns,7.2727
+warp_top_eco1,power_mw,131.312
+warp_top_eco1,setup_slack_ns,0.912909
+warp_top_eco1,synth_cells,54167
+warp_top_eco1,timed_endpoints,73224
+warp_top_eco1,wire_length_um,5.19021e+06
