@@ -837,9 +837,14 @@ Liberty at all three corners.
 Hand-off views
 --------------
 
-``make`` writes the engine's views into ``build/views/warp_top/`` and the
-lane's into ``build/views/warp_lane/``, from the routed databases of runs
-warp_top-27 and warp_lane-18 (physical design notes, "Hand-off views"):
+Release 1.3 hands over the ECO'd top. ``make`` (``make views-eco1``)
+writes its views into ``build/views_eco1/warp_top/`` from the ECO'd
+database (run warp_top_eco1-6), with the lane's beside them in
+``build/views_eco1/warp_lane/``, which are release 1.2's lane views
+unchanged (run warp_lane-24). ``build/views/`` keeps the views of release
+1.2's top, which ``make views`` writes from its routed database (run
+warp_top-41). Both sets hold the same files (physical design notes,
+"Hand-off views"):
 
 .. list-table::
    :header-rows: 1
@@ -874,7 +879,8 @@ Two rules apply when the chip is timed with the Liberty views:
   0.232 ns pessimistic (run views-2).
 
 Each view was checked against the layout and the engine's own timing by
-``make views-check`` (run views-2). Chip timing should take the SPEF of
+``make views-check`` (run views-2), and the ECO'd top's by ``make
+views-check-eco1`` (run views-eco1-1). Chip timing should take the SPEF of
 each corner rather than one extraction scaled.
 
 Spare cells
@@ -897,6 +903,13 @@ writes them from each level's final DEF (runs warp_lane-18 and
 warp_top-27). A place is the lower left corner of the cell in the level's
 own coordinates. Every lane is placed in R0, so in the top's coordinates
 the same cell of lane ``i`` lies at x + 4.80 + 977.28 i and y + 3.78 um.
+
+ECO 1 of release 1.3 uses six of the top's spare cells:
+``spare_14_3_inv_a``, ``spare_14_3_nand``, ``spare_14_3_nor``,
+``spare_16_3_nor``, ``spare_16_3_mux`` and ``spare_17_3_buffer`` (release
+notes, "Release 1.3"). The tables list the spares as release 1.2 placed
+them, so these six are no longer free on the ECO'd top, and the rest of
+their clusters are.
 
 A metal-only change takes its gates from the nearest cluster and leaves
 every base layer as it is. To use a spare gate:
