@@ -218,3 +218,17 @@ warp_top_eco1-3,top,ECO sign-off (part),0.913,0,0.100,,,,,frozen 11 of 11; equiv
 warp_top_eco1-4,top,ECO sign-off (part),,,,,,,,logic; timing; layout groups pass; drc and lvs not run (the GDS had been removed by a remake of the DEF alone)
 warp_top_eco1-5,top,ECO sign-off (part),,,,,,,0,drc and lvs pass on the ECO'd GDS
 synth-views-1,top,synthesis,,,,,,,,the top's RTL synthesized again against each lane view (4 threads): release 1.1's view gives release 1.1's netlist byte for byte (54109 cells by synthesis's count); release 1.2's view gives release 1.2's (54581); the Liberty decides it through its arcs and pins
+warp_top_eco1-6,top,ECO sign-off,0.913,0,0.100,,0,1575124,76912,whole signoff run of warp_top_eco1 on the working build with --record: SIGNOFF PASS (32 checks); frozen 11 of 11; cells added; removed; moved; resized 0; nets rerouted 23; 131.31 mW
+signoff-own-eco1-1,top,own checks,,,,,,,,every own check of the top on the ECO'd top of the working build (warp_top_eco1-6): views-check; scan shift (18 chains); four-state run on the patched RTL; flat timing; crosstalk bound; bus plan; noise bound; latencies; layout check with the spares in use; correlation within 0.001 ns; multiply-accumulate proof (15 s); strict antenna 0 violations; density no maximum broken; filled copy passes; all pass
+flat-timing-10,both,own check,1.126,0,0.170,,,,,ECO'd top (warp_top_eco1-6) and warp_lane-24: func setup +1.126 / +2.074 / +2.584 ns and hold +0.527 / +0.302 / +0.170 ns at slow / typical / fast; as flat-timing-9
+crosstalk-bound-14,both,own check,0.093,0,0.014,,,,,ECO'd top: setup at slow top +0.243 lanes +0.093 crossings +0.820 ns; hold at fast +0.014 / +0.067 / +0.113 ns; as crosstalk-bound-13
+bus-plan-16,both,own check,,,,,,,,ECO'd top: least spare under the bound +0.131 ns (res_data lane 1); command +0.404; scan_out lane 0 +0.654 ns; as bus-plan-15
+noise-bound-15,both,own check,,,,,,,,ECO'd top: none of 194860 judged receivers fails; worst crossing 0.859 of its margin; as noise-bound-14
+latency-7,both,own check,,,,,,,,ECO'd top's routed netlist: fill written at E + 3 and command at p + 11; pass
+views-eco1-1,top,own check,,,,,,,,views of the ECO'd top written into build/views_eco1 and make views-check-eco1: pass
+equiv-top-mac-6,top,own check,,,,,,,,the ECO'd hand-off netlist proved whole against the patched RTL with the multiply-accumulate in 15 s; the proof keeps the six spares in use
+antenna-strict-2,top,own check,,,,,,,0,strict antenna deck on the ECO'd GDS: 0 violations
+density-2,top,own check,,,,,,,,density deck on the ECO'd GDS: no maximum rule broken
+fill-6,top,own check,0.838,0,0.102,,,,,filled copy of the ECO'd top: every density rule and the filler table pass; setup +0.912 unfilled and +0.838 ns filled; hold +0.099 and +0.102 ns; as fill-5
+top-check-eco1-bad,top,own check,,,,,,,,layout check of the ECO'd database: passes with the list of spares in use; fails with an unused spare added to the list (drives nothing; every input tied) and without the list (10 spare inputs not tied; 6 outputs with loads)
+ci-15,both,CI,,,,,,,,.ci/run on ed04613 from a clean clone with an empty HOME: CI PASS in 10.1 minutes; bench checks of warp_top and of warp_top_eco1
