@@ -5,8 +5,9 @@ Usage: signoff_excerpts.py [--root CHECKOUT] REPORT_JSON TITLE COMMAND > runs/LE
 
 Takes the verdict, the figures and a fixed choice of items from the run's
 report.json: every item that did not pass, and the items of the timing,
-clock, electrical, drop, routing, antenna, DRC, LVS and level checks. Fails
-if the report lacks a verdict or one of those checks.
+clock, electrical, drop, routing, antenna, DRC, LVS and level checks, and
+of the frozen and goal checks where the run has them. Fails if the report
+lacks a verdict or one of the first set of checks.
 
 Every path is written relative to CHECKOUT (by default the one holding this
 script), and a path in its build folder as build/..., wherever that folder
@@ -30,6 +31,12 @@ CHECKS = {
     "drc": None,
     "lvs": None,
     "levels": None,
+}
+
+# Taken where the configuration has them, as an ECO's does.
+OPTIONAL = {
+    "frozen": None,
+    "goals": None,
 }
 
 
@@ -83,8 +90,17 @@ def main():
             if keep:
                 out.append(f"  {item['status']:5s} {item['name']}: {item['text']}")
         out.append("")
+    for name, wanted in OPTIONAL.items():
+        check = report["checks"].get(name)
+        if check is None or not check.get("items"):
+            continue
+        out.append(name)
+        for item in check["items"]:
+            out.append(f"  {item['status']:5s} {item['name']}: {item['text']}")
+        out.append("")
     failed = [name for name, check in report["checks"].items()
-              if check.get("status") not in ("pass", "n/a", "na", "skip") and name not in CHECKS]
+              if check.get("status") not in ("pass", "n/a", "na", "skip")
+              and name not in CHECKS and name not in OPTIONAL]
     for name in failed:
         out.append(f"{name} ({report['checks'][name].get('status')})")
         for item in report["checks"][name].get("items", []):
