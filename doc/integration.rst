@@ -964,8 +964,8 @@ copy:
   neighbours, are not specified.
 - Its own AHB-Lite select. The slave decodes only ``haddr[11:0]``, so the
   fabric must give each engine its own ``hsel`` and a 4 KB window of its
-  own. Both engines answer ``ID`` with 0x5752_0001, so the host can tell
-  them apart only by address.
+  own. Both engines answer ``ID`` with 0x5752_0002 (0x5752_0001 on release
+  1.2), so the host can tell them apart only by address.
 - Its own raster timing. ``rt_field_start`` and ``rt_field_parity`` start
   and shape each engine's fields. Whether the two channels run from one
   raster or two is not specified.

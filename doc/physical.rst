@@ -2596,7 +2596,7 @@ Via3 change, so a respin remakes at most those seven masks.
 
 The patch was read off release 1.2's synthesis around the registers that
 the change drives, not taken from the patched RTL's synthesis, which is
-structured differently (54,175 cells against 54,573) and only serves as
+structured differently (54,167 cells against 54,573 by sign-off's count) and only serves as
 sign-off's reference for equivalence. It uses the spare clusters nearest
 those gates, ``spare_14_3`` beside the register file and ``spare_16_3``
 and ``spare_17_3`` beside the AHB slave's read data.

@@ -7,7 +7,7 @@ returns 0x5752_0002 in place of 0x5752_0001, so bit 0 loses its ID term and
 bit 1 gains one. The start is release 1.2's routed top as ``make``
 rebuilds it (final DEF equal to warp_top-41's). Release 1.2's synthesis was
 read gate by gate around the registers that the change drives, since the
-patched RTL's synthesis (54,175 cells against 54,573) is structured
+patched RTL's synthesis (54,167 cells against 54,573 by sign-off's count) is structured
 differently and is only the reference for equivalence.
 
 The ECO stage (``tools/flow_top_eco.mk``) runs three sessions of the router
