@@ -1,6 +1,330 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of the warp engine is release 1.2's lane and base layers with
+ECO 1, a metal-only change of the top. It is commit 92fb21b. ``make
+signoff`` from a clean checkout of that commit gives SIGNOFF PASS for
+``warp_lane``, ``warp_top`` and ``warp_top_eco1``, and every one of the
+project's own checks passes on both tops (run rebuild-15). On that build
+``signoff run signoff/NAME.toml --release`` gives SIGNOFF PASS for all
+three (runs warp_lane-26, warp_top-43 and warp_top_eco1-7). The lane and
+release 1.2's top are release 1.2's, rebuilt byte for byte; the hand-off
+top is the ECO'd one. Commits after it change only the notes and their
+generators.
+
+Reason and function
+~~~~~~~~~~~~~~~~~~~
+
+``OVERRUN_COUNT`` and ``DROP_COUNT`` were read-only and cleared by a write.
+A host that keeps running totals reads a count and then writes to clear it,
+and every event counted between the edge at which the core samples the
+read and the edge of the clearing write was lost. Both accesses cross the
+bridge, so that window is tens of ``clk`` cycles, and drops come in bursts
+exactly when the field store misbehaves. ``OVERRUN`` in ``CORE_STATUS`` was
+lost the same way. This is a change of the RTL after its freeze, made for
+that review of the register map.
+
+In release 1.3 a read of ``OVERRUN_COUNT`` or ``DROP_COUNT`` that is
+answered OKAY returns the count and clears it at the ``clk`` edge that
+samples it, and an event at that edge is counted after the clear. A read of
+``OVERRUN_COUNT`` clears ``OVERRUN`` with it. A write still clears, and a
+core reset clears both counts and ``OVERRUN``. An AHB reset asserted after
+the second ``clk`` edge at which the core half of the bridge sees the read's
+request loses that count (interface note, "Counts" and "Resets"). ``ID``
+reads 0x5752_0002, so that software can tell which counters it drives.
+Nothing else changes.
+
+``rtl/``, the flow and the constraints stay as release 1.2, so ``make``
+rebuilds release 1.2's routed top byte for byte, and ECO 1 starts from it
+in every build. The change of the RTL and the testbench is
+``eco/eco1.patch``, which ``make eco1-src`` applies to a copy in
+``build/eco1/src``. The ECO is a stage of its own on the routed top
+(``make eco1-final``, physical design notes, "ECO 1"), and
+``signoff/warp_top_eco1.toml`` signs it off with the same locked limits as
+``warp_top``, a ``[frozen]`` table on release 1.2's routed top and goals on
+the frozen figures.
+
+The patched RTL's synthesis (``make eco1-synth``) was compared with
+release 1.2's around the changed logic. Its overrun clear is the request in
+the register space (an AND2 of ``creq_valid`` and the row decode) gated by
+the index, where release 1.2's took the write request in the register space
+through a NOR2 before the same gating. ECO 1 gives that NOR2 the inverted
+request in place of the inverted write request, which is the patched
+synthesis's function. Release 1.2's synthesis built the drop clear twice,
+an AND4 with the write for the low bits and the same NOR2's twin for bit 5
+and the high bits, and ECO 1 changes both. Both
+syntheses fold the ``ID`` constant into the bus half's read data terms, so
+bit 0 loses its word 0 term and bit 1 gains one. The rest of the patched
+synthesis is mapped anew (54,167 cells against 54,573), so the patch is
+written on release 1.2's gates, and sign-off's equiv check proves the ECO'd
+netlist equal to the patched synthesis register by register.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cluster
+     - cell
+     - function in ECO 1
+   * - ``spare_14_3_inv_a``
+     - ``spare_14_3``
+     - ``sg13g2_inv_2``
+     - the request to the register file, inverted (``eco1_request_n``)
+   * - ``spare_14_3_nand``
+     - ``spare_14_3``
+     - ``sg13g2_nand2_2``
+     - ``DROP_COUNT``'s index in the register space, inverted (``eco1_drop_select_n``)
+   * - ``spare_14_3_nor``
+     - ``spare_14_3``
+     - ``sg13g2_nor2_2``
+     - the low bits' drop clear without the write (``eco1_drop_clear``)
+   * - ``spare_16_3_nor``
+     - ``spare_16_3``
+     - ``sg13g2_nor2_2``
+     - ID bit 0 of a local read: word 1 with the core in reset, no longer word 0
+       (``eco1_identity_0``)
+   * - ``spare_17_3_buffer``
+     - ``spare_17_3``
+     - ``sg13g2_buf_8``
+     - the ID read's own term (low on a read of ``ID``), carried to ``spare_16_3``
+       (``eco1_identity_read_n``)
+   * - ``spare_16_3_mux``
+     - ``spare_16_3``
+     - ``sg13g2_mux2_2``
+     - ID bit 1 of a local read: the old term, or 1 on a read of ``ID``; input A0 stays on
+       its tie low (``eco1_identity_1``)
+
+The other spare cells of those clusters keep their ties, and every other
+cluster is untouched.
+
+Nets cut and added
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2's gates whose pins move (each pin is cut from the first net and
+joined to the second):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - cell
+     - was on
+     - now on
+   * - ``_051191_/A``
+     - ``sg13g2_nor2_1`` (overrun clear)
+     - ``_000499_``, the write request inverted
+     - ``eco1_request_n``
+   * - ``rebuffer7835/A``
+     - ``sg13g2_buf_1`` (drop clear of bits 0 to 4, 6 and 7)
+     - ``_001600_``, the old AND4's output
+     - ``eco1_drop_clear``
+   * - ``_051257_/B1``
+     - ``sg13g2_a221oi_1`` (drop count bit 5)
+     - ``_001527_``, the write request in the register space
+     - ``_001528_``, the request in the register space
+   * - ``_051264_/A``
+     - ``sg13g2_and2_1`` (drop clear of bits 8 to 15)
+     - ``_001527_``
+     - ``_001528_``
+   * - ``_050589_/B2``
+     - ``sg13g2_a22oi_1`` (``hrdata[0]``)
+     - ``_000820_``, the old local term of bit 0
+     - ``eco1_identity_0``
+   * - ``_050602_/A2``
+     - ``sg13g2_o21ai_1`` (``hrdata[1]``)
+     - ``_000828_``, the old local term of bit 1
+     - ``eco1_identity_1``
+
+The spares' inputs are cut from their clusters' ties and joined to
+``net7632`` (``creq_valid``), ``_001197_`` and ``net4555`` (the index and
+the register space), ``u_ahb_slave.u_core_ready_sync.sync``, ``_000818_``
+(not word 1), ``_000873_`` (not an ID read), ``_000828_`` and the new nets.
+Six nets are new, 23 nets change, 21 of them are routed again and the
+other two keep their driver alone. No other net was touched.
+
+Dead gates, which stay placed with their outputs cut: ``_051241_``
+(``sg13g2_and4_1``, the old drop clear of the low bits, output
+``_001600_``) and ``_050588_`` (``sg13g2_o21ai_1``, the old local term of ID
+bit 0, output ``_000820_``). Their inputs stay on their nets. Sign-off's
+structure check does not flag dead gates.
+
+Masks, wire and paths
+~~~~~~~~~~~~~~~~~~~~~
+
+The patch nets run on Metal2 to Metal4 with Via1 to Via3, and their pin
+vias reach Metal1, so the masks that change are Metal1 to Metal4 and Via1
+to Via3, seven in all. Metal5, TopMetal1, TopMetal2 and every via above
+Via3 are release 1.2's. The 23 changed nets had 627 um of wire and have
+2,188 um, so ECO 1 adds 1,561 um (``make eco1-paths``).
+
+The touched paths, setup at slow and hold at fast in the functional mode,
+at the 35 registers that the patch drives, each top on its own extraction
+(``make eco1-paths``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - worst setup, 1.2 then 1.3 (ns)
+     - worst hold, 1.2 then 1.3 (ns)
+   * - ``OVERRUN_COUNT``, ``OVERRUN``
+     - +3.486, +3.043
+     - +0.165, +0.165
+   * - ``DROP_COUNT``
+     - +3.789, +3.608
+     - +0.178, +0.178
+   * - ``hrdata[0]`` (``hclk``)
+     - +8.067, +8.092
+     - +0.236, +0.236
+   * - ``hrdata[1]`` (``hclk``)
+     - +7.814, +7.034
+     - +0.229, +0.251
+
+No hold or slew repair was needed.
+
+Frozen figures
+~~~~~~~~~~~~~~
+
+``warp_top_eco1``'s frozen check compares the ECO'd top with release 1.2's
+routed top as ``make`` rebuilds it. Base layers, pins, pin order, outline,
+clock tree, and Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 show
+no change. Cells added, removed, moved and resized are all 0 against goals
+of at most 0, and 23 nets count as rerouted: the 21 patch nets routed again
+and the two dead gates' outputs, which lost their wires (runs
+warp_top_eco1-6 and warp_top_eco1-7).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 (``warp_top``, run warp_top-42)
+     - 1.3 (``warp_top_eco1``, run warp_top_eco1-7)
+   * - ``ID``; a read of a count
+     - 0x5752_0001; leaves the count
+     - 0x5752_0002; clears it at its sampling edge
+   * - cells (placed), logic cells of the synthesis that sign-off compares with
+     - 76,912; 52,332 of 54,573
+     - 76,912; 52,043 of 54,167 (the patched RTL's own synthesis)
+   * - setup at slow, hold at fast
+     - +0.913, +0.100 ns
+     - +0.913, +0.100 ns
+   * - touched paths, worst setup and hold
+     - +3.486, +0.165 ns
+     - +3.043, +0.165 ns
+   * - power, IR drop
+     - 131.3 mW, 0.092 %
+     - 131.3 mW, 0.092 %
+   * - wire, vias
+     - 5,188,700 um, 639,833 vias
+     - 5,190,200 um, 639,915 vias (the patch nets +1,561 um)
+   * - flat timing, func at slow, typical, fast
+     - setup +1.126, +2.074, +2.584 ns; hold +0.527, +0.302, +0.170 ns
+     - the same (run flat-timing-10)
+   * - crosstalk bound, top and crossings
+     - setup +0.243, +0.820 ns; hold +0.014, +0.113 ns
+     - the same (run crosstalk-bound-14)
+   * - noise bound
+     - no receiver fails, worst crossing 0.859 of its margin
+     - the same (run noise-bound-15)
+   * - least lane budget spare under the bound
+     - +0.131 ns
+     - the same (run bus-plan-16)
+   * - strict antenna deck, density maxima, filled copy
+     - 0 violations; none broken; passes, setup +0.838 ns filled
+     - the same (runs antenna-strict-2, density-2, fill-6)
+   * - own checks of ``make signoff``
+     - all pass
+     - all pass, on both tops (run rebuild-15)
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - result
+   * - rebuild-15: make signoff, clean checkout of 92fb21b
+     - the lane, release 1.2's top and ECO 1 rebuilt from an empty build folder, ``signoff run``
+       on each of the three, then every own check on both tops
+     - SIGNOFF PASS warp_lane (29 checks), SIGNOFF PASS warp_top (31 checks), SIGNOFF PASS
+       warp_top_eco1 (33 checks, the lane's own run and the record among them); every own check
+       passes on both tops; final DEFs equal to the working build's (warp_lane-24, warp_top-41,
+       warp_top_eco1-6)
+   * - release, lane
+     - ``signoff run signoff/warp_lane.toml --release`` on that build
+     - SIGNOFF PASS warp_lane, 29 checks pass (run warp_lane-26)
+   * - release, release 1.2's top
+     - ``signoff run signoff/warp_top.toml --release`` on that build
+     - SIGNOFF PASS warp_top, 31 checks pass (run warp_top-43)
+   * - release, the ECO'd top
+     - ``signoff run signoff/warp_top_eco1.toml --release`` on that build
+     - SIGNOFF PASS warp_top_eco1, 33 checks pass, the frozen check and the record among them
+       (run warp_top_eco1-7)
+
+On that checkout the flows, ECO 1 and the views took 16 minutes, and
+``make signoff`` 90 minutes after them. The kit
+decks and the filled copies of both tops were started in two streams beside
+``make signoff``. Its own streams of the same decks started once the three
+sign-off runs had passed, while the early streams were still on the ECO'd
+top's antenna deck and release 1.2's density deck, so those two ran twice
+side by side in the same folders. The early streams were then stopped, and
+the results are those of ``make signoff``'s own runs. Its three sign-off
+runs took 51 minutes together, and the release runs 6, 18 and 21 minutes.
+
+The figures that the release runs compare with (``runs/signoff.csv``) were
+recorded with ``--record`` on the working build, whose final DEFs the clean
+checkout rebuilt byte for byte (warp_top_eco1-6 for the ECO; the lane's and
+release 1.2's top's figures stay as recorded for release 1.2).
+``signoff/pending`` is empty. Excerpts of the release runs' reports are in
+``runs/warp_lane-26-release-excerpts.txt``,
+``runs/warp_top-43-release-excerpts.txt`` and
+``runs/warp_top_eco1-7-release-excerpts.txt``, and the ECO'd top's routed
+picture and the patch's close-up in ``runs/warp_top_eco1_routed.png`` and
+``runs/warp_top_eco1_patch.png``. CI (``.ci/run`` from a clean clone, with
+an empty ``HOME``) passed on commit ed04613, whose build files are those of
+92fb21b, in 10.1 minutes, with the bench checks of both tops (run ci-15).
+
+Release 1.3 is rebuilt with ``git checkout 92fb21b``, then ``make
+signoff``, in a fresh clone with ``build/`` empty. Release 1.2's top is its
+base in every build, so that run also rebuilds release 1.2.
+
+Known weaknesses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's weaknesses below stand for release 1.3 too, since its lane
+and base layers are release 1.2's. ECO 1 adds these:
+
+- Two gates are dead and stay placed: ``_051241_`` (``sg13g2_and4_1``) and
+  ``_050588_`` (``sg13g2_o21ai_1``). Their outputs are open and their inputs
+  still load their nets. Sign-off's structure check does not flag them.
+- Six spare cells of three clusters are used, so the clusters ``spare_14_3``
+  and ``spare_16_3`` have fewer gates left for a later change near the
+  register file and the AHB slave.
+- The patched RTL's synthesis, which sign-off takes as the ECO's reference,
+  differs in structure from release 1.2's (54,167 cells against 54,573),
+  so the patch was read off release 1.2's gates by hand. The equivalence
+  and rtl checks prove it, and the patch script checks that every net it
+  reads is still driven by the gate it expects.
+- The bench sees the count reads' edges only at the ports. Copies of the
+  bench that probed the core registers confirmed the clearing edge and the
+  AHB reset's loss point once, and are not kept (verification notes,
+  "Counts cleared by a read").
+- An AHB reset during a read of a count loses the events of that count
+  after edge C + 1 of the bridge's handshake (interface note, "Resets"); a
+  host must take the count as unknown then.
+
+
 Release 1.2
 -----------
 

@@ -232,3 +232,7 @@ density-2,top,own check,,,,,,,,density deck on the ECO'd GDS: no maximum rule br
 fill-6,top,own check,0.838,0,0.102,,,,,filled copy of the ECO'd top: every density rule and the filler table pass; setup +0.912 unfilled and +0.838 ns filled; hold +0.099 and +0.102 ns; as fill-5
 top-check-eco1-bad,top,own check,,,,,,,,layout check of the ECO'd database: passes with the list of spares in use; fails with an unused spare added to the list (drives nothing; every input tied) and without the list (10 spare inputs not tied; 6 outputs with loads)
 ci-15,both,CI,,,,,,,,.ci/run on ed04613 from a clean clone with an empty HOME: CI PASS in 10.1 minutes; bench checks of warp_top and of warp_top_eco1
+rebuild-15,all,clean checkout,,,,,,,,make signoff from a clean checkout of 92fb21b (after the flows; ECO 1 and both sets of views; 16 min): final DEFs equal to warp_lane-24; warp_top-41 and warp_top_eco1-6; SIGNOFF PASS warp_lane (29 checks); warp_top (31) and warp_top_eco1 (33); every own check passes on both tops; 90 min; the early deck streams ran the ECO's antenna deck and release 1.2's top density deck a second time beside make signoff's own and were stopped
+warp_lane-26,lane,release sign-off,0.582,0,0.070,,0,244519,16182,signoff run --release on rebuild-15: SIGNOFF PASS (29 checks); 16.03 mW; IR 0.050 %; as warp_lane-25
+warp_top-43,top,release sign-off,0.913,0,0.100,,0,1575124,76912,signoff run --release on rebuild-15 (release 1.2's top): SIGNOFF PASS (31 checks); 131.31 mW; IR 0.092 %; as warp_top-42
+warp_top_eco1-7,top,release sign-off,0.913,0,0.100,,0,1575124,76912,signoff run --release on rebuild-15 (the ECO'd top): SIGNOFF PASS (33 checks); frozen 11 of 11; cells added; removed; moved; resized 0; nets rerouted 23; 131.31 mW; IR 0.092 %
