@@ -335,8 +335,8 @@ constraints and the spare cells stay. ``make signoff`` from a clean
 checkout of that commit gives SIGNOFF PASS at both levels, and every one of
 the project's own checks passes (run rebuild-14). On that build
 ``signoff run signoff/NAME.toml --release`` gives SIGNOFF PASS for both
-levels (runs warp_lane-25 and warp_top-42). Commits after it change only
-the notes.
+levels (runs warp_lane-25 and warp_top-42). The commits after it up to
+release 1.3's work changed only the notes.
 
 What changed and why:
 
