@@ -12,9 +12,12 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 # LANE
 
 LANE_BUILD ?= build/flow_lane
-LANE_CONFIG := flow/warp_lane/config.mk
-LANE_RTL := rtl/warp_lane.v $(sort $(wildcard rtl/lane_*.v)) rtl/sram_256x64.v rtl/clock_gate.v
-LANE_SDC := constraints/warp_lane_func.sdc
+# A grade names its own configuration, which includes the lane's, and its
+# own sources and constraints; the stamps then read both configurations.
+LANE_CONFIG ?= flow/warp_lane/config.mk
+LANE_SETTINGS ?= $(LANE_CONFIG)
+LANE_RTL ?= rtl/warp_lane.v $(sort $(wildcard rtl/lane_*.v)) rtl/sram_256x64.v rtl/clock_gate.v
+LANE_SDC ?= constraints/warp_lane_func.sdc
 LANE_NETLIST := $(LANE_BUILD)/synth/warp_lane.v
 LANE_RESULTS := $(LANE_BUILD)/results/ihp-sg13g2/warp_lane/base
 LANE_REPORTS := $(LANE_BUILD)/reports/ihp-sg13g2/warp_lane/base
@@ -26,7 +29,7 @@ LANE_BANK_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(LANE_BANK).le
 # redo a stage whenever one of them is touched, so it is told to take them as
 # old (-o), and the content stamps below decide instead.
 LANE_HOOKS := flow/warp_lane/pins.tcl flow/warp_lane/banks.tcl flow/warp_lane/window_region.tcl flow/common/rows.tcl flow/warp_lane/pdn.tcl \
-	flow/common/fastroute.tcl flow/warp_lane/global_route.tcl
+	flow/common/fastroute.tcl flow/warp_lane/global_route.tcl $(LANE_EXTRA_HOOKS)
 
 # The flow's own synthesis step copies the netlist again on every call and so
 # redoes every stage after it; -o keeps it out, and the rule for 1_synth.odb
@@ -53,14 +56,15 @@ LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # each of its scripts. The stamp is rewritten only when that text changes, so
 # make sees a new date only then, and the stage's first database is removed so
 # that the flow redoes that stage and every stage after it, and nothing before.
-lane_settings = awk -v wanted='$(1)' 'BEGIN {split(wanted, names, "|"); for (i in names) keep[names[i]] = 1; section = "DESIGN"} \
-	/^\# [A-Z][A-Z ]*$$/ {section = substr($$0, 3); next} keep[section] && NF && !/^[[:space:]]*\#/' $(LANE_CONFIG)
+lane_settings = awk -v wanted='$(1)' 'BEGIN {split(wanted, names, "|"); for (i in names) keep[names[i]] = 1} FNR == 1 {section = "DESIGN"} \
+	/^\# [A-Z][A-Z ]*$$/ {section = substr($$0, 3); next} keep[section] && NF && !/^[[:space:]]*\#/' $(LANE_SETTINGS)
 
-# $(1) stage, $(2) configuration sections joined by |, $(3) scripts, $(4) files removed on a change
+# $(1) stage, $(2) configuration sections joined by |, $(3) scripts, $(4) files removed on a change,
+# $(5) settings given on make's command line
 define lane_stamp
 $(LANE_STAMPS)/$(1): FORCE
 	@mkdir -p $$(@D)
-	@{ $$(call lane_settings,$(2)); $(if $(3),sha256sum $(3);) } > $$@.new
+	@{ $$(call lane_settings,$(2)); $(if $(3),sha256sum $(3);) $(if $(5),echo '$(5)';) } > $$@.new
 	@if cmp -s $$@.new $$@; then \
 	  rm $$@.new; \
 	else \
@@ -70,16 +74,16 @@ $(LANE_STAMPS)/$(1): FORCE
 	fi
 endef
 
-$(eval $(call lane_stamp,synth,NONE,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl,))
+$(eval $(call lane_stamp,synth,NONE,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl,,$(LANE_SYNTH_SETTINGS)))
 $(eval $(call lane_stamp,floorplan,DESIGN|FLOORPLAN,flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/spare_cells.tcl \
 	flow/common/scan_swap.tcl flow/warp_lane/pins.tcl flow/warp_lane/banks.tcl flow/warp_lane/window_region.tcl flow/common/rows.tcl flow/warp_lane/pdn.tcl \
-	flow/warp_lane/supply_links.tcl,\
+	flow/warp_lane/supply_links.tcl $(LANE_EXTRA_FLOORPLAN),\
 	$(LANE_RESULTS)/2_1_floorplan.odb))
 $(eval $(call lane_stamp,place,PLACEMENT,flow/common/first_placement.tcl flow/common/scan_stitch.tcl flow/common/fanout_trees.tcl \
-	flow/warp_lane/pin_buffers.tcl,\
+	flow/warp_lane/pin_buffers.tcl $(LANE_EXTRA_PLACE),\
 	$(LANE_RESULTS)/3_1_place_gp_skip_io.odb))
-$(eval $(call lane_stamp,cts,CLOCK TREE,flow/common/post_cts.tcl flow/warp_lane/post_cts.tcl,$(LANE_RESULTS)/4_1_cts.odb))
-$(eval $(call lane_stamp,grt,GLOBAL ROUTE,flow/warp_lane/global_route.tcl,$(LANE_RESULTS)/5_1_grt.odb))
+$(eval $(call lane_stamp,cts,CLOCK TREE,flow/common/post_cts.tcl flow/warp_lane/post_cts.tcl $(LANE_EXTRA_CTS),$(LANE_RESULTS)/4_1_cts.odb))
+$(eval $(call lane_stamp,grt,GLOBAL ROUTE,flow/warp_lane/global_route.tcl $(LANE_EXTRA_GRT),$(LANE_RESULTS)/5_1_grt.odb))
 $(eval $(call lane_stamp,route,DETAILED ROUTE,flow/common/xtalk_eco.tcl flow/common/write_spef.tcl scripts/spef_coupling.py,$(LANE_RESULTS)/5_2_route.odb))
 $(eval $(call lane_stamp,fill,FILL,,$(LANE_RESULTS)/5_3_fillcell.odb))
 $(eval $(call lane_stamp,final,FINAL,,$(LANE_RESULTS)/6_1_fill.odb))
@@ -98,6 +102,7 @@ $(LANE_NETLIST): $(LANE_STAMPS)/synth
 	SYNTH_REPORTS=$(@D) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	NUM_CORES=$(NUM_CORES) \
+	$(LANE_SYNTH_SETTINGS) \
 	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E "FLOW-040|Warning" $(@D)/synth.log || true
 

@@ -12,7 +12,10 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PYTHON ?= python3
 
 TOP_BUILD ?= build/flow_top
-TOP_CONFIG := flow/warp_top/config.mk
+# A grade names its own configuration, which includes the top's, and the
+# stamps then read both.
+TOP_CONFIG ?= flow/warp_top/config.mk
+TOP_SETTINGS ?= $(TOP_CONFIG)
 TOP_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/warp_top/base
 TOP_REPORTS := $(TOP_BUILD)/reports/ihp-sg13g2/warp_top/base
 TOP_STAMPS := $(TOP_BUILD)/stamps
@@ -32,6 +35,8 @@ TOP_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 # timing on sign-off's extraction. The GDS is the one that the lane's
 # sign-off checked.
 LANE_WORK ?= build/flow_lane
+LANE_VIEW_SDC ?= constraints/warp_lane_func.sdc
+LANE_VIEW_CONFIG ?= flow/warp_lane/config.mk
 LANE_SOURCE := $(LANE_WORK)/results/ihp-sg13g2/warp_lane/base
 LANE_STAGE ?= 6_final
 # CI synthesizes the top against the placed lane, which has no parasitics yet.
@@ -46,7 +51,7 @@ LANE_VIEW_FILES := $(LANE_VIEWS)/warp_lane.lef $(foreach corner,slow fast typ,$(
 	$(if $(LANE_VIEW_DEF),$(foreach corner,slow fast typ,$(LANE_VIEWS)/warp_lane_$(corner).spef))
 
 LANE_ABSTRACT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/warp_lane/config.mk) \
+	DESIGN_CONFIG=$(abspath $(LANE_VIEW_CONFIG)) \
 	WORK_HOME=$(abspath $(LANE_ABSTRACT)) \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(NUM_CORES) \
@@ -58,8 +63,8 @@ LANE_ABSTRACT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # sections of the configuration (comment lines left out) and a sha256 of each
 # of its scripts and inputs. A changed stamp removes the stage's first
 # database, and the flow redoes that stage and every one after it.
-top_settings = awk -v wanted='$(1)' 'BEGIN {split(wanted, names, "|"); for (i in names) keep[names[i]] = 1; section = "DESIGN"} \
-	/^\# [A-Z][A-Z ]*$$/ {section = substr($$0, 3); next} keep[section] && NF && !/^[[:space:]]*\#/' $(TOP_CONFIG)
+top_settings = awk -v wanted='$(1)' 'BEGIN {split(wanted, names, "|"); for (i in names) keep[names[i]] = 1} FNR == 1 {section = "DESIGN"} \
+	/^\# [A-Z][A-Z ]*$$/ {section = substr($$0, 3); next} keep[section] && NF && !/^[[:space:]]*\#/' $(TOP_SETTINGS)
 
 # $(1) stage, $(2) configuration sections joined by |, $(3) files hashed, $(4) files removed on a change
 define top_stamp
@@ -85,7 +90,7 @@ top-lane-views: $(LANE_VIEW_FILES)
 # files' times: views written later from the placed lane would otherwise
 # stand in for the routed one.
 $(eval $(call top_stamp,lane_views,NONE,$(LANE_SOURCE)/$(LANE_STAGE).odb $(LANE_SOURCE)/$(LANE_STAGE).sdc $(LANE_VIEW_DEF) \
-	$(if $(LANE_VIEW_DEF),flow/common/write_spef.tcl) scripts/lane_view_budgets.py constraints/warp_lane_func.sdc,))
+	$(if $(LANE_VIEW_DEF),flow/common/write_spef.tcl) scripts/lane_view_budgets.py $(LANE_VIEW_SDC),))
 
 $(LANE_VIEW_FILES) &: $(TOP_STAMPS)/lane_views
 	rm -rf $(LANE_ABSTRACT) $(LANE_VIEWS)
@@ -103,7 +108,7 @@ $(LANE_VIEW_FILES) &: $(TOP_STAMPS)/lane_views
 	    || { echo "the $$corner view was written without parasitics"; exit 1; };) \
 	  cp $(LANE_ABSTRACT_RESULTS)/warp_lane_$$corner.lib $(LANE_VIEWS)/; \
 	done
-	$(PYTHON) scripts/lane_view_budgets.py constraints/warp_lane_func.sdc $(foreach corner,fast typ slow,$(LANE_VIEWS)/warp_lane_$(corner).lib)
+	$(PYTHON) scripts/lane_view_budgets.py $(LANE_VIEW_SDC) $(foreach corner,fast typ slow,$(LANE_VIEWS)/warp_lane_$(corner).lib)
 	cp $(LANE_ABSTRACT_RESULTS)/warp_lane.lef $(LANE_VIEWS)/
 
 # SYNTHESIS
@@ -114,12 +119,13 @@ $(LANE_VIEW_FILES) &: $(TOP_STAMPS)/lane_views
 # folder that stands in for the kit during synthesis.
 TOP_RTL ?= $(filter-out rtl/warp_lane.v rtl/lane_%.v rtl/sram_256x64.v,$(sort $(wildcard rtl/*.v)))
 TOP_SDC ?= constraints/warp_top_func.sdc
+TOP_SHIFT_SDC ?= constraints/warp_top_shift.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/warp_top.v
 
 # High effort for area took the top from 53,384 to 51,959 cells with the same
 # area and a setup estimate 0.07 ns tighter (run warp_top-16).
-TOP_SYNTH_EFFORT := high
-TOP_SYNTH_GOAL := area
+TOP_SYNTH_EFFORT ?= high
+TOP_SYNTH_GOAL ?= area
 SYNTH_KIT := $(TOP_BUILD)/synth_kit
 SYNTH_MACRO_DIR := $(SYNTH_KIT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -175,7 +181,7 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth $(SYNTH_KIT_MADE)
 # rule for 1_synth.odb hands over a new netlist instead. The GDS merge hangs on
 # a phony check for KLayout, which would stream the GDS again on every call.
 TOP_HOOKS := flow/warp_top/floorplan.tcl flow/warp_top/rows.tcl flow/warp_top/pdn.tcl \
-	flow/common/fastroute.tcl flow/warp_top/global_route.tcl
+	flow/common/fastroute.tcl flow/warp_top/global_route.tcl $(TOP_EXTRA_HOOKS)
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
 	WORK_HOME=$(abspath $(TOP_BUILD)) \
@@ -197,12 +203,12 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC)
 
 $(eval $(call top_stamp,floorplan,DESIGN|FLOORPLAN,flow/warp_top/strip_rows.tcl flow/warp_top/floorplan.tcl flow/warp_top/rows.tcl \
 	flow/warp_top/pdn.tcl flow/warp_top/post_floorplan.tcl flow/warp_top/station_regions.tcl flow/warp_top/bus_sources.tcl flow/warp_top/bus_repeaters.tcl flow/common/spare_cells.tcl flow/common/tracks.tcl flow/common/fastroute.tcl \
-	flow/common/scan_swap.tcl $(LANE_VIEW_FILES),\
+	flow/common/scan_swap.tcl $(LANE_VIEW_FILES) $(TOP_EXTRA_FLOORPLAN),\
 	$(TOP_RESULTS)/2_1_floorplan.odb))
 $(eval $(call top_stamp,place,PLACEMENT,flow/warp_top/first_placement.tcl flow/warp_top/bus_nets.tcl flow/warp_top/scan_stitch.tcl \
-	flow/warp_top/reset_tree.tcl flow/common/fanout_trees.tcl,\
+	flow/warp_top/reset_tree.tcl flow/common/fanout_trees.tcl $(TOP_EXTRA_PLACE),\
 	$(TOP_RESULTS)/3_1_place_gp_skip_io.odb))
-$(eval $(call top_stamp,cts,CLOCK TREE,flow/warp_top/post_cts.tcl flow/warp_top/bus_nets.tcl flow/common/post_cts.tcl constraints/warp_top_shift.sdc flow/warp_top/lane_port_bounds.tcl,\
+$(eval $(call top_stamp,cts,CLOCK TREE,flow/warp_top/post_cts.tcl flow/warp_top/bus_nets.tcl flow/common/post_cts.tcl $(TOP_SHIFT_SDC) flow/warp_top/lane_port_bounds.tcl $(TOP_EXTRA_CTS),\
 	$(TOP_RESULTS)/4_1_cts.odb))
 $(eval $(call top_stamp,grt,GLOBAL ROUTE,flow/warp_top/global_route.tcl flow/warp_top/lane_antennas.tcl flow/warp_top/bus_layers.tcl flow/warp_top/bus_nets.tcl,\
 	$(TOP_RESULTS)/5_1_grt.odb))
