@@ -128,6 +128,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/warp_top/post_cts.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 # The shift constraints, for the repair of the test-mode reset after the tree.
 export SHIFT_CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/warp_top_shift.sdc
+# The constraints' bound on every crossing and on rst_n, in ns.
+export CROSSING_BOUND = 7.0
 
 # The SRAMs need 0.85 to 1.05 ns of hold on their inputs at the slow corner
 # and 0.34 to 0.41 ns at the fast one. Repair covers both corners and aims

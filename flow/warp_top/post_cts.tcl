@@ -131,15 +131,16 @@ source $scripts/../common/post_cts.tcl
 # In test mode rst_n reaches the reset pin of every lane flop through the
 # top's bypass mux; in functional mode the mux takes the reset register, so
 # the repair above never sees this path. The shift constraints bound it by
-# 7.0 ns from the port, clock latency ignored. The lanes' timing views check
-# rst_n at their pins against their clock pin, so their own clock insertion
-# delay is taken off the check, and ignoring latency at the top then gives it
-# away: flat timing across both levels read the worst lane flop at -0.467 ns
-# where the top's own timing passed (run warp_top-20). For this repair alone
-# the bound to the lanes' pins is tightened by the lane's largest clock
-# insertion, read from the clock tree path table of its slow timing view, and
-# setup is repaired in shift mode with the usual 0.2 ns of margin. Every
-# other shift path has a 40 ns clock.
+# the crossings' bound (CROSSING_BOUND) from the port, clock latency
+# ignored. The lanes' timing views check rst_n at their pins against their
+# clock pin, so their own clock insertion delay is taken off the check, and
+# ignoring latency at the top then gives it away: flat timing across both
+# levels read the worst lane flop at -0.467 ns where the top's own timing
+# passed (run warp_top-20). For this repair alone the bound to the lanes'
+# pins is tightened by the lane's largest clock insertion, read from the
+# clock tree path table of its slow timing view, and setup is repaired in
+# shift mode with the usual 0.2 ns of margin. Every other shift path has a
+# 40 ns clock.
 proc view_clock_insertion {view} {
   set file [open $view r]
   set text [read $file]
@@ -170,7 +171,7 @@ if {$lane_view eq ""} {
   error "no slow timing view of the lane among ADDITIONAL_SLOW_LIBS"
 }
 set lane_insertion [view_clock_insertion $lane_view]
-set reset_bound [expr {7.0 - $lane_insertion}]
+set reset_bound [expr {$::env(CROSSING_BOUND) - $lane_insertion}]
 puts [format "lane clock insertion %.3f ns at most (%s), test-mode reset bound to the lane pins %.3f ns" \
   $lane_insertion [file tail $lane_view] $reset_bound]
 
