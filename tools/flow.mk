@@ -156,10 +156,13 @@ lane-timing: lane-place
 	  grep -E "^(setup|hold)" $(LANE_REPORTS)/$$stage.timing.txt; \
 	done
 
+LANE_PLACED_PICTURE ?= runs/warp_lane_placed.png
+LANE_ROUTED_PICTURE ?= runs/warp_lane_routed.png
+
 # Picture of the placed lane for the documents, kept under 300 kB.
 lane-picture: lane-place
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEFS=$(LANE_BANK_LEF) \
-	DEF=$(LANE_RESULTS)/3_place.def IMAGE=runs/warp_lane_placed.png RESOLUTION=2.2 \
+	DEF=$(LANE_RESULTS)/3_place.def IMAGE=$(LANE_PLACED_PICTURE) RESOLUTION=2.2 \
 	$(OPENROAD) -exit flow/common/picture.tcl > $(LANE_BUILD)/picture.log 2>&1
 
 # Picture of the routed lane. The drawing's antialiased edges give thousands
@@ -169,8 +172,8 @@ lane-routed-picture: lane-final
 	DEF=$(LANE_RESULTS)/6_final.def IMAGE=$(LANE_REPORTS)/warp_lane_routed_full.png RESOLUTION=1.4 \
 	$(OPENROAD) -exit flow/common/picture.tcl > $(LANE_BUILD)/routed_picture.log 2>&1 \
 	  || { tail -20 $(LANE_BUILD)/routed_picture.log; exit 1; }
-	pngquant 16 --force --output runs/warp_lane_routed.png $(LANE_REPORTS)/warp_lane_routed_full.png
-	ls -l runs/warp_lane_routed.png
+	pngquant 16 --force --output $(LANE_ROUTED_PICTURE) $(LANE_REPORTS)/warp_lane_routed_full.png
+	ls -l $(LANE_ROUTED_PICTURE)
 
 # Floorplan and scan targets of the lane: utilization, banks, keep-outs, pins and chains.
 lane-check: lane-place

@@ -278,19 +278,22 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 
 # The drawing's antialiased edges give thousands of colours; sixteen keep the
 # picture under 100 kB.
+TOP_PLACED_PICTURE ?= runs/warp_top_placed.png
+TOP_ROUTED_PICTURE ?= runs/warp_top_routed.png
+
 top-picture: $(TOP_RESULTS)/3_place.def
 	LEFS="$(TOP_LEFS)" DEF=$< IMAGE=$(TOP_REPORTS)/warp_top_placed_full.png \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/warp_top/picture.tcl > $(TOP_REPORTS)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_REPORTS)/picture.log; exit 1; }
-	pngquant 16 --force --output runs/warp_top_placed.png $(TOP_REPORTS)/warp_top_placed_full.png
-	ls -l runs/warp_top_placed.png
+	pngquant 16 --force --output $(TOP_PLACED_PICTURE) $(TOP_REPORTS)/warp_top_placed_full.png
+	ls -l $(TOP_PLACED_PICTURE)
 
 top-routed-picture: $(TOP_RESULTS)/6_final.def
 	LEFS="$(TOP_LEFS)" DEF=$< IMAGE=$(TOP_REPORTS)/warp_top_routed_full.png \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/warp_top/picture.tcl > $(TOP_REPORTS)/routed_picture.log 2>&1 \
 	  || { tail -20 $(TOP_REPORTS)/routed_picture.log; exit 1; }
-	pngquant 16 --force --output runs/warp_top_routed.png $(TOP_REPORTS)/warp_top_routed_full.png
-	ls -l runs/warp_top_routed.png
+	pngquant 16 --force --output $(TOP_ROUTED_PICTURE) $(TOP_REPORTS)/warp_top_routed_full.png
+	ls -l $(TOP_ROUTED_PICTURE)
 
 # SIGN-OFF
 
