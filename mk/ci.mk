@@ -67,12 +67,16 @@ ci-lock:
 ci-bench:
 	$(MAKE) --no-print-directory -j 2 -f $(CI_MAKEFILE) ci-bench-checks ci-mutants
 
-# Release 1.2's top, then ECO 1's patched copy of the RTL and bench, each
+# Release 1.2's top, then ECO 1's patched copy of the RTL and bench, then
+# both levels of the 148.5 MHz grade on that copy at the grade's period, each
 # judged by its own configuration.
 ci-bench-checks:
 	signoff run signoff/warp_top.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/top-bench
 	$(MAKE) --no-print-directory eco1-src
 	signoff run signoff/warp_top_eco1.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/top-eco1-bench
+	$(MAKE) --no-print-directory grade-sources
+	signoff run signoff/warp_top_148mhz.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/top-148mhz-bench
+	signoff run signoff/warp_lane_148mhz.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/lane-148mhz-bench
 
 ci-mutants:
 	signoff run signoff/warp_top.toml -j $(CI_MUTANT_CORES) --only lock,mutants --out $(CI_DIR)/top-mutants

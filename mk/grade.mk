@@ -49,7 +49,9 @@ GRADE_LANE_SETTINGS = LANE_BUILD=$(GRADE_LANE_BUILD) \
 	LANE_CONFIG=flow/warp_lane_148mhz/config.mk \
 	LANE_SETTINGS='flow/warp_lane/config.mk flow/warp_lane_148mhz/config.mk' \
 	LANE_RTL='$(patsubst rtl/%,$(GRADE_SOURCE)/rtl/%,$(LANE_RTL))' \
-	LANE_SDC=$(GRADE_CONSTRAINTS)/warp_lane_func.sdc
+	LANE_SDC=$(GRADE_CONSTRAINTS)/warp_lane_func.sdc \
+	LANE_PLACED_PICTURE=runs/warp_lane_148mhz_placed.png \
+	LANE_ROUTED_PICTURE=runs/warp_lane_148mhz_routed.png
 
 GRADE_TOP_SETTINGS = TOP_BUILD=$(GRADE_TOP_BUILD) \
 	TOP_CONFIG=flow/warp_top_148mhz/config.mk \
@@ -59,7 +61,9 @@ GRADE_TOP_SETTINGS = TOP_BUILD=$(GRADE_TOP_BUILD) \
 	TOP_SHIFT_SDC=$(GRADE_CONSTRAINTS)/warp_top_shift.sdc \
 	LANE_WORK=$(GRADE_LANE_BUILD) \
 	LANE_VIEW_SDC=$(GRADE_CONSTRAINTS)/warp_lane_func.sdc \
-	LANE_VIEW_CONFIG=flow/warp_lane_148mhz/config.mk
+	LANE_VIEW_CONFIG=flow/warp_lane_148mhz/config.mk \
+	TOP_PLACED_PICTURE=runs/warp_top_148mhz_placed.png \
+	TOP_ROUTED_PICTURE=runs/warp_top_148mhz_routed.png
 
 GRADE_LANE_TARGETS := synth floorplan place cts grt route final timing routed-picture check
 GRADE_TOP_TARGETS := synth floorplan place cts grt route final timing picture routed-picture lane-views

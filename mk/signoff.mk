@@ -1,12 +1,15 @@
 # SIGN-OFF OF EVERY LEVEL
 
 # Each level is rebuilt to GDS from the committed files, the lane first, then
-# the top and the ECO on it, then the command runs on each level, then the
-# project's own scripts on release 1.2's top and on the ECO'd top. Every step
-# runs even when an earlier one fails, and the target fails if any did.
+# the top and the ECO on it, and the rebuilt released layouts are held to
+# their record, which stops the run on a difference. Then the command runs on
+# each level, the grade's after the released ones, then the project's own
+# scripts on release 1.2's top, on the ECO'd top and on both grade levels.
+# Every step after the record's check runs even when an earlier one fails, and
+# the target fails if any did.
 SIGNOFF_OWN := scan-shift-lane scan-shift-top sim-four-state flat-timing crosstalk-bound bus-plan noise-bound latency-netlist lane-check \
 	top-check-own top-correlation equiv-lane-full equiv-top-mac views-check antenna-strict density fill
-SIGNOFF_RUNS := signoff-lane signoff-top signoff-top-eco1
+SIGNOFF_RUNS := signoff-lane signoff-top signoff-top-eco1 signoff-lane-148mhz signoff-top-148mhz
 
 # The decks and the fill of both tops take longer than every other own check
 # together, so once the sign-off runs are over they run beside the others in
@@ -21,9 +24,11 @@ SIGNOFF_STREAM_fill-eco1 := fill-top-eco1
 SIGNOFF_BESIDE := $(foreach stream,$(SIGNOFF_STREAMS),$(SIGNOFF_STREAM_$(stream)))
 SIGNOFF_FOLLOW = $(filter-out $(SIGNOFF_BESIDE),$(SIGNOFF_OWN) $(SIGNOFF_OWN_ECO1))
 
-.PHONY: signoff signoff-lane signoff-top signoff-top-eco1 signoff-own
+.PHONY: signoff signoff-lane signoff-top signoff-top-eco1 signoff-lane-148mhz signoff-top-148mhz signoff-own
 
 signoff:
+	@$(MAKE) --no-print-directory released-layouts \
+	  || { echo "SIGNOFF STOPPED: a released layout no longer rebuilds to its recorded DEF"; exit 1; }
 	@failed=""; \
 	for step in $(SIGNOFF_RUNS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -53,6 +58,14 @@ signoff-top: top-final
 # The ECO's sign-off also reads the patched RTL's synthesis.
 signoff-top-eco1: eco1-final eco1-synth
 	signoff run signoff/warp_top_eco1.toml --out build/signoff_top_eco1
+
+# The grade's levels, each from its own build folder. The top's run reads the
+# grade lane's report, so the lane goes first.
+signoff-lane-148mhz: grade-lane-final
+	signoff run signoff/warp_lane_148mhz.toml --out $(GRADE_BUILD)/signoff_lane
+
+signoff-top-148mhz: grade-top-final
+	signoff run signoff/warp_top_148mhz.toml --out $(GRADE_BUILD)/signoff_top
 
 signoff-own:
 	@failed=""; \
