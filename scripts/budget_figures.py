@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import json
 import math
 import os
 import re
@@ -337,6 +338,7 @@ def main():
     parser.add_argument("--liberty", required=True, help="the lane's slow timing view")
     parser.add_argument("--lef", action="append", help="cell LEFs for pin directions (default: the kit's cells and SRAMs)")
     parser.add_argument("--run", default="", help="run name to print with the figures")
+    parser.add_argument("--write", help="also write the rounded figures as JSON, for lane_budgets.py --figures")
     arguments = parser.parse_args()
 
     masters = {}
@@ -416,6 +418,11 @@ def main():
                if value != current[figure][bus]]
     for figure, values in derived.items():
         print(f"{figure} = {{{', '.join(f'{chr(34)}{bus}{chr(34)}: {value:.0f}' for bus, value in values.items())}}}")
+    if arguments.write:
+        with open(arguments.write, "w") as handle:
+            json.dump({figure: {bus: int(value) for bus, value in values.items()} for figure, values in derived.items()},
+                      handle, indent=1)
+            handle.write("\n")
     print(f"BUDGET FIGURES: {len(changed)} of 12 differ from the derivation's: {', '.join(changed) or 'none'}")
 
 

@@ -1282,6 +1282,16 @@ if {$step eq "report"} {
     read_data $path "a timing run's measures under the crosstalk bound"
   }
   read_data $::env(DERIVED) "the budgets derived from the plan"
+
+  # The setup spare that the top must keep under the bound on every lane
+  # port. Without it only an exceeded budget fails.
+  set least_spare 0.0
+  if {[info exists ::env(LEAST_SPARE)] && $::env(LEAST_SPARE) ne ""} {
+    if {![string is double -strict $::env(LEAST_SPARE)] || $::env(LEAST_SPARE) < 0} {
+      fail "LEAST_SPARE is '$::env(LEAST_SPARE)', not a spare in ns"
+    }
+    set least_spare $::env(LEAST_SPARE)
+  }
   set runs {}
   foreach mode $modes {
     foreach {corner delay} $sides {
@@ -1400,12 +1410,14 @@ if {$step eq "report"} {
   }
   puts $report ""
   puts $report "derived by scripts/lane_budgets.py; the lane's constraints of this build differ on: [expr {[llength $differ] ? [join $differ {, }] : {none}}]"
+  # The ceiling, a third of the period, bounds each derived sum before it is
+  # rounded up to the budget.
   set ceiling [need_key derived ceiling]
   set over {}
   foreach bus {fill command weights} {
-    set budget [dict get [need_key derived func,$bus] budget]
-    if {$budget > $ceiling + 1e-6} {
-      lappend over "$bus [format %.1f $budget]"
+    set total [dict get [need_key derived func,$bus] total]
+    if {$total > $ceiling + 1e-6} {
+      lappend over "$bus [format %.3f $total]"
     }
   }
   puts $report "derived budgets over the ceiling of $ceiling ns: [expr {[llength $over] ? [join $over {, }] : {none}}]"
@@ -1546,6 +1558,7 @@ if {$step eq "report"} {
   puts $report [format "%-6s %-12s %-8s %8s %8s %8s %8s %8s  %-18s %8s %8s %8s %8s %8s  %s" mode bus lane \
     setup x2 budget spare "x2 spare" port hold x0 budget spare "x0 spare" port]
   set short {}
+  set thin {}
   foreach mode $modes {
     foreach {bus patterns} $buses {
       foreach lane $lanes {
@@ -1570,6 +1583,8 @@ if {$step eq "report"} {
           }
           if {$bound_spare < 0} {
             lappend short "$mode $check $bus on $lane under the bound ([format %+.3f $bound_spare])"
+          } elseif {$corner eq "slow" && $bound_spare < $least_spare} {
+            lappend thin "$mode $bus on $lane ([format %+.3f $bound_spare])"
           }
         }
         if {$timed_here} {
@@ -1580,6 +1595,9 @@ if {$step eq "report"} {
   }
   puts $report ""
   puts $report "budgets exceeded: [expr {[llength $short] ? [join $short {, }] : {none}}]"
+  if {$least_spare > 0} {
+    puts $report "spare under the bound below $least_spare ns: [expr {[llength $thin] ? [join $thin {, }] : {none}}]"
+  }
   puts $report ""
 
   # lane side
@@ -1613,6 +1631,9 @@ if {$step eq "report"} {
   }
   if {[llength $short]} {
     lappend reasons "lane budgets exceeded by the top, nominally or under the crosstalk bound: [llength $short]"
+  }
+  if {[llength $thin]} {
+    lappend reasons "lane ports with less than $least_spare ns of setup spare under the crosstalk bound: [join $thin {, }]"
   }
   if {[llength $reasons]} {
     fail "[join $reasons {; }], see [file normalize $::env(REPORT)]"

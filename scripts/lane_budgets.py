@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import math
 import re
 import sys
@@ -38,8 +39,6 @@ LANE_PIN = {"fill": 228, "command": 162, "weights": 55}        # fF
 
 # TIMING
 
-PERIOD = 7.2727
-SHIFT_PERIOD = 40.0
 SETUP_UNCERTAINTY = 0.22
 SKEW = 0.3              # ns between the levels' clocks
 CLOCK_SLEW = 0.15       # ns at a source register's clock pin
@@ -51,7 +50,6 @@ CLOCK_SLEW = 0.15       # ns at a source register's clock pin
 SOURCE_FLOP = "sg13g2_sdfrbp_2"
 
 SHIFT_BUDGET = 8.0      # ns, the engine's ports in shift mode
-CEILING = 2.4           # ns, a third of the period
 OVER_CEILING = 3        # exit status when a derived budget is over the ceiling
 
 # Budgets that the bus plan does not derive: the largest delay that the
@@ -99,8 +97,48 @@ def round_up(value):
     return math.ceil(round(value * 10, 6)) / 10
 
 
+# A third of the functional period. It bounds each bus's derived sum, before
+# the sum is rounded up to its budget: at 6.734 ns the command's 2.223 ns is
+# within 2.245 ns, and only its rounded budget of 2.3 ns is above.
+def ceiling_of(period):
+    return round(period / 3, 3)
+
+
 def matches(name, patterns):
     return any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) for pattern in patterns)
+
+
+# CLOCK PERIODS
+
+def clock_period(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"{path} could not be read: {error}")
+    periods = re.findall(r"^create_clock -name clk -period (\S+) \[get_ports clk\]\s*$", text, re.M)
+    if len(periods) != 1:
+        fail(f"{path} gives {len(periods)} clk periods, not one")
+    try:
+        return float(periods[0])
+    except ValueError:
+        fail(f"{path}: clk period '{periods[0]}' is no number")
+
+
+# Layout figures measured by scripts/budget_figures.py, in place of the ones above.
+def use_figures(path):
+    try:
+        with open(path) as handle:
+            figures = json.load(handle)
+    except (OSError, ValueError) as error:
+        fail(f"the layout figures {path} could not be read: {error}")
+    for name, table in (("SOURCE_NET", SOURCE_NET), ("RISE", RISE), ("DROP", DROP), ("LANE_PIN", LANE_PIN)):
+        values = figures.get(name) if isinstance(figures, dict) else None
+        if not isinstance(values, dict) or sorted(values) != sorted(table):
+            fail(f"{path}: {name} does not give {', '.join(sorted(table))}")
+        for bus, value in values.items():
+            if isinstance(value, bool) or not isinstance(value, (int, float)) or value < 0:
+                fail(f"{path}: {name} of {bus} is '{value}'")
+        table.update(values)
 
 
 # LAYOUT
@@ -232,7 +270,7 @@ def path(bus, reach, site, pitch, cells, ohms_per_um, cap_per_um):
 
 # DERIVATION
 
-def derive(lane_lef=LANE_LEF, top_def=TOP_DEF):
+def derive(lane_lef=LANE_LEF, top_def=TOP_DEF, periods=None):
     plan = repeater_plan.plan()
     choice = plan["choice"]
     row = choice["row"]
@@ -273,15 +311,15 @@ def derive(lane_lef=LANE_LEF, top_def=TOP_DEF):
     for bus in ("fill", "command", "weights", "reset", "result"):
         rows.append({"bus": bus, "mode": "shift", "direction": DIRECTION.get(bus, "input"), "tester": SHIFT_BUDGET,
                      "total": SHIFT_BUDGET, "budget": SHIFT_BUDGET})
+    periods = periods or {"func": clock_period(FUNC_SDC), "shift": clock_period(SHIFT_SDC)}
     return {"plan": plan, "site": site, "pitch": row["pitch"], "spacing": choice["spacing"], "routed": routed,
             "nominal": row[choice["spacing"]]["nominal"], "bound": row[choice["spacing"]]["bound"],
-            "rows": rows, "pins": sorted(pins)}
+            "rows": rows, "pins": sorted(pins), "periods": periods, "ceiling": ceiling_of(periods["func"])}
 
 
 # What the budget leaves the lane of its clock period.
-def left(row):
-    period = PERIOD if row["mode"] == "func" else SHIFT_PERIOD
-    return period - SETUP_UNCERTAINTY - row["budget"]
+def left(result, row):
+    return result["periods"][row["mode"]] - SETUP_UNCERTAINTY - row["budget"]
 
 
 def print_derivation(result):
@@ -301,14 +339,14 @@ def print_derivation(result):
             print(f"{row['bus']:<9} {row['mode']:<5} {reach['pin']:<24} {reach['source']:8.1f} {reach['across']:6.0f} "
                   f"{'+'.join(str(length) for length in row['stages']):<11} {len(reach['taps']):4d} "
                   f"{row['clock_to_output']:6.3f} {row['wire']:6.3f} {row['skew']:5.2f} {row['crosstalk']:6.3f} "
-                  f"{row['total']:6.3f} {row['budget']:6.1f} {left(row):6.2f} {row['slew'][0]:4.2f} {row['slew'][1]:4.2f}")
+                  f"{row['total']:6.3f} {row['budget']:6.1f} {left(result, row):6.2f} {row['slew'][0]:4.2f} {row['slew'][1]:4.2f}")
         elif "measured" in row:
             print(f"{row['bus']:<9} {row['mode']:<5} {'top bounded, bus-plan-7':<24} {'':>8} {'':>6} {'':<11} {'':>4} "
                   f"{'':>6} {row['measured']:6.3f} {MEASURED_MARGIN:5.2f} {'':>6} {row['total']:6.3f} {row['budget']:6.1f} "
-                  f"{left(row):6.2f}")
+                  f"{left(result, row):6.2f}")
         else:
             print(f"{row['bus']:<9} {row['mode']:<5} {'engine port in shift':<24} {'':>8} {'':>6} {'':<11} {'':>4} "
-                  f"{'':>6} {'':>6} {'':>5} {'':>6} {row['total']:6.3f} {row['budget']:6.1f} {left(row):6.2f}")
+                  f"{'':>6} {'':>6} {'':>5} {'':>6} {row['total']:6.3f} {row['budget']:6.1f} {left(result, row):6.2f}")
     print()
     print("across: um from the source register, or the fill station midway from the west edge, to the farthest pin along")
     print("the run. stages: the climb to the run's row, the run and the drop to the pin in equal steps, as the flow")
@@ -327,9 +365,9 @@ def print_derivation(result):
             print(f"note: the {row['bus']} reaches its farthest pin with {row['slew'][0]:.2f} ns of slew, over the lane's "
                   f"limit of {repeater_plan.LANE_SLEW_LIMIT} ns, which sign-off holds the top to")
     over = [row for row in result["rows"] if row["bus"] in ("fill", "command", "weights") and row["mode"] == "func"
-            and row["budget"] > CEILING]
+            and row["total"] > result["ceiling"]]
     for row in over:
-        print(f"OVER CEILING {row['bus']}: {row['budget']:.1f} ns against {CEILING} ns")
+        print(f"OVER CEILING {row['bus']}: derived {row['total']:.3f} ns against {result['ceiling']:.3f} ns")
     return not over
 
 
@@ -427,12 +465,33 @@ def write_tcl(result, path):
                 figures.update({"tester": row["tester"]})
             pairs = " ".join(f"{key} {{{value}}}" for key, value in figures.items())
             handle.write(f"set ::derived({row['mode']},{row['bus']}) [dict create {pairs}]\n")
-        handle.write(f"set ::derived(ceiling) {CEILING}\n")
+        handle.write(f"set ::derived(ceiling) {result['ceiling']}\n")
         handle.write(f"set ::derived(repeater) [dict create cell {{{result['site'].name}}} pitch {result['pitch']} "
                      f"spacing {result['spacing']} ns_per_mm {result['nominal']['ns_per_mm']:.3f} "
                      f"bound_ns_per_mm {result['bound']['ns_per_mm']:.3f} "
                      f"routed_ns_per_mm {result['routed']['nominal']['ns_per_mm']:.3f} "
                      f"routed_bound_ns_per_mm {result['routed']['bound']['ns_per_mm']:.3f}]\n")
+
+
+# Each planned bus against the functional period: the way to its farthest
+# pin, the delay per mm of that way's stages, and what the launch and wire,
+# the whole sum and the budget take of the period.
+def print_shares(result):
+    period = result["periods"]["func"]
+    print()
+    print(f"Shares of the {period:g} ns period, func mode, setup at slow. A third of the period is {period / 3:.3f} ns, "
+          f"and the ceiling {result['ceiling']} ns.")
+    print(f"{'bus':<9} {'farthest pin':<24} {'way mm':>6} {'ns/mm':>6} {'clk-Q+wire':>10} {'share':>6} "
+          f"{'sum':>6} {'share':>6} {'budget':>6} {'share':>6}  ceiling")
+    for row in result["rows"]:
+        if "reach" not in row:
+            continue
+        way = (RISE[row["bus"]] + row["reach"]["across"] + DROP[row["bus"]]) / 1000
+        launched = row["clock_to_output"] + row["wire"]
+        verdict = "within" if row["total"] <= result["ceiling"] + 1e-9 else "over"
+        print(f"{row['bus']:<9} {row['reach']['pin']:<24} {way:6.3f} {row['wire'] / way:6.3f} {launched:10.3f} "
+              f"{100 * launched / period:5.1f}% {row['total']:6.3f} {100 * row['total'] / period:5.1f}% "
+              f"{row['budget']:6.1f} {100 * row['budget'] / period:5.1f}%  {verdict}")
 
 
 def main():
@@ -444,9 +503,22 @@ def main():
     parser.add_argument("--shift-sdc", default=SHIFT_SDC)
     parser.add_argument("--toml", default=LANE_TOML)
     parser.add_argument("--tcl", help="also write the derivation as Tcl to this file")
+    parser.add_argument("--period", type=float, help="clk period in func mode, ns (default: from --func-sdc)")
+    parser.add_argument("--figures", help="layout figures as budget_figures.py --write gives them")
+    parser.add_argument("--shares", action="store_true", help="also print each bus's share of the period")
     arguments = parser.parse_args()
-    result = derive(arguments.lane_lef, arguments.top_def)
+    if arguments.figures:
+        use_figures(arguments.figures)
+    periods = {"func": clock_period(arguments.func_sdc) if arguments.period is None else arguments.period,
+               "shift": clock_period(arguments.shift_sdc)}
+    if periods["func"] <= 0:
+        fail(f"a clk period of {periods['func']} ns")
+    result = derive(arguments.lane_lef, arguments.top_def, periods)
+    if arguments.figures:
+        print(f"Layout figures: {arguments.figures}")
     within = print_derivation(result)
+    if arguments.shares:
+        print_shares(result)
     if arguments.tcl:
         write_tcl(result, arguments.tcl)
     if arguments.check:
