@@ -6,7 +6,8 @@
 # has a nominal run, which finds the clock network and the nominal slacks,
 # then the SPEF rewrite and the bounded run. The variables of the levels and
 # of flat-timing come from signoff_own.mk, which is read after this file, so
-# every variable here that uses them is expanded late. XTALK_DAMAGE =
+# every variable here that uses them is expanded late. The constraints are
+# those of OWN_CONSTRAINTS. XTALK_DAMAGE =
 # no-coupling takes every coupling entry out of the copies of the SPEFs, and
 # clock-nets leaves only the clock ports in the clock network that the
 # rewrite reads, so that the clock nets are scaled as data nets. Either run
@@ -27,7 +28,7 @@ xtalk_copy = if [ -f "$(1)" ]; then cp -p $(1) $(2); else echo "CROSSTALK BOUND 
 
 # $(1) mode, $(2) corner, $(3) step, $(4) top SPEF, $(5) lane SPEF
 xtalk_timer = STEP=$(3) MODE=$(1) CORNER=$(2) CHECK=$(XTALK_CHECK_$(2)) FACTOR=$(XTALK_FACTOR_$(2)) \
-	LEFS="$(FLAT_LEFS)" LIBS="$(call flat_libs,$(2))" SDC=constraints/warp_top_$(1).sdc \
+	LEFS="$(FLAT_LEFS)" LIBS="$(call flat_libs,$(2))" SDC=$(OWN_CONSTRAINTS)/warp_top_$(1).sdc \
 	TOP_NETLIST=$(XTALK_INPUTS)/warp_top.v LANE_NETLIST=$(XTALK_INPUTS)/warp_lane.v TOP_SPEF=$(4) LANE_SPEF=$(5) \
 	OUT_PREFIX=$(XTALK_DIR)/$(1)_$(2)_$(3) NOMINAL_PREFIX=$(XTALK_DIR)/$(1)_$(2)_nominal \
 	NOMINAL_TOP_SPEF=$(XTALK_INPUTS)/warp_top_$(2).spef NOMINAL_LANE_SPEF=$(XTALK_INPUTS)/warp_lane_$(2).spef \
@@ -78,7 +79,7 @@ else ifneq ($(filter-out clock-nets,$(XTALK_DAMAGE)),)
 endif
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(XTALK_CORNERS),$(call xtalk_run,$(mode),$(corner))))
 	@{ echo "top:  $(OWN_TOP_FROM)"; echo "lane: $(OWN_LANE_FROM)"; \
-	   sha256sum $(foreach mode,$(FLAT_MODES),constraints/warp_top_$(mode).sdc) | awk '{print "  " substr($$1, 1, 12), $$2}'; \
+	   sha256sum $(foreach mode,$(FLAT_MODES),$(OWN_CONSTRAINTS)/warp_top_$(mode).sdc) | awk '{print "  " substr($$1, 1, 12), $$2}'; \
 	   cd $(XTALK_INPUTS) && sha256sum * | awk '{print "  " substr($$1, 1, 12), $$2}'; cd $(CURDIR); \
 	   echo ""; \
 	   grep -h "^CLOCK NETWORK" $(XTALK_DIR)/*_nominal.log | sort -u; \

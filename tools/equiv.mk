@@ -18,7 +18,7 @@ EQUIV_WALL_S ?= 900
 LANE_BUILD ?= build/flow_lane
 EQUIV_LANE_STAGE ?= 3_place
 EQUIV_LANE_DATABASE ?= $(LANE_BUILD)/results/ihp-sg13g2/warp_lane/base/$(EQUIV_LANE_STAGE).odb
-EQUIV_LANE_DESIGN := designs/warp_lane.json
+EQUIV_LANE_DESIGN ?= designs/warp_lane.json
 EQUIV_LANE_DIR ?= build/ci/equiv_lane
 EQUIV_LANE_FAULT_DIR ?= build/ci/equiv_lane_fault
 EQUIV_LANE_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -234,6 +234,8 @@ equiv-lane-full-fault:
 # top again with its stages written, as hints; that netlist must equal the
 # flow's. Both clocks are listed, so the control rule is off. The final
 # netlist's spare cells and scan outputs are taken off as in the lane's proof.
+# The synthesis again takes the constraints, the effort, the goal and the
+# kit's stand-in of the build that made EQUIV_MAC_SYNTH.
 EQUIV_MAC_DIR ?= build/equiv/top_mac
 EQUIV_MAC_FAULT_DIR ?= build/equiv/top_mac_fault
 EQUIV_MAC_NETLIST ?= build/views/warp_top/warp_top.v
@@ -242,6 +244,10 @@ EQUIV_MAC_LANE_LIBERTY ?= build/flow_top/lane_views/warp_lane_slow.lib
 EQUIV_MAC_STAGES ?= build/equiv/top_stages
 EQUIV_MAC_WALL_S ?= 1800
 EQUIV_MAC_RTL ?= $(TOP_RTL)
+EQUIV_MAC_SDC ?= $(TOP_SDC)
+EQUIV_MAC_EFFORT ?= high
+EQUIV_MAC_GOAL ?= area
+EQUIV_MAC_SYNTH_KIT ?= $(TOP_BUILD)/synth_kit
 EQUIV_MAC_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) \
@@ -255,10 +261,10 @@ $(EQUIV_MAC_STAGES)/warp_top.v: $(EQUIV_MAC_SYNTH) tools/synth.tcl
 	mkdir -p $(@D)/stages
 	sed 's/^synthesize -effort $$effort -goal $$goal$$/& -stages $$::env(SYNTH_STAGES)/' tools/synth.tcl > $(@D)/synth.tcl
 	grep -q -- '-stages' $(@D)/synth.tcl
-	SYNTH_TOP=warp_top SYNTH_RTL="$(EQUIV_MAC_RTL)" SYNTH_SDC=$(TOP_SDC) \
-	SYNTH_MACROS="$(TOP_SRAMS) warp_lane" SYNTH_EFFORT=high SYNTH_GOAL=area \
+	SYNTH_TOP=warp_top SYNTH_RTL="$(EQUIV_MAC_RTL)" SYNTH_SDC=$(EQUIV_MAC_SDC) \
+	SYNTH_MACROS="$(TOP_SRAMS) warp_lane" SYNTH_EFFORT=$(EQUIV_MAC_EFFORT) SYNTH_GOAL=$(EQUIV_MAC_GOAL) \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D) SYNTH_STAGES=$(abspath $(@D))/stages \
-	PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(abspath $(TOP_BUILD))/synth_kit NUM_CORES=$(NUM_CORES) \
+	PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(abspath $(EQUIV_MAC_SYNTH_KIT)) NUM_CORES=$(NUM_CORES) \
 	  $(GATESYN) $(@D)/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	cmp -s $@ $(EQUIV_MAC_SYNTH) || { echo "EQUIV FAIL warp_top: synthesis with stages gave another netlist than the flow's"; exit 1; }
 

@@ -316,6 +316,7 @@ top-quick: $(TOP_RESULTS)/6_final.def
 CORRELATION_SIGNOFF ?= build/signoff_top
 CORRELATION_RESULTS ?= $(TOP_RESULTS)
 CORRELATION_DIR ?= $(TOP_BUILD)/correlation
+CORRELATION_CONSTRAINTS ?= constraints
 
 .PHONY: top-correlation
 
@@ -329,7 +330,7 @@ top-correlation: $(CORRELATION_RESULTS)/6_final.def
 	  $(PYTHON) scripts/timing_correlation.py select $(CORRELATION_SIGNOFF) $$mode $(CORRELATION_DIR)/endpoints_$$mode.txt || exit 1; \
 	  for parasitics in extracted placement; do \
 	    DATABASE=$(CORRELATION_RESULTS)/6_final.odb PARASITICS=$$parasitics SPEF=$(CORRELATION_DIR)/extracted \
-	    SDC=constraints/warp_top_$$mode.sdc ENDPOINTS=$(CORRELATION_DIR)/endpoints_$$mode.txt \
+	    SDC=$(CORRELATION_CONSTRAINTS)/warp_top_$$mode.sdc ENDPOINTS=$(CORRELATION_DIR)/endpoints_$$mode.txt \
 	    REPORT=$(CORRELATION_DIR)/$${parasitics}_$$mode.tsv \
 	    SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	      $(LAYPNR) -threads $(NUM_CORES) -exit flow/warp_top/endpoint_timing.tcl > $(CORRELATION_DIR)/$${parasitics}_$$mode.log 2>&1 \

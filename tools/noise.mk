@@ -3,8 +3,9 @@
 # laypnr times the flat design for each net's least transition; the bound and
 # the margins are Python with ngspice. The margins table is generated and
 # committed; noise-margins writes it again from the kit's models. Inputs are
-# the levels of signoff_own.mk. NOISE_DAMAGE = reset-coupling raises one
-# reset net's coupling in a copy of the top's parasitics, which must fail.
+# the levels and constraints of signoff_own.mk. NOISE_DAMAGE = reset-coupling
+# raises one reset net's coupling in a copy of the top's parasitics, which
+# must fail.
 .PHONY: noise-margins noise-bound
 NOISE_DIR = $(OWN_DIR)/noise
 NOISE_DAMAGE ?=
@@ -23,7 +24,7 @@ noise-margins: $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST)
 
 # $(1) corner
 define noise_transitions
-	MODE=func CORNER=$(1) LEFS="$(FLAT_LEFS)" LIBS="$(call flat_libs,$(1))" SDC=constraints/warp_top_func.sdc \
+	MODE=func CORNER=$(1) LEFS="$(FLAT_LEFS)" LIBS="$(call flat_libs,$(1))" SDC=$(OWN_CONSTRAINTS)/warp_top_func.sdc \
 	TOP_NETLIST=$(NOISE_DIR)/inputs/warp_top.v LANE_NETLIST=$(NOISE_DIR)/inputs/warp_lane.v \
 	TOP_SPEF=$(NOISE_DIR)/inputs/warp_top_$(1).spef LANE_SPEF=$(NOISE_DIR)/inputs/warp_lane_$(1).spef \
 	OUT=$(NOISE_DIR)/$(1).transitions \
@@ -46,6 +47,6 @@ noise-bound: $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST)
 	$(PYTHON) scripts/noise_bound.py \
 	  $(foreach level,top lane,$(foreach corner,$(NOISE_CORNERS),--$(level)-spef-$(corner) $(NOISE_DIR)/inputs/warp_$(level)_$(corner).spef)) \
 	  $(foreach corner,$(NOISE_CORNERS),--transitions-$(corner) $(NOISE_DIR)/$(corner).transitions --liberty-$(corner) $(call flat_libs,$(corner))) \
-	  --margins $(NOISE_MARGINS) --sdc constraints/warp_top_func.sdc --cells-spice $(NOISE_CELLS_SPICE) \
+	  --margins $(NOISE_MARGINS) --sdc $(OWN_CONSTRAINTS)/warp_top_func.sdc --cells-spice $(NOISE_CELLS_SPICE) \
 	  --spiceinit $(NOISE_SPICEINIT) --work $(NOISE_DIR)/bound --report $(NOISE_DIR)/noise_bound.rpt \
 	  $(if $(NOISE_DAMAGE),--damage $(NOISE_DAMAGE))

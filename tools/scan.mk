@@ -87,10 +87,15 @@ scan-shift-top:
 # Every register starts unknown, with no random or zero start, on the RTL in
 # FOUR_STATE_SOURCE. FOUR_STATE_DAMAGE = pix_valid runs it on a copy of that
 # RTL whose pix_valid register has lost its reset, which must fail.
+# FOUR_STATE_CLOCK_PERIOD, when set, runs a copy of the testbench with that
+# clk period in ns.
 FOUR_STATE_DIR := $(SCAN_DIR)/four_state
 FOUR_STATE_SOURCE ?= rtl
 FOUR_STATE_DAMAGE ?=
+FOUR_STATE_CLOCK_PERIOD ?=
 FOUR_STATE_RTL = $(if $(FOUR_STATE_DAMAGE),$(FOUR_STATE_DIR)/rtl,$(FOUR_STATE_SOURCE))
+FOUR_STATE_TESTBENCH = $(if $(FOUR_STATE_CLOCK_PERIOD),$(FOUR_STATE_DIR)/fourstate_tb.sv,tests/fourstate_tb.sv)
+four_state_half = $(shell awk 'BEGIN { period = "$(FOUR_STATE_CLOCK_PERIOD)"; if (period ~ /^[0-9]+(\.[0-9]+)?$$/ && period > 0) printf "%.5f", period / 2 }')
 
 sim-four-state:
 	rm -rf $(FOUR_STATE_DIR)
@@ -105,8 +110,15 @@ ifeq ($(FOUR_STATE_DAMAGE),pix_valid)
 else ifneq ($(FOUR_STATE_DAMAGE),)
 	@echo "FOUR-STATE FAIL: unknown FOUR_STATE_DAMAGE '$(FOUR_STATE_DAMAGE)'"; exit 1
 endif
+ifneq ($(FOUR_STATE_CLOCK_PERIOD),)
+	test -n "$(four_state_half)" || { echo "FOUR-STATE FAIL: FOUR_STATE_CLOCK_PERIOD '$(FOUR_STATE_CLOCK_PERIOD)' is no period in ns"; exit 1; }
+	sed 's/^  localparam real CLK_HALF = [0-9.]*;$$/  localparam real CLK_HALF = $(four_state_half);/' tests/fourstate_tb.sv > $(FOUR_STATE_TESTBENCH)
+	test "$$(grep -c '^  localparam real CLK_HALF = $(four_state_half);$$' $(FOUR_STATE_TESTBENCH))" = 1 \
+	  || { echo "FOUR-STATE FAIL: the testbench's clk period was not found to set to '$(FOUR_STATE_CLOCK_PERIOD)'"; exit 1; }
+	@echo "clk period of the testbench: $(FOUR_STATE_CLOCK_PERIOD) ns"
+endif
 	start=$$(date +%s%N); \
-	$(POPPY) sim $(POPPY_FLAGS) --top fourstate_tb $(FOUR_STATE_RTL)/*.v tests/fourstate_tb.sv \
+	$(POPPY) sim $(POPPY_FLAGS) --top fourstate_tb $(FOUR_STATE_RTL)/*.v $(FOUR_STATE_TESTBENCH) \
 	  > $(FOUR_STATE_DIR)/simulation.log 2>&1; \
 	status=$$?; \
 	echo "simulation: $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(FOUR_STATE_DIR)/simulation.log; \

@@ -30,6 +30,11 @@ OWN_LANE_VIEWS ?= build/views/warp_lane
 OWN_CORNER_slow := slow_1p08V_125C
 OWN_CORNER_fast := fast_1p32V_m40C
 
+# The folder of both levels' constraints by mode (warp_top_func.sdc and so
+# on), and the clk period of its functional mode.
+OWN_CONSTRAINTS ?= constraints
+OWN_PERIOD = $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\) \[get_ports clk\]$$/\1/p' $(OWN_CONSTRAINTS)/warp_top_func.sdc 2>/dev/null)
+
 OWN_LANE_NETLIST := $(OWN_LANE_VIEWS)/warp_lane.v
 ifneq ($(wildcard $(OWN_LANE_SIGNOFF)/parasitics/$(OWN_CORNER_slow).spef),)
 OWN_LANE_FROM := netlist $(OWN_LANE_NETLIST), parasitics of sign-off run $(OWN_LANE_SIGNOFF)
@@ -68,12 +73,13 @@ OWN_TOP_DATABASE ?= $(call own_newest,$(wildcard $(addprefix $(OWN_TOP_RESULTS)/
 # flow that writes its results meanwhile can't mix two runs. FLAT_TOP =
 # placed times the newest placed top on wires estimated from its placement,
 # before the top is routed. FLAT_DAMAGE = lane-spef cuts the lanes' SPEF after
-# its first net, and period cuts the functional clock to 5 ns; either run must
-# fail.
+# its first net, and period cuts the functional clock from the period of
+# OWN_CONSTRAINTS to 5 ns; either run must fail.
 FLAT_DIR := $(OWN_DIR)/flat
 FLAT_INPUTS := $(FLAT_DIR)/inputs
 FLAT_TOP ?= routed
 FLAT_DAMAGE ?=
+FLAT_DAMAGE_PERIOD := 5.0
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_TIMING_CORNERS := slow typ fast
@@ -86,7 +92,7 @@ flat_libs = $(OWN_PLATFORM)/lib/sg13g2_stdcell_$(OWN_CORNER_$(1)).lib \
 	$(foreach sram,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lib/$(sram)_$(FLAT_SRAM_CORNER_$(1)).lib)
 FLAT_LEFS := $(OWN_PLATFORM)/lef/sg13g2_tech.lef $(OWN_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(foreach sram,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lef/$(sram).lef)
-flat_sdc = $(if $(filter period,$(FLAT_DAMAGE)),$(FLAT_DIR)/warp_top_$(1).sdc,constraints/warp_top_$(1).sdc)
+flat_sdc = $(if $(filter period,$(FLAT_DAMAGE)),$(FLAT_DIR)/warp_top_$(1).sdc,$(OWN_CONSTRAINTS)/warp_top_$(1).sdc)
 
 ifeq ($(FLAT_TOP),placed)
 FLAT_TOP_FROM := placed database $(OWN_TOP_DATABASE), wires estimated from the placement
@@ -136,10 +142,12 @@ ifeq ($(filter lane-spef,$(FLAT_DAMAGE)),lane-spef)
 	done
 endif
 ifeq ($(filter period,$(FLAT_DAMAGE)),period)
+	@awk 'BEGIN { exit !("$(OWN_PERIOD)" + 0 > $(FLAT_DAMAGE_PERIOD)) }' \
+	  || { echo "FLAT TIMING FAIL: the functional clk period '$(OWN_PERIOD)' of $(OWN_CONSTRAINTS) is not above $(FLAT_DAMAGE_PERIOD) ns to cut"; exit 1; }
 	for mode in $(FLAT_MODES); do \
-	  sed 's/-name clk -period 7.2727/-name clk -period 5.0/' constraints/warp_top_$$mode.sdc > $(FLAT_DIR)/warp_top_$$mode.sdc; \
+	  sed 's/-name clk -period $(OWN_PERIOD)/-name clk -period $(FLAT_DAMAGE_PERIOD)/' $(OWN_CONSTRAINTS)/warp_top_$$mode.sdc > $(FLAT_DIR)/warp_top_$$mode.sdc; \
 	done
-	! cmp -s constraints/warp_top_func.sdc $(FLAT_DIR)/warp_top_func.sdc \
+	! cmp -s $(OWN_CONSTRAINTS)/warp_top_func.sdc $(FLAT_DIR)/warp_top_func.sdc \
 	  || { echo "FLAT TIMING FAIL: the functional clock period was not found to cut"; exit 1; }
 endif
 	$(foreach corner,$(FLAT_TIMING_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_corner_mode,$(corner),$(mode))))
@@ -171,9 +179,13 @@ endif
 # nets' coupling counted twice at slow and not at all at fast, and the top
 # must keep every lane budget both ways. The run fails when that folder holds
 # no such parasitics, when its run timed other netlists or parasitics, or when
-# its own check of the rewritten parasitics or of the clocks failed. A
-# derived budget over the ceiling fails the run at its report, after the
-# measures.
+# its own check of the rewritten parasitics or of the clocks failed, or when
+# it timed other constraints. The ceiling is a third of the clk period of
+# OWN_CONSTRAINTS, and a derived budget over it fails the run at its report,
+# after the measures. BUS_PLAN_LANE_CONFIG is the lane's sign-off
+# configuration, whose port budgets must equal the derived ones.
+# BUS_PLAN_LEAST_SPARE is the setup spare in ns that the top must keep under
+# the bound on every lane port; at 0 only an exceeded budget fails.
 # BUS_PLAN_DAMAGE = lane takes u_lane2 out of the copy of the top's DEF, and
 # budgets takes 0.5 ns off the fill, command and weight budgets in the copy of
 # the lane's functional constraints; either run must fail.
@@ -183,6 +195,8 @@ BUS_PLAN_INPUTS := $(BUS_PLAN_DIR)/inputs
 BUS_PLAN_REPORT ?= $(BUS_PLAN_DIR)/bus_plan.rpt
 BUS_PLAN_DAMAGE ?=
 BUS_PLAN_LANE_LEF ?= build/flow_top/lane_views/warp_lane.lef
+BUS_PLAN_LANE_CONFIG ?= signoff/warp_lane.toml
+BUS_PLAN_LEAST_SPARE ?= 0
 # The lane's budgets as plain numbers, from its stand-alone constraints.
 BUS_PLAN_BUDGETS ?= build/views/warp_lane/warp_lane
 BUS_PLAN_BOUND ?= $(OWN_DIR)/crosstalk
@@ -207,7 +221,7 @@ bus_plan_spef = $(BUS_PLAN_INPUTS)/warp_$(1)_$(if $(filter bound,$(4)),$(2)_$(3)
 define bus_plan_timing
 	@echo "timing $(1) at $(2), $(3) parasitics"
 	@$(call bus_plan_step,timing,$(1)_$(2)_$(3),MODE=$(1) CORNER=$(2) PARASITICS=$(3) LEFS="$(FLAT_LEFS)" \
-	  LIBS="$(call flat_libs,$(2))" SDC=constraints/warp_top_$(1).sdc TOP_NETLIST=$(BUS_PLAN_INPUTS)/warp_top.v \
+	  LIBS="$(call flat_libs,$(2))" SDC=$(OWN_CONSTRAINTS)/warp_top_$(1).sdc TOP_NETLIST=$(BUS_PLAN_INPUTS)/warp_top.v \
 	  TOP_SPEF=$(call bus_plan_spef,top,$(1),$(2),$(3)) LANE_NETLIST=$(BUS_PLAN_INPUTS)/warp_lane.v \
 	  LANE_SPEF=$(call bus_plan_spef,lane,$(1),$(2),$(3)) TOP_DATA=$(BUS_PLAN_DIR)/top.data \
 	  LANE_BUDGETS=$(BUS_PLAN_INPUTS)/warp_lane_$(1).sdc OUT=$(BUS_PLAN_DIR)/$(1)_$(2)_$(3).data)
@@ -234,6 +248,13 @@ bus-plan: $(BUS_PLAN_BUDGETS)_func.sdc $(BUS_PLAN_BUDGETS)_shift.sdc $(OWN_LANE_
 	  cmp -s $(BUS_PLAN_BOUND)/inputs/$$file $(BUS_PLAN_INPUTS)/$$file \
 	    || { echo "BUS PLAN FAIL: the crosstalk bound run in $(BUS_PLAN_BOUND) timed another $$file"; exit 1; }; \
 	done
+	@for mode in $(FLAT_MODES); do \
+	  sdc=$(OWN_CONSTRAINTS)/warp_top_$$mode.sdc; \
+	  sum=$$(sha256sum $$sdc 2>/dev/null | cut -c1-12); \
+	  test -n "$$sum" || { echo "BUS PLAN FAIL: no file '$$sdc'"; exit 1; }; \
+	  grep -q "^  $$sum " $(BUS_PLAN_BOUND)/summary.txt 2>/dev/null \
+	    || { echo "BUS PLAN FAIL: the crosstalk bound run in $(BUS_PLAN_BOUND) did not time $$sdc"; exit 1; }; \
+	done
 	@for case in $(BUS_PLAN_CASES); do \
 	  log=$(BUS_PLAN_BOUND)/$${case}_bound.log; \
 	  named=$$(echo $$case | tr _ ' '); \
@@ -254,7 +275,9 @@ bus-plan: $(BUS_PLAN_BUDGETS)_func.sdc $(BUS_PLAN_BUDGETS)_shift.sdc $(OWN_LANE_
 	done
 	@echo "budgets from the plan"
 	@PLATFORM_DIR=$(OWN_PLATFORM) $(PYTHON) scripts/lane_budgets.py --lane-lef $(BUS_PLAN_LANE_LEF) \
-	  --top-def $(BUS_PLAN_INPUTS)/warp_top.def --check --tcl $(BUS_PLAN_DIR)/derived.tcl > $(BUS_PLAN_DIR)/derived.log 2>&1; \
+	  --top-def $(BUS_PLAN_INPUTS)/warp_top.def --check --tcl $(BUS_PLAN_DIR)/derived.tcl \
+	  --func-sdc $(OWN_CONSTRAINTS)/warp_lane_func.sdc --shift-sdc $(OWN_CONSTRAINTS)/warp_lane_shift.sdc \
+	  --toml $(BUS_PLAN_LANE_CONFIG) > $(BUS_PLAN_DIR)/derived.log 2>&1; \
 	status=$$?; \
 	grep -E "FAIL|OVER|^note|^  " $(BUS_PLAN_DIR)/derived.log; \
 	test $$status -eq 0 -o $$status -eq 3 || { tail -5 $(BUS_PLAN_DIR)/derived.log; exit 1; }
@@ -282,17 +305,17 @@ endif
 	@STEP=report TOP_DATA=$(BUS_PLAN_DIR)/top.data LANE_DATA=$(BUS_PLAN_DIR)/lane.data \
 	  TIMING_DATA="$(foreach case,$(BUS_PLAN_CASES),$(BUS_PLAN_DIR)/$(case)_nominal.data)" \
 	  BOUND_DATA="$(foreach case,$(BUS_PLAN_CASES),$(BUS_PLAN_DIR)/$(case)_bound.data)" \
-	  DERIVED=$(BUS_PLAN_DIR)/derived.tcl REPORT=$(BUS_PLAN_REPORT) \
+	  DERIVED=$(BUS_PLAN_DIR)/derived.tcl REPORT=$(BUS_PLAN_REPORT) LEAST_SPARE=$(BUS_PLAN_LEAST_SPARE) \
 	  $(LAYPNR) -threads $(OWN_THREADS) -exit scripts/bus_plan.tcl > $(BUS_PLAN_DIR)/report.log 2>&1; \
 	status=$$?; \
 	test ! -f $(BUS_PLAN_REPORT) || { echo ""; echo "INPUTS"; echo "top:  $(OWN_TOP_FROM)"; echo "lane: $(OWN_LANE_FROM)"; \
 	   echo "bound: crosstalk bound run in $(BUS_PLAN_BOUND)"; \
-	   sha256sum $(foreach mode,$(FLAT_MODES),constraints/warp_top_$(mode).sdc) | awk '{print "  " substr($$1, 1, 12), $$2}'; \
+	   sha256sum $(foreach mode,$(FLAT_MODES),$(OWN_CONSTRAINTS)/warp_top_$(mode).sdc) | awk '{print "  " substr($$1, 1, 12), $$2}'; \
 	   (cd $(BUS_PLAN_INPUTS) && sha256sum * | awk '{print "  " substr($$1, 1, 12), $$2}'); } >> $(BUS_PLAN_REPORT); \
 	test $$status -eq 0 || { grep -E "BUS PLAN FAIL|Error" $(BUS_PLAN_DIR)/report.log || tail -5 $(BUS_PLAN_DIR)/report.log; exit 1; }
 	@sed -n '/^LONG RUNS/,/^PATHS AT THE TOP/p' $(BUS_PLAN_REPORT) | head -n -1
 	@sed -n '/^SLACK/,/^worst paths/p' $(BUS_PLAN_REPORT) | head -n -1
-	@grep "^budgets exceeded" $(BUS_PLAN_REPORT)
+	@grep -E "^(budgets exceeded|spare under the bound)" $(BUS_PLAN_REPORT)
 	@tail -1 $(BUS_PLAN_DIR)/report.log
 
 # LATENCIES ON THE NETLISTS
@@ -301,9 +324,15 @@ endif
 # the top is routed, its newest placed database stands in, and the run says
 # so. LATENCY_DAMAGE = fill-station bypasses lane 2's fill station valid flop,
 # and pixel-stage one stage of the output pipeline's valid; either run must fail.
+# LATENCY_BENCH is the folder of the bench's AHB master and field-store model.
+# LATENCY_CLOCK_PERIOD, when set, runs a copy of the testbench with that clk
+# period in ns; the latencies are counted in cycles of it.
 LATENCY_DIR := $(OWN_DIR)/latency
 LATENCY_SEED ?= 1
 LATENCY_DAMAGE ?=
+LATENCY_BENCH ?= tb
+LATENCY_CLOCK_PERIOD ?=
+LATENCY_TESTBENCH = $(if $(LATENCY_CLOCK_PERIOD),$(LATENCY_DIR)/latency_tb.sv,tests/latency_tb.sv)
 LATENCY_BYPASS_fill-station := g_fill_station[2].u_fill_station.fill_valid$$_DFF_PP0_
 LATENCY_BYPASS_pixel-stage := u_output_fifo.pixel_stage[4]$$_DFF_PP0_
 LATENCY_SRAM_MODELS := $(OWN_KIT)/sg13g2_sram/verilog
@@ -333,12 +362,20 @@ endif
 ifneq ($(LATENCY_DAMAGE),)
 	test -n '$(LATENCY_BYPASS_$(LATENCY_DAMAGE))' || { echo "LATENCY FAIL: unknown LATENCY_DAMAGE '$(LATENCY_DAMAGE)'"; exit 1; }
 endif
+ifneq ($(LATENCY_CLOCK_PERIOD),)
+	echo '$(LATENCY_CLOCK_PERIOD)' | grep -Eq '^[0-9]+(\.[0-9]+)?$$' && awk 'BEGIN { exit !($(LATENCY_CLOCK_PERIOD) > 0) }' \
+	  || { echo "LATENCY FAIL: LATENCY_CLOCK_PERIOD '$(LATENCY_CLOCK_PERIOD)' is no period in ns"; exit 1; }
+	sed 's/^  real clk_period = [0-9.]*;$$/  real clk_period = $(LATENCY_CLOCK_PERIOD);/' tests/latency_tb.sv > $(LATENCY_TESTBENCH)
+	test "$$(grep -c '^  real clk_period = $(LATENCY_CLOCK_PERIOD);$$' $(LATENCY_TESTBENCH))" = 1 \
+	  || { echo "LATENCY FAIL: the testbench's clk period was not found to set to '$(LATENCY_CLOCK_PERIOD)'"; exit 1; }
+	@echo "clk period of the testbench: $(LATENCY_CLOCK_PERIOD) ns"
+endif
 	$(PYTHON) scripts/latency_netlist.py --top $(LATENCY_TOP_NETLIST) --lane $(OWN_LANE_NETLIST) --out $(LATENCY_DIR) \
 	  $(if $(LATENCY_DAMAGE),--bypass '$(LATENCY_BYPASS_$(LATENCY_DAMAGE))')
 	@start=$$(date +%s%N); \
 	$(POPPY) sim +define+FUNCTIONAL -nospecify --threads $(OWN_THREADS) --seed $(LATENCY_SEED) \
 	  $(addprefix -v ,$(LATENCY_CELL_MODELS)) +incdir+$(LATENCY_DIR) --top latency_tb \
-	  tb/ahb_master.sv tb/fs_model.sv tests/latency_tb.sv $(OWN_LANE_NETLIST) $(LATENCY_DIR)/warp_top.v \
+	  $(LATENCY_BENCH)/ahb_master.sv $(LATENCY_BENCH)/fs_model.sv $(LATENCY_TESTBENCH) $(OWN_LANE_NETLIST) $(LATENCY_DIR)/warp_top.v \
 	  > $(LATENCY_DIR)/simulation.log 2>&1; \
 	status=$$?; \
 	echo "simulation: $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(LATENCY_DIR)/simulation.log; \
@@ -349,20 +386,47 @@ endif
 # TOP FLOORPLAN AND SCAN TARGETS
 
 # The floorplan database is held to the starting utilization, the placed one
-# to the rest, and the final one also to its routed layers.
+# to the rest, and the final one also to its routed layers. Where
+# TOP_CHECK_START_ROWS names the floorplan database of an earlier build, the
+# floorplan must also keep that build's rows and start at a utilization that
+# still rounds to 52 % of them, and the run gives the cell area that may
+# still be added.
 # TOP_CHECK_DAMAGE = channel moves u_lane1 10 um east in a copy of the placed
-# database, which must fail.
+# database, and grown makes the cells of a copy of the floorplan database 2 %
+# larger, to be judged in the rows of TOP_CHECK_START_ROWS or, without it, of
+# the floorplan itself; either run must fail.
 TOP_CHECK_DIR := $(OWN_DIR)/top_check
 TOP_CHECK_DAMAGE ?=
 TOP_CHECK_FLOORPLAN ?= $(OWN_TOP_RESULTS)/2_floorplan.odb
 TOP_CHECK_PLACED ?= $(OWN_TOP_RESULTS)/3_place.odb
 TOP_CHECK_ROUTED ?= $(OWN_TOP_RESULTS)/6_final.odb
+TOP_CHECK_START_ROWS ?=
+TOP_CHECK_ROWS_FROM := $(or $(TOP_CHECK_START_ROWS),$(if $(filter grown,$(TOP_CHECK_DAMAGE)),$(TOP_CHECK_FLOORPLAN)))
+
+# A copy of floorplan database $(1) as $(2), with sg13g2_inv_1 cells made
+# sg13g2_inv_16 until the standard cells take 2 % more area, and the log of
+# that step as $(3).
+define own_grown_cells
+	printf '%s\n' 'read_db $(1)' 'set block [ord::get_db_block]' \
+	  'set larger [[ord::get_db] findMaster sg13g2_inv_16]' 'set area 0.0' 'set added 0.0' \
+	  'foreach inst [$$block getInsts] { if {[[$$inst getMaster] isCore]} { set area [expr {$$area + [[$$inst getMaster] getWidth] * double([[$$inst getMaster] getHeight])}] } }' \
+	  'foreach inst [$$block getInsts] { if {$$added < 0.02 * $$area && [[$$inst getMaster] getName] eq "sg13g2_inv_1"} { set added [expr {$$added + ([$$larger getWidth] - [[$$inst getMaster] getWidth]) * double([$$larger getHeight])}]; $$inst swapMaster $$larger } }' \
+	  'if {$$added < 0.02 * $$area} { error "too few sg13g2_inv_1 cells to add 2 % of the cell area" }' \
+	  'puts [format "damage: %.0f um2 added to %.0f um2 of standard cells" [expr {$$added / 1e6}] [expr {$$area / 1e6}]]' \
+	  'write_db $(2)' > $(3).tcl
+	$(LAYPNR) -exit $(3).tcl > $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }
+	grep "^damage:" $(3).log
+endef
 
 top-check-own:
 	rm -rf $(TOP_CHECK_DIR)
 	mkdir -p $(TOP_CHECK_DIR)
 	test -f $(TOP_CHECK_FLOORPLAN) || { echo "CHECK FAIL: the top has no floorplan database"; exit 1; }
 	test -f $(TOP_CHECK_PLACED) || { echo "CHECK FAIL: the top has no placed database"; exit 1; }
+ifneq ($(TOP_CHECK_ROWS_FROM),)
+	test -f $(TOP_CHECK_ROWS_FROM) || { echo "CHECK FAIL: no floorplan database $(TOP_CHECK_ROWS_FROM) to take the rows from"; exit 1; }
+	STAGE=rows DATABASE=$(TOP_CHECK_ROWS_FROM) ROWS_OUT=$(TOP_CHECK_DIR)/start_rows.txt $(LAYPNR) -exit scripts/check_top_layout.tcl
+endif
 ifeq ($(TOP_CHECK_DAMAGE),channel)
 	printf '%s\n' 'read_db $(TOP_CHECK_PLACED)' 'set lane [[ord::get_db_block] findInst u_lane1]' \
 	  '$$lane setPlacementStatus PLACED' 'lassign [$$lane getLocation] x y' \
@@ -370,14 +434,71 @@ ifeq ($(TOP_CHECK_DAMAGE),channel)
 	  '$$lane setPlacementStatus FIRM' 'write_db $(TOP_CHECK_DIR)/damaged.odb' > $(TOP_CHECK_DIR)/damage.tcl
 	$(LAYPNR) -exit $(TOP_CHECK_DIR)/damage.tcl > $(TOP_CHECK_DIR)/damage.log 2>&1 || { tail -5 $(TOP_CHECK_DIR)/damage.log; exit 1; }
 	STAGE=placed DATABASE=$(TOP_CHECK_DIR)/damaged.odb $(LAYPNR) -exit scripts/check_top_layout.tcl
+else ifeq ($(TOP_CHECK_DAMAGE),grown)
+	$(call own_grown_cells,$(TOP_CHECK_FLOORPLAN),$(TOP_CHECK_DIR)/damaged.odb,$(TOP_CHECK_DIR)/damage)
+	STAGE=floorplan DATABASE=$(TOP_CHECK_DIR)/damaged.odb START_ROWS=$(TOP_CHECK_DIR)/start_rows.txt $(LAYPNR) -exit scripts/check_top_layout.tcl
 else ifneq ($(TOP_CHECK_DAMAGE),)
 	@echo "CHECK FAIL: unknown TOP_CHECK_DAMAGE '$(TOP_CHECK_DAMAGE)'"; exit 1
 else
-	STAGE=floorplan DATABASE=$(TOP_CHECK_FLOORPLAN) $(LAYPNR) -exit scripts/check_top_layout.tcl
+	STAGE=floorplan DATABASE=$(TOP_CHECK_FLOORPLAN) $(if $(TOP_CHECK_START_ROWS),START_ROWS=$(TOP_CHECK_DIR)/start_rows.txt )$(LAYPNR) -exit scripts/check_top_layout.tcl
 	STAGE=placed DATABASE=$(TOP_CHECK_PLACED) $(LAYPNR) -exit scripts/check_top_layout.tcl
 	if [ -f $(TOP_CHECK_ROUTED) ]; then \
 	  STAGE=routed DATABASE=$(TOP_CHECK_ROUTED) $(LAYPNR) -exit scripts/check_top_layout.tcl; \
 	else \
 	  echo "note  the top is not routed, so its routed layers are not checked"; \
+	fi
+endif
+
+# LANE FLOORPLAN AND SCAN TARGETS
+
+# The lane's floorplan, placed and final databases, by default those of the
+# working build, held to the targets that lane-check holds the flow's to, and
+# the final one also to its routed layers. LANE_CHECK_START_ROWS and the
+# damage grown are as for the top. LANE_CHECK_DAMAGE = layers gives a copy of
+# the final database TopMetal1 as its highest routing layer and one net a
+# TopMetal1 segment; either damage must fail.
+LANE_CHECK_DIR := $(OWN_DIR)/lane_check
+LANE_CHECK_DAMAGE ?=
+LANE_CHECK_FLOORPLAN ?= $(OWN_LANE_RESULTS)/2_floorplan.odb
+LANE_CHECK_PLACED ?= $(OWN_LANE_RESULTS)/3_place.odb
+LANE_CHECK_ROUTED ?= $(OWN_LANE_RESULTS)/6_final.odb
+LANE_CHECK_START_ROWS ?=
+LANE_CHECK_ROWS_FROM := $(or $(LANE_CHECK_START_ROWS),$(if $(filter grown,$(LANE_CHECK_DAMAGE)),$(LANE_CHECK_FLOORPLAN)))
+
+.PHONY: lane-check-own
+
+lane-check-own:
+	rm -rf $(LANE_CHECK_DIR)
+	mkdir -p $(LANE_CHECK_DIR)
+	test -f $(LANE_CHECK_FLOORPLAN) || { echo "CHECK FAIL: the lane has no floorplan database"; exit 1; }
+	test -f $(LANE_CHECK_PLACED) || { echo "CHECK FAIL: the lane has no placed database"; exit 1; }
+ifneq ($(LANE_CHECK_ROWS_FROM),)
+	test -f $(LANE_CHECK_ROWS_FROM) || { echo "CHECK FAIL: no floorplan database $(LANE_CHECK_ROWS_FROM) to take the rows from"; exit 1; }
+	STAGE=rows DATABASE=$(LANE_CHECK_ROWS_FROM) ROWS_OUT=$(LANE_CHECK_DIR)/start_rows.txt $(LAYPNR) -exit scripts/check_lane_layout.tcl
+endif
+ifeq ($(LANE_CHECK_DAMAGE),grown)
+	$(call own_grown_cells,$(LANE_CHECK_FLOORPLAN),$(LANE_CHECK_DIR)/damaged.odb,$(LANE_CHECK_DIR)/damage)
+	STAGE=floorplan DATABASE=$(LANE_CHECK_DIR)/damaged.odb START_ROWS=$(LANE_CHECK_DIR)/start_rows.txt $(LAYPNR) -exit scripts/check_lane_layout.tcl
+else ifeq ($(LANE_CHECK_DAMAGE),layers)
+	test -f $(LANE_CHECK_ROUTED) || { echo "CHECK FAIL: the lane has no final database"; exit 1; }
+	printf '%s\n' 'read_db $(LANE_CHECK_ROUTED)' 'set block [ord::get_db_block]' 'set layer [[ord::get_db_tech] findLayer TopMetal1]' \
+	  'foreach net [$$block getNets] { if {[$$net getSigType] eq "SIGNAL" && ![$$net isSpecial] && [$$net getWire] ne "NULL"} break }' \
+	  'set pin [[lindex [$$net getITerms] 0] getBBox]' 'set encoder [odb::dbWireEncoder]' '$$encoder append [$$net getWire]' \
+	  '$$encoder newPath $$layer ROUTED' '$$encoder addPoint [$$pin xMin] [$$pin yMin]' \
+	  '$$encoder addPoint [expr {[$$pin xMin] + 2000}] [$$pin yMin]' '$$encoder end' \
+	  '$$block setMaxRoutingLayer [$$layer getRoutingLevel]' 'puts "damage: [$$net getName] on TopMetal1"' \
+	  'write_db $(LANE_CHECK_DIR)/damaged.odb' > $(LANE_CHECK_DIR)/damage.tcl
+	$(LAYPNR) -exit $(LANE_CHECK_DIR)/damage.tcl > $(LANE_CHECK_DIR)/damage.log 2>&1 || { tail -5 $(LANE_CHECK_DIR)/damage.log; exit 1; }
+	grep "^damage:" $(LANE_CHECK_DIR)/damage.log
+	STAGE=routed DATABASE=$(LANE_CHECK_DIR)/damaged.odb $(LAYPNR) -exit scripts/check_lane_layout.tcl
+else ifneq ($(LANE_CHECK_DAMAGE),)
+	@echo "CHECK FAIL: unknown LANE_CHECK_DAMAGE '$(LANE_CHECK_DAMAGE)'"; exit 1
+else
+	STAGE=floorplan DATABASE=$(LANE_CHECK_FLOORPLAN) $(if $(LANE_CHECK_START_ROWS),START_ROWS=$(LANE_CHECK_DIR)/start_rows.txt )$(LAYPNR) -exit scripts/check_lane_layout.tcl
+	STAGE=placed DATABASE=$(LANE_CHECK_PLACED) $(LAYPNR) -exit scripts/check_lane_layout.tcl
+	if [ -f $(LANE_CHECK_ROUTED) ]; then \
+	  STAGE=routed DATABASE=$(LANE_CHECK_ROUTED) $(LAYPNR) -exit scripts/check_lane_layout.tcl; \
+	else \
+	  echo "note  the lane is not routed, so its routed layers are not checked"; \
 	fi
 endif
