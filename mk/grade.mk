@@ -80,3 +80,12 @@ $(addprefix grade-lane-,$(GRADE_LANE_TARGETS)): grade-sources
 
 $(addprefix grade-top-,$(GRADE_TOP_TARGETS)): grade-sources
 	$(MAKE) --no-print-directory $(@:grade-%=%) $(GRADE_TOP_SETTINGS)
+
+# FLOW AGAINST SIGN-OFF
+
+# The grade top's flow timing on the worst endpoints of its sign-off run.
+.PHONY: top-correlation-148mhz
+
+top-correlation-148mhz: grade-constraints
+	$(MAKE) --no-print-directory top-correlation $(GRADE_TOP_SETTINGS) CORRELATION_SIGNOFF=$(GRADE_BUILD)/signoff_top \
+	  CORRELATION_DIR=$(GRADE_BUILD)/own/correlation CORRELATION_CONSTRAINTS=$(GRADE_CONSTRAINTS)

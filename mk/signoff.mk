@@ -16,13 +16,20 @@ SIGNOFF_RUNS := signoff-lane signoff-top signoff-top-eco1 signoff-lane-148mhz si
 # four streams of two to four threads. They read only finished layouts and
 # write only their own folders. Each stream's output is printed at the end.
 SIGNOFF_BESIDE_DIR := build/signoff_beside
-SIGNOFF_STREAMS := decks fill decks-eco1 fill-eco1
+SIGNOFF_STREAMS := decks fill decks-eco1 fill-eco1 decks-148mhz fill-148mhz
 SIGNOFF_STREAM_decks := antenna-strict density
 SIGNOFF_STREAM_fill := fill
 SIGNOFF_STREAM_decks-eco1 := antenna-strict-eco1 density-eco1
 SIGNOFF_STREAM_fill-eco1 := fill-top-eco1
+SIGNOFF_STREAM_decks-148mhz := antenna-strict-148mhz density-148mhz
+SIGNOFF_STREAM_fill-148mhz := fill-148mhz
 SIGNOFF_BESIDE := $(foreach stream,$(SIGNOFF_STREAMS),$(SIGNOFF_STREAM_$(stream)))
-SIGNOFF_FOLLOW = $(filter-out $(SIGNOFF_BESIDE),$(SIGNOFF_OWN) $(SIGNOFF_OWN_ECO1))
+
+# The grade's own checks: its hand-off views are written before the streams
+# start, then every check of mk/grade_checks.mk and mk/grade_timing.mk and
+# the grade top's flow timing against its sign-off run.
+SIGNOFF_OWN_148MHZ = $(addsuffix -148mhz,$(GRADE_CHECKS)) $(GRADE_TIMING_CHECKS) top-correlation-148mhz
+SIGNOFF_FOLLOW = $(filter-out $(SIGNOFF_BESIDE),$(SIGNOFF_OWN) $(SIGNOFF_OWN_ECO1) $(SIGNOFF_OWN_148MHZ))
 
 .PHONY: signoff signoff-lane signoff-top signoff-top-eco1 signoff-lane-148mhz signoff-top-148mhz signoff-own
 
@@ -33,6 +40,7 @@ signoff:
 	for step in $(SIGNOFF_RUNS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	$(MAKE) --no-print-directory views-148mhz || failed="$$failed views-148mhz"; \
 	rm -rf $(SIGNOFF_BESIDE_DIR); \
 	mkdir -p $(SIGNOFF_BESIDE_DIR); \
 	$(foreach stream,$(SIGNOFF_STREAMS),{ for step in $(SIGNOFF_STREAM_$(stream)); do \

@@ -236,3 +236,38 @@ rebuild-15,all,clean checkout,,,,,,,,make signoff from a clean checkout of 92fb2
 warp_lane-26,lane,release sign-off,0.582,0,0.070,,0,244519,16182,signoff run --release on rebuild-15: SIGNOFF PASS (29 checks); 16.03 mW; IR 0.050 %; as warp_lane-25
 warp_top-43,top,release sign-off,0.913,0,0.100,,0,1575124,76912,signoff run --release on rebuild-15 (release 1.2's top): SIGNOFF PASS (31 checks); 131.31 mW; IR 0.092 %; as warp_top-42
 warp_top_eco1-7,top,release sign-off,0.913,0,0.100,,0,1575124,76912,signoff run --release on rebuild-15 (the ECO'd top): SIGNOFF PASS (33 checks); frozen 11 of 11; cells added; removed; moved; resized 0; nets rerouted 23; 131.31 mW; IR 0.092 %
+flat-timing-11,both,own check,0.587,0,0.170,,,,,grade first run: release 1.3's lane and ECO'd top at 6.734 ns: PASS; func setup +0.587/+1.535/+2.045 ns at slow/typ/fast (each -0.539); hold as flat-timing-10
+crosstalk-bound-15,both,own check,-0.446,-20.187,0.014,,,,,grade first run at 6.734 ns: FAIL; func setup top +0.373/-0.295 lanes +0.042/-0.446 crossings +0.587/+0.281; 128 lane and 21 top endpoints; hold as crosstalk-bound-14
+noise-bound-16,both,own check,,,,,,,,grade first run at 6.734 ns: PASS; none of 194860 judged receivers; report equal to noise-bound-15 (no dependence on the period)
+bus-plan-17,both,own check,,,,,,,,grade first run at 6.734 ns: FAIL on the ceiling as it then read (a third of the period rounded down to 2.2 ns; command budget 2.3 ns); no budget exceeded; least spare under the bound +0.131 ns (res_data lane 1)
+warp_lane_148mhz-1,lane,sign-off slack,0.043,0,0.070,,,,,grade first run: release 1.3's lane (warp_lane-24) timed at 6.734 ns with the grade's constraints (--only slack clocks sdc): pass; worst row_result[0] to partial_low[23]; each clk setup 0.539 ns below release 1.3
+warp_top_148mhz-1,top,sign-off slack,0.374,0,0.100,,,,,grade first run: release 1.3's ECO'd top (warp_top_eco1-6) at 6.734 ns (--only slack clocks sdc frozen): pass; worst spline accumulator[8] to sigma[34]; frozen pins pin_order outline TopMetal2 0 changes
+flat-timing-12,both,own check,1.126,0,0.170,,,,,grade targets on release 1.3's layouts and constraints: PASS; equal to flat-timing-10
+crosstalk-bound-16,both,own check,0.093,0,0.014,,,,,grade targets with release 1.3's constraints: PASS; equal to crosstalk-bound-14
+noise-bound-17,both,own check,,,,,,,,grade targets with release 1.3's constraints: PASS; equal to noise-bound-15
+bus-plan-18,both,own check,,,,,,,,grade targets with release 1.3's constraints: PASS; equal to bus-plan-16
+flat-timing-13,both,own check,-1.147,-5.909,0.170,,,,,FLAT_DAMAGE=period at the grade (6.734 to 5 ns): FAIL as it must (func slow and typ)
+flat-timing-14,both,own check,,,,,,,,FLAT_DAMAGE=period on constraints with clk at 4.0 ns: FAIL at the guard (period not above the cut)
+crosstalk-bound-17,both,own check,,,,,,,,XTALK_DAMAGE=no-coupling at the grade: FAIL as it must (4 of 4 runs)
+noise-bound-18,both,own check,,,,,,,,NOISE_DAMAGE=reset-coupling at the grade: FAIL as it must (8 receivers)
+bus-plan-19,both,own check,,,,,,,,bus plan at the grade on a crosstalk bound run of release 1.3's constraints: FAIL as it must
+bus-plan-20,both,own check,,,,,,,,least spare 0.2 ns: FAIL as it must (res_data lane 1 +0.131; reset lane 3 +0.178)
+bus-plan-21,both,own check,,,,,,,,least spare given as text: FAIL as it must
+bus-plan-24,both,own check,,,,,,,,grade first run again with the ceiling bounding each derived sum (2.245 ns): pass; sums 2.178 / 2.223 / 2.123 ns; least spare under the bound +0.131 ns
+lane-budgets-1,lane,own check,,,,,,,,scripts/lane_budgets.py --check on the grade's constraints with the period given as 6.0 ns: OVER CEILING for fill; command and weights (2.000 ns); exit 3; which the bus plan fails on
+released-1,all,clean checkout,,,,,,,,make released-layouts from a clean checkout of 11e4bb3 (11.3 min): final DEFs of warp_lane; warp_top and warp_top_eco1 equal to the release 1.3 record; RELEASED LAYOUTS PASS
+released-fault-1,all,clean checkout,,,,,,,,the same checkout with the lane's PLACE_DENSITY 0.62: lane DEF e51e5137f941 against 4185d52aaf59; RELEASED LAYOUTS FAIL; make released-layouts stopped at ECO 1's patch (net7632 not driven by rebuffer7642/X)
+warp_lane_148mhz-2,lane,sign-off slack,0.083,0,0.090,,0,,,grade lane: synthesis at 6.734 ns (12;674 cells; area +0.2 %); the flow's crosstalk repair from -1.008 to +0.022 ns bounded in two rounds; slack and electrical pass; worst scan_in[0] to spare_added_0_flop/SCD
+warp_top_148mhz-2,top,sign-off slack,0.672,0,0.114,,0,,,grade top on the grade lane's views: synthesis at 6.734 ns (54;291 cells); slack; electrical and frozen (4 of 4) pass; worst grid0 A_DOUT[4] to grid0_q[4]
+warp_lane_148mhz-3,lane,whole sign-off,0.083,0,0.090,,0,250224,16662,grade lane: SIGNOFF PASS (28 checks; --record); 17.03 mW; IR 0.054 %
+warp_top_148mhz-3,top,whole sign-off,0.672,0,0.114,,0,1557133,75561,grade top: SIGNOFF PASS (31 checks; --record); 139.04 mW; IR 0.102 %; frozen 4 of 4
+flat-timing-15,both,own check,0.877,0,0.146,,,,,warp_lane_148mhz-3 and warp_top_148mhz-3: func setup +0.877 / +1.676 / +2.129 and hold +0.446 / +0.249 / +0.146 ns at slow / typical / fast; pass
+crosstalk-bound-18,both,own check,0.012,0,0.085,,,,,warp_lane_148mhz-3 and warp_top_148mhz-3: func setup at slow under the bound top +0.012 lanes +0.104 crossings +0.630; hold at fast top +0.085 lanes +0.089 crossings +0.106; pass
+bus-plan-22,both,own check,,,,,,,,warp_lane_148mhz-3 and warp_top_148mhz-3: no budget exceeded; no spare under the bound below 0.1 ns; derived sums within 2.245 ns
+noise-bound-19,both,own check,,,,,,,,warp_lane_148mhz-3 and warp_top_148mhz-3: FAIL; 4 receivers (load_slew9007/A on the scan_en port net; glitch 1.080 V against 0.567 V at fast); the tree's root had moved 1.7 mm from its pin
+warp_top_148mhz-4,top,detailed route,0.032,0,0.068,,0,,,grade top with the scan enable's tree root moved back to its pin before repair (1727.5 um): noise bound pass (noise-bound-20 on the hand-off SPEF); crosstalk bound top +0.032 lanes +0.104 (crosstalk-bound-19)
+warp_top_148mhz-5,top,whole sign-off,0.695,0,0.118,,0,1559676,75696,grade top: SIGNOFF PASS (31 checks; --record); 139.21 mW; IR 0.100 %; frozen 4 of 4; worst delay FIFO B_DOUT[31] to capture[31]
+flat-timing-16,both,own check,1.104,0,0.179,,,,,warp_lane_148mhz-3 and warp_top_148mhz-5: func setup +1.104 / +1.806 / +2.200 and hold +0.576 / +0.316 / +0.179 ns at slow / typical / fast; shift setup +2.113 ns at slow; pass
+crosstalk-bound-20,both,own check,0.032,0,0.068,,,,,warp_lane_148mhz-3 and warp_top_148mhz-5: func setup at slow under the bound top +0.032 lanes +0.104 crossings +0.913; hold at fast top +0.068 lanes +0.089 crossings +0.139; pass
+bus-plan-23,both,own check,,,,,,,,warp_lane_148mhz-3 and warp_top_148mhz-5: no budget exceeded; no spare under the bound below 0.1 ns; derived sums within 2.245 ns; pass
+noise-bound-21,both,own check,,,,,,,,warp_lane_148mhz-3 and warp_top_148mhz-5: none of 193852 judged receivers fails; worst crossing 0.857 of its margin; scan_en 0.727; pass

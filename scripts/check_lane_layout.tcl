@@ -18,13 +18,16 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-# The floorplan database is held to the starting utilization, the placed one to the rest.
+# The floorplan database is held to the starting utilization, the placed one
+# to the rest, and the routed one also to its signal layers. STAGE = rows
+# only writes the rows and the free area to ROWS_OUT, for a later floorplan
+# run whose START_ROWS names that file.
 set stage $::env(STAGE)
 
 # UTILIZATION
 
 # Standard cells of the scan netlist against the core less the banks.
-if {$stage eq "floorplan"} {
+if {$stage in {floorplan rows}} {
   set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
   set cell_area 0.0
   set spare_area 0.0
@@ -41,15 +44,45 @@ if {$stage eq "floorplan"} {
     }
   }
 
+  set free_area [expr {$core_area - $macro_area}]
+  set row_count [llength [$block getRows]]
+  if {$stage eq "rows"} {
+    set file [open $::env(ROWS_OUT) w]
+    puts $file [list rows $row_count free_area $free_area database $::env(DATABASE)]
+    close $file
+    puts [format "note  %d rows, %.0f um2 free beside the banks, in %s" $row_count $free_area $::env(DATABASE)]
+    exit 0
+  }
+
   # The spare cells that the layout adds are counted apart.
-  set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+  set utilization [expr {100.0 * $cell_area / $free_area}]
   verdict [expr {abs($utilization - 52.0) <= 1.0}] [format "starting utilization %.1f %% (52 +- 1)" $utilization]
   puts [format "note  spare cells: %.0f um2, utilization with them %.1f %%" \
-    $spare_area [expr {100.0 * ($cell_area + $spare_area) / ($core_area - $macro_area)}]]
+    $spare_area [expr {100.0 * ($cell_area + $spare_area) / $free_area}]]
+
+  # A build on the rows of an earlier layout (START_ROWS) must keep those
+  # rows, and its netlist must start at a utilization that still rounds to
+  # 52 % of them. The headroom is the cell area that may still be added or
+  # taken away before it rounds to 53 % or 51 %.
+  if {[info exists ::env(START_ROWS)] && $::env(START_ROWS) ne ""} {
+    set file [open $::env(START_ROWS) r]
+    set start [dict create {*}[read $file]]
+    close $file
+    set start_area [dict get $start free_area]
+    verdict [expr {$row_count == [dict get $start rows] && abs($free_area - $start_area) < 0.01}] \
+      [format "rows as in %s: %d rows, %.0f um2 free (%d, %.0f um2)" \
+        [dict get $start database] $row_count $free_area [dict get $start rows] $start_area]
+    set start_utilization [expr {100.0 * $cell_area / $start_area}]
+    verdict [expr {round($start_utilization) == 52}] \
+      [format "starting utilization %.2f %% of those rows, %.0f um2 of cells (52 when rounded)" $start_utilization $cell_area]
+    puts [format "note  headroom: %+.0f um2 of cells (%+.2f %%) until it rounds to 53 %%, %+.0f um2 until 51 %%" \
+      [expr {0.525 * $start_area - $cell_area}] [expr {100.0 * (0.525 * $start_area - $cell_area) / $cell_area}] \
+      [expr {0.515 * $start_area - $cell_area}]]
+  }
   puts [expr {$failures ? "CHECK FAIL ($failures)" : "CHECK PASS"}]
   exit [expr {$failures ? 1 : 0}]
-} elseif {$stage ne "placed"} {
-  error "STAGE must be floorplan or placed, not $stage"
+} elseif {$stage ni {placed routed}} {
+  error "STAGE must be rows, floorplan, placed or routed, not $stage"
 }
 
 # BANKS
@@ -343,6 +376,42 @@ if {[llength $centres]} {
     [format "farthest cell from a spare cluster: %.1f um, %s (at most %.0f)" $farthest $farthest_cell $reach]
 } else {
   verdict 0 "farthest cell from a spare cluster: no cluster to measure from"
+}
+
+# ROUTING LAYERS
+
+# Once routed, the flow's own setting as the database keeps it, and every
+# signal wire, stay on Metal1 to Metal5.
+if {$stage eq "routed"} {
+  set tech [ord::get_db_tech]
+  set highest [$tech findRoutingLayer [$block getMaxRoutingLayer]]
+  set highest_name [expr {$highest eq "NULL" ? "none" : [$highest getName]}]
+  verdict [expr {$highest ne "NULL" && [$block getMaxRoutingLayer] <= $top_signal_layer}] \
+    "highest signal routing layer: $highest_name (Metal$top_signal_layer)"
+
+  set high_nets {}
+  set routed_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed_nets
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set highest_level 0
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL"} {
+        set highest_level [expr {max($highest_level, [$layer getRoutingLevel])}]
+      }
+    }
+    if {$highest_level > $top_signal_layer} {
+      lappend high_nets [$net getName]
+    }
+  }
+  verdict [expr {$routed_nets > 0}] "routed signal nets: $routed_nets"
+  verdict [expr {[llength $high_nets] == 0}] \
+    "signal nets routed above Metal$top_signal_layer: [llength $high_nets] [lrange $high_nets 0 2]"
 }
 
 # SCAN CHAINS

@@ -85,6 +85,18 @@ verdict [expr {$row_area > 0}] [format "rows in the strip: %.0f um2" $row_area]
 if {$row_area == 0} {
   finish
 }
+set row_count [llength [$block getRows]]
+
+# STAGE = rows only writes the strip's rows to ROWS_OUT, for a later
+# floorplan run whose START_ROWS names that file.
+if {$stage eq "rows"} {
+  set file [open $::env(ROWS_OUT) w]
+  puts $file [list rows $row_count row_area $row_area database $::env(DATABASE)]
+  close $file
+  puts [format "note  %d rows, %.0f um2 of rows in the strip, in %s" $row_count $row_area $::env(DATABASE)]
+  finish
+}
+
 set utilization [expr {100.0 * $cell_area / $row_area}]
 puts [format "note  bus repeaters and spare cells: %.0f um2, utilization of the strip with them %.1f %%" \
   $added_area [expr {100.0 * ($cell_area + $added_area) / $row_area}]]
@@ -92,9 +104,31 @@ puts [format "note  bus repeaters and spare cells: %.0f um2, utilization of the 
 if {$stage eq "floorplan"} {
   verdict [expr {abs($utilization - $strip_utilization) <= $utilization_tolerance}] \
     [format "starting utilization of the strip %.1f %% (%.0f within %.0f points)" $utilization $strip_utilization $utilization_tolerance]
+
+  # A build in the frozen strip of an earlier layout (START_ROWS) must keep
+  # its rows, and its netlist must start at a utilization that still rounds
+  # to 52 % of them. The headroom is the cell area that may still be added or
+  # taken away before it rounds to 53 % or 51 %.
+  if {[info exists ::env(START_ROWS)] && $::env(START_ROWS) ne ""} {
+    set file [open $::env(START_ROWS) r]
+    set start [dict create {*}[read $file]]
+    close $file
+    set start_area [dict get $start row_area]
+    verdict [expr {$row_count == [dict get $start rows] && abs($row_area - $start_area) < 0.01}] \
+      [format "rows as in %s: %d rows, %.0f um2 (%d, %.0f um2)" \
+        [dict get $start database] $row_count $row_area [dict get $start rows] $start_area]
+    set start_utilization [expr {100.0 * $cell_area / $start_area}]
+    verdict [expr {round($start_utilization) == round($strip_utilization)}] \
+      [format "starting utilization %.2f %% of those rows, %.0f um2 of cells (%.0f when rounded)" \
+        $start_utilization $cell_area $strip_utilization]
+    set upper [expr {(round($strip_utilization) + 0.5) / 100.0 * $start_area - $cell_area}]
+    set lower [expr {(round($strip_utilization) - 0.5) / 100.0 * $start_area - $cell_area}]
+    puts [format "note  headroom: %+.0f um2 of cells (%+.2f %%) until it rounds to %.0f %%, %+.0f um2 until %.0f %%" \
+      $upper [expr {100.0 * $upper / $cell_area}] [expr {$strip_utilization + 1}] $lower [expr {$strip_utilization - 1}]]
+  }
   finish
 } elseif {$stage ne "placed" && $stage ne "routed"} {
-  error "STAGE must be floorplan, placed or routed, not $stage"
+  error "STAGE must be rows, floorplan, placed or routed, not $stage"
 }
 puts [format "note  utilization of the strip %.1f %% (not judged after the floorplan)" $utilization]
 
