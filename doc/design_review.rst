@@ -10,10 +10,11 @@ they have had no second review. Rows R14 to R17 come from a review of the
 plan for release 1.1 (buses as planned, crosstalk bound, spare cells),
 read against the requirements, the plan and the physical design notes of
 release 1.0. Rows R18 to R25 come from a review of the plan for release 1.2
-(sign-off margins), and rows R26 to R30 from a review of the plan for
+(sign-off margins), rows R26 to R30 from a review of the plan for
 release 1.3 (ECO 1, the counters cleared on read), read against the
 requirements, the plan, the released register map, the bridge and slave
-RTL and sign-off's notes on ECOs; where a row's covering run is not yet
+RTL and sign-off's notes on ECOs, and rows R31 to R35 from a review of the
+plan for release 1.4 (the 148.5 MHz grade); where a row's covering run is not yet
 complete or does not pass, the row says so. Each hazard of S1 to S5 was also brought
 back in a copy of the RTL, and its covering run was seen to fail there
 (``make review-faults``; the verification notes, Second review cases, seen
@@ -382,6 +383,66 @@ to fail).
      - patched bench: the ``resets`` run asserts ``hresetn`` at each ``hclk`` edge of a
        ``DROP_COUNT`` read and sees the count both kept and lost (runs eco1-bench-1 and
        eco1-bench-3)
+   * - R31
+     - serious
+     - The grade's synthesis, timed from its constraints, or constraint files that take the
+       period as a parameter change inputs that release 1.2's build reads. Make then maps
+       release 1.2's top anew with other cell and net names, and ECO 1's script, which cuts
+       named nets and wires named spares, fails or makes another patch, while the ECO's
+       frozen start follows the rebuilt top and still passes.
+     - The grade's settings are its own files and variables (its constraints are generated
+       from release 1.3's into the grade's folder, its flow configurations include the
+       released ones); shared scripts take the grade's values only from variables whose
+       defaults are release 1.3's. Make holds the rebuilt final DEFs of release 1.2's lane
+       and top and release 1.3's ECO'd top to checksums recorded at release 1.3, and stops
+       on a difference (physical design notes, "Release 1.4").
+     - released layouts' check, run from a clean checkout (run released-1: all three
+       equal); a lane placement density of 0.62 made the lane's DEF differ and stopped
+       make at ECO 1's script (run released-fault-1)
+   * - R32
+     - serious
+     - The locked die leaves 512 um2 of area, and one strip row is 14,662 um2. A timed
+       mapping that grows the top's cells by more than about 1 % adds a row (die area goal
+       and frozen outline fail) or starts the fixed rows above 52 %; the lane's outline was
+       sized the same way.
+     - The grade keeps release 1.3's rows and outline. Its synthesized cell area may grow
+       only while the start still rounds to 52 % in those rows, and the layout checks
+       report that figure for both grade levels. Further speed comes from restructuring,
+       placement, layers and sizing.
+     - layout checks of both grade levels; die area and aspect goals and the frozen outline
+       of ``warp_top_148mhz``
+   * - R33
+     - serious
+     - ``[[retimed]]`` rests what moved registers feed on random runs, so a register moved
+       by synthesis in the filter's partial sums is not proved, and the filter proof, which
+       compares register by register, loses its points.
+     - Registers move only in a patch of the grade's RTL; none was needed. The grade's
+       configurations carry no ``[[retimed]]``, and equiv, rtl and the filter and
+       multiply-accumulate proofs compare register by register.
+     - equiv and rtl of both grade levels (runs warp_lane_148mhz-3 and warp_top_148mhz-5);
+       the filter and multiply-accumulate proofs on the grade's netlists
+   * - R34
+     - moderate
+     - Budgets are derived before the lane is built, but closure may move the lane's weight
+       pins 0.25 mm toward a new filter region. The farthest lane then gains about 0.1 ns of
+       wire, the whole required spare, and the top fails against stale budgets, or the
+       budgets are read back from the built lane.
+     - The lane's pin places stay as release 1.3's, fixed in the bus plan first, and the
+       budgets are derived from the plan at 6.734 ns before the grade's lane is built. A
+       later pin move re-derives them and rebuilds both grade levels. The grade's bus plan
+       check holds every lane port to 0.1 ns of spare under the crosstalk bound.
+     - ``make grade-bus-plan-derive`` and the bus plan check of the grade's layouts (runs
+       bus-plan-17 and bus-plan-22; a least spare of 0.2 ns fails, run bus-plan-20)
+   * - R35
+     - moderate
+     - At the same activity per cycle the current rises by 148.5 / 137.5, and the natural
+       fix for a drop near 1.5 % is to change the TopMetal2 straps; a frozen table that
+       keeps only pins, pin order and outline passes while the chip's straps no longer
+       match.
+     - The grade's frozen table also holds ``TopMetal2``. The grade's top drops 0.10 % on
+       release 1.3's straps.
+     - frozen check of ``warp_top_148mhz``: pins, pin order, outline and TopMetal2 with 0
+       changes (runs warp_top_148mhz-1, warp_top_148mhz-3 and warp_top_148mhz-5)
    * - \-
      - rejected
      - The lock check was held to need a locked limits file for each configuration, and the

@@ -2636,6 +2636,185 @@ The touched paths lose up to 0.78 ns of setup (``hrdata[1]`` on ``hclk``,
 no hold (``make eco1-paths``). No hold or slew repair was needed, so no
 spare buffer or inverter was spent on it.
 
+Release 1.4: the 148.5 MHz grade
+--------------------------------
+
+The grade is release 1.3's function, rebuilt on the base layers at a
+``clk`` period of 6.734 ns. It drops into release 1.3's slot, so the top's
+die, pins, pin order and TopMetal2 straps stay, and the lane keeps its
+outline and pin places. Releases 1.2 and 1.3 keep rebuilding beside it.
+
+Sources and settings
+~~~~~~~~~~~~~~~~~~~~
+
+- The RTL is ECO 1's patched copy (``build/eco1/src``). No report asked for
+  an RTL change, so the grade has no RTL patch of its own and no register
+  moves across logic.
+- The constraints are generated from release 1.3's by
+  ``scripts/grade_constraints.py`` (``make grade-constraints``). Only the
+  ``clk`` period (7.2727 to 6.7340 ns) and the crossings' bound (7.0 to
+  6.5 ns) change, as ``make grade-constraints-diff`` shows. The port delays
+  stay in nanoseconds.
+- Each grade level has a flow configuration that includes the released one
+  (``flow/warp_lane_148mhz/config.mk``, ``flow/warp_top_148mhz/config.mk``),
+  and builds under ``build/grade_148mhz``. The stage stamps read both
+  files, so a grade setting redoes only the grade's stages.
+- Shared scripts take a grade value only from a variable whose default is
+  release 1.3's (``CROSSING_BOUND`` for the test-mode reset's repair bound).
+  ``make`` holds the rebuilt final DEFs of release 1.2's lane and top and
+  release 1.3's ECO'd top to checksums recorded at release 1.3
+  (``flow/released_defs.sha256``, ``scripts/released_defs.py``), and stops on
+  a difference. A clean checkout rebuilt all three equal (run released-1).
+  With the lane's placement density at 0.62 the lane's DEF differed, and
+  ``make`` stopped at ECO 1's script, whose named nets no longer existed (run
+  released-fault-1).
+
+First run
+~~~~~~~~~
+
+Release 1.3's routed layouts timed at 6.734 ns lose 0.539 ns on every
+``clk`` path and keep their hold (runs warp_lane_148mhz-1,
+warp_top_148mhz-1, and the run record grade-first-run). Sign-off's timing
+still passes, with +0.043 ns in the lane and +0.374 ns at the top. The
+crosstalk bound fails on 128 lane endpoints and 21 top endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class of path
+     - setup at 6.734 ns, nominal
+     - under the bound
+   * - lane, horizontal filter rows into the vertical partial sums
+     - +0.042 ns
+     - -0.446 ns
+   * - lane, window
+     - +0.573 ns
+     - -0.303 ns
+   * - top, spline evaluator
+     - +0.373 ns
+     - +0.163 ns
+   * - top, tag unit
+     - +0.672 ns
+     - -0.266 ns
+   * - top, output FIFO behind lane 0's result station
+     - +0.977 ns
+     - -0.295 ns
+   * - buses (fill, command, weights)
+     - +3.771, +3.925, +3.909 ns
+     - +3.500, +3.724, +3.658 ns
+   * - scan ports into the lanes
+     - +0.587 ns
+     - +0.281 ns
+
+The lane's worst path gains 0.488 ns from coupling, spread over many nets,
+none over 12 % of it.
+
+Closure
+~~~~~~~
+
+Both levels closed on the first layout with the grade's constraints alone,
+without a change of regions, density or RTL:
+
+- Synthesis at 6.734 ns, with the same effort and goal as release 1.3's,
+  took the lane's estimate from a 0.14 ns margin at 7.27 ns to 0.13 ns at
+  6.73 ns for 0.2 % more area (12,674 cells), and the top to 54,291 cells
+  with 0.03 % less area (run warp_top_148mhz-2).
+- The lane's crosstalk repair on the detailed routes now aims at the grade's
+  period. It took the lane from -1.008 ns under the bound to +0.022 ns in
+  two rounds (run warp_lane_148mhz-2).
+- The top's first layout passed sign-off (run warp_top_148mhz-3) but failed
+  the noise bound on the scan enable's port net (run noise-bound-19).
+  Global placement had pulled the scan enable tree's root 1.7 mm from its
+  pin, a repair buffer then split the port net, and the port's driver saw a
+  glitch of 1.08 V against a margin of 0.57 V. The grade's top now puts the
+  root back beside its pin before repair and detailed placement
+  (``flow/warp_top_148mhz/fanout_roots.tcl``). No receiver fails since, and
+  the top's setup under the bound rose from +0.012 to +0.032 ns (runs
+  noise-bound-21 and crosstalk-bound-20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - grade
+   * - lane setup, hold (sign-off)
+     - +0.582, +0.070 ns (warp_lane-26)
+     - +0.083, +0.090 ns (warp_lane_148mhz-3)
+   * - top setup, hold (sign-off)
+     - +0.913, +0.100 ns (warp_top_eco1-7)
+     - +0.695, +0.118 ns (warp_top_148mhz-5)
+   * - setup under the bound: top, lanes, crossings
+     - +0.243, +0.093, +0.820 ns (crosstalk-bound-14)
+     - +0.032, +0.104, +0.913 ns (crosstalk-bound-20)
+   * - hold under the bound: top, lanes, crossings
+     - +0.014, +0.067, +0.113 ns (crosstalk-bound-14)
+     - +0.068, +0.089, +0.139 ns (crosstalk-bound-20)
+   * - flat timing, func setup at slow, typical, fast
+     - +1.126, +2.074, +2.584 ns (flat-timing-10)
+     - +1.104, +1.806, +2.200 ns (flat-timing-16)
+   * - lane cells placed, cell area
+     - 16,182, 244,519 um2 (warp_lane-26)
+     - 16,662, 250,224 um2 (warp_lane_148mhz-3)
+   * - top cells placed, cell area
+     - 76,912, 1,575,124 um2 (warp_top_eco1-7)
+     - 75,696, 1,559,676 um2 (warp_top_148mhz-5)
+   * - power on the workload, IR drop at the top
+     - 131.3 mW, 0.092 % (warp_top_eco1-7)
+     - 139.2 mW, 0.100 % (warp_top_148mhz-5)
+
+The lane's worst setup at sign-off is now a scan input in functional mode
+(``scan_in[0]`` to the added spare flop), whose budget of 5.5 ns leaves the
+lane 1.01 ns of the period. The filter's paths keep +0.104 ns under the
+bound.
+
+Bus plan at 6.734 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The repeaters, layers and stations stay as release 1.3's: ``sg13g2_buf_16``
+every 800 um on single spacing, Metal5 runs with Metal4 drops, and the same
+stations per path. None of the repeater limits depends on the period. The
+lane's pins stay where release 1.3 placed them, and the budgets derived at
+the grade's period (``make grade-bus-plan-derive``) equal release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - derived sum, share of 6.734 ns
+     - budget, share
+     - the grade's top under the bound, worst lane
+     - spare
+   * - fill
+     - 2.178 ns, 32.3 %
+     - 2.2 ns, 32.7 %
+     - 1.718 ns, lane 2
+     - +0.482 ns
+   * - command
+     - 2.223 ns, 33.0 %
+     - 2.3 ns, 34.2 %
+     - 2.102 ns, lane 0
+     - +0.198 ns
+   * - weights
+     - 2.123 ns, 31.5 %
+     - 2.2 ns, 32.7 %
+     - 1.916 ns, lane 0
+     - +0.284 ns
+
+The derivation's farthest pins are lane 3's for the fill and lane 0's for
+the command and weights, as at release 1.3. The least setup spare of any
+lane port under the bound is now the command's to lane 0, +0.198 ns; at
+release 1.3 it was the result's to lane 1, +0.131 ns (runs bus-plan-23 and
+bus-plan-16).
+
+The ceiling of the derivation is a third of the period. It bounds the
+derived sum before the sum is rounded up to its budget: 2.424 ns at
+7.2727 ns and 2.245 ns at 6.734 ns. The command's sum of 2.223 ns is
+within it, and only its rounded budget of 2.3 ns is above, so the lane
+keeps 4.21 ns of the period behind its command pins, where it uses at most
+0.53 ns. The grade's bus plan check holds every lane port to 0.1 ns of
+spare under the bound (runs bus-plan-23 and bus-plan-24).
+
 Open points
 -----------
 

@@ -12,6 +12,19 @@ warp_lane,setup_slack_ns,0.581897
 warp_lane,synth_cells,12526
 warp_lane,timed_endpoints,8932
 warp_lane,wire_length_um,1.0387e+06
+warp_lane_148mhz,bench_pixels_per_cycle,0.8016
+warp_lane_148mhz,cell_area_um2,250224
+warp_lane_148mhz,core_area_um2,775099
+warp_lane_148mhz,die_area_um2,790206
+warp_lane_148mhz,excepted_endpoints,0
+warp_lane_148mhz,exceptions,2
+warp_lane_148mhz,hold_slack_ns,0.090252
+warp_lane_148mhz,period_ns,6.734
+warp_lane_148mhz,power_mw,17.0267
+warp_lane_148mhz,setup_slack_ns,0.082853
+warp_lane_148mhz,synth_cells,12670
+warp_lane_148mhz,timed_endpoints,8932
+warp_lane_148mhz,wire_length_um,1.08346e+06
 warp_top,bench_pixels_per_cycle,0.8016
 warp_top,cell_area_um2,1.57512e+06
 warp_top,core_area_um2,2.70579e+06
@@ -27,6 +40,21 @@ warp_top,setup_slack_ns,0.912973
 warp_top,synth_cells,54573
 warp_top,timed_endpoints,73224
 warp_top,wire_length_um,5.18866e+06
+warp_top_148mhz,bench_pixels_per_cycle,0.8016
+warp_top_148mhz,cell_area_um2,1.55968e+06
+warp_top_148mhz,core_area_um2,2.70579e+06
+warp_top_148mhz,die_area_um2,6.01149e+06
+warp_top_148mhz,die_aspect_ratio,2.50283
+warp_top_148mhz,excepted_endpoints,23638
+warp_top_148mhz,exceptions,24
+warp_top_148mhz,hold_slack_ns,0.118318
+warp_top_148mhz,max_delays_ns,6.5
+warp_top_148mhz,period_ns,6.734
+warp_top_148mhz,power_mw,139.206
+warp_top_148mhz,setup_slack_ns,0.694584
+warp_top_148mhz,synth_cells,54283
+warp_top_148mhz,timed_endpoints,73224
+warp_top_148mhz,wire_length_um,5.1028e+06
 warp_top_eco1,bench_pixels_per_cycle,0.8016
 warp_top_eco1,cell_area_um2,1.57512e+06
 warp_top_eco1,core_area_um2,2.70579e+06
