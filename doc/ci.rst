@@ -22,9 +22,12 @@ Steps
    * - ``ci-lock``
      - ``signoff lock``, which compares the locked limits with the project's copy
    * - ``ci-bench``
-     - two sign-off runs side by side: ``signoff run signoff/warp_top.toml --only
+     - two streams side by side. One runs ``signoff run signoff/NAME.toml --only
        lock,design,bench,coverage`` on 3 cores, the top-level testbench in Verilator and its
-       coverage, and ``--only lock,mutants`` on 5 cores
+       coverage, for ``warp_top``, then for ``warp_top_eco1`` on ECO 1's patched copy, then for
+       ``warp_top_148mhz`` and ``warp_lane_148mhz`` on the same copy at the grade's period
+       (after ``make grade-sources``). The other runs ``--only lock,mutants`` of ``warp_top``
+       on 5 cores
    * - ``ci-lane-flow``
      - synthesis, floorplan and placement of the lane (``lane-place``) on ``CI_NUM_CORES`` cores (6)
    * - ``ci-equiv``
@@ -44,9 +47,10 @@ the bench passed, and coverage at RTL freeze. The mutant check sets a
 surviving mutant aside only when its analysis ends within a CPU-time limit,
 and one clean run at eight jobs lost a set-aside that way and failed (see
 the verification notes, Mutants not caught), so the mutants get five jobs
-and not more. An item that fails and stands in ``signoff/pending``
+and not more. An item that fails and stands in ``tb/pending``
 leaves the run ``SIGNOFF OPEN``, which passes CI; any other failure stops
-it.
+it. The project's one pending list is ``tb/pending``, since the bench and
+its pending list are locked.
 
 We place only the lane in CI. It is the partition that is hardened once and
 placed four times, and its placement is where scan stitching, the banks and

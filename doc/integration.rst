@@ -883,6 +883,37 @@ Each view was checked against the layout and the engine's own timing by
 views-check-eco1`` (run views-eco1-1). Chip timing should take the SPEF of
 each corner rather than one extraction scaled.
 
+Release 1.4 adds the 148.5 MHz grade beside release 1.3. ``make``
+(``make views-148mhz``) writes the grade's views of both levels into
+``build/grade_148mhz/views/warp_top/`` and ``.../warp_lane/`` from the
+grade's routed databases, with the same files. Each set serves its own
+grade only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip
+     - views
+     - constraints
+   * - 137.5 MHz (release 1.3)
+     - ``build/views_eco1/``
+     - ``clk`` at 7.2727 ns, crossings bounded by 7.0 ns
+   * - 148.5 MHz (release 1.4 grade)
+     - ``build/grade_148mhz/views/``
+     - ``clk`` at 6.7340 ns, crossings bounded by 6.5 ns
+
+The grade has release 1.3's function, register map and ``ID``
+(0x5752_0002), the same outline, pins, pin order and TopMetal2 straps
+(sign-off's frozen check against release 1.2's routed top, run
+warp_top_148mhz-5), and the same port delays in nanoseconds, so it drops
+into release 1.3's place. Its cells and wires differ, so its netlist,
+parasitics and GDS are its own. At the grade's views ``rst_n`` is held to
+6.5 ns from the pin with clock latency ignored. The grade's views were
+checked by ``make views-check-148mhz``. The grade's top draws 139.2 mW on
+the workload at 148.5 MHz against 131.3 mW at 137.5 MHz (runs
+warp_top_148mhz-5 and warp_top_eco1-7), and drops 0.100 % from the same
+bumps.
+
 Spare cells
 -----------
 

@@ -1939,13 +1939,13 @@ carry far less than these loads, and the derivation is pessimistic there.
      - 4.85
 
 The last column is the period less the setup uncertainty (0.22 ns) and the
-budget. All three stay within a third of the period (2.4 ns). The
+budget. All three stay within a third of the period (2.424 ns). The
 derivation reaches lane 3's fill pins with 0.39 ns of slew, and 0.46 ns
 with the coupling counted twice. ``scripts/lane_budgets.py`` computes
 every budget from the plan, the lane's LEF and the lane placements. With
 ``--check`` it fails unless the constraints and the sign-off configuration
-carry exactly these values, and it fails when fill, command or weights
-come to more than a third of the period.
+carry exactly these values, and it fails when the sum of fill, command or
+weights, before it is rounded up, comes to more than a third of the period.
 
 On run warp_top-26 the timing-driven placement had sized 153 of the 347
 source registers back to ``sg13g2_sdfrbp_1``, and the command then used

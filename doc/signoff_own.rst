@@ -143,6 +143,31 @@ other checks once the sign-off runs are over, in four streams (each top's
 decks, each top's fill), and their output is kept in
 ``build/signoff_beside/`` and printed at the end.
 
+The 148.5 MHz grade
+-------------------
+
+Every check also runs on both levels of the grade, as a target of the same
+name with ``-148mhz`` added (``make signoff-own-148mhz`` runs them all,
+``mk/grade_checks.mk`` and ``mk/grade_timing.mk``). The constraints are
+the grade's (``build/grade_148mhz/constraints``), the RTL is ECO 1's
+patched copy, the latencies and the four-state run are simulated at the
+grade's period, and the parasitics are those of the grade's sign-off runs
+(``build/grade_148mhz/signoff_lane`` and ``signoff_top``). Results go under
+``build/grade_148mhz`` (``views``, ``own``, ``scan``, ``equiv``, ``decks``,
+``fill``). Each input is a variable (``GRADE_OWN_*``, ``GRADE_CHECK_*``),
+so the same checks timed release 1.3's layouts at 6.734 ns before the grade
+was built (run record grade-first-run). With release 1.3's constraints,
+the same targets gave every figure of release 1.3's records.
+
+The bus plan of the grade also holds every lane port to 0.1 ns of setup
+spare under the crosstalk bound (``BUS_PLAN_LEAST_SPARE``), and it stops
+when the crosstalk bound run that it reads timed other constraints. The
+layout checks of the grade hold the start utilization, the floorplan's
+cells over release 1.3's rows, to 52 % when rounded, in the same rows
+(``LANE_CHECK_START_ROWS``, ``TOP_CHECK_START_ROWS``). The spare cells are
+counted by ``make spare-cells-148mhz``. ``make top-correlation-148mhz``
+compares the grade top's flow timing with its sign-off run.
+
 Flat timing
 -----------
 
@@ -669,8 +694,10 @@ in the first pass, and only the data moves. The top must keep every budget
 in both passes, for setup at slow and hold at fast in both modes.
 
 ``scripts/lane_budgets.py`` derives the fill, command and weight budgets
-from the plan, and the bus plan fails when one of them comes to more than a
-third of the period (2.4 ns). It reports whether the lane's constraints of
+from the plan, and the bus plan fails when the derived sum of one of them,
+before it is rounded up to its budget, comes to more than a third of the
+``clk`` period of the constraints timed (2.424 ns at 7.2727 ns, 2.245 ns at
+6.734 ns). It reports whether the lane's constraints of
 the build carry the derived values. ``lane_budgets.py --check`` is the check
 that fails when they don't.
 

@@ -403,6 +403,23 @@ Release 1.2's bench in ``tb/`` is unchanged. It expects ``ID`` 0x5752_0001
 and counts that only a write clears, and it still passes every run on
 ``rtl/``.
 
+At 148.5 MHz
+------------
+
+The 148.5 MHz grade has release 1.3's function, so its bench is release
+1.3's patched copy, run at the grade's period. Each grade level has its own
+design file (``designs/warp_lane_148mhz.json``, ``designs/warp_top_148mhz.json``)
+with ``clk`` at 6.734 ns, so sign-off's bench, coverage, mutants, gatesim,
+equiv and rtl checks judge the grade's netlists at that period. The bench,
+the cases in ``tests/cases`` and ECO 1's patch are locked for the grade,
+with a locked pending list that lets a miss be listed but not the bench be
+changed. All twelve runs pass at 6.734 ns, and the workload run gives
+0.8016 pixels a cycle, as at 7.2727 ns, against the 0.50 that 74.25 MHz
+lines need at 148.5 MHz (runs warp_lane_148mhz-3 and warp_top_148mhz-5).
+Coverage of the grade's top reaches 99.57 % of lines and 99.35 % of
+branches, and the bench catches 28 of 30 mutants and 19 of 20 in control
+logic, as on release 1.3.
+
 Assumptions
 -----------
 

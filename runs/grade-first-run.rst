@@ -33,6 +33,12 @@ fail::
     OVER CEILING command: 2.3 ns against 2.2 ns
     BUS PLAN FAIL: derived budgets are over the ceiling of 2.2 ns (command 2.3)
 
+The bus plan's failure came from its ceiling as it then read, a third of
+the period rounded down to 0.1 ns, against the command's rounded budget of
+2.3 ns. The ceiling now bounds each derived sum before rounding, a third of
+the period exactly (2.245 ns), and the command's sum of 2.223 ns is within
+it. Run again that way, the first run's bus plan passes (run bus-plan-24).
+
 .. list-table::
    :header-rows: 1
 
@@ -67,7 +73,8 @@ fail::
    * - bus plan, least setup spare under the bound (bus-plan-17)
      - +0.131 (``res_data``, lane 1)
      - +0.131 (``res_data``, lane 1)
-     - FAIL on the ceiling
+     - FAIL on the ceiling as it then read; pass with the ceiling on the derived sums
+       (bus-plan-24)
 
 Sign-off's timing of both levels at 6.734 ns on the same layouts gives
 +0.043 ns of setup in the lane and +0.374 ns at the top, 0.539 ns below
@@ -163,11 +170,12 @@ Where each check judges the period
       TOTAL func slow setup 6316 -1.147 -5.909 hold 6316 0.527 0.000
       FLAT TIMING FAIL (2 of 6 corner and mode runs)
 
-- The bus plan fails at the grade because its ceiling is now a third of the
-  period that it reads, rounded down to 0.1 ns (2.2 ns instead of 2.4 ns),
-  and the command's budget of 2.3 ns exceeds it. The top's use of every
-  lane port budget does not depend on the period, so every spare is
-  release 1.3's.
+- The bus plan's ceiling is a third of the period that it reads. With the
+  period given as 6.0 ns, the derivation puts fill, command and weights
+  over it (``OVER CEILING fill: derived 2.178 ns against 2.000 ns``, exit
+  status 3, on which the bus plan fails; run lane-budgets-1). The top's use
+  of every lane port budget does not depend on the period, so every spare
+  is release 1.3's.
 - The noise bound judges glitches on held nets against DC noise margins.
   It reads the constraints only for the input ports' driving cell and each
   driver's least transition, neither of which depends on the period, and it
@@ -220,6 +228,6 @@ Not run or not judged
   groups only, and frozen at the top. Its figures are compared above.
 - Flat timing and the crosstalk bound took the sign-off parasitics of
   release 1.3, which do not depend on the period.
-- The bus plan's failure on the ceiling is a rule of the plan, not a
-  measured shortfall. How the grade's ceiling should read is open (physical
-  design notes, "Budgets").
+- The bus plan's failure on the ceiling was a rule of the plan, not a
+  measured shortfall. The rule now bounds the derived sums (physical design
+  notes, "Release 1.4: the 148.5 MHz grade").
