@@ -22,12 +22,12 @@ Steps
    * - ``ci-lock``
      - ``signoff lock``, which compares the locked limits with the project's copy
    * - ``ci-bench``
-     - two streams side by side. One runs ``signoff run signoff/NAME.toml --only
+     - ``make grade-sources`` (ECO 1's patched copy and the grade's constraints), then three
+       streams side by side. The first runs ``signoff run signoff/NAME.toml --only
        lock,design,bench,coverage`` on 3 cores, the top-level testbench in Verilator and its
-       coverage, for ``warp_top``, then for ``warp_top_eco1`` on ECO 1's patched copy, then for
-       ``warp_top_148mhz`` and ``warp_lane_148mhz`` on the same copy at the grade's period
-       (after ``make grade-sources``). The other runs ``--only lock,mutants`` of ``warp_top``
-       on 5 cores
+       coverage, for ``warp_top``, then for ``warp_top_eco1`` on the patched copy. The second
+       runs the same for ``warp_top_148mhz`` and ``warp_lane_148mhz`` on that copy at the
+       grade's period. The third runs ``--only lock,mutants`` of ``warp_top`` on 5 cores
    * - ``ci-lane-flow``
      - synthesis, floorplan and placement of the lane (``lane-place``) on ``CI_NUM_CORES`` cores (6)
    * - ``ci-equiv``

@@ -23,7 +23,7 @@ CI_LAYOUT_SCRIPT := scripts/check_lane_layout.tcl
 CI_FLOW_STEPS := ci-lane-flow ci-equiv ci-lane-early ci-top-synth ci-top-early ci-layout-check
 CI_STEPS := ci-lock ci-bench $(CI_FLOW_STEPS)
 
-.PHONY: ci ci-flow ci-bench-checks ci-mutants $(CI_STEPS)
+.PHONY: ci ci-flow ci-bench-checks ci-bench-grade ci-mutants $(CI_STEPS)
 
 # The bench step and the flow's steps share no files, so they run side by
 # side: the bench's checks and the mutants on CI_BENCH_CORES and
@@ -64,17 +64,21 @@ ci-flow:
 ci-lock:
 	signoff lock
 
+# ECO 1's patched copy and the grade's constraints are written first, so
+# that the streams after it only read them.
 ci-bench:
-	$(MAKE) --no-print-directory -j 2 -f $(CI_MAKEFILE) ci-bench-checks ci-mutants
+	$(MAKE) --no-print-directory grade-sources
+	$(MAKE) --no-print-directory -j 3 -f $(CI_MAKEFILE) ci-bench-checks ci-bench-grade ci-mutants
 
-# Release 1.2's top, then ECO 1's patched copy of the RTL and bench, then
-# both levels of the 148.5 MHz grade on that copy at the grade's period, each
+# Release 1.2's top, then ECO 1's patched copy of the RTL and bench, each
 # judged by its own configuration.
 ci-bench-checks:
 	signoff run signoff/warp_top.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/top-bench
-	$(MAKE) --no-print-directory eco1-src
 	signoff run signoff/warp_top_eco1.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/top-eco1-bench
-	$(MAKE) --no-print-directory grade-sources
+
+# Both levels of the 148.5 MHz grade on the patched copy at the grade's
+# period, beside the released ones.
+ci-bench-grade:
 	signoff run signoff/warp_top_148mhz.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/top-148mhz-bench
 	signoff run signoff/warp_lane_148mhz.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/lane-148mhz-bench
 
