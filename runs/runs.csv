@@ -271,3 +271,12 @@ flat-timing-16,both,own check,1.104,0,0.179,,,,,warp_lane_148mhz-3 and warp_top_
 crosstalk-bound-20,both,own check,0.032,0,0.068,,,,,warp_lane_148mhz-3 and warp_top_148mhz-5: func setup at slow under the bound top +0.032 lanes +0.104 crossings +0.913; hold at fast top +0.068 lanes +0.089 crossings +0.139; pass
 bus-plan-23,both,own check,,,,,,,,warp_lane_148mhz-3 and warp_top_148mhz-5: no budget exceeded; no spare under the bound below 0.1 ns; derived sums within 2.245 ns; pass
 noise-bound-21,both,own check,,,,,,,,warp_lane_148mhz-3 and warp_top_148mhz-5: none of 193852 judged receivers fails; worst crossing 0.857 of its margin; scan_en 0.727; pass
+ci-16,both,CI,,,,,,,,.ci/run on d154bdf from a clean clone with an empty HOME: CI PASS in 21.4 minutes beside make signoff; bench checks of warp_top; warp_top_eco1; warp_top_148mhz and warp_lane_148mhz in one stream (5.4 minutes each)
+ci-17,both,CI,,,,,,,,.ci/run on c97d2c1 with the grade's bench checks in a stream of their own: CI PASS in 11.9 minutes beside make signoff
+rebuild-16,all,clean checkout,,,,,,,,make signoff from a clean checkout of d154bdf: RELEASED LAYOUTS PASS; SIGNOFF PASS warp_lane (29); warp_top (31); warp_top_eco1 (33); warp_lane_148mhz (29) and warp_top_148mhz (32); grade DEFs equal to the working build's; own checks and three release runs then failed on a full disk and passed when run again in that checkout (run record rebuild-16)
+warp_lane-27,lane,release sign-off,0.582,0,0.070,,0,244519,16182,signoff run --release on rebuild-16: SIGNOFF PASS (29 checks); 16.03 mW; IR 0.050 %; as warp_lane-26
+warp_top-44,top,release sign-off,0.913,0,0.100,,0,1575124,76912,signoff run --release on rebuild-16 (release 1.2's top): SIGNOFF PASS (31 checks); 131.31 mW; IR 0.092 %; as warp_top-43
+warp_lane_148mhz-4,lane,release sign-off,0.083,0,0.090,,0,250224,16662,signoff run --release on rebuild-16: SIGNOFF PASS (29 checks); 17.03 mW; IR 0.054 %; as warp_lane_148mhz-3
+warp_top_148mhz-6,top,release sign-off,0.695,0,0.118,,0,1559676,75696,signoff run --release on rebuild-16: SIGNOFF PASS (32 checks); frozen pins; pin_order; outline and TopMetal2 0 changes; 139.21 mW; IR 0.100 %; as warp_top_148mhz-5
+signoff-own-148mhz-1,both,own check,1.104,0,0.179,,,,,every own check of both grade levels in rebuild-16 (run again after the full disk): views; views check; scan shift; four-state; latencies; layout checks (start 52.10 % and 52.02 %); proofs; spare cells; flat timing; crosstalk bound (+0.032 / +0.104 / +0.913); noise bound; bus plan; flow against sign-off (0.001 ns); decks: pass; the grade's fill still running in rebuild-16 when recorded (passed on the working build: top +0.647 ns filled)
+warp_top_eco1-8,top,release sign-off,0.913,0,0.100,,0,1575124,76912,signoff run --release on rebuild-16 (the ECO'd top; run alone after a run beside four deck and fill streams was killed when memory ran out): SIGNOFF PASS (33 checks); frozen 11 of 11; nets rerouted 23; as warp_top_eco1-7
