@@ -135,7 +135,7 @@ Sign-off of release 1.4
        ``signoff run`` on each of the five configurations, then every own check on release 1.2's
        top, the ECO'd top and both grade levels
      - RELEASED LAYOUTS PASS; SIGNOFF PASS warp_lane (29 checks), warp_top (31), warp_top_eco1
-       (33), warp_lane_148mhz (29) and warp_top_148mhz (32); every own check that a full disk stopped passes when run again in the same checkout, but for the grade's filled copy, which was still running there when this note was written and passed on the working build's identical layouts (run record rebuild-16); the grade's final DEFs
+       (33), warp_lane_148mhz (29) and warp_top_148mhz (32); every own check that a full disk stopped passes when run again in the same checkout (run record rebuild-16); the grade's final DEFs
        equal to the working build's (warp_lane_148mhz-3, warp_top_148mhz-5)
    * - release, the released levels
      - ``signoff run signoff/NAME.toml --release`` on that build for ``warp_lane``,
@@ -198,8 +198,7 @@ The grade adds these:
 - The filled copy of the grade's top keeps +0.647 ns of setup filled and
   reads -0.887 ns under the fill's extraction bound, which bounds what any
   fill could cost and is reported, not judged, as for release 1.3
-  (-1.079 ns there). In the release's clean checkout the grade's fill check
-  had not finished when this note was written.
+  (-1.079 ns there).
 - No pin of the lane was moved, and no check compares the lane's pin
   places with the bus plan's one by one: a moved pin shows only where it
   changes a rounded budget.

@@ -57,7 +57,7 @@ the decks and fills in four streams beside them.
      - pass: the strict antenna deck finds no violation on either level, and no maximum density rule is broken
    * - ``fill``, ``fill-top-eco1``, ``fill-148mhz``
      - failed on writes
-     - ``fill`` and ``fill-top-eco1`` pass. ``fill-148mhz`` was still on the filled top's density windows when this record was written; on the working build, whose grade layouts are these byte for byte, it passed (the top's setup +0.695 ns unfilled, +0.647 ns filled, hold +0.108 ns filled)
+     - ``fill`` and ``fill-top-eco1`` pass. The first run again of ``fill-148mhz`` stopped in the filled top's density windows, whose worker processes had lost one when memory ran out beside the release run of the ECO'd top; it was stopped and run again alone and passed in 25 minutes (the lane's setup +0.084 ns unfilled and +0.070 ns filled, the top's +0.695 and +0.647 ns, the same figures as on the working build)
    * - the decks of the ECO'd top and of both grade levels
      - pass
      - not run again

@@ -278,5 +278,5 @@ warp_lane-27,lane,release sign-off,0.582,0,0.070,,0,244519,16182,signoff run --r
 warp_top-44,top,release sign-off,0.913,0,0.100,,0,1575124,76912,signoff run --release on rebuild-16 (release 1.2's top): SIGNOFF PASS (31 checks); 131.31 mW; IR 0.092 %; as warp_top-43
 warp_lane_148mhz-4,lane,release sign-off,0.083,0,0.090,,0,250224,16662,signoff run --release on rebuild-16: SIGNOFF PASS (29 checks); 17.03 mW; IR 0.054 %; as warp_lane_148mhz-3
 warp_top_148mhz-6,top,release sign-off,0.695,0,0.118,,0,1559676,75696,signoff run --release on rebuild-16: SIGNOFF PASS (32 checks); frozen pins; pin_order; outline and TopMetal2 0 changes; 139.21 mW; IR 0.100 %; as warp_top_148mhz-5
-signoff-own-148mhz-1,both,own check,1.104,0,0.179,,,,,every own check of both grade levels in rebuild-16 (run again after the full disk): views; views check; scan shift; four-state; latencies; layout checks (start 52.10 % and 52.02 %); proofs; spare cells; flat timing; crosstalk bound (+0.032 / +0.104 / +0.913); noise bound; bus plan; flow against sign-off (0.001 ns); decks: pass; the grade's fill still running in rebuild-16 when recorded (passed on the working build: top +0.647 ns filled)
+signoff-own-148mhz-1,both,own check,1.104,0,0.179,,,,,every own check of both grade levels in rebuild-16 (run again after the full disk): views; views check; scan shift; four-state; latencies; layout checks (start 52.10 % and 52.02 %); proofs; spare cells; flat timing; crosstalk bound (+0.032 / +0.104 / +0.913); noise bound; bus plan; flow against sign-off (0.001 ns); decks and fill: pass (filled copy lane +0.070 and top +0.647 ns; run again alone after a hung first rerun)
 warp_top_eco1-8,top,release sign-off,0.913,0,0.100,,0,1575124,76912,signoff run --release on rebuild-16 (the ECO'd top; run alone after a run beside four deck and fill streams was killed when memory ran out): SIGNOFF PASS (33 checks); frozen 11 of 11; nets rerouted 23; as warp_top_eco1-7
