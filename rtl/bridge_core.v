@@ -2,6 +2,8 @@
 module bridge_core (
   input  wire        clk,
   input  wire        rst_core_n,
+  input  wire        rst_clocked_n,    // synchronous copy of the core reset
+  input  wire        rst_test_n,       // core reset in test mode
   input  wire        bus_ready,        // hclk domain, low while the bus side is in reset
   input  wire        br_req,           // hclk domain
   input  wire        br_write,         // hclk domain, held while br_req is high
@@ -55,12 +57,7 @@ module bridge_core (
       br_ack        <= 1'b0;
       br_error      <= 1'b0;
       br_rdata      <= 32'd0;
-      creq_valid    <= 1'b0;
-      creq_write    <= 1'b0;
-      creq_addr     <= 10'd0;
-      creq_wdata    <= 32'd0;
     end else begin
-      creq_valid <= 1'b0;
       if (!bus_ready_seen) begin
         state  <= STATE_IDLE;
         br_ack <= 1'b0;
@@ -69,9 +66,6 @@ module bridge_core (
 
           STATE_IDLE: begin
             if (request_seen) begin
-              creq_write    <= br_write;
-              creq_addr     <= br_addr;
-              creq_wdata    <= br_wdata;
               confirm_count <= 2'd0;
               state         <= STATE_CONFIRM;
             end
@@ -87,8 +81,7 @@ module bridge_core (
             end else if (confirm_count != 2'd2) begin
               confirm_count <= confirm_count + 2'd1;
             end else begin
-              creq_valid <= 1'b1;
-              state      <= STATE_RESPONSE;
+              state <= STATE_RESPONSE;
             end
           end
 
@@ -109,6 +102,35 @@ module bridge_core (
           end
 
         endcase
+      end
+    end
+  end
+
+  // REQUEST TO THE CORE REGISTERS
+
+  // The request feeds the grid macros' write port through the core
+  // registers, so it takes the core reset only at a clk edge. A reset that
+  // comes after the request is issued lets the held word complete.
+  wire request_taken  = bus_ready_seen & (state == STATE_IDLE) & request_seen;
+  wire request_issued = bus_ready_seen & (state == STATE_CONFIRM) & request_seen & (confirm_count == 2'd2);
+
+  always @(posedge clk or negedge rst_test_n) begin
+    if (!rst_test_n) begin
+      creq_valid <= 1'b0;
+      creq_write <= 1'b0;
+      creq_addr  <= 10'd0;
+      creq_wdata <= 32'd0;
+    end else if (!rst_clocked_n) begin
+      creq_valid <= 1'b0;
+      creq_write <= 1'b0;
+      creq_addr  <= 10'd0;
+      creq_wdata <= 32'd0;
+    end else begin
+      creq_valid <= request_issued;
+      if (request_taken) begin
+        creq_write <= br_write;
+        creq_addr  <= br_addr;
+        creq_wdata <= br_wdata;
       end
     end
   end

@@ -2,6 +2,8 @@
 module core_regs (
   input  wire        clk,
   input  wire        rst_core_n,
+  input  wire        rst_clocked_n,  // synchronous copy of the core reset
+  input  wire        rst_test_n,     // core reset in test mode
   input  wire        scan_en,
   input  wire        creq_valid,
   input  wire        creq_write,
@@ -315,8 +317,15 @@ module core_regs (
 
   // GRID HOST PORT
 
-  always @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // These registers drive the back grid macro's write port, so a core reset
+  // clears them only at a clk edge and never between the edges of a write.
+  always @(posedge clk or negedge rst_test_n) begin
+    if (!rst_test_n) begin
+      hg_valid <= 1'b0;
+      hg_write <= 1'b0;
+      hg_addr  <= 9'd0;
+      hg_wdata <= 24'd0;
+    end else if (!rst_clocked_n) begin
       hg_valid <= 1'b0;
       hg_write <= 1'b0;
       hg_addr  <= 9'd0;

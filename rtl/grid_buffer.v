@@ -2,6 +2,8 @@
 module grid_buffer (
   input  wire        clk,
   input  wire        rst_core_n,
+  input  wire        rst_clocked_n,  // synchronous copy of the core reset
+  input  wire        rst_test_n,     // core reset in test mode
   input  wire        grid_swap,
   output reg         grid_front,
   input  wire        hg_valid,
@@ -17,8 +19,12 @@ module grid_buffer (
 
   // FRONT INDEX
 
-  always @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // The index steers the host port to one macro, so a core reset clears it
+  // only at a clk edge.
+  always @(posedge clk or negedge rst_test_n) begin
+    if (!rst_test_n) begin
+      grid_front <= 1'b0;
+    end else if (!rst_clocked_n) begin
       grid_front <= 1'b0;
     end else if (grid_swap) begin
       grid_front <= ~grid_front;

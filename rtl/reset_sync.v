@@ -3,7 +3,9 @@ module reset_sync (
   input  wire clk,
   input  wire rst_n,        // raw reset
   input  wire test_mode,    // scan: the raw reset drives the domain directly
-  output wire rst_sync_n
+  output wire rst_sync_n,
+  output wire rst_clocked_n, // asserts and releases on clk edges
+  output wire rst_test_n     // the raw reset in test mode, high in functional mode
 );
 
   reg meta;
@@ -20,5 +22,21 @@ module reset_sync (
   end
 
   assign rst_sync_n = test_mode ? rst_n : sync;
+
+  // CLOCKED COPY
+
+  // Registers whose outputs must change only at clk edges take this copy as
+  // a synchronous reset in functional mode. It follows the first stage, so it
+  // falls at the first edge after rst_n falls and rises at the same edge as
+  // the synchronizer. In test mode the same registers take rst_n at their
+  // reset pins, as every other core register does.
+  reg clocked;
+
+  always @(posedge clk) begin
+    clocked <= meta;
+  end
+
+  assign rst_clocked_n = test_mode | clocked;
+  assign rst_test_n    = ~test_mode | rst_n;
 
 endmodule

@@ -42,12 +42,16 @@ module warp_top (
   // RESETS
 
   wire rst_core_n;
+  wire rst_clocked_n;
+  wire rst_test_n;
 
   reset_sync u_core_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (rst_core_n)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .rst_sync_n    (rst_core_n),
+    .rst_clocked_n (rst_clocked_n),
+    .rst_test_n    (rst_test_n)
   );
 
   // The lanes take the core reset one register later, timed like data. In
@@ -134,23 +138,25 @@ module warp_top (
   wire [31:0] cresp_rdata;
 
   bridge_core u_bridge_core (
-    .clk         (clk),
-    .rst_core_n  (rst_core_n),
-    .bus_ready   (bus_ready),
-    .br_req      (br_req),
-    .br_write    (br_write),
-    .br_addr     (br_addr),
-    .br_wdata    (br_wdata),
-    .br_ack      (br_ack),
-    .br_error    (br_error),
-    .br_rdata    (br_rdata),
-    .creq_valid  (creq_valid),
-    .creq_write  (creq_write),
-    .creq_addr   (creq_addr),
-    .creq_wdata  (creq_wdata),
-    .cresp_valid (cresp_valid),
-    .cresp_error (cresp_error),
-    .cresp_rdata (cresp_rdata)
+    .clk           (clk),
+    .rst_core_n    (rst_core_n),
+    .rst_clocked_n (rst_clocked_n),
+    .rst_test_n    (rst_test_n),
+    .bus_ready     (bus_ready),
+    .br_req        (br_req),
+    .br_write      (br_write),
+    .br_addr       (br_addr),
+    .br_wdata      (br_wdata),
+    .br_ack        (br_ack),
+    .br_error      (br_error),
+    .br_rdata      (br_rdata),
+    .creq_valid    (creq_valid),
+    .creq_write    (creq_write),
+    .creq_addr     (creq_addr),
+    .creq_wdata    (creq_wdata),
+    .cresp_valid   (cresp_valid),
+    .cresp_error   (cresp_error),
+    .cresp_rdata   (cresp_rdata)
   );
 
   // CORE REGISTERS AND GRID
@@ -178,6 +184,8 @@ module warp_top (
   core_regs u_core_regs (
     .clk            (clk),
     .rst_core_n     (rst_core_n),
+    .rst_clocked_n  (rst_clocked_n),
+    .rst_test_n     (rst_test_n),
     .scan_en        (scan_en),
     .creq_valid     (creq_valid),
     .creq_write     (creq_write),
@@ -216,19 +224,21 @@ module warp_top (
   wire [47:0] grid_rd_data;
 
   grid_buffer u_grid_buffer (
-    .clk          (clk),
-    .rst_core_n   (rst_core_n),
-    .grid_swap    (grid_swap),
-    .grid_front   (grid_front),
-    .hg_valid     (hg_valid),
-    .hg_write     (hg_write),
-    .hg_addr      (hg_addr),
-    .hg_wdata     (hg_wdata),
-    .hg_done      (hg_done),
-    .hg_rdata     (hg_rdata),
-    .grid_rd_en   (grid_rd_en),
-    .grid_rd_addr (grid_rd_addr),
-    .grid_rd_data (grid_rd_data)
+    .clk           (clk),
+    .rst_core_n    (rst_core_n),
+    .rst_clocked_n (rst_clocked_n),
+    .rst_test_n    (rst_test_n),
+    .grid_swap     (grid_swap),
+    .grid_front    (grid_front),
+    .hg_valid      (hg_valid),
+    .hg_write      (hg_write),
+    .hg_addr       (hg_addr),
+    .hg_wdata      (hg_wdata),
+    .hg_done       (hg_done),
+    .hg_rdata      (hg_rdata),
+    .grid_rd_en    (grid_rd_en),
+    .grid_rd_addr  (grid_rd_addr),
+    .grid_rd_data  (grid_rd_data)
   );
 
   // SEQUENCER AND SPLINE EVALUATOR
