@@ -474,9 +474,9 @@ and the first transfers after each reset are given in the interface note
      -
      - the longer of the two
 
-After ``rst_n`` rises, the core registers leave reset at the third ``clk``
-edge and the lanes one edge later. ``fs_req_flush`` is high while ``rst_n``
-is low and falls at the 18th edge after ``rst_n`` rises.
+The edges at which the core registers, the lanes and ``fs_req_flush`` leave
+reset after ``rst_n`` rises, in functional and in test mode, are given in the
+interface note ("Resets").
 
 Each reset can be applied alone:
 
@@ -496,8 +496,8 @@ Each reset can be applied alone:
      - first transfer after its reset ends
    * - AHB-Lite
      - the address phase at the first ``hclk`` edge at which ``hresetn`` is high. Accesses to the
-       ``clk`` domain are answered ERROR until ``STATUS.CORE_RESET`` reads 0, at most 4 ``hclk``
-       edges after both resets have ended
+       ``clk`` domain are answered ERROR until ``STATUS.CORE_RESET`` reads 0, as the interface note
+       gives it ("Resets")
    * - ``fs_fill_*``
      - the first edge after ``fs_req_flush`` falls
    * - ``rt_*``

@@ -92,7 +92,7 @@ sampled on the rising edge, outputs change after the rising edge.
      - out
      - 1
      - ``clk``
-     - high during a core reset and for 16 cycles after it
+     - high during a core reset and until the edge given in Resets_
    * - ``fs_fill_valid``
      - in
      - 1
@@ -227,7 +227,8 @@ Bits ``48i + 47`` to ``48i`` of ``fs_fill_data`` belong to lane ``i``
 (Y, Cb, Cr, key for ``i`` = 0 to 3), and within a lane's 48 bits texel ``e``
 (0 to 3, left to right) is in bits ``12e + 11`` to ``12e``.
 
-Beats may arrive with gaps of any length. The engine accepts one beat a
+A request's first beat can be sampled as early as the edge that samples the
+request. Beats may arrive with gaps of any length. The engine accepts one beat a
 cycle and never stalls the field store. It has at most 64 requests
 outstanding, so requests carry no ready.
 
@@ -271,7 +272,11 @@ Registers
 
 The slave decodes ``haddr[11:0]`` as 32-bit words. Only word transfers
 (``hsize`` = 2) are accepted; any other size gets an ERROR response.
-Unmapped addresses read as zero and ignore writes. Registers in the ``hclk``
+Unmapped addresses read as zero and ignore writes. They are answered by the
+``hclk`` side with no wait state, also while the core is in reset. A write to
+``ID``, ``STATUS``, ``CORE_STATUS`` or ``LINE_COUNT`` changes nothing and is
+answered as a read would be. Bits outside a register's fields are ignored on
+a write and read as zero. Registers in the ``hclk``
 domain answer with no wait state. Registers in the ``clk`` domain and the
 grid are reached through the bridge, with wait states, and are answered
 ERROR while the core domain is in reset (``STATUS.CORE_RESET`` = 1).
@@ -330,7 +335,9 @@ ERROR while the core domain is in reset (``STATUS.CORE_RESET`` = 1).
      - ``CORE_STATUS``
      - clk
      - RO
-     - bit 0 commit pending; bit 1 a field is being rendered; bit 2 index of the front grid buffer; bit 3 ``OVERRUN``,
+     - bit 0 commit pending; bit 1 from F until the tag unit has taken the field's last position (its
+       last pixels can still be in the pipeline), 0 for a field with ``ENABLE`` = 0; bit 2 index of
+       the front grid buffer; bit 3 ``OVERRUN``,
        sticky until ``OVERRUN_COUNT`` is read or written
    * - 0x02C
      - ``OVERRUN_COUNT``
@@ -359,8 +366,7 @@ ERROR while the core domain is in reset (``STATUS.CORE_RESET`` = 1).
      - bits 23:0 y of grid point n of the back buffer
 
 Grid point (c, r), column c from 0 to 18 and row r from 0 to 11, is point
-n = 19 r + c. Bits 31:24 of a grid write are ignored and read as zero.
-Grid reads return the back buffer. Points n = 228 to 255 exist in the
+n = 19 r + c. Grid reads return the back buffer. Points n = 228 to 255 exist in the
 memory and can be written and read, but are never rendered.
 
 Counts
@@ -397,7 +403,9 @@ write can never change a field in progress.
 From the edge that sets commit pending until the edge of the swap, every
 write to a staged register or to the grid is answered ERROR and changes
 nothing. Reads are answered normally. The host polls ``STATUS`` bit 1 (or
-``COMMIT`` bit 0) and writes the next grid once it reads 0. After the swap
+``COMMIT`` bit 0) and writes the next grid once it reads 0. ``STATUS`` bit 1
+reads 1 from the answer to a ``COMMIT`` write of 1 until the swap, and after
+an AHB reset from the first read in which ``CORE_RESET`` reads 0. After the swap
 the back buffer holds the grid that was front before, so the host must
 write every point that it wants to change, not only the difference.
 
@@ -418,6 +426,9 @@ Where requests meet
      - answered OKAY, no further effect
    * - grid write at the field start edge F with no commit pending
      - the write goes to the back buffer, which the swap does not touch
+   * - grid read and the swap at F
+     - a read that the core registers sample at F or later returns the new back buffer (the grid
+       that was front); an earlier one returns the old back buffer
    * - any access to the ``clk`` domain while the core is in reset
      - answered ERROR; ``hclk`` registers answer normally
    * - fill beat and a command reading the same bank in the same cycle
@@ -471,6 +482,9 @@ slots until those finish.
 A field with ``ENABLE`` = 0 in the active registers produces no pixels and
 sends no requests.
 
+A core reset ends the field in progress, so the next field start counts no
+overrun.
+
 Resets
 ------
 
@@ -495,12 +509,13 @@ Resets
      - everything
 
 ``rst_n`` is released through a two-flop synchronizer, whose output rises
-just after the second rising ``clk`` edge after ``rst_n`` rises. In test mode
-the synchronizer is bypassed and ``rst_n`` reaches every core and lane
-register directly, so a pulse resets the engine even with ``clk`` stopped. The third
-edge is then the first at which core registers leave reset, and the lanes
-leave it one edge later. ``fs_req_flush`` falls at the 18th edge after
-``rst_n`` rises.
+just after the second rising ``clk`` edge after ``rst_n`` rises. In
+functional mode the third edge after ``rst_n`` rises is the first at which
+core registers leave reset, the lanes leave it one edge later, and
+``fs_req_flush`` falls at the 18th edge. In test mode the synchronizer is
+bypassed and ``rst_n`` reaches every core and lane register directly, so a
+pulse resets the engine even with ``clk`` stopped. Core and lane registers
+then leave reset at the first edge and ``fs_req_flush`` falls at the 16th.
 
 .. list-table::
    :header-rows: 1
@@ -511,11 +526,13 @@ leave it one edge later. ``fs_req_flush`` falls at the 18th edge after
    * - ``hsel`` and the AHB inputs
      - the address phase at the first ``hclk`` edge at which ``hresetn`` is high. Registers of the
        ``hclk`` domain are answered at once. Accesses to the ``clk`` domain are answered ERROR until
-       ``STATUS.CORE_RESET`` reads 0, which is at most 4 ``hclk`` edges after both resets have ended
+       ``STATUS.CORE_RESET`` reads 0. ``STATUS.CORE_RESET`` reads 0 in every read whose address phase
+       is 4 or more ``hclk`` edges after ``rst_n`` rises and after the ``hclk`` edge that releases
+       ``hresetn``
    * - ``fs_fill_*``
      - the first edge after ``fs_req_flush`` falls. ``fs_req_flush`` is high while ``rst_n`` is low
-       and falls 16 edges after the core leaves reset. The field store must drop every request it holds
-       and stop their beats within that time
+       and falls at the edge given above. The field store must drop every request it holds and stop
+       their beats within that time
    * - ``rt_*``
      - the first edge at which the core is out of reset
    * - ``pix_ready``

@@ -339,7 +339,7 @@ order. The warp combines a page curl and a ripple, at unity overall scale:
 - Ripple with wave fronts along the lines: source row = r / 2 + 4 sin(2 π r / 500) for frame
   row r, in rows of the source field. The period is not a multiple of the patch height, so the
   grid rows sample the ripple.
-- Grid columns beyond the top of the fold (u > 1440 + R π / 2) take the top of the fold.
+- Grid columns beyond the top of the fold (u > 1440 + R) take its source column, 1440 + R π / 2.
 - Grid point (c, r) is this mapping at frame position ((c − 1) PW, (r − 1) PH), rounded to 1/64 texel.
 
 The reference model's rate on this workload, and its table of rate against
