@@ -9,10 +9,8 @@ include $(sort $(wildcard tools/*.mk))
 
 # Every result of the design, rebuilt from committed files: both levels to
 # GDS, the pictures, the timing reports, both levels' hand-off views and the
-# tables of their spare cells, then ECO 1 on the routed top, its pictures,
-# its touched paths and its hand-off views. The released layouts are then
-# held to their record, and make stops on a difference before the 148.5 MHz
-# grade's levels, pictures and hand-off views are built.
+# tables of their spare cells, then the 148.5 MHz grade's levels, pictures and
+# hand-off views. The layouts are then held to their record.
 all: lane-final lane-routed-picture top-final top-timing top-picture views spare-tables \
-	eco1-final eco1-picture eco1-paths views-eco1 released-layouts \
-	grade-lane-final grade-lane-routed-picture grade-top-final grade-top-routed-picture views-148mhz
+	grade-lane-final grade-lane-routed-picture grade-top-final grade-top-routed-picture views-148mhz \
+	released-layouts

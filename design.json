@@ -1,40 +1,40 @@
 {
   "top": "warp_top",
   "files": [
-    "rtl/sram_256x48.v",
-    "rtl/sram_2p_256x32.v",
-    "rtl/sram_256x64.v",
-    "rtl/clock_gate.v",
-    "rtl/sync_bit.v",
-    "rtl/reset_sync.v",
-    "rtl/ahb_slave.v",
-    "rtl/bridge_core.v",
-    "rtl/core_regs.v",
-    "rtl/grid_buffer.v",
-    "rtl/sequencer.v",
-    "rtl/pos_fifo.v",
-    "rtl/spline_mac.v",
-    "rtl/spline_set.v",
-    "rtl/spline_window.v",
-    "rtl/spline_eval.v",
-    "rtl/tag_array.v",
-    "rtl/tag_refcount.v",
-    "rtl/tag_victim.v",
-    "rtl/tag_window.v",
-    "rtl/tag_queue.v",
-    "rtl/tag_unit.v",
-    "rtl/fill_queue.v",
-    "rtl/fill_station.v",
-    "rtl/delay_fifo.v",
-    "rtl/footprint_axis.v",
-    "rtl/footprint.v",
-    "rtl/res_station.v",
-    "rtl/output_fifo.v",
-    "rtl/lane_window.v",
-    "rtl/lane_hfilter.v",
-    "rtl/lane_vfilter.v",
-    "rtl/warp_lane.v",
-    "rtl/warp_top.v"
+    "build/eco1/src/rtl/sram_256x48.v",
+    "build/eco1/src/rtl/sram_2p_256x32.v",
+    "build/eco1/src/rtl/sram_256x64.v",
+    "build/eco1/src/rtl/clock_gate.v",
+    "build/eco1/src/rtl/sync_bit.v",
+    "build/eco1/src/rtl/reset_sync.v",
+    "build/eco1/src/rtl/ahb_slave.v",
+    "build/eco1/src/rtl/bridge_core.v",
+    "build/eco1/src/rtl/core_regs.v",
+    "build/eco1/src/rtl/grid_buffer.v",
+    "build/eco1/src/rtl/sequencer.v",
+    "build/eco1/src/rtl/pos_fifo.v",
+    "build/eco1/src/rtl/spline_mac.v",
+    "build/eco1/src/rtl/spline_set.v",
+    "build/eco1/src/rtl/spline_window.v",
+    "build/eco1/src/rtl/spline_eval.v",
+    "build/eco1/src/rtl/tag_array.v",
+    "build/eco1/src/rtl/tag_refcount.v",
+    "build/eco1/src/rtl/tag_victim.v",
+    "build/eco1/src/rtl/tag_window.v",
+    "build/eco1/src/rtl/tag_queue.v",
+    "build/eco1/src/rtl/tag_unit.v",
+    "build/eco1/src/rtl/fill_queue.v",
+    "build/eco1/src/rtl/fill_station.v",
+    "build/eco1/src/rtl/delay_fifo.v",
+    "build/eco1/src/rtl/footprint_axis.v",
+    "build/eco1/src/rtl/footprint.v",
+    "build/eco1/src/rtl/res_station.v",
+    "build/eco1/src/rtl/output_fifo.v",
+    "build/eco1/src/rtl/lane_window.v",
+    "build/eco1/src/rtl/lane_hfilter.v",
+    "build/eco1/src/rtl/lane_vfilter.v",
+    "build/eco1/src/rtl/warp_lane.v",
+    "build/eco1/src/rtl/warp_top.v"
   ],
   "inc": [],
   "clocks": [
@@ -64,11 +64,11 @@
   "bench": {
     "top": "warp_tb",
     "files": [
-      "tb/ahb_master.sv",
-      "tb/fs_model.sv",
-      "tb/raster_gen.sv",
-      "tb/scoreboard.sv",
-      "tb/warp_tb.sv"
+      "build/eco1/src/tb/ahb_master.sv",
+      "build/eco1/src/tb/fs_model.sv",
+      "build/eco1/src/tb/raster_gen.sv",
+      "build/eco1/src/tb/scoreboard.sv",
+      "build/eco1/src/tb/warp_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -92,7 +92,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "model/warp_model.py",
+  "model": "build/eco1/src/model/warp_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",

@@ -35,6 +35,8 @@ ci:
 	: > $(CI_DIR)/times.txt
 	@echo "CI STEP ci-lock"
 	@$(MAKE) --no-print-directory -f $(CI_MAKEFILE) ci-lock || { echo "CI FAIL at ci-lock"; exit 1; }
+	@echo "CI STEP sources"
+	@$(MAKE) --no-print-directory grade-sources || { echo "CI FAIL at sources"; exit 1; }
 	@echo "CI STEP ci-bench, beside the flow; its output is in $(CI_DIR)/bench.log"
 	@{ start=$$(date +%s); \
 	   if $(MAKE) --no-print-directory -f $(CI_MAKEFILE) ci-bench > $(CI_DIR)/bench.log 2>&1; \
@@ -64,17 +66,16 @@ ci-flow:
 ci-lock:
 	signoff lock
 
-# ECO 1's patched copy and the grade's constraints are written first, so
-# that the streams after it only read them.
+# ECO 1's patched copy of the RTL and bench and the grade's constraints are
+# written before the bench and the flow start, so that both only read them.
 ci-bench:
-	$(MAKE) --no-print-directory grade-sources
 	$(MAKE) --no-print-directory -j 3 -f $(CI_MAKEFILE) ci-bench-checks ci-bench-grade ci-mutants
 
-# Release 1.2's top, then ECO 1's patched copy of the RTL and bench, each
-# judged by its own configuration.
+# The released top's bench checks, then the test of core resets during grid
+# writes at both periods.
 ci-bench-checks:
 	signoff run signoff/warp_top.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/top-bench
-	signoff run signoff/warp_top_eco1.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/top-eco1-bench
+	$(MAKE) --no-print-directory grid-reset grid-reset-148mhz
 
 # Both levels of the 148.5 MHz grade on the patched copy at the grade's
 # period, beside the released ones.
@@ -97,7 +98,7 @@ ci-lane-early:
 # The top is not placed in CI, so its synthesized netlist stands for it. The
 # lane's views for that synthesis are written from the lane just placed.
 ci-top-synth:
-	$(MAKE) -f tools/flow_top.mk top-synth NUM_CORES=$(CI_SYNTH_CORES) LANE_STAGE=3_place
+	$(MAKE) -f tools/flow_top.mk top-synth NUM_CORES=$(CI_SYNTH_CORES) LANE_STAGE=3_place TOP_SOURCES=
 
 ci-top-early:
 	signoff run signoff/warp_top.toml -j $(CI_SIGNOFF_CORES) --early $(CI_TOP_NETLIST) --out $(CI_DIR)/top-early

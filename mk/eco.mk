@@ -29,3 +29,7 @@ eco1-src:
 	echo "$$inputs" > $(ECO1_SRC).new/.inputs; \
 	mv $(ECO1_SRC).new $(ECO1_SRC); \
 	echo "$(ECO1_SRC): $(ECO1_COPIED) with $(ECO1_PATCH) applied"
+
+# The released top's RTL and bench are this copy, so the checks that read
+# them make it first.
+sim-four-state latency-netlist equiv-top-mac: | eco1-src

@@ -58,8 +58,8 @@ $(GRADE_OWN_TARGETS): grade-constraints
 GRADE_DERIVE_DIR ?= $(GRADE_BUILD)/bus_plan
 GRADE_DERIVE_LANE_LEF ?= build/flow_top/lane_views/warp_lane.lef
 GRADE_DERIVE_LANE_LIB ?= build/flow_top/lane_views/warp_lane_slow.lib
-GRADE_DERIVE_TOP_DEF ?= build/eco1/results/ihp-sg13g2/warp_top/base/6_final.def
-GRADE_DERIVE_TOP_SPEF ?= build/signoff_top_eco1/parasitics/slow_1p08V_125C.spef
+GRADE_DERIVE_TOP_DEF ?= build/flow_top/results/ihp-sg13g2/warp_top/base/6_final.def
+GRADE_DERIVE_TOP_SPEF ?= build/signoff_top/parasitics/slow_1p08V_125C.spef
 
 grade_lane_budgets = PLATFORM_DIR=$(OWN_PLATFORM) $(PYTHON) scripts/lane_budgets.py --lane-lef $(GRADE_DERIVE_LANE_LEF) \
 	--top-def $(GRADE_DERIVE_TOP_DEF) --func-sdc $(GRADE_OWN_CONSTRAINTS)/warp_lane_func.sdc \

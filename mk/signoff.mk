@@ -1,26 +1,24 @@
 # SIGN-OFF OF EVERY LEVEL
 
 # Each level is rebuilt to GDS from the committed files, the lane first, then
-# the top and the ECO on it, and the rebuilt released layouts are held to
-# their record, which stops the run on a difference. Then the command runs on
-# each level, the grade's after the released ones, then the project's own
-# scripts on release 1.2's top, on the ECO'd top and on both grade levels.
+# the top, then the grade's levels, and the rebuilt layouts are held to their
+# record, which stops the run on a difference. Then the command runs on each
+# level, the grade's after the released ones, then the project's own scripts
+# on the released levels and on both grade levels.
 # Every step after the record's check runs even when an earlier one fails, and
 # the target fails if any did.
-SIGNOFF_OWN := scan-shift-lane scan-shift-top sim-four-state flat-timing crosstalk-bound bus-plan noise-bound latency-netlist lane-check \
+SIGNOFF_OWN := grid-reset scan-shift-lane scan-shift-top sim-four-state flat-timing crosstalk-bound bus-plan noise-bound latency-netlist lane-check \
 	top-check-own top-correlation equiv-lane-full equiv-top-mac views-check antenna-strict density fill
-SIGNOFF_RUNS := signoff-lane signoff-top signoff-top-eco1 signoff-lane-148mhz signoff-top-148mhz
+SIGNOFF_RUNS := signoff-lane signoff-top signoff-lane-148mhz signoff-top-148mhz
 
 # The decks and the fill of both tops take longer than every other own check
 # together, so once the sign-off runs are over they run beside the others in
 # four streams of two to four threads. They read only finished layouts and
 # write only their own folders. Each stream's output is printed at the end.
 SIGNOFF_BESIDE_DIR := build/signoff_beside
-SIGNOFF_STREAMS := decks fill decks-eco1 fill-eco1 decks-148mhz fill-148mhz
+SIGNOFF_STREAMS := decks fill decks-148mhz fill-148mhz
 SIGNOFF_STREAM_decks := antenna-strict density
 SIGNOFF_STREAM_fill := fill
-SIGNOFF_STREAM_decks-eco1 := antenna-strict-eco1 density-eco1
-SIGNOFF_STREAM_fill-eco1 := fill-top-eco1
 SIGNOFF_STREAM_decks-148mhz := antenna-strict-148mhz density-148mhz
 SIGNOFF_STREAM_fill-148mhz := fill-148mhz
 SIGNOFF_BESIDE := $(foreach stream,$(SIGNOFF_STREAMS),$(SIGNOFF_STREAM_$(stream)))
@@ -28,10 +26,10 @@ SIGNOFF_BESIDE := $(foreach stream,$(SIGNOFF_STREAMS),$(SIGNOFF_STREAM_$(stream)
 # The grade's own checks: its hand-off views are written before the streams
 # start, then every check of mk/grade_checks.mk and mk/grade_timing.mk and
 # the grade top's flow timing against its sign-off run.
-SIGNOFF_OWN_148MHZ = $(addsuffix -148mhz,$(GRADE_CHECKS)) $(GRADE_TIMING_CHECKS) top-correlation-148mhz
-SIGNOFF_FOLLOW = $(filter-out $(SIGNOFF_BESIDE),$(SIGNOFF_OWN) $(SIGNOFF_OWN_ECO1) $(SIGNOFF_OWN_148MHZ))
+SIGNOFF_OWN_148MHZ = grid-reset-148mhz $(addsuffix -148mhz,$(GRADE_CHECKS)) $(GRADE_TIMING_CHECKS) top-correlation-148mhz
+SIGNOFF_FOLLOW = $(filter-out $(SIGNOFF_BESIDE),$(SIGNOFF_OWN) $(SIGNOFF_OWN_148MHZ))
 
-.PHONY: signoff signoff-lane signoff-top signoff-top-eco1 signoff-lane-148mhz signoff-top-148mhz signoff-own
+.PHONY: signoff signoff-lane signoff-top signoff-lane-148mhz signoff-top-148mhz signoff-own
 
 signoff:
 	@$(MAKE) --no-print-directory released-layouts \
@@ -62,10 +60,6 @@ signoff-lane: lane-final
 
 signoff-top: top-final
 	signoff run signoff/warp_top.toml --out build/signoff_top
-
-# The ECO's sign-off also reads the patched RTL's synthesis.
-signoff-top-eco1: eco1-final eco1-synth
-	signoff run signoff/warp_top_eco1.toml --out build/signoff_top_eco1
 
 # The grade's levels, each from its own build folder. The top's run reads the
 # grade lane's report, so the lane goes first.

@@ -6,13 +6,14 @@ import sys
 
 RECORD = "flow/released_defs.sha256"
 
-# Final DEFs that later work must rebuild byte for byte: release 1.2's lane
-# and top, and release 1.3's ECO'd top, whose ECO script and frozen start
-# both follow whatever make rebuilds.
+# Final DEFs that later work must rebuild byte for byte: both levels of the
+# release and of its 148.5 MHz grade. The grade top's frozen start is the
+# released top as make rebuilds it.
 RELEASED = {
-    "warp_lane (release 1.2)": "build/flow_lane/results/ihp-sg13g2/warp_lane/base/6_final.def",
-    "warp_top (release 1.2)": "build/flow_top/results/ihp-sg13g2/warp_top/base/6_final.def",
-    "warp_top_eco1 (release 1.3)": "build/eco1/results/ihp-sg13g2/warp_top/base/6_final.def",
+    "warp_lane": "build/flow_lane/results/ihp-sg13g2/warp_lane/base/6_final.def",
+    "warp_top": "build/flow_top/results/ihp-sg13g2/warp_top/base/6_final.def",
+    "warp_lane_148mhz": "build/grade_148mhz/flow_lane/results/ihp-sg13g2/warp_lane/base/6_final.def",
+    "warp_top_148mhz": "build/grade_148mhz/flow_top/results/ihp-sg13g2/warp_top/base/6_final.def",
 }
 
 
@@ -68,7 +69,7 @@ def main():
     parser.add_argument("action", choices=["write", "check"])
     parser.add_argument("--record", default=RECORD)
     parser.add_argument("--root", default=".", help="project root that holds build/")
-    parser.add_argument("--release", default="release 1.3", help="the release that the record is written at")
+    parser.add_argument("--release", default="release 1.5", help="the release that the record is written at")
     args = parser.parse_args()
     record = pathlib.Path(args.record)
     root = pathlib.Path(args.root)

@@ -13,8 +13,9 @@ LANE_GDS ?= $(PROJECT_DIR)/build/flow_lane/results/ihp-sg13g2/warp_lane/base/6_f
 
 # DESIGN
 
-export VERILOG_FILES = $(filter-out %/warp_lane.v %/sram_256x64.v $(wildcard $(PROJECT_DIR)/rtl/lane_*.v), \
-                       $(wildcard $(PROJECT_DIR)/rtl/*.v))
+# The RTL is ECO 1's patched copy of rtl/, which make writes before synthesis.
+export VERILOG_FILES = $(filter-out %/warp_lane.v %/sram_256x64.v $(wildcard $(PROJECT_DIR)/build/eco1/src/rtl/lane_*.v), \
+                       $(wildcard $(PROJECT_DIR)/build/eco1/src/rtl/*.v))
 export SDC_FILE = $(PROJECT_DIR)/constraints/warp_top_func.sdc
 
 # The two-port SRAM is not in the platform, so every SRAM is taken from the kit.
