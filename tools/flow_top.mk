@@ -117,7 +117,10 @@ $(LANE_VIEW_FILES) &: $(TOP_STAMPS)/lane_views
 # timing view. The synthesis script reads each macro by name from the kit's
 # SRAM folder, so the lane's views join links to the kit's SRAM files in a
 # folder that stands in for the kit during synthesis.
-TOP_RTL ?= $(filter-out rtl/warp_lane.v rtl/lane_%.v rtl/sram_256x64.v,$(sort $(wildcard rtl/*.v)))
+# The top's RTL is ECO 1's patched copy of rtl/ (mk/eco.mk), which is made
+# before the synthesis stamp reads it.
+TOP_RTL ?= $(patsubst rtl/%,build/eco1/src/rtl/%,$(filter-out rtl/warp_lane.v rtl/lane_%.v rtl/sram_256x64.v,$(sort $(wildcard rtl/*.v))))
+TOP_SOURCES ?= eco1-src
 TOP_SDC ?= constraints/warp_top_func.sdc
 TOP_SHIFT_SDC ?= constraints/warp_top_shift.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/warp_top.v
@@ -130,6 +133,7 @@ SYNTH_KIT := $(TOP_BUILD)/synth_kit
 SYNTH_MACRO_DIR := $(SYNTH_KIT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 $(eval $(call top_stamp,synth,NONE,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/flow_top.mk,))
+$(TOP_STAMPS)/synth: | $(TOP_SOURCES)
 
 # The kit's stand-in is made again when the lane's views change content. Its
 # own file marks when: a link would take the time of the slow view, which the
@@ -170,7 +174,7 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth $(SYNTH_KIT_MADE)
 	NUM_CORES=$(NUM_CORES) \
 	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-046|Warning" $(@D)/synth.log || true
-	{ git log -1 --format='commit %H %cd' --date=iso; git status --short -- rtl; sha256sum $(TOP_RTL); } > $(@D)/rtl.txt
+	{ git log -1 --format='commit %H %cd' --date=iso; git status --short -- rtl eco; sha256sum $(TOP_RTL); } > $(@D)/rtl.txt
 
 # LAYOUT
 

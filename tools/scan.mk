@@ -90,7 +90,7 @@ scan-shift-top:
 # FOUR_STATE_CLOCK_PERIOD, when set, runs a copy of the testbench with that
 # clk period in ns.
 FOUR_STATE_DIR := $(SCAN_DIR)/four_state
-FOUR_STATE_SOURCE ?= rtl
+FOUR_STATE_SOURCE ?= build/eco1/src/rtl
 FOUR_STATE_DAMAGE ?=
 FOUR_STATE_CLOCK_PERIOD ?=
 FOUR_STATE_RTL = $(if $(FOUR_STATE_DAMAGE),$(FOUR_STATE_DIR)/rtl,$(FOUR_STATE_SOURCE))

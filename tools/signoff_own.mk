@@ -330,7 +330,7 @@ endif
 LATENCY_DIR := $(OWN_DIR)/latency
 LATENCY_SEED ?= 1
 LATENCY_DAMAGE ?=
-LATENCY_BENCH ?= tb
+LATENCY_BENCH ?= build/eco1/src/tb
 LATENCY_CLOCK_PERIOD ?=
 LATENCY_TESTBENCH = $(if $(LATENCY_CLOCK_PERIOD),$(LATENCY_DIR)/latency_tb.sv,tests/latency_tb.sv)
 LATENCY_BYPASS_fill-station := g_fill_station[2].u_fill_station.fill_valid$$_DFF_PP0_
