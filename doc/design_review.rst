@@ -14,7 +14,9 @@ release 1.0. Rows R18 to R25 come from a review of the plan for release 1.2
 release 1.3 (ECO 1, the counters cleared on read), read against the
 requirements, the plan, the released register map, the bridge and slave
 RTL and sign-off's notes on ECOs, and rows R31 to R35 from a review of the
-plan for release 1.4 (the 148.5 MHz grade); where a row's covering run is not yet
+plan for release 1.4 (the 148.5 MHz grade), and rows R36 to R41 from a review
+of release 1.5's reset change, read against the requirements, the interface
+note's resets and the RTL of the change; where a row's covering run is not yet
 complete or does not pass, the row says so. Each hazard of S1 to S5 was also brought
 back in a copy of the RTL, and its covering run was seen to fail there
 (``make review-faults``; the verification notes, Second review cases, seen
@@ -443,6 +445,62 @@ to fail).
        release 1.3's straps.
      - frozen check of ``warp_top_148mhz``: pins, pin order, outline and TopMetal2 with 0
        changes (runs warp_top_148mhz-1, warp_top_148mhz-3 and warp_top_148mhz-5)
+   * - R36
+     - serious
+     - A host writes ``GRID_X[7]`` with no commit pending. At edge X ``hg_valid`` rises and the
+       back macro sees MEN = WEN = 1 with the point's address, data and mask; ``rst_n`` falls
+       5 ns later. ``hg_*`` and ``grid_front`` clear on ``rst_core_n`` at once, so the macro's
+       pins move between X and its write edge X + 1 and it can write zeros, another point,
+       the other coordinate or the front buffer.
+     - The registers that drive the grid macros take the core reset through
+       ``rst_clocked_n``, a synchronous reset from a chain of its own in ``reset_sync``, in
+       functional mode, and ``rst_n`` at their reset pins in test mode (microarchitecture
+       notes, "Common signals"). A write presented at X completes with the host's data.
+     - grid write reset test (``make grid-reset``, ``make grid-reset-148mhz``): fails on
+       release 1.3's RTL with 261 pin events at 7.2727 ns, passes on release 1.5's
+   * - R37
+     - serious
+     - With the first form of that fix, ``commit_pending`` and the field start register
+       still cleared at once. A grid write refused for a pending commit has ``creq_valid``
+       high; a reset that clears ``commit_pending`` near the next edge turns
+       ``grid_request`` on there, and in silicon each ``hg_*`` bit may load its old or its
+       new value, so a mixed address and word are written at the edge after.
+     - ``commit_pending`` and the ``rt_field_start`` port register take the same clocked
+       reset, so every input of the write port's registers changes only at ``clk`` edges.
+     - grid write reset test, check that ``grid_request`` and ``grid_swap`` change only at
+       ``clk`` edges
+   * - R38
+     - moderate
+     - In the same first form, a grid write refused for a pending commit and answered ERROR
+       was written when a core reset came 2 ns after ``creq_valid`` rose, against the
+       interface note's "changes nothing".
+     - As R37: the pending flag holds the refusal until the clocked reset clears it, after
+       ``creq_valid`` has fallen.
+     - grid write reset test, refused writes under a pending commit with every word read
+       back
+   * - R39
+     - moderate
+     - The first form fed ``clocked`` from the reset synchronizer's first stage, which then
+       drives two registers; sign-off's reset scheme takes a raw reset only into chains
+       whose stages each feed the next register and nothing else.
+     - ``clocked`` has a first stage of its own (``clocked_meta``), named in the reset
+       crossing's reason.
+     - crossing check of ``warp_top`` and ``warp_top_148mhz``
+   * - R40
+     - minor
+     - The front macro's enable and address come from ``fetch_active`` and
+       ``fetch_address``, which cleared at once, so a core reset during a render fetch moved
+       them 3 ns after an edge. No write is presented, and the macro's documents do not say
+       what a violated read does to stored words.
+     - Both registers take the clocked reset.
+     - grid write reset test, pin watch on every pin of both macros at any time
+   * - R41
+     - minor
+     - In test mode ``rst_clocked_n`` is held at 1, so ``clocked`` and the synchronous reset
+       gating of the registers above can be neither set nor observed in a capture cycle.
+     - None. The project runs no fault grading; the gating stays untested in scan, which the
+       verification notes list.
+     - none (verification notes, "Not checked")
    * - \-
      - rejected
      - The lock check was held to need a locked limits file for each configuration, and the

@@ -4,7 +4,7 @@ Microarchitecture
 The top level is split into four groups of units that meet at the signals
 below. Every signal is in the ``clk`` domain unless it says otherwise, every
 register has an asynchronous active-low reset from ``rst_core_n`` except
-those of the grid's write path (see ``rst_clocked_n``), and a "pulse" is
+those that drive the grid SRAMs (see ``rst_clocked_n``), and a "pulse" is
 high for exactly one cycle.
 
 Modules
@@ -63,12 +63,15 @@ Common signals
    * - ``rst_core_n``
      - synchronized core reset (``reset_sync``), low while the core is in reset
    * - ``rst_clocked_n``, ``rst_test_n``
-     - the core reset for the registers that drive the grid SRAMs' write port: ``creq_*`` in
-       ``bridge_core``, ``hg_*`` in ``core_regs`` and ``grid_front`` in ``grid_buffer``. In
-       functional mode ``rst_clocked_n`` is a synchronous reset that falls at the first ``clk``
-       edge after ``rst_n`` falls and rises with ``rst_core_n``, so a core reset never changes the
-       back macro's enable, address, data or mask between two edges of a write. In test mode
-       ``rst_test_n`` takes ``rst_n`` to their reset pins, as for every other core register
+     - the core reset for the registers that drive the grid SRAMs' pins and decide what they
+       do: ``creq_*`` in ``bridge_core``; ``hg_*`` and ``commit_pending`` in ``core_regs``;
+       ``grid_front`` in ``grid_buffer``; ``fetch_active`` and ``fetch_address`` in
+       ``spline_eval``; and the ``rt_field_start`` port register in ``warp_top``. In functional
+       mode ``rst_clocked_n`` is a synchronous reset from a chain of its own in ``reset_sync``.
+       It falls at the first ``clk`` edge after ``rst_n`` falls and rises with ``rst_core_n``,
+       so a core reset never moves a grid macro's enable, write enable, address, data or mask
+       between two edges. In test mode ``rst_test_n`` takes ``rst_n`` to their reset pins, as
+       for every other core register
    * - ``field_start``
      - the ``rt_field_start`` port register in ``warp_top``, high in the cycle before the field
        start edge F. Every unit acts on it at F

@@ -168,8 +168,12 @@ module core_regs (
   // commit written at the field start edge waits for the next field start
   assign grid_swap = field_start & commit_pending;
 
-  always @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // The flag refuses grid writes and decides the swap, so it takes the core
+  // reset only at a clk edge, as the grid write port's registers do.
+  always @(posedge clk or negedge rst_test_n) begin
+    if (!rst_test_n) begin
+      commit_pending <= 1'b0;
+    end else if (!rst_clocked_n) begin
       commit_pending <= 1'b0;
     end else begin
       commit_pending <= commit_write | (commit_pending & ~field_start);

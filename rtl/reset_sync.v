@@ -26,14 +26,23 @@ module reset_sync (
   // CLOCKED COPY
 
   // Registers whose outputs must change only at clk edges take this copy as
-  // a synchronous reset in functional mode. It follows the first stage, so it
-  // falls at the first edge after rst_n falls and rises at the same edge as
-  // the synchronizer. In test mode the same registers take rst_n at their
-  // reset pins, as every other core register does.
+  // a synchronous reset in functional mode. It has a first stage of its own,
+  // so it falls at the first edge after rst_n falls and rises at the same
+  // edge as the synchronizer. In test mode the same registers take rst_n at
+  // their reset pins, as every other core register does.
+  reg clocked_meta;
   reg clocked;
 
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clocked_meta <= 1'b0;
+    end else begin
+      clocked_meta <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    clocked <= meta;
+    clocked <= clocked_meta;
   end
 
   assign rst_clocked_n = test_mode | clocked;

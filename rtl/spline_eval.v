@@ -2,6 +2,8 @@
 module spline_eval (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        rst_clocked_n,       // clocked copy of the core reset
+  input  wire        rst_test_n,          // core reset in test mode
   input  wire        scan_en,
   input  wire        field_start,
 
@@ -803,13 +805,36 @@ module spline_eval (
   reg [1:0]  capture_row1;
   reg        grid_full_q;
 
+  // The fetch drives the front grid macro's enable and address, so a core
+  // reset clears it only at a clk edge.
+  always @(posedge clk or negedge rst_test_n) begin
+    if (!rst_test_n) begin
+      fetch_active <= 1'b0;
+      fetch_address <= 8'd0;
+    end else if (!rst_clocked_n) begin
+      fetch_active <= 1'b0;
+      fetch_address <= 8'd0;
+    end else begin
+      if (fetch_start) begin
+        fetch_active <= 1'b1;
+        fetch_address <= row_base + column_next;
+      end else if (fetch_again) begin
+        fetch_active <= 1'b1;
+        fetch_address <= fetch_base;
+      end else if (fetch_active) begin
+        fetch_address <= fetch_address + 8'd19;
+        if (fetch_row == 2'd3) begin
+          fetch_active <= 1'b0;
+        end
+      end
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_active <= 1'b0;
       fetch_y <= 1'b0;
       fetch_row <= 2'd0;
       fetch_base <= 8'd0;
-      fetch_address <= 8'd0;
       capture_valid <= 2'd0;
       capture_y <= 2'd0;
       capture_row0 <= 2'd0;
@@ -817,22 +842,14 @@ module spline_eval (
       grid_full_q <= 1'b0;
     end else begin
       if (fetch_start) begin
-        fetch_active <= 1'b1;
         fetch_y <= 1'b0;
         fetch_row <= 2'd0;
         fetch_base <= row_base + column_next;
-        fetch_address <= row_base + column_next;
       end else if (fetch_again) begin
-        fetch_active <= 1'b1;
         fetch_y <= 1'b1;
         fetch_row <= 2'd0;
-        fetch_address <= fetch_base;
       end else if (fetch_active) begin
         fetch_row <= fetch_row + 2'd1;
-        fetch_address <= fetch_address + 8'd19;
-        if (fetch_row == 2'd3) begin
-          fetch_active <= 1'b0;
-        end
       end
 
       // A word read in cycle n is on grid_rd_data in cycle n + 2.

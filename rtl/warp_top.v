@@ -78,13 +78,23 @@ module warp_top (
 
   always @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      rt_field_start_q <= 1'b0;
       rt_field_parity_q <= 1'b0;
       rt_line_start_q <= 1'b0;
     end else begin
-      rt_field_start_q <= rt_field_start;
       rt_field_parity_q <= rt_field_parity;
       rt_line_start_q <= rt_line_start;
+    end
+  end
+
+  // The field start decides the grid swap, so it takes the core reset only
+  // at a clk edge.
+  always @(posedge clk or negedge rst_test_n) begin
+    if (!rst_test_n) begin
+      rt_field_start_q <= 1'b0;
+    end else if (!rst_clocked_n) begin
+      rt_field_start_q <= 1'b0;
+    end else begin
+      rt_field_start_q <= rt_field_start;
     end
   end
 
@@ -282,6 +292,8 @@ module warp_top (
   spline_eval u_spline_eval (
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .rst_clocked_n     (rst_clocked_n),
+    .rst_test_n        (rst_test_n),
     .scan_en           (scan_en),
     .field_start       (field_start),
     .act_interlace     (act_interlace),
