@@ -457,7 +457,8 @@ to fail).
        functional mode, and ``rst_n`` at their reset pins in test mode (microarchitecture
        notes, "Common signals"). A write presented at X completes with the host's data.
      - grid write reset test (``make grid-reset``, ``make grid-reset-148mhz``): fails on
-       release 1.3's RTL with 261 pin events at 7.2727 ns, passes on release 1.5's
+       release 1.3's RTL with 262 pin events while MEN and WEN are high at 7.2727 ns, passes
+       on release 1.5's
    * - R37
      - serious
      - With the first form of that fix, ``commit_pending`` and the field start register
@@ -468,7 +469,7 @@ to fail).
      - ``commit_pending`` and the ``rt_field_start`` port register take the same clocked
        reset, so every input of the write port's registers changes only at ``clk`` edges.
      - grid write reset test, check that ``grid_request`` and ``grid_swap`` change only at
-       ``clk`` edges
+       ``clk`` edges: 133 and 20 changes between edges on the first form, none on release 1.5
    * - R38
      - moderate
      - In the same first form, a grid write refused for a pending commit and answered ERROR
@@ -477,7 +478,7 @@ to fail).
      - As R37: the pending flag holds the refusal until the clocked reset clears it, after
        ``creq_valid`` has fallen.
      - grid write reset test, refused writes under a pending commit with every word read
-       back
+       back: 141 mismatches on the first form, none on release 1.5
    * - R39
      - moderate
      - The first form fed ``clocked`` from the reset synchronizer's first stage, which then
@@ -493,7 +494,8 @@ to fail).
        them 3 ns after an edge. No write is presented, and the macro's documents do not say
        what a violated read does to stored words.
      - Both registers take the clocked reset.
-     - grid write reset test, pin watch on every pin of both macros at any time
+     - grid write reset test, pin watch on every pin of both macros at any time: 190 changes
+       between edges on the first form, none on release 1.5
    * - R41
      - minor
      - In test mode ``rst_clocked_n`` is held at 1, so ``clocked`` and the synchronous reset

@@ -420,6 +420,68 @@ Coverage of the grade's top reaches 99.57 % of lines and 99.35 % of
 branches, and the bench catches 28 of 30 mutants and 19 of 20 in control
 logic, as on release 1.3.
 
+Core resets during grid writes
+------------------------------
+
+A core reset may come at any instant, and the grid must survive it: a cut
+write leaves either nothing or exactly the host's data, and every other word
+of both buffers stays as it was. The locked bench cannot place a reset
+within a grid write finely enough, so a testbench of its own,
+``tests/grid_reset_tb.sv``, drives ``warp_top`` with the locked bench's AHB
+master, raster generator and field-store model and checks three things:
+
+- At both grid macros, no pin (MEN, WEN, ADDR, DIN, BM) changes except in
+  the time step of a rising ``clk`` edge. Changes while MEN and WEN are high
+  are counted apart, since that is the rule for a write.
+- ``grid_request`` and ``grid_swap``, the inputs of the write port's
+  registers, change only at ``clk`` edges.
+- After the trials, every word of both buffers is read back and compared
+  with a model of both macros. The written coordinate may hold the old
+  value or exactly the host's new one; a write refused for a pending commit
+  must leave its word unchanged.
+
+A run fills both buffers, then places a reset in 1,024 grid writes (512
+swept over the two cycles before the macro's write edge in steps of a
+sixteenth of the period, 256 at random up to the write edge, 256 at random
+in the transfer), in 768 writes refused for a pending commit (a third of
+them with a field start from 4 cycles before to 12 after the reset), and in
+192 writes during rendering, with ``grid_front`` at 0 and at 1. Each reset is
+held for the minimum length of the interface note and the bench waits for
+``STATUS.CORE_RESET`` to read 0. ``make grid-reset`` runs it at 7.2727 ns
+and ``make grid-reset-148mhz`` at 6.734 ns, in about 3 seconds each. The
+table gives runs grid-reset-1 to grid-reset-3 at seed 1 and 7.2727 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - pins between edges (all, with MEN and WEN high)
+     - ``grid_request``, ``grid_swap`` between edges
+     - readback mismatches
+   * - release 1.3
+     - 3,886 (with the start-up reset's), 262
+     - 276, 20
+     - 0
+   * - first form of the mend
+     - 190, 0
+     - 133, 20
+     - 141
+   * - release 1.5
+     - 0, 0
+     - 0, 0
+     - 0 of 8,192
+
+On release 1.3 the macro model just drops a write whose MEN falls between
+edges, so only the pin checks fail there. ``GRID_RESET_DAMAGE=zero-data``
+(the clocked reset keeps the write and clears only its data) and
+``held-valid`` fail the readback with 225 and 3 mismatches.
+
+Not checked by it: gate delays and the netlists (the runs are on the RTL
+with the kit's functional SRAM model), what a macro does with pins that move
+between edges, resets in test mode, and an AHB reset together with the core
+reset. The rendered pixels of its rendering trials are not compared, and
+only seed 1 runs in CI and ``make signoff``.
+
 Assumptions
 -----------
 
@@ -442,6 +504,9 @@ Where the specification leaves a reading open, we take the one below.
 Not checked
 -----------
 
+- The synchronous reset of the registers that drive the grid SRAMs in scan: ``rst_clocked_n``
+  is held at 1 in test mode, so its gating is neither set nor observed in a capture cycle, and
+  the project runs no fault grading.
 - Scan shift; ``scan_en`` is held at 0. ``test_mode`` is 0 in every run but the first four
   ``clk`` edges of ``resets`` and ``both_resets`` (see `Random start`_) and the end of
   ``both_resets``.
