@@ -59,7 +59,7 @@ endif
 	status=$$?; \
 	echo "simulation: $$(( ($$(date +%s%N) - start) / 1000000 )) ms, exit $$status" >> $(GRID_RESET_DIR)/simulation.log; \
 	grep -E "^ERROR" $(GRID_RESET_DIR)/simulation.log | head -12; \
-	grep -E "^(grid|trials|resets|written|pin check|readback|other|simulation)" $(GRID_RESET_DIR)/simulation.log; \
+	grep -E "^(grid|trials|resets|written|rendering|refused|pin check|next state|readback|other|simulation)" $(GRID_RESET_DIR)/simulation.log; \
 	last=$$(grep -v '^simulation:' $(GRID_RESET_DIR)/simulation.log | tail -1); \
 	echo "$$last"; \
 	test $$status -eq 0 && test "$$last" = "GRID RESET PASS"
