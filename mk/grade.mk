@@ -59,8 +59,6 @@ GRADE_TOP_SETTINGS = TOP_BUILD=$(GRADE_TOP_BUILD) \
 	TOP_RTL='$(patsubst rtl/%,$(GRADE_SOURCE)/rtl/%,$(TOP_RTL))' \
 	TOP_SDC=$(GRADE_CONSTRAINTS)/warp_top_func.sdc \
 	TOP_SHIFT_SDC=$(GRADE_CONSTRAINTS)/warp_top_shift.sdc \
-	TOP_EXTRA_PLACE=flow/warp_top_148mhz/fanout_roots.tcl \
-	TOP_EXTRA_HOOKS=flow/warp_top_148mhz/fanout_roots.tcl \
 	LANE_WORK=$(GRADE_LANE_BUILD) \
 	LANE_VIEW_SDC=$(GRADE_CONSTRAINTS)/warp_lane_func.sdc \
 	LANE_VIEW_CONFIG=flow/warp_lane_148mhz/config.mk \

@@ -101,6 +101,9 @@ export SCAN_CHAIN_MAX = 1500
 export FANOUT_TREE_PORTS = scan_en
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/warp_top/first_placement.tcl
 
+# Each fanout tree's root goes back to its pin before the repair.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/warp_top/fanout_roots.tcl
+
 # Buses run up to 4 mm along the strip, so placement weighs both timing and
 # routing.
 export GPL_TIMING_DRIVEN = 1
@@ -141,6 +144,15 @@ export HOLD_SLACK_MARGIN = 0.15
 # The SRAMs' inputs get 0.15 ns more, for the crosstalk bound (see the
 # clock tree hook).
 export SRAM_HOLD_MARGIN = 0.15
+
+# The registers behind the lanes' result outputs get a hold uncertainty that
+# keeps the top's share of those paths 0.05 ns above the outputs' hold budget
+# of 0 ns. In the lane's fast view the clock to output at the lanes' clock
+# slew and the result nets' loads is 0.74 to 0.81 ns and the clock insertion
+# 0.51 to 0.53 ns, so the view's path holds up to 0.30 ns of the lane's own.
+# The repair's general margin of 0.15 ns and the clock's 0.05 ns cover the
+# rest: 0.05 + 0.30 - 0.15 = 0.20.
+export RESULT_HOLD_UNCERTAINTY = 0.20
 
 # Repair after the tree works on wires estimated from the placement. On the
 # routed netlist of run warp_top-22 that estimate read the 20 worst setup

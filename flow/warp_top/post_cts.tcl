@@ -231,6 +231,22 @@ if {[llength $srams] != 4} {
 }
 set sram_clocks [get_pins -of_objects $srams -filter "name =~ *_CLK"]
 set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN)}] $sram_clocks
+
+# HOLD BUDGET OF THE LANE RESULTS
+
+# A lane's result outputs have a hold budget of 0 ns from the clock at its
+# reference register. The top's hold slack on them, timed through the lane's
+# view, also holds the lane's own clock to output less its clock insertion,
+# so the general margin left lane 1 8 ps short of the budget on release
+# 1.5's first top. The registers that take the results get the hold
+# uncertainty RESULT_HOLD_UNCERTAINTY instead.
+set result_registers [get_cells {g_res_station*.u_res_station.station_data*}]
+set result_clocks [get_pins -of_objects $result_registers -filter "is_clock"]
+if {[llength $result_clocks] != 48} {
+  error "expected the 48 result station registers that take the lanes' results, found [llength $result_clocks]"
+}
+set_clock_uncertainty -hold $::env(RESULT_HOLD_UNCERTAINTY) $result_clocks
+
 estimate_parasitics -placement
 repair_timing_helper -hold
 detailed_placement

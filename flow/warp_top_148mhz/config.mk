@@ -15,6 +15,3 @@ export SDC_FILE = $(GRADE_DIR)/constraints/warp_top_func.sdc
 export SHIFT_CONSTRAINTS_SDC = $(GRADE_DIR)/constraints/warp_top_shift.sdc
 export CROSSING_BOUND = 6.5
 
-# PLACEMENT
-
-export PRE_RESIZE_TCL = $(FLOW_DIR)/warp_top_148mhz/fanout_roots.tcl

@@ -4,8 +4,9 @@
 # loads, which the tree's own script placed just inside the pin. On the
 # grade's first layout the scan enable's root ended 1.7 mm from its pin, a
 # repair buffer split that net, and the port's weak driver saw a glitch of
-# 1.08 V against a margin of 0.57 V there. Each root goes back inside the
-# core next to its pin before the repair and the detailed placement.
+# 1.08 V against a margin of 0.57 V there; release 1.5's first top failed
+# the same way on 23 receivers. Each root goes back inside the core next to
+# its pin before the repair and the detailed placement.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
