@@ -185,7 +185,7 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth $(SYNTH_KIT_MADE)
 # rule for 1_synth.odb hands over a new netlist instead. The GDS merge hangs on
 # a phony check for KLayout, which would stream the GDS again on every call.
 TOP_HOOKS := flow/warp_top/floorplan.tcl flow/warp_top/rows.tcl flow/warp_top/pdn.tcl \
-	flow/common/fastroute.tcl flow/warp_top/global_route.tcl $(TOP_EXTRA_HOOKS)
+	flow/common/fastroute.tcl flow/warp_top/global_route.tcl flow/warp_top/fanout_roots.tcl $(TOP_EXTRA_HOOKS)
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
 	WORK_HOME=$(abspath $(TOP_BUILD)) \
@@ -210,7 +210,7 @@ $(eval $(call top_stamp,floorplan,DESIGN|FLOORPLAN,flow/warp_top/strip_rows.tcl 
 	flow/common/scan_swap.tcl $(LANE_VIEW_FILES) $(TOP_EXTRA_FLOORPLAN),\
 	$(TOP_RESULTS)/2_1_floorplan.odb))
 $(eval $(call top_stamp,place,PLACEMENT,flow/warp_top/first_placement.tcl flow/warp_top/bus_nets.tcl flow/warp_top/scan_stitch.tcl \
-	flow/warp_top/reset_tree.tcl flow/common/fanout_trees.tcl $(TOP_EXTRA_PLACE),\
+	flow/warp_top/reset_tree.tcl flow/common/fanout_trees.tcl flow/warp_top/fanout_roots.tcl $(TOP_EXTRA_PLACE),\
 	$(TOP_RESULTS)/3_1_place_gp_skip_io.odb))
 $(eval $(call top_stamp,cts,CLOCK TREE,flow/warp_top/post_cts.tcl flow/warp_top/bus_nets.tcl flow/common/post_cts.tcl $(TOP_SHIFT_SDC) flow/warp_top/lane_port_bounds.tcl $(TOP_EXTRA_CTS),\
 	$(TOP_RESULTS)/4_1_cts.odb))
