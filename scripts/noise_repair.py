@@ -2,8 +2,8 @@
 """Nets of the top to split for the noise bound, from a routed layout.
 
 The flow calls this on its own extraction of the routed top, before the
-crosstalk repair. Each net that crosses into a lane, or that a bus repeater
-drives, is bounded as the noise bound bounds it (Devgan's metric over the
+crosstalk repair. Each net that crosses into a lane, that a bus repeater
+drives or that belongs to the scan enable's buffer tree is bounded as the noise bound bounds it (Devgan's metric over the
 net's RC tree, with the driver's holding resistance, each aggressor's least
 transition as a 0 to 100 % ramp, capped at the supply), but on the top's
 parasitics alone: a lane's part of the net ends within 20 um of its pin at
@@ -85,6 +85,25 @@ def main():
             slew[corner][index] = slews.get(node.replace(":", "/"))
     clocks = transitions["slow"][1] | transitions["fast"][1]
 
+    # The scan enable's buffer tree, from the port's net down through every
+    # buffer. Its nets are held through every functional cycle and run the
+    # length of the strip, so they are bounded too.
+    output_of = {node.rsplit(":", 1)[0]: index for index, (node, cell) in driver_of.items()}
+    scan_enable = {index for index, net in enumerate(nets)
+                   if any(pin == "scan_en" and cell is None for pin, _, cell in net["pins"])}
+    if not scan_enable:
+        fail("no net of the scan_en port")
+    frontier = list(scan_enable)
+    while frontier:
+        index = frontier.pop()
+        for pin, direction, cell in nets[index]["pins"]:
+            if direction != "I" or cell is None or not bound.BUFFERS.match(cell):
+                continue
+            following = output_of.get(pin.rsplit(":", 1)[0])
+            if following is not None and following not in scan_enable:
+                scan_enable.add(following)
+                frontier.append(following)
+
     listed = []
     judged = 0
     for index, net in enumerate(nets):
@@ -94,7 +113,7 @@ def main():
         if node.replace(":", "/") in clocks:
             continue
         crossing = any(pin_cell == LANE_CELL and direction == "I" for _, direction, pin_cell in net["pins"])
-        if not crossing and not node.startswith(("bus_repeater_", "noise_repeater_")):
+        if not crossing and not node.startswith(("bus_repeater_", "noise_repeater_")) and index not in scan_enable:
             continue
         # A lane's output is held inside the lane, and its ties hold
         # no bus.
@@ -180,6 +199,7 @@ def main():
         for name, node, (ratio, corner, state, pin, glitch, margin) in listed:
             file.write(f"net {name} driver {node.replace(':', '/')} ratio {ratio:.3f} corner {corner} "
                        f"held {state} receiver {pin.replace(':', '/')} glitch {glitch:.3f} margin {margin:.3f}\n")
+    print(f"NOISE REPAIR: {len(scan_enable)} nets in the scan enable's tree")
     print(f"NOISE REPAIR: {judged} nets bounded on the top's parasitics, {len(listed)} at or over "
           f"{arguments.threshold} of their margin ({time.time() - started:.0f} s)")
 
