@@ -21,13 +21,16 @@ Steps
      - what it runs
    * - ``ci-lock``
      - ``signoff lock``, which compares the locked limits with the project's copy
+   * - ``sources``
+     - ``make grade-sources``: ECO 1's patched copy of the RTL and bench, which every top reads,
+       and the grade's constraints, written once before the two sides start
    * - ``ci-bench``
-     - ``make grade-sources`` (ECO 1's patched copy and the grade's constraints), then three
-       streams side by side. The first runs ``signoff run signoff/NAME.toml --only
+     - three streams side by side. The first runs ``signoff run signoff/warp_top.toml --only
        lock,design,bench,coverage`` on 3 cores, the top-level testbench in Verilator and its
-       coverage, for ``warp_top``, then for ``warp_top_eco1`` on the patched copy. The second
-       runs the same for ``warp_top_148mhz`` and ``warp_lane_148mhz`` on that copy at the
-       grade's period. The third runs ``--only lock,mutants`` of ``warp_top`` on 5 cores
+       coverage on the patched copy, then the test of core resets during grid writes at both
+       periods (``make grid-reset grid-reset-148mhz``). The second runs the same sign-off checks
+       for ``warp_top_148mhz`` and ``warp_lane_148mhz`` at the grade's period. The third runs
+       ``--only lock,mutants`` of ``warp_top`` on 5 cores
    * - ``ci-lane-flow``
      - synthesis, floorplan and placement of the lane (``lane-place``) on ``CI_NUM_CORES`` cores (6)
    * - ``ci-equiv``

@@ -94,49 +94,17 @@ way. The flat timing, the crosstalk bound, the bus plan and the latency run
 print which they used. The floorplan check reads the top flow's own
 databases.
 
-Both tops
----------
+The released top
+----------------
 
-Release 1.3 has two tops: release 1.2's routed top, which is the ECO's
-start, and the ECO'd top. Every check of the top runs on both. ``make
-signoff-own-eco1`` runs each on the ECO'd top as a target of the same name
-with ``-eco1`` added (for example ``make flat-timing-eco1``). Its netlist
-and views are written from the ECO'd database, and its parasitics are those
-of the ECO's own sign-off run (``build/signoff_top_eco1/``). The four-state
-run and the equivalence proof read the patched copy of the RTL, and the
-proof takes its hints from that copy's synthesis. The ECO moves and adds no
-cell, so the floorplan and placed databases that the layout check reads and
-the scan chains are release 1.2's. The lane is release 1.2's, and its checks
-run once.
-
-.. list-table::
-   :header-rows: 1
-
-   * - checks
-     - release 1.2's top
-     - ECO'd top
-   * - hand-off views and their check
-     - ``build/views/``
-     - ``build/views_eco1/``
-   * - flat timing, crosstalk bound, bus plan, noise bound, latencies, layout check
-     - ``build/own/``
-     - ``build/own_eco1/``
-   * - flow timing against sign-off
-     - ``build/flow_top/correlation/``
-     - ``build/own_eco1/correlation/``
-   * - scan shift, four-state run
-     - ``build/scan/``
-     - ``build/scan_eco1/``
-   * - multiply-accumulate proof
-     - ``build/equiv/``
-     - ``build/equiv_eco1/``
-   * - strict antenna deck, density
-     - ``build/decks/``
-     - ``build/decks_eco1/``
-   * - metal fill
-     - ``build/fill/``
-     - ``build/fill_eco1/`` (the lane is filled again there, because the
-       top's filled GDS merges it)
+From release 1.5 the released top is laid out from ECO 1's patched copy of
+the RTL, and its checks read that copy: the four-state run, the latency
+bench and the multiply-accumulate proof. The test of core resets during
+grid writes (``grid-reset``, ``tests/grid_reset_tb.sv``) runs on it at the
+released period and on the grade's at 6.734 ns (verification notes, "Core
+resets during grid writes"). ECO 1's own checks (``make signoff-own-eco1``,
+``mk/eco_own.mk``) judged the metal-only ECO of release 1.3 and run at
+commit d154bdf.
 
 In ``make signoff`` the decks and the fill of both tops run beside the
 other checks once the sign-off runs are over, in four streams (each top's
