@@ -146,12 +146,13 @@ export HOLD_SLACK_MARGIN = 0.15
 export SRAM_HOLD_MARGIN = 0.15
 
 # The registers behind the lanes' result outputs get a hold uncertainty that
-# keeps the top's share of those paths 0.05 ns above the outputs' hold budget
-# of 0 ns. In the lane's fast view the clock to output at the lanes' clock
-# slew and the result nets' loads is 0.74 to 0.81 ns and the clock insertion
-# 0.51 to 0.53 ns, so the view's path holds up to 0.30 ns of the lane's own.
-# The repair's general margin of 0.15 ns and the clock's 0.05 ns cover the
-# rest: 0.05 + 0.30 - 0.15 = 0.20.
+# keeps the top's share of those paths above the outputs' hold budget of
+# 0 ns. The view's path also holds the lane's clock to output beyond its
+# insertion, up to 0.30 ns by the fast view's tables and about 0.21 ns as
+# the second layout of release 1.5 measured it. 0.05 + 0.30 - 0.15 = 0.20
+# with the repair's general margin of 0.15 ns left the released top's
+# results 0.137 to 0.165 ns of hold and at least 0.22 ns of setup spare
+# under the crosstalk bound (bus-plan-27).
 export RESULT_HOLD_UNCERTAINTY = 0.20
 
 # Repair after the tree works on wires estimated from the placement. On the

@@ -15,3 +15,7 @@ export SDC_FILE = $(GRADE_DIR)/constraints/warp_top_func.sdc
 export SHIFT_CONSTRAINTS_SDC = $(GRADE_DIR)/constraints/warp_top_shift.sdc
 export CROSSING_BOUND = 6.5
 
+# At 6.734 ns the same uncertainty took the results to 1.088 ns of their
+# 1.0 ns setup budget under the crosstalk bound (bus-plan-28), so the grade
+# aims at the measured share: 0.05 + 0.21 - 0.15 = 0.11.
+export RESULT_HOLD_UNCERTAINTY = 0.11
