@@ -457,8 +457,8 @@ to fail).
        functional mode, and ``rst_n`` at their reset pins in test mode (microarchitecture
        notes, "Common signals"). A write presented at X completes with the host's data.
      - grid write reset test (``make grid-reset``, ``make grid-reset-148mhz``): fails on
-       release 1.3's RTL with 262 pin events while MEN and WEN are high at 7.2727 ns, passes
-       on release 1.5's
+       release 1.3's RTL with 262 pin events while MEN and WEN are high at 7.2727 ns
+       (grid-reset-1), passes on release 1.5's (grid-reset-3)
    * - R37
      - serious
      - With the first form of that fix, ``commit_pending`` and the field start register
@@ -469,7 +469,8 @@ to fail).
      - ``commit_pending`` and the ``rt_field_start`` port register take the same clocked
        reset, so every input of the write port's registers changes only at ``clk`` edges.
      - grid write reset test, check that ``grid_request`` and ``grid_swap`` change only at
-       ``clk`` edges: 133 and 20 changes between edges on the first form, none on release 1.5
+       ``clk`` edges: 133 and 20 changes between edges on the first form (grid-reset-2), none
+       on release 1.5
    * - R38
      - moderate
      - In the same first form, a grid write refused for a pending commit and answered ERROR
@@ -486,7 +487,8 @@ to fail).
        whose stages each feed the next register and nothing else.
      - ``clocked`` has a first stage of its own (``clocked_meta``), named in the reset
        crossing's reason.
-     - crossing check of ``warp_top`` and ``warp_top_148mhz``
+     - crossing check of ``warp_top`` and ``warp_top_148mhz`` (runs warp_top-49 and
+       warp_top_148mhz-11)
    * - R40
      - minor
      - The front macro's enable and address come from ``fetch_active`` and

@@ -837,14 +837,10 @@ Liberty at all three corners.
 Hand-off views
 --------------
 
-Release 1.3 hands over the ECO'd top. ``make`` (``make views-eco1``)
-writes its views into ``build/views_eco1/warp_top/`` from the ECO'd
-database (run warp_top_eco1-6), with the lane's beside them in
-``build/views_eco1/warp_lane/``, which are release 1.2's lane views
-unchanged (run warp_lane-24). ``build/views/`` keeps the views of release
-1.2's top, which ``make views`` writes from its routed database (run
-warp_top-41). Both sets hold the same files (physical design notes,
-"Hand-off views"):
+Release 1.5 hands over the top laid out again from the mended RTL.
+``make views`` writes its views into ``build/views/warp_top/`` from its
+routed database, with the lane's beside them in ``build/views/warp_lane/``,
+which are release 1.2's lane views unchanged (run warp_lane-24). Every set holds the same files (physical design notes, "Hand-off views"):
 
 .. list-table::
    :header-rows: 1
@@ -878,16 +874,15 @@ Two rules apply when the chip is timed with the Liberty views:
   at slow, least input transition) from the arc's slack. That reading is
   0.232 ns pessimistic (run views-2).
 
-Each view was checked against the layout and the engine's own timing by
-``make views-check`` (run views-2), and the ECO'd top's by ``make
-views-check-eco1`` (run views-eco1-1). Chip timing should take the SPEF of
+Each view is checked against the layout and the engine's own timing by
+``make views-check`` (run views-2 on release 1.2's top, and in run
+rebuild-17 on release 1.5's). Chip timing should take the SPEF of
 each corner rather than one extraction scaled.
 
-Release 1.4 adds the 148.5 MHz grade beside release 1.3. ``make``
-(``make views-148mhz``) writes the grade's views of both levels into
-``build/grade_148mhz/views/warp_top/`` and ``.../warp_lane/`` from the
-grade's routed databases, with the same files. Each set serves its own
-grade only:
+``make`` (``make views-148mhz``) also writes the 148.5 MHz grade's views of
+both levels into ``build/grade_148mhz/views/warp_top/`` and
+``.../warp_lane/`` from the grade's routed databases, with the same files.
+Each set serves its own grade only:
 
 .. list-table::
    :header-rows: 1
@@ -895,24 +890,23 @@ grade only:
    * - chip
      - views
      - constraints
-   * - 137.5 MHz (release 1.3)
-     - ``build/views_eco1/``
+   * - 137.5 MHz
+     - ``build/views/``
      - ``clk`` at 7.2727 ns, crossings bounded by 7.0 ns
-   * - 148.5 MHz (release 1.4 grade)
+   * - 148.5 MHz
      - ``build/grade_148mhz/views/``
      - ``clk`` at 6.7340 ns, crossings bounded by 6.5 ns
 
-The grade has release 1.3's function, register map and ``ID``
-(0x5752_0002), the same outline, pins, pin order and TopMetal2 straps
-(sign-off's frozen check against release 1.2's routed top, run
-warp_top_148mhz-5), and the same port delays in nanoseconds, so it drops
-into release 1.3's place. Its cells and wires differ, so its netlist,
-parasitics and GDS are its own. At the grade's views ``rst_n`` is held to
-6.5 ns from the pin with clock latency ignored. The grade's views were
-checked by ``make views-check-148mhz``. The grade's top draws 139.2 mW on
-the workload at 148.5 MHz against 131.3 mW at 137.5 MHz (runs
-warp_top_148mhz-5 and warp_top_eco1-7), and drops 0.100 % from the same
-bumps.
+Both grades have release 1.3's function, register map and ``ID``
+(0x5752_0002), with the core reset of the grid SRAMs mended, the outline,
+pins, pin order and TopMetal2 straps of release 1.2 (the grade's frozen
+check holds its top to the released one), and the same port delays in
+nanoseconds, so either drops into the same place. Their cells and wires
+differ, so each has its own netlist, parasitics and GDS. At the grade's
+views ``rst_n`` is held to 6.5 ns from the pin with clock latency ignored.
+The grade's views are checked by ``make views-check-148mhz``. The released
+top draws 131.6 mW on the workload (run warp_top-48) and the grade's top
+139.9 mW (run warp_top_148mhz-11), and they drop 0.088 % and 0.096 % from the same bumps.
 
 Spare cells
 -----------
@@ -930,17 +924,10 @@ holds them.
 The generated tables ``doc/spare_cells_warp_lane.csv`` and
 ``doc/spare_cells_warp_top.csv`` list every spare cell and tie with its
 cluster, instance name, cell, place and orientation. ``make spare-tables``
-writes them from each level's final DEF (runs warp_lane-18 and
-warp_top-27). A place is the lower left corner of the cell in the level's
+writes them from each level's final DEF (run warp_lane-18 for the lane, and
+release 1.5's routed top). A place is the lower left corner of the cell in the level's
 own coordinates. Every lane is placed in R0, so in the top's coordinates
 the same cell of lane ``i`` lies at x + 4.80 + 977.28 i and y + 3.78 um.
-
-ECO 1 of release 1.3 uses six of the top's spare cells:
-``spare_14_3_inv_a``, ``spare_14_3_nand``, ``spare_14_3_nor``,
-``spare_16_3_nor``, ``spare_16_3_mux`` and ``spare_17_3_buffer`` (release
-notes, "Release 1.3"). The tables list the spares as release 1.2 placed
-them, so these six are no longer free on the ECO'd top, and the rest of
-their clusters are.
 
 A metal-only change takes its gates from the nearest cluster and leaves
 every base layer as it is. To use a spare gate:

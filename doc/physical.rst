@@ -2815,6 +2815,37 @@ keeps 4.21 ns of the period behind its command pins, where it uses at most
 0.53 ns. The grade's bus plan check holds every lane port to 0.1 ns of
 spare under the bound (runs bus-plan-23 and bus-plan-24).
 
+Release 1.5: both tops laid out again
+-------------------------------------
+
+Release 1.5 mends the core reset of the registers that drive the grid
+SRAMs (microarchitecture notes, "Common signals"), so both tops are
+synthesized and laid out again from ECO 1's patched copy of the RTL with
+the flow and floorplan of release 1.4. The lanes are release 1.4's, rebuilt
+byte for byte. Both tops keep release 1.2's die, pin section and TopMetal2
+shapes exactly (compared line by line in the DEFs), and the grade's frozen
+check holds its top to the released one. Three changes of the top's flow
+came out of the first layouts (run record warp_top-45 to warp_top-47):
+
+- Fanout tree roots. The hook that puts the root of the scan enable's
+  fanout tree back beside its pin before the repair now serves both tops.
+  Global placement had pulled the released top's root 1.74 mm away, and 23
+  scan enable receivers failed the noise bound.
+- Noise repair of the scan enable's tree. The flow's noise repair bounds
+  the scan enable's whole buffer tree, traced from the port through every
+  buffer, as well as the bus runs and the crossings. A repair buffer of the
+  tree beside the bus runs' noise repeaters had reached 1.46 times its
+  receivers' margin, unseen by the repair.
+- Hold of the lanes' results. The 48 result station registers take a hold
+  uncertainty in the clock tree stage's repair (``RESULT_HOLD_UNCERTAINTY``),
+  because the top's hold slack through the lane's view also holds the
+  lane's own clock to output beyond its insertion, and the general margin
+  left lane 1 8 ps short of its hold budget of 0 ns. The released top takes
+  0.20 ns, derived from the fast view's tables, which keeps its results
+  0.137 to 0.165 ns of hold. At 6.734 ns that left the results no setup
+  under the crosstalk bound, so the grade takes 0.11 ns, from the share
+  measured on the released top's layout.
+
 Open points
 -----------
 

@@ -1,6 +1,196 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 lays out both tops again, ``warp_top`` at 137.5 MHz and
+``warp_top_148mhz`` at 148.5 MHz, from ECO 1's patched RTL with the core
+reset of the grid SRAMs' registers mended. The lanes of both grades are
+release 1.4's, rebuilt byte for byte. It is commit adf65d0. ``make
+signoff`` from a clean checkout of that commit gives SIGNOFF PASS for
+``warp_lane``, ``warp_top``, ``warp_lane_148mhz`` and ``warp_top_148mhz``,
+every one of the project's own checks passes on each level, and the four
+final DEFs rebuild to their recorded checksums (run rebuild-17).
+``signoff run signoff/warp_top.toml --release`` gives SIGNOFF PASS (run
+warp_top-48); the grade top's release run is in the table below. The lanes
+are release 1.4's, byte for byte, so their release runs warp_lane-27 and
+warp_lane_148mhz-4 stand.
+
+Reason and function
+~~~~~~~~~~~~~~~~~~~
+
+A core reset may be asserted at any instant, and the grid must survive it:
+a write that the reset cuts short writes nothing or exactly the host's
+data. In releases 1.2 to 1.4 the back grid macro's enable, write enable,
+address, data and mask came from registers cleared by the asynchronous
+core reset, so a reset during a grid write moved them between ``clk``
+edges and the macro could write zeros, another point, the other
+coordinate or the front buffer. The host cannot see this, and every field
+then renders from a moved control point until the point is written again.
+
+Release 1.5 clears every register behind the grid macros' pins only at
+``clk`` edges in functional mode (microarchitecture notes, "Common
+signals"): the bridge's request, the grid host port, the commit pending
+flag, the front index, the render fetch and the field start register. A
+write presented before the reset completes with the host's data. In test
+mode these registers take ``rst_n`` at their reset pins as every other core
+register does. Every port behaviour and reset length of the interface note
+stays as it was, and the function is release 1.3's (``ID`` 0x5752_0002).
+This is a change of the RTL after its freeze, made for a failing test.
+
+What changed and what it gained
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL. ``reset_sync`` gives ``rst_clocked_n``, a synchronous reset from a
+  first stage of its own, and ``rst_test_n`` for test mode. The review of
+  the first form (design review R36 to R41) added the commit pending flag,
+  the field start register and the render fetch to the registers that take
+  it, and gave it its own first stage for sign-off's reset scheme.
+- Test. ``tests/grid_reset_tb.sv`` (``make grid-reset``, ``make
+  grid-reset-148mhz``, in CI and ``make signoff``) places core resets in
+  1,984 grid writes, refused writes and writes during rendering, checks
+  every pin of both macros and the write port registers' inputs between
+  edges, and reads back every word of both buffers. It fails on release
+  1.3's RTL and on the first form of the mend, and passes on release 1.5's
+  (verification notes, "Core resets during grid writes").
+- Layout. ``rtl/`` stays the design before ECO 1's patch, and both tops
+  are synthesized from the patched copy that ``make eco1-src`` writes.
+  ECO 1's stage, its sign-off configuration and its own checks left
+  ``make``, ``make signoff`` and CI. Both tops kept release 1.2's die,
+  pins, pin order and TopMetal2 straps without a change of the floorplan
+  scripts: a comparison of the DEFs' outline, pin section and TopMetal2
+  shapes with release 1.2's routed top found them equal, and the grade's
+  frozen check holds them to the new released top.
+- Record. ``make`` and ``make signoff`` hold the final DEFs of the four
+  levels to checksums recorded at release 1.5.
+
+Release 1.5 against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - top setup at slow, hold at fast
+     - +0.913, +0.100 ns (warp_top_eco1-8)
+     - +0.984, +0.123 ns (warp_top-49)
+   * - grade top setup at slow, hold at fast
+     - +0.695, +0.118 ns (warp_top_148mhz-6)
+     - +0.529, +0.094 ns (warp_top_148mhz-11)
+   * - under the crosstalk bound, setup: top, lanes, crossings
+     - +0.243, +0.093, +0.820 ns (crosstalk-bound-14)
+     - +0.080, +0.093, +1.532 ns (crosstalk-bound-25)
+   * - the grade under the bound, setup: top, lanes, crossings
+     - +0.032, +0.104, +0.913 ns (crosstalk-bound-20)
+     - +0.044, +0.104, +0.949 ns (crosstalk-bound-27)
+   * - under the crosstalk bound, hold: top, lanes, crossings
+     - +0.014, +0.067, +0.113 ns; grade +0.068, +0.089, +0.139 ns
+     - +0.067, +0.067, +0.189 ns; grade +0.092, +0.089, +0.162 ns
+   * - noise bound
+     - none of 194,860 judged receivers at its margin (noise-bound-15)
+     - none of 195,116, worst crossing 0.842 (noise-bound-26); grade none of 194,240, worst
+       crossing 0.842 (noise-bound-28)
+   * - least hold of the lanes' results against their budget of 0 ns
+     - +0.131 ns on any port (bus-plan-16)
+     - released +0.137 ns (bus-plan-27), grade +0.080 ns (bus-plan-29)
+   * - synthesized cells (logic cells) of the top
+     - 54,167 (52,043); grade 54,283 (52,166)
+     - 54,427 (52,146); grade 54,163
+   * - power on the workload, top
+     - 131.3 mW; grade 139.2 mW
+     - 131.6 mW; grade 139.9 mW (warp_top-49, warp_top_148mhz-11)
+   * - IR drop, top
+     - 0.092 %; grade 0.100 %
+     - 0.088 %; grade 0.096 %
+   * - die, pins, pin order, TopMetal2 straps
+     - release 1.2's
+     - release 1.2's, equal line by line in the DEFs
+
+Sign-off of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - result
+   * - rebuild-17: make signoff, clean checkout of adf65d0
+     - every level rebuilt from an empty build folder, the four final DEFs held to their record,
+       ``signoff run`` on each of the four configurations, then every own check on both levels
+       of both grades
+     - RELEASED LAYOUTS PASS; SIGNOFF PASS warp_lane (29 checks, run warp_lane-29), warp_top (32,
+       warp_top-49), warp_lane_148mhz (29, warp_lane_148mhz-5) and warp_top_148mhz (32, frozen
+       pins, pin order, outline and TopMetal2 with 0 changes, warp_top_148mhz-11); every own check on both levels of both grades passes: the grid write
+       reset test at both periods, scan shift, four-state run, flat timing (flat-timing-18 and
+       flat-timing-19), crosstalk bound, bus plan, noise bound, latencies on the netlists, layout
+       checks, flow timing against sign-off (within 2 ps), the lane's full proof and the
+       multiply-accumulate proof, the views' check, the strict antenna deck, density and fill (the
+       filled tops keep +0.801 and +0.446 ns of setup)
+   * - release, the released top
+     - ``signoff run signoff/warp_top.toml --release`` on the working build, whose four final DEFs
+       rebuild-17 rebuilt byte for byte
+     - SIGNOFF PASS warp_top, 32 checks, the record among them (run warp_top-48)
+   * - release, the grade's top
+     - ``signoff run signoff/warp_top_148mhz.toml --release`` on rebuild-17's build, beside its own
+       checks
+     - SIGNOFF FAIL on mutants alone, 25 of 30 against a bar of 26, when run beside the density
+       decks (run warp_top_148mhz-12): the set-aside analysis of ``entry1`` of the position FIFO
+       ran over its CPU-time limit and counted it as a survivor, as the verification notes describe;
+       run again alone on 5 jobs as warp_top_148mhz-13 (run record rebuild-17)
+   * - CI
+     - ``.ci/run`` from a clean clone, with an empty ``HOME``
+     - CI PASS on 4f251f2 in 13.6 minutes beside ``make signoff`` (run ci-19), with the build
+       files of adf65d0
+
+On that checkout the four flows took 28 minutes and the four sign-off runs
+about 64 minutes, with the release run of the released top on the working build
+beside the first two. The figures that the release runs compare with
+(``runs/signoff.csv``) were recorded with ``--record`` on ``--only`` runs of
+the working build's tops, whose final DEFs the clean checkout rebuilt byte
+for byte (runs warp_top-47 and warp_top_148mhz-10). ``tb/pending`` is
+empty. Excerpts of the whole and release runs of both tops are in
+``runs/``, the routed pictures in ``runs/warp_top_routed.png`` and
+``runs/warp_top_148mhz_routed.png``, and the layouts' run record in
+``runs/warp_top-45-47-release-1.5-tops.rst``.
+
+Release 1.5 is rebuilt with ``git checkout adf65d0``, then ``make
+signoff``, in a fresh clone with ``build/`` empty. Release 1.4 (commit
+d154bdf) and release 1.3 (commit 92fb21b) are rebuilt from their own
+commits, which also run ECO 1's script.
+
+Known weaknesses of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's, 1.3's and 1.2's weaknesses below stand where they concern
+the lanes, the grade's lane and the function. The new tops add these:
+
+- The tops' margins under the crosstalk bound are thin: +0.080 ns at the
+  released top and +0.044 ns at the grade's, where the flow's crosstalk
+  repair stops once the bound is met (crosstalk-bound-25,
+  crosstalk-bound-27).
+- The hold uncertainty of the result station registers is a setting, not a
+  check inside the flow. The released top's 0.20 ns, from the fast view's
+  tables, leaves its results about 0.09 ns more hold than aimed at; the
+  grade's 0.11 ns comes from the share measured on one layout. The bus plan
+  check judges both after the layout.
+- The grid write reset test runs on the RTL with the kit's functional SRAM
+  model, at seed 1 in CI and ``make signoff``. A reset that reaches the
+  registers behind the write port's registers near an edge (the bridge's
+  state, its synchronizers) is taken to settle within the cycle, by the
+  reasoning of design review R36 to R38; no gate-level or timed simulation
+  shows it.
+- The synchronous reset gating of the registers behind the grid SRAMs is
+  held inactive in test mode, so scan cannot test it (design review R41).
+- The bench catches 26 of 30 mutants, the bar. Two of the four survivors are
+  new with release 1.5's RTL and do not show at the ports (verification
+  notes, "Mutants not caught").
+- ECO 1's script and its own checks cut nets of release 1.2's routed top by
+  name, so they no longer run at this commit; they run at d154bdf.
+
 Release 1.4
 -----------
 

@@ -406,8 +406,8 @@ and counts that only a write clears, and it still passes every run on
 At 148.5 MHz
 ------------
 
-The 148.5 MHz grade has release 1.3's function, so its bench is release
-1.3's patched copy, run at the grade's period. Each grade level has its own
+The 148.5 MHz grade has the released function, so its bench is ECO 1's
+patched copy, run at the grade's period. Each grade level has its own
 design file (``designs/warp_lane_148mhz.json``, ``designs/warp_top_148mhz.json``)
 with ``clk`` at 6.734 ns, so sign-off's bench, coverage, mutants, gatesim,
 equiv and rtl checks judge the grade's netlists at that period. The bench,
@@ -415,10 +415,10 @@ the cases in ``tests/cases`` and ECO 1's patch are locked for the grade,
 with a locked pending list that lets a miss be listed but not the bench be
 changed. All twelve runs pass at 6.734 ns, and the workload run gives
 0.8016 pixels a cycle, as at 7.2727 ns, against the 0.50 that 74.25 MHz
-lines need at 148.5 MHz (runs warp_lane_148mhz-3 and warp_top_148mhz-5).
-Coverage of the grade's top reaches 99.57 % of lines and 99.35 % of
-branches, and the bench catches 28 of 30 mutants and 19 of 20 in control
-logic, as on release 1.3.
+lines need at 148.5 MHz (runs warp_lane_148mhz-5 and warp_top_148mhz-11,
+on release 1.5's RTL). Coverage of the grade's top reaches 99.58 % of
+lines and 99.37 % of branches, and the bench catches 26 of 30 mutants and
+19 of 20 in control logic, as on the released top.
 
 Core resets during grid writes
 ------------------------------
@@ -558,8 +558,30 @@ of the 20 (the bar is 14). The run before the ``wider`` field and the
 commit sweep of the ``swap`` run caught 26 and 17. Those two additions catch
 the two control mutants below, which had survived.
 
-The ECO's own configuration draws its mutants from the patched copy of the
-RTL. In its sign-off run of the bench, coverage and mutant checks on 4
+From release 1.5 ``warp_top`` draws its mutants from the patched copy of
+the mended RTL. In its whole sign-off run on the working build (run
+warp_top-45) the bench catches 26 of the 30 (the bar is 26) and 19 of the 20
+and covers 99.74 % of the lines and 99.50 % of the branches. The survivors
+are ``read_pixel`` of a lane, column 1 of place 3 of the column window and
+bit 5 of a reference count (all in the table below), and two new ones:
+
+- The clocked reset of the ``rt_field_start`` port register stuck inactive.
+  The register then keeps sampling ``rt_field_start`` through a core reset,
+  so a field start sampled at the last edge of the reset acts at the first
+  edge after it. The active registers, the counts and ``commit_pending`` are
+  all at their reset values then, so that field start swaps nothing, counts
+  no overrun and renders nothing, and ``LINE_COUNT`` reads 0 either way.
+- ``br_ack`` of the bridge's core half never reset. After a core reset the
+  bus side's ready flag is seen low for two edges, and the core half clears
+  ``br_ack`` while it is low, before the bus side can read it.
+
+Both were applied by hand in copies of the RTL: the ``resets`` and
+``both_resets`` runs pass on each from a random start, and so does the grid
+write reset test, so neither shows at the ports in any run that the
+project has.
+
+The ECO's own configuration of release 1.3 drew its mutants from the
+patched copy of release 1.2's RTL. In its sign-off run of the bench, coverage and mutant checks on 4
 cores (``signoff run signoff/warp_top_eco1.toml -j 4 --only
 lock,design,bench,coverage,mutants``, run eco1-bench-1), the patched bench catches 28 of the
 30 and 19 of the 20, and covers 99.7% of the lines and 99.5% of the
