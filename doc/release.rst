@@ -140,7 +140,8 @@ Sign-off of release 1.5
      - SIGNOFF FAIL on mutants alone, 25 of 30 against a bar of 26, when run beside the density
        decks (run warp_top_148mhz-12): the set-aside analysis of ``entry1`` of the position FIFO
        ran over its CPU-time limit and counted it as a survivor, as the verification notes describe;
-       run again alone on 5 jobs as warp_top_148mhz-13 (run record rebuild-17)
+       run again alone on 5 jobs: SIGNOFF PASS, 32 checks, the frozen check and the record among
+       them (run warp_top_148mhz-13)
    * - CI
      - ``.ci/run`` from a clean clone, with an empty ``HOME``
      - CI PASS on 4f251f2 in 13.6 minutes beside ``make signoff`` (run ci-19), with the build

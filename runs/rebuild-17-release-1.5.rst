@@ -73,6 +73,5 @@ That mutant is set aside only when its analysis ends within a CPU-time
 limit, which it met in this run's own sign-off of the grade top (26 of 30,
 warp_top_148mhz-11) and missed beside the decks (verification notes,
 "Mutants not caught"). It was run again alone on 5 jobs once
-the make signoff run had ended (warp_top_148mhz-13); it had passed every
-check it had reached (bench, equivalence, rtl, frozen, LVS, DRC, slack) when
-this record was written, with its mutant check still running.
+the make signoff run had ended (warp_top_148mhz-13); SIGNOFF PASS, 32 checks,
+26 of 30 mutants caught.
