@@ -3,21 +3,22 @@
 CI_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 CI_DIR ?= build/ci
 
-# Mutants joined once the bench passed, and coverage at RTL freeze.
+# Mutants joined once the bench passed, and coverage at RTL freeze. The
+# mutant check runs as a sign-off run of its own beside the other checks.
 CI_BENCH_CHECKS ?= lock,design,bench,coverage
 CI_NUM_CORES ?= 6
 CI_SYNTH_CORES ?= 4
 CI_SIGNOFF_CORES ?= 6
 CI_BENCH_CORES ?= 3
 
-# The mutant check replaces a lost reset only when one of its two analyses
-# of it ends within a CPU-time limit of 43 s. For entry1 of the position
-# FIFO those that ended took 37.2 to 42.8 s of CPU here (runs mutants-2 and
-# mutants-3), and in two runs neither ended: a release run beside the
-# density decks and the CI run of d6016da beside the bench's checks. The
-# mutant check therefore runs alone, once the bench's checks and the flow's
-# steps have ended, on five jobs as in those runs. That narrows the risk
-# and does not remove it (verification notes, "Mutants not caught").
+# The mutant check replaces a lost reset only when one of its analyses of it
+# ends within a CPU-time limit of 43 s. For entry1 of the position FIFO the
+# analysis takes one of several courses from run to run on the same input:
+# on the usual one it ends in 37 to 43 s of CPU, on others it stops at the
+# limit, alone on the machine as well (runs mutants-1 to mutants-3, ci-21).
+# The top's bench reaches the bar only when that mutant is replaced
+# (verification notes, "Mutants not caught"). The check gets five jobs, as
+# in those runs.
 CI_MUTANT_CORES ?= 5
 
 CI_LANE_DEF := build/flow_lane/results/ihp-sg13g2/warp_lane/base/3_place.def
@@ -27,14 +28,13 @@ CI_LAYOUT_SCRIPT := scripts/check_lane_layout.tcl
 CI_FLOW_STEPS := ci-lane-flow ci-equiv ci-lane-early ci-top-synth ci-top-early ci-layout-check
 CI_STEPS := ci-lock ci-bench $(CI_FLOW_STEPS)
 
-.PHONY: ci ci-flow ci-bench-checks ci-bench-grade-top ci-bench-grade-lane ci-mutants $(CI_STEPS)
+.PHONY: ci ci-flow ci-bench-checks ci-bench-grade ci-mutants $(CI_STEPS)
 
 # The bench step and the flow's steps share no files, so they run side by
-# side: the bench's three sign-off runs on CI_BENCH_CORES each, the flow on
-# CI_NUM_CORES. The flow's steps run in order and stop at the first
-# failure. The mutant check follows on its own (see CI_MUTANT_CORES). Each
-# step's time goes to $(CI_DIR)/times.txt, and the bench step's output is
-# shown when it ends.
+# side: the bench's checks and the mutants on CI_BENCH_CORES and
+# CI_MUTANT_CORES, the flow on CI_NUM_CORES. The flow's
+# steps run in order and stop at the first failure. Each step's time goes to
+# $(CI_DIR)/times.txt, and the bench step's output is shown when it ends.
 ci:
 	mkdir -p $(CI_DIR)
 	: > $(CI_DIR)/times.txt
@@ -52,14 +52,8 @@ ci:
 	  wait $$bench; \
 	  echo "CI STEP ci-bench output"; cat $(CI_DIR)/bench.log; \
 	  cat $(CI_DIR)/bench.time >> $(CI_DIR)/times.txt; \
-	  if [ $$flow -ne 0 ] || ! grep -q "^ci-bench pass" $(CI_DIR)/bench.time; then cat $(CI_DIR)/times.txt; echo "CI FAIL"; exit 1; fi
-	@echo "CI STEP ci-mutants, alone"
-	@start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory -f $(CI_MAKEFILE) ci-mutants; \
-	  then echo "ci-mutants pass $$(( $$(date +%s) - start ))" >> $(CI_DIR)/times.txt; \
-	  else echo "ci-mutants FAIL $$(( $$(date +%s) - start ))" >> $(CI_DIR)/times.txt; \
-	       cat $(CI_DIR)/times.txt; echo "CI FAIL at ci-mutants"; exit 1; fi; \
-	  cat $(CI_DIR)/times.txt
+	  cat $(CI_DIR)/times.txt; \
+	  if [ $$flow -ne 0 ] || ! grep -q "^ci-bench pass" $(CI_DIR)/bench.time; then echo "CI FAIL"; exit 1; fi
 	@echo "CI PASS"
 
 ci-flow:
@@ -80,7 +74,7 @@ ci-lock:
 # ECO 1's patched copy of the RTL and bench and the grade's constraints are
 # written before the bench and the flow start, so that both only read them.
 ci-bench:
-	$(MAKE) --no-print-directory -j 3 -f $(CI_MAKEFILE) ci-bench-checks ci-bench-grade-top ci-bench-grade-lane
+	$(MAKE) --no-print-directory -j 3 -f $(CI_MAKEFILE) ci-bench-checks ci-bench-grade ci-mutants
 
 # The released top's bench checks, then the test of core resets during grid
 # writes at both periods.
@@ -90,10 +84,8 @@ ci-bench-checks:
 
 # Both levels of the 148.5 MHz grade on the patched copy at the grade's
 # period, beside the released ones.
-ci-bench-grade-top:
+ci-bench-grade:
 	signoff run signoff/warp_top_148mhz.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/top-148mhz-bench
-
-ci-bench-grade-lane:
 	signoff run signoff/warp_lane_148mhz.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/lane-148mhz-bench
 
 ci-mutants:
