@@ -46,11 +46,20 @@ Steps
 
 The checks of ``ci-bench`` come from the make variables ``CI_BENCH_CHECKS``
 (lock, design, bench and coverage) and the mutant run. Mutants joined once
-the bench passed, and coverage at RTL freeze. The mutant check sets a
-surviving mutant aside only when its analysis ends within a CPU-time limit,
-and one clean run at eight jobs lost a set-aside that way and failed (see
-the verification notes, Mutants not caught), so the mutants get five jobs
-and not more. An item that fails and stands in ``tb/pending``
+the bench passed, and coverage at RTL freeze. The mutant check replaces a
+lost reset only when one of its analyses of it ends within a CPU-time limit
+of 43 s, and the top's bench reaches the bar of 26 of 30 only when it
+replaces ``entry1`` of the position FIFO. That analysis takes different
+courses from run to run on the same input, and in three of 13 runs of
+release 1.5's draw it stopped at the limit, so that the check failed on 25
+of 30. Two of those were CI runs: ci-20, the project's CI on d6016da, and
+ci-21, a local run with the mutant check alone on the machine after every
+other step (verification notes, "Mutants not caught";
+``runs/ci-20-21-mutant-limit.rst``). CI therefore fails on that check in
+some runs of a commit that passes it in others. The mutants get five jobs,
+as in those runs. A row of ``tb/pending`` can't stand for this, since
+sign-off fails a row under which nothing fails, and most runs pass.
+An item that fails and stands in ``tb/pending``
 leaves the run ``SIGNOFF OPEN``, which passes CI; any other failure stops
 it. The project's one pending list is ``tb/pending``, since the bench and
 its pending list are locked.
@@ -98,46 +107,33 @@ change, given to ``equiv-lane`` itself, failed it with exit 1.
 Run times
 ---------
 
-The last run was a clean clone of commit ``99d22c9`` with an empty
-``build/`` and an empty ``HOME``, through ``.ci/run``, with the lane flow on
-6 cores and sign-off on 4. It stopped at the top's synthesis, which then
-wanted the routed lane; with that fixed, the last three steps ran again in
-the same clone and passed in about 140 s together.
+Clean clones through ``.ci/run`` with an empty ``build/`` and an empty
+``HOME``:
 
 .. list-table::
    :header-rows: 1
 
-   * - step
+   * - run
+     - commit, where
      - result
-     - seconds
-   * - ``ci-lock``
-     - pass (N/A: no locked limits beside the clone)
-     - 1
-   * - ``ci-bench``
-     - pass (``SIGNOFF OPEN``: bench passes, mutants at the bar)
-     - 1,363
-   * - ``ci-lane-flow``
-     - pass
-     - 49
-   * - ``ci-equiv``
-     - pass
-     - 5
-   * - ``ci-lane-early``
-     - pass
-     - 34
-   * - ``ci-top-synth``, ``ci-top-early``, ``ci-layout-check``
-     - pass
-     - about 140
-   * - total
-     -
-     - about 1,590
+     - minutes
+   * - ci-19
+     - 4f251f2, beside ``make signoff``
+     - CI PASS
+     - 13.6
+   * - ci-20
+     - d6016da, the project's CI
+     - CI FAIL: mutant check 25 of 30, every other step passed
+     - 15.2
+   * - ci-21
+     - 00787a7, with the mutant check alone after the other steps
+     - CI FAIL: mutant check 25 of 30, every other step passed
+     - 21.0
 
-The bench and mutant step is most of the time: the Verilator build, twelve
-runs, and the runs again for each of 50 mutants. That put CI at about 27
-minutes against the aim of 20. A later clean run with the mutants on 8
-cores took 725 s up to the mutant check's failure. The step now runs beside
-the flow, with the mutants in a sign-off run of their own; its time is
-measured in the next clean run.
+In ci-20 the bench step took 909 s, most of it the mutant check (789 s);
+the flow's steps took 159 s beside it. In ci-21 the bench's three sign-off
+runs took 465 s beside the flow's 132 s, and the mutant check 793 s after
+them. CI runs in ci-19's order, which keeps it near 14 minutes.
 
 Where no locked limits lie beside the checkout, ``signoff lock`` reports
 N/A and passes, so CI's checkout must have them.

@@ -145,7 +145,9 @@ Sign-off of release 1.5
    * - CI
      - ``.ci/run`` from a clean clone, with an empty ``HOME``
      - CI PASS on 4f251f2 in 13.6 minutes beside ``make signoff`` (run ci-19), with the build
-       files of adf65d0
+       files of adf65d0. The project's CI on d6016da failed on the mutant check alone, 25 of 30
+       (run ci-20), and so did a local run of 00787a7 with that check alone on the machine
+       (run ci-21)
 
 On that checkout the four flows took 28 minutes and the four sign-off runs
 about 64 minutes, with the release run of the released top on the working build
@@ -188,7 +190,12 @@ the lanes, the grade's lane and the function. The new tops add these:
   held inactive in test mode, so scan cannot test it (design review R41).
 - The bench catches 26 of 30 mutants, the bar. Two of the four survivors are
   new with release 1.5's RTL and do not show at the ports (verification
-  notes, "Mutants not caught").
+  notes, "Mutants not caught"). The count reaches the bar only when the
+  check replaces a fifth, ``entry1`` of the position FIFO, which it proves
+  harmless when its analysis ends within its CPU-time limit of 43 s. The
+  analysis takes different courses from run to run: ten of 13 runs of this
+  RTL replaced the mutant, and three failed on 25 of 30
+  (warp_top_148mhz-12, and the CI runs ci-20 on d6016da and ci-21).
 - ECO 1's script and its own checks cut nets of release 1.2's routed top by
   name, so they no longer run at this commit; they run at d154bdf.
 

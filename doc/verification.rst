@@ -580,6 +580,25 @@ Both were applied by hand in copies of the RTL: the ``resets`` and
 write reset test, so neither shows at the ports in any run that the
 project has.
 
+The bar of 26 is therefore met only when the check replaces mutant 26 of
+the draw, ``entry1`` of the position FIFO never reset (in the table below).
+It replaces a lost reset when one of its two analyses of it ends within a
+CPU-time limit of 43 s: the plain one then sets it aside, and the strict
+one proves it equivalent. The strict one runs only after the plain one has
+ended. On the same input the analyses take different courses from run to
+run, as the first lines of their logs show. On the usual course the plain
+one ended in 37.2 to 42.8 s of CPU (runs mutants-2 and mutants-3); on
+another it stopped at the limit, also with nothing else on the machine
+(run ci-21). Of the 13 runs of this draw, ten replaced the mutant
+(warp_top-45, -48 and -49, warp_top_148mhz-11 and -13, ci-18, ci-19 and
+mutants-1 to mutants-3) and three kept it as a survivor and failed on 25 of
+30 (warp_top_148mhz-12, ci-20 and ci-21). A configuration's patience does
+not change the limit (mutants-3 ran at 4). No further test can help: the
+other four survivors do not show at the ports, and ``entry1`` is proved not
+to. The verdict of the top's mutant check therefore varies between runs of
+the same commit, which we list as a weakness of the bench at the bar and of
+the check (CI notes).
+
 The ECO's own configuration of release 1.3 drew its mutants from the
 patched copy of release 1.2's RTL. In its sign-off run of the bench, coverage and mutant checks on 4
 cores (``signoff run signoff/warp_top_eco1.toml -j 4 --only
