@@ -50,7 +50,7 @@ the bench passed, and coverage at RTL freeze. The mutant check replaces a
 lost reset only when one of its analyses of it ends within a CPU-time limit
 of 43 s, and the top's bench reaches the bar of 26 of 30 only when it
 replaces ``entry1`` of the position FIFO. That analysis takes different
-courses from run to run on the same input, and in three of 13 runs of
+courses from run to run on the same input, and in three of 14 runs of
 release 1.5's draw it stopped at the limit, so that the check failed on 25
 of 30. Two of those were CI runs: ci-20, the project's CI on d6016da, and
 ci-21, a local run with the mutant check alone on the machine after every
@@ -129,11 +129,15 @@ Clean clones through ``.ci/run`` with an empty ``build/`` and an empty
      - 00787a7, with the mutant check alone after the other steps
      - CI FAIL: mutant check 25 of 30, every other step passed
      - 21.0
+   * - ci-22
+     - 45ffb26, in ci-19's order
+     - CI PASS: mutant check 26 of 30, ``entry1`` proved equivalent
+     - 13.8
 
 In ci-20 the bench step took 909 s, most of it the mutant check (789 s);
 the flow's steps took 159 s beside it. In ci-21 the bench's three sign-off
 runs took 465 s beside the flow's 132 s, and the mutant check 793 s after
-them. CI runs in ci-19's order, which keeps it near 14 minutes.
+them. CI runs in ci-19's order, which keeps it near 14 minutes (ci-22).
 
 Where no locked limits lie beside the checkout, ``signoff lock`` reports
 N/A and passes, so CI's checkout must have them.

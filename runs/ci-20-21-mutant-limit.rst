@@ -1,5 +1,5 @@
-CI runs ci-20 and ci-21, and mutant runs mutants-1 to mutants-3
-=================================================================
+CI runs ci-20 to ci-22, and mutant runs mutants-1 to mutants-3
+===============================================================
 
 ci-20: the project's CI on d6016da
 ----------------------------------
@@ -108,9 +108,22 @@ one did not run. So the course, and with it the verdict, varies from run
 to run on the same input, and load beside the check does not decide it.
 Commit cab45af puts CI back in ci-19's order.
 
-Of the 13 runs of release 1.5's draw, ten replaced mutant 26 (warp_top-45,
--48 and -49, warp_top_148mhz-11 and -13, ci-18, ci-19, mutants-1 to
-mutants-3) and three kept it (warp_top_148mhz-12, ci-20, ci-21). The other
+ci-22: CI in ci-19's order
+--------------------------
+
+``.ci/run`` on a clean clone of 45ffb26, in ci-19's order: CI PASS in 13.8
+minutes. The bench step took 829 s, the mutant check 733 s of it::
+
+  PASS  mutants      2 of 2 items passed, 733 s
+  ci-bench pass 829
+  CI PASS
+
+Its plain analysis of mutant 26 took the usual course (pdr 29.9 s) and the
+strict one proved it equivalent (pdr 34.8 s).
+
+Of the 14 runs of release 1.5's draw, 11 replaced mutant 26 (warp_top-45,
+-48 and -49, warp_top_148mhz-11 and -13, ci-18, ci-19, ci-22, mutants-1
+to mutants-3) and three kept it (warp_top_148mhz-12, ci-20, ci-21). The other
 four survivors of the draw (1, 12, 24 and 25) do not show at the ports
 (verification notes, "Mutants not caught"), so no test can raise the count
 above 25 when mutant 26 is kept.
