@@ -526,9 +526,9 @@ mode.
 
 For shift the tester holds ``test_mode`` and ``scan_en`` at 1 and runs
 ``clk`` and ``hclk`` at 40 ns (25 MHz). It pulses ``rst_n`` and ``hresetn``
-low to clear every flop but the spares and then holds both high while it
-shifts, because a low ``rst_n`` in test mode clears every chain at once
-(scan chains note, "Shift mode").
+low to clear every flop but the spares and ``clocked`` in ``reset_sync`` and
+then holds both high while it shifts, because a low ``rst_n`` in test mode
+clears every chain at once (scan chains note, "Shift mode").
 
 Every flop is a scan flop. A chain holds flops of one clock and at most
 1,500 of them. Bits 10 to 17 are the lanes' own chains, wired through the
@@ -596,9 +596,11 @@ mode and test patterns are not checked by the project.
 The chains include the spare flops (see `Spare cells`_), 11 on each lane
 chain and 78 on the top's ``clk`` chains. A spare flop has its reset tied
 off, so a low ``rst_n`` does not clear it, and its content is unknown until
-a pattern has been shifted through it. The first unload after reset can
-therefore carry unknown bits at those positions. The shift simulation
-allows an unknown bit exactly there and nowhere else.
+a pattern has been shifted through it. ``clocked`` in ``reset_sync``, the
+stage that gives ``rst_clocked_n``, has no reset either. The first unload
+after reset can therefore carry unknown bits at the places of these flops.
+The shift simulation allows an unknown bit exactly at the places of these
+flops and nowhere else.
 
 Timing
 ------

@@ -5,13 +5,14 @@ Every flop of the engine is a scan flop (``sg13g2_sdfrbp_1``, or
 ``sg13g2_sdfrbp_2`` where the layout needs a stronger output) with an
 asynchronous reset. The spare flops are the exception. Their reset is tied
 inactive and their data input tied, and they are clocked, enabled and
-chained like any other flop (physical design notes, "Spare cells"). The RTL
-declares the scan ports and ties the outputs low. The layout flow swaps the
-flops after the floorplan and stitches the chains after a first global
-placement, by location, as the physical design notes describe under Scan. A
-chain holds flops of one clock only, never ends on a synchronizer's first
-stage, and holds at most 1,500 flops. Its last flop drives the ``scan_out``
-port through a buffer.
+chained like any other flop (physical design notes, "Spare cells").
+``clocked`` in ``reset_sync``, the stage that gives ``rst_clocked_n``, has
+no reset either. The RTL declares the scan ports and ties the outputs low.
+The layout flow swaps the flops after the floorplan and stitches the chains
+after a first global placement, by location, as the physical design notes
+describe under Scan. A chain holds flops of one clock only, never ends on a
+synchronizer's first stage, and holds at most 1,500 flops. Its last flop
+drives the ``scan_out`` port through a buffer.
 
 - The lane has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``.
 - The top has nine ``clk`` chains on bits 0 to 8 and one ``hclk`` chain on
@@ -30,11 +31,11 @@ Shift mode
 The tester holds ``test_mode`` and ``scan_en`` at 1 and runs ``clk`` and
 ``hclk`` at 40 ns. It pulses ``rst_n`` and ``hresetn`` low to clear every
 flop with a reset, then holds both high for as long as it shifts, because in
-test mode a low ``rst_n`` clears every chain at once. The spare flops keep
-whatever they held until the first bits shifted in reach them, so the first
-unload after a power-up carries unknown bits at their places in the chain.
-The stitch step's report of each level (``scan_chains.txt``) gives those
-places.
+test mode a low ``rst_n`` clears every chain at once. The spare flops and
+``clocked`` keep whatever they held until the first bits shifted in reach
+them, so the first unload after a power-up carries unknown bits at their
+places in the chain. The stitch step's report of each level
+(``scan_chains.txt``) gives those places.
 
 Shift simulation
 ----------------
@@ -58,23 +59,23 @@ The testbench does the following:
 
 - Clears every flop that has a reset with a reset of four cycles in shift
   mode, then releases ``rst_n`` and ``hresetn``. The clock runs during the
-  reset, so each spare flop takes the value of the flop before it in the
-  chain on each of those four edges.
+  reset, so each flop without a reset (a spare flop or ``clocked``) takes
+  the value of the flop before it in the chain on each of those four edges.
 - Shifts the longest chain's length plus 128 bits into every chain at once,
   ``0011 0101`` and then random bits, a different stream for each chain.
 - Samples every ``scan_out`` before each rising edge and looks for the
   smallest shift count after which the output repeats its input stream bit
   for bit to the end. That count must equal the traced and the stitched
   length.
-- Allows an unknown sample exactly where a flop whose reset is tied
-  inactive (a spare flop) reaches the output, and nowhere else. The script
-  finds such a flop by its ``RESET_B`` on a constant 1 or a high tie cell.
-  Flop i of a chain of length L, counted from 0 at the chain's input,
+- Allows an unknown sample exactly where a flop whose reset is tied inactive
+  (a spare flop or ``clocked``) reaches the output, and nowhere else. The
+  script finds such a flop by its ``RESET_B`` on a constant 1 or a high tie
+  cell. Flop i of a chain of length L, counted from 0 at the chain's input,
   reaches the output at sample L - 2 - i, and the testbench carries the
   allowed samples of each chain as a mask. An unknown sample anywhere else
-  fails the chain, and the allowed ones are counted and printed. Each allowed sample shows one spare flop's starting
-  value, before the pattern starts at sample L - 1, so the allowance
-  covers no bit of the pattern.
+  fails the chain, and the allowed ones are counted and printed. Each
+  allowed sample shows one such flop's starting value, before the pattern
+  starts at sample L - 1, so the allowance covers no bit of the pattern.
 - At the top, checks in every shift cycle that the four lane reset pins are
   high, and counts the cycles in which the lane reset register holds 0. The
   reset leaves it at 0 until the stream reaches it, so the lanes shift for

@@ -1219,11 +1219,12 @@ as a failure. To run that case again:
 Scan shift
 ----------
 
-The scan shift allows unknown samples only where a flop without a reset
-(a spare flop, its reset tied inactive) shows its start value at the
-chain's output: flop i of a chain of length L at sample L - 2 - i. With that
-allowance put one shift late (``SCAN_DAMAGE=allowance-shift``), the lane's
-shift fails as it must: chain 1 shows one unknown sample outside it. A
-first bad input, one functional flop's reset tied in a copy of the
-netlist, did not serve: the chains are traced again on the damaged copy,
-so the allowance took that flop in, and it was not kept.
+The scan shift allows unknown samples only where a flop without a reset (a
+spare flop or ``clocked`` in ``reset_sync``, its reset tied inactive) shows
+its start value at the chain's output: flop i of a chain of length L at
+sample L - 2 - i. With that allowance put one shift late
+(``SCAN_DAMAGE=allowance-shift``), the lane's shift fails as it must: chain
+1 shows one unknown sample outside it. A first bad input, one functional
+flop's reset tied in a copy of the netlist, did not serve: the chains are
+traced again on the damaged copy, so the allowance took that flop in, and it
+was not kept.
