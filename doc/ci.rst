@@ -50,7 +50,7 @@ the bench passed, and coverage at RTL freeze. The mutant check replaces a
 lost reset only when one of its analyses of it ends within a CPU-time limit
 of 43 s, and the top's bench reaches the bar of 26 of 30 only when it
 replaces ``entry1`` of the position FIFO. That analysis takes different
-courses from run to run on the same input, and in three of 14 runs of
+courses from run to run on the same input, and in three of 15 runs of
 release 1.5's draw it stopped at the limit, so that the check failed on 25
 of 30. Two of those were CI runs: ci-20, the project's CI on d6016da, and
 ci-21, a local run with the mutant check alone on the machine after every
@@ -133,6 +133,10 @@ Clean clones through ``.ci/run`` with an empty ``build/`` and an empty
      - 45ffb26, in ci-19's order
      - CI PASS: mutant check 26 of 30, ``entry1`` proved equivalent
      - 13.8
+   * - ci-23
+     - 8e2e8a1, in ci-19's order
+     - CI PASS: mutant check 26 of 30, ``entry1`` set aside
+     - 12.5
 
 In ci-20 the bench step took 909 s, most of it the mutant check (789 s);
 the flow's steps took 159 s beside it. In ci-21 the bench's three sign-off

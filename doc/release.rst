@@ -193,7 +193,7 @@ the lanes, the grade's lane and the function. The new tops add these:
   notes, "Mutants not caught"). The count reaches the bar only when the
   check replaces a fifth, ``entry1`` of the position FIFO, which it proves
   harmless when its analysis ends within its CPU-time limit of 43 s. The
-  analysis takes different courses from run to run: 11 of 14 runs of this
+  analysis takes different courses from run to run: 12 of 15 runs of this
   RTL replaced the mutant, and three failed on 25 of 30
   (warp_top_148mhz-12, and the CI runs ci-20 on d6016da and ci-21).
 - ECO 1's script and its own checks cut nets of release 1.2's routed top by

@@ -583,15 +583,15 @@ project has.
 The bar of 26 is therefore met only when the check replaces mutant 26 of
 the draw, ``entry1`` of the position FIFO never reset (in the table below).
 It replaces a lost reset when one of its two analyses of it ends within a
-CPU-time limit of 43 s: the plain one then sets it aside, and the strict
-one proves it equivalent. The strict one runs only after the plain one has
+CPU-time limit of 43 s: the plain one then sets it aside, and the strict one
+proves it equivalent. The strict one runs only after the plain one has
 ended. On the same input the analyses take different courses from run to
 run, as the first lines of their logs show. On the usual course the plain
 one ended in 37.2 to 42.8 s of CPU (runs mutants-2 and mutants-3); on
-another it stopped at the limit, also with nothing else on the machine
-(run ci-21). Of the 14 runs of this draw, 11 replaced the mutant
-(warp_top-45, -48 and -49, warp_top_148mhz-11 and -13, ci-18, ci-19,
-ci-22 and mutants-1 to mutants-3) and three kept it as a survivor and failed on 25 of
+another it stopped at the limit, also with nothing else on the machine (run
+ci-21). Of the 15 runs of this draw, 12 replaced the mutant (warp_top-45,
+-48 and -49, warp_top_148mhz-11 and -13, ci-18, ci-19, ci-22, ci-23 and
+mutants-1 to mutants-3) and three kept it as a survivor and failed on 25 of
 30 (warp_top_148mhz-12, ci-20 and ci-21). A configuration's patience does
 not change the limit (mutants-3 ran at 4). No further test can help: the
 other four survivors do not show at the ports, and ``entry1`` is proved not

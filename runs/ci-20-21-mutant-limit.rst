@@ -1,4 +1,4 @@
-CI runs ci-20 to ci-22, and mutant runs mutants-1 to mutants-3
+CI runs ci-20 to ci-23, and mutant runs mutants-1 to mutants-3
 ===============================================================
 
 ci-20: the project's CI on d6016da
@@ -121,9 +121,24 @@ minutes. The bench step took 829 s, the mutant check 733 s of it::
 Its plain analysis of mutant 26 took the usual course (pdr 29.9 s) and the
 strict one proved it equivalent (pdr 34.8 s).
 
-Of the 14 runs of release 1.5's draw, 11 replaced mutant 26 (warp_top-45,
--48 and -49, warp_top_148mhz-11 and -13, ci-18, ci-19, ci-22, mutants-1
-to mutants-3) and three kept it (warp_top_148mhz-12, ci-20, ci-21). The other
+ci-23: CI on 8e2e8a1
+--------------------
+
+``.ci/run`` on a clean clone of 8e2e8a1 (notes only since 45ffb26), in
+ci-19's order: CI PASS in 749 s. The bench step took 748 s, the mutant
+check 697 s of it::
+
+  PASS  mutants      2 of 2 items passed, 697 s
+  ci-bench pass 748
+  CI PASS
+
+Its plain analysis of mutant 26 proved the property (pdr 32.3 s) and set
+the mutant aside; the strict one stopped at the limit. The check caught 26
+of 30.
+
+Of the 15 runs of release 1.5's draw, 12 replaced mutant 26 (warp_top-45,
+-48 and -49, warp_top_148mhz-11 and -13, ci-18, ci-19, ci-22, ci-23,
+mutants-1 to mutants-3) and three kept it (warp_top_148mhz-12, ci-20, ci-21). The other
 four survivors of the draw (1, 12, 24 and 25) do not show at the ports
 (verification notes, "Mutants not caught"), so no test can raise the count
 above 25 when mutant 26 is kept.
